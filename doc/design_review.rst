@@ -1,0 +1,127 @@
+Clevedon-CDE design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, and a second set of cases was worked through the plan later. Each finding below
+has a failing case, the fix that the specification now carries, and the test or run that
+covers it. A run named here that has not been made yet is marked *planned*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Hold registers shifted from lane 0 eastward reached the peak unit in reverse order
+       within a pass, so a tie between h = 3 and h = 5 reported 5, and a best at h = 8 got
+       the neighbours 9 and 23.
+     - Lane 0 sits beside the peak unit and shifts first, so hypotheses arrive in order.
+       Hypotheses beyond the sweep are masked.
+     - bench ``ties`` and ``bounds`` cases against the model
+   * - R2
+     - serious
+     - C carries the dispersion slope as well as the delay. With pure CD at L = 8 the C
+       peak lay 14,336 slope units outside a DGD sweep centred on zero.
+     - The DGD sweep is centred on the CD winner.
+     - bench ``cddgd`` case
+   * - R3
+     - serious
+     - Busy and a done toggle on separate synchronisers could show busy falling first at
+       a normal end, and a core reset made a false done edge.
+     - Four-phase done request that a core reset cannot raise, busy falling 32 cycles
+       after it, records held without reset.
+     - bench core reset runs, mid-run and within 32 cycles of a run end
+   * - R4
+     - serious
+     - A capture gate enabled by *armed* froze the write enable at 1, so word 255 was
+       rewritten during the strip's reads, and a frozen input register spliced frames.
+     - Port registers and the write enable and address are on the free clock. Only the
+       write-data staging is gated.
+     - bench frames streamed through the arming cycle and core reset during capture;
+       port-register skew in sign-off (*planned*)
+   * - R5
+     - serious
+     - A ring reset alone cleared the ring's record of an active run, so pilot writes after
+       it were accepted while later runs of the start went on.
+     - Writes are refused while a start is pending or the synchronised busy is high, and
+       the busy synchroniser has no reset.
+     - bench ring reset mid-run with a pilot write in the first cycle after it
+   * - R6
+     - serious
+     - Headers and data flits differed only by position, so a ring reset between them made
+       the node parse data as a header.
+     - ``sop`` marks headers. After reset the node discards flits until a header and drops
+       a header without its data flit.
+     - bench ring reset between header and data flit, orphan flit run
+   * - R7
+     - serious
+     - With one feed point per bump on a 50 um grid the static drop scaled to 3.0 to 3.3%,
+       against 3%, and the cell power was underestimated.
+     - Feed points under each 16 um pad, M9 pitch on the bump grid, wider M7 to M9 straps,
+       grid sized for about 65 mW.
+     - sign-off ``ir`` with the bump sources (*planned*)
+   * - R8
+     - serious
+     - The lanes held two thirds of the flops in 76 um of width, a starting density of 62%
+       there against 26% elsewhere.
+     - Regions sized from their own cell area, lanes about 105 um wide.
+     - placed density by region in runs/
+   * - R9
+     - minor
+     - With two records queued, the DGD sweep found two free entries while the CD records
+       were still in flight.
+     - A sweep reserves two entries at its start.
+     - bench ``res_ready`` held low across both sweeps
+   * - R10
+     - minor
+     - Copying the accumulator at the last update lost the term of address 255.
+     - The hold register takes the adder output.
+     - bench ``lastbins`` case
+   * - R11
+     - minor
+     - The pipeline table left out the SRAM's own cycle.
+     - Ten cycles from bank address to accumulator update.
+     - RTL assertion on the latency, active in every bench run
+   * - R12
+     - minor
+     - The first outline gave 55% utilization, not 53%.
+     - Outline about 230 x 115 um, fixed at RTL freeze from the measured area.
+     - floorplan check in CI
+   * - R13
+     - minor
+     - A 0.4 um north pin pitch was off the M5 track grid, and the result pins did not fit
+       over the peak column.
+     - 0.384 um pitch, result pins at about x = 200 to 226 um.
+     - floorplan check of pin sides and order in CI
+   * - S1
+     - serious
+     - A core reset after the first run of a multi-run start was not flagged, since the
+       ring had seen a done request.
+     - The core raises a final level with the last run's request. ABORT is set when busy
+       falls without its rise having been seen.
+     - bench core reset after the first run of a three-run start
+   * - S2
+     - serious
+     - In a multi-run start the ring's copy of the records can change between the 16 reads
+       of one record set, mixing two runs.
+     - STATUS.COPIES counts the copies. The host reads it before and after the records and
+       repeats on a change.
+     - bench COPIES check across a multi-run start
+   * - S3
+     - serious
+     - A ring reset that outlasts the end of a run left the done request high, so the next
+       run's completion was lost or its records mixed with the previous run's.
+     - The core finishes one handshake before it changes the held records or raises the
+       next request, and a start can wait there for the ring reset to end.
+     - bench ring reset held across a run end (*planned*)
+   * - S4
+     - serious
+     - A short core reset during the start handshake let the core accept the same request
+       again, while the ring flagged an abort.
+     - After a core reset the start request is ignored for 64 cycles.
+     - bench core reset a few cycles after the START write

@@ -1,0 +1,284 @@
+Clevedon-CDE specification
+==========================
+
+Clevedon-CDE is the pilot-aided chromatic-dispersion (CD) and differential-group-delay
+(DGD) estimator of a dual-channel coherent DSP. The DSP holds two of them, one per channel,
+and runs them at link start-up to set up the dispersion compensator. A run captures one
+frame of X and Y spectra from the receive FFT, strips the known QPSK pilots, forms lag
+products between bins L apart, sweeps 512 CD hypotheses and then 64 DGD hypotheses over
+them, and reports the best hypothesis of each sweep with both neighbours.
+
+The block is one flat hard macro on ASAP7, timed at 1.0 GHz at the SS corner (0.63 V,
+100 C), with about 50,000 standard cells and seven SRAM macros. Its ports, ring registers
+and records are given in *Clevedon-CDE interface*. Every result is bit-exact against the
+reference model in ``model/``.
+
+Numbers
+-------
+
+All data are two's complement integers. Every narrowing rounds to nearest with ties to
+even, written RNE(x / 2^n), and saturates where the range can overflow:
+
+* q = floor(x / 2^n) and r = x - q * 2^n.
+* RNE(x / 2^n) is q + 1 when r > 2^(n-1), or when r = 2^(n-1) and q is odd, else q.
+* sat_w(x) clips x to -2^(w-1) .. 2^(w-1)-1.
+
+Data path
+---------
+
+Capture
+~~~~~~~
+
+Beat a of a frame holds bins 4a to 4a+3. Bin 4a+j of X is stored in word a of ``u_cap_x``
+at bits 32j+31:32j, with I in bits 32j+15:32j and Q in bits 32j+31:32j+16. Y goes to
+``u_cap_y`` in the same way. The rules for which beats are stored are in the interface.
+
+Input registers for ``spec_valid``, ``spec_sof`` and ``spec_data`` sit directly behind the
+pins. Like every port register they are on the free-running clock. The 256-bit write-data
+staging register is the only register behind the capture clock gate, which is enabled
+while capture is armed or a write is pending. The valid, frame-start, write-enable and
+address registers stay on the free clock, so the memory sees a write enable of 0 whenever
+capture is idle.
+
+Pilot strip
+~~~~~~~~~~~
+
+After capture the strip unit reads bins 0 to 1023 in order, one bin a cycle. It reads one
+word of each capture memory every four cycles and one pilot word every sixteen.
+
+Let X_k = (x_I, x_Q) and p the bin's 2-bit X code from the pilot memory. The pilot is
+removed by multiplying with conj(j^p), which is a sign change and a swap:
+
+===== ===================
+p     result (I, Q)
+===== ===================
+0     (x_I, x_Q)
+1     (x_Q, -x_I)
+2     (-x_I, -x_Q)
+3     (-x_Q, x_I)
+===== ===================
+
+Negation saturates, so -(-32768) is 32767. Each component is then narrowed to 10 bits,
+sat_10(RNE(v / 2^6)). Y is treated the same with its Y code. Call the results x_k and y_k.
+
+Lag products
+~~~~~~~~~~~~
+
+The lag is L = 2(n+1) for the 3-bit code n, so every code is legal and L is 2 to 16. A
+16-entry delay line gives bin k when bin k+L arrives. For k = 0 .. 1023-L:
+
+* S_k = x_k conj(x_(k+L)) + y_k conj(y_(k+L)), with (a + jb) conj(c + jd) = (ac + bd) + j(bc - ad).
+  Each component of S_k has 22 bits and is narrowed to sat_16(RNE(v / 2^5)).
+* C_k = x_k conj(y_(k+L)). Each component has 21 bits and is narrowed to sat_16(RNE(v / 2^4)).
+
+For k = 1024-L .. 1023 there is no partner, and S_k and C_k are 0.
+
+Bin k is written to bank k mod 4 (``u_bank0`` to ``u_bank3``) at address k div 4 as the
+64-bit word {C_Q, C_I, S_Q, S_I}, S_I in bits 15:0.
+
+S carries the group-delay slope, which the CD sweep searches. C carries the same slope plus
+the differential delay between the polarizations, which the DGD sweep searches.
+
+Term select and constant products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass reads address a (0 to 255) of all four banks in one cycle, which gives bins 4a to
+4a+3. The term T_k is S_k in the CD sweep and C_k in the DGD sweep. For each of the four
+bins, for each component t of T_k and for each of the constants
+
+===== ======= ==================
+i     c_i     angle
+===== ======= ==================
+0     128     cos 0
+1     118     cos 22.5 degrees
+2     91      cos 45 degrees
+3     49      cos 67.5 degrees
+===== ======= ==================
+
+the unit forms P(t, i) = RNE(t * c_i / 2^7), a 17-bit value. P(t, 4) is 0. The 32 values
+(544 bits) are held in the broadcast register B0 and repeated once per group of four lanes
+in B1, from which the lanes select.
+
+Lanes
+~~~~~
+
+There are LANES lanes. In pass p, lane l tests hypothesis h = p * LANES + l. The sweep's
+slope for hypothesis h, a fraction of a turn per bin in 20 bits, modulo 2^20, is
+
+* CD sweep: s_h = s_cd_start + h * s_cd_step,
+* DGD sweep: s_h = s_cd_best + s_dgd_start + h * s_dgd_step,
+
+where s_cd_best is the slope of the CD sweep's best hypothesis in the same run. The DGD
+sweep is centred on the CD winner because C carries the dispersion slope as well.
+
+Bin k gets the phase index m = RNE(k * s_h / 2^16) mod 16, that is the angle
+theta = m * 22.5 degrees. With q = m div 4 and r = m mod 4, the lane forms the products of
+each component t with cos theta and sin theta from the broadcast values:
+
+===== ====================== ======================
+q     t cos theta            t sin theta
+===== ====================== ======================
+0     P(t, r)                P(t, 4-r)
+1     -P(t, 4-r)             P(t, r)
+2     -P(t, r)               -P(t, 4-r)
+3     P(t, 4-r)              -P(t, r)
+===== ====================== ======================
+
+For each bin it forms T e^(-j theta), that is Re = I cos + Q sin and Im = Q cos - I sin, in
+18 bits. It sums the four bins of the address (20 bits) and accumulates I and Q in 28 bits
+over the 256 addresses of the pass. The accumulator is a single-cycle add with clear: the
+first term of a pass loads it. The sum cannot overflow, since 256 * 4 * 1.42 * 32768 is
+below 2^27.
+
+A CD sweep has ceil(512 / LANES) passes and a DGD sweep ceil(64 / LANES). Hypotheses of the
+last pass at or beyond 512 (CD) or 64 (DGD) are computed and discarded.
+
+Peak search
+~~~~~~~~~~~
+
+At the last update of a pass every lane copies its adder output, the accumulator plus the
+term of address 255, into its hold register. The hold registers form a shift chain into the
+peak unit, lane 0 first, so the peak unit receives the hypotheses in order. For each
+hypothesis it forms
+
+    mag = max(abs(A_I), abs(A_Q)) + RNE(min(abs(A_I), abs(A_Q)) / 2)
+
+as a 28-bit unsigned value. It keeps the first strictly greatest magnitude over the sweep,
+its index and its slope s_h, and the magnitudes of the hypotheses on either side, which are
+0 past either end of the sweep.
+
+Records
+~~~~~~~
+
+At the end of each sweep the result unit forms the sweep's best record and neighbours
+record (*Clevedon-CDE interface*, result records) and writes them to the result queue. The
+four records of a run are also held for the ring.
+
+Pipeline
+~~~~~~~~
+
+The sweep pipeline from the bank address register to the accumulator update is ten
+cycles, two under the limit of twelve. Every stage is registered.
+
+====== =======================================================
+Edge   Stage
+====== =======================================================
+0      bank address register launches
+1      the SRAM captures the address, data valid about 240 ps later
+2      bank data registered
+3      term select and first adders of the constant products
+4      product rounding into B0
+5      B1, one copy per group of four lanes
+6      lane select and negate
+7      Re and Im per bin
+8, 9   four-bin adder tree
+10     accumulator update
+====== =======================================================
+
+Passes follow each other without a gap: the first address of pass p+1 is read in the cycle
+after the last address of pass p.
+
+Control
+-------
+
+Run sequence
+~~~~~~~~~~~~
+
+The core sequencer (``cde_seq``) runs, for each run of a start: capture, strip, the CD
+sweep, the DGD sweep and the records. Capture of the next frame is armed as soon as the
+strip has read the capture memories, so the next frame arrives during the sweeps. The strip
+of the next frame waits until the last DGD pass has read the banks.
+
+A sweep waits until the result queue has two free entries, counting those reserved by a
+sweep whose records have not yet been written, and reserves two entries when it starts.
+
+At the end of each run the sequencer waits until the previous done handshake with the ring
+has finished, loads the run's four records into the registers held for the ring, and raises
+the done request. With the last run of the start it also raises the final level. Busy falls
+32 cycles after the last run's done request rises.
+
+A sweep's overhead is its cycle count less 256 per pass, counted from its first bank
+address to its second record entering the queue. The specification's limit is 116 cycles
+for each sweep, so that a CD sweep at eight lanes takes at most 64 * 256 + 116 = 16,500
+cycles.
+
+Crossings
+~~~~~~~~~
+
+======================================== =============================================================
+Crossing                                 Scheme
+======================================== =============================================================
+start request, ring to core              level into a 3-stage synchroniser. The core's busy level is the
+                                         acknowledge, and stays high through every run of the start
+configuration, ring to core              held registers, copied into core shadows when the synchronised
+                                         request is accepted. Writes are refused while the request is
+                                         pending or busy is high, so they are stable then
+done request, core to ring               four-phase request and acknowledge, each through a 2-stage
+                                         (ring) and 3-stage (core) synchroniser. The ring copies the
+                                         records on the synchronised rising request
+final level, core to ring                2-stage synchroniser, read while busy is high
+busy, core to ring                       2-stage synchroniser without reset, valid in the first ring cycle
+                                         after a ring reset
+records, core to ring                    held registers without reset, stable from the request until the
+                                         acknowledge returns
+pilot memory                             written on ``ring_clk``, read on ``clk``, never in the same run,
+                                         since pilot writes are refused while busy or pending
+``rst_n``, ``ring_rst_n``                3-stage (core) and 2-stage (ring) synchronisers, released
+                                         synchronously, used as synchronous resets
+======================================== =============================================================
+
+Resets
+~~~~~~
+
+Each reset is synchronised in its own domain and released synchronously, and every flop
+that needs a reset takes it synchronously, since the kit's scan flops have no asynchronous
+reset. The core synchroniser has three stages and the ring's two. What a reset of one domain
+alone does is given in the interface. The registers held for the ring, the busy and final
+synchronisers in the ring and the data-path registers have no reset.
+
+Test
+----
+
+The block has full scan with the kit's SDFH scan flops, which have only a QN output, so the
+chains invert between some stages. Chains 0 to 7 hold the ``clk`` flops, are balanced, and
+are stitched by location after global placement. Chain 8 holds the ``ring_clk`` flops. No
+chain ends on the first stage of a synchroniser. In shift mode ``scan_en`` is 1 and both
+clocks run at 100 MHz. The SRAMs are not tested by scan.
+
+Clock gates are the kit's ICG cell behind ``cde_clock_gate``, with the test enable on
+``scan_en``, so every flop shifts in shift mode. There is one gate on the capture
+write-data staging and one on each group of four lanes, whose enable covers the passes of a
+sweep and the pipeline behind them. The hold registers stay on the free clock, so the
+readout chain shifts during any pass.
+
+Clocks and timing budgets
+-------------------------
+
+====================== ========== ========== ===============================================
+Clock                  Mode       Period     Notes
+====================== ========== ========== ===============================================
+``clk``                func       1.0 ns     SS, 0.63 V, 100 C, with 5% OCV
+``clk``                shift      10 ns      scan shift
+``ring_clk``           both       10 ns      asynchronous to ``clk``
+====================== ========== ========== ===============================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks, and hold is met at the
+FF corner too. The SRAM views are typical only, so arcs through them carry a 10% derate.
+
+============================== ===============================================================
+Path                           Budget at 1 ns
+============================== ===============================================================
+flop to flop                   about 800 ps of logic and wire after clock to Q, setup,
+                               uncertainty and the 5% derate
+SRAM read to flop              218 ps clock to Q plus 10% derate leaves about 650 ps
+``spec_*`` pin to input flop   1000 - 450 - 30 = 520 ps
+output flop to ``res_*`` pin   1000 - 500 - 30 = 470 ps, less clock to Q
+``res_ready`` to flops         500 ps input delay, as the record's budget
+ring ports                     40% of 10 ns in and out
+============================== ===============================================================
+
+Port budgets count from the mean clock arrival at the registers. Every port register is on
+the free clock, so they share one balanced branch of the tree.
+
+The crossings of `Crossings`_ are bounded by maximum delays of one destination period and
+cut for hold. The asynchronous resets enter their synchronisers only.

@@ -1,0 +1,70 @@
+# Clevedon-CDE limits, from the hand-off sheet
+
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeregfile_64x64 = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "spec_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func", "shift"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[goal]]
+figure = "cd_sweep_overhead_cycles"
+value = "bench_cd_sweep_cycles - 256 * bench_cd_passes"
+max = 116
+
+[[goal]]
+figure = "dgd_sweep_overhead_cycles"
+value = "bench_dgd_sweep_cycles - 256 * bench_dgd_passes"
+max = 116
