@@ -76,8 +76,12 @@ resets. Hold each low for at least four cycles of its own clock, with that clock
        writes stay refused while the core is busy. After the release the node discards
        flits until the next header.
 
-While ``rst_n`` is low, ``spec_valid`` and ``res_ready`` are ignored. While ``ring_rst_n``
-is low, incoming flits are dropped. The contents of the capture and bank memories are
+Each reset takes effect on the third (core) or second (ring) rising edge of its clock after
+its pin falls, when the synchronised reset asserts. While the synchronised core reset is
+asserted, ``spec_valid`` and ``res_ready`` are ignored and ``res_valid`` is low. While the
+synchronised ring reset is asserted, incoming flits are dropped and ``ring_out_valid`` is
+low. If a ring reset takes effect between a header and its data flit, the header may already
+have left the node without its data flit, and the next node drops it. The contents of the capture and bank memories are
 undefined after a core reset, and a run always captures a new frame before it reads them.
 
 Spectra
@@ -91,7 +95,8 @@ sweeps run.
 * While armed and waiting, beats without ``spec_sof`` are ignored.
 * A beat with ``spec_sof`` starts a frame: it is stored as beat 0.
 * Each later beat is stored as the next beat. Gaps in ``spec_valid`` are allowed.
-* A beat with ``spec_sof`` before beat 255 restarts the frame at beat 0.
+* A beat with ``spec_sof`` that arrives before the frame is complete restarts the frame,
+  and is stored as beat 0.
 * After beat 255 the frame is complete and capture disarms. Beats are ignored until capture
   is armed again.
 
@@ -230,7 +235,10 @@ A CONTROL write while PENDING or BUSY is refused in full. If it had START set,
 
 After a core reset, busy stays low and the start request is ignored for 64 ``clk``
 cycles, so that the ring can withdraw a request whose acknowledge it saw before the reset.
-A start that was pending or running when the core reset is therefore not restarted.
+A start whose BUSY the ring has seen is therefore not restarted by a core reset. A start
+that is still PENDING when the core resets, including one written while the core is held in
+reset or one whose busy lasted too briefly for the ring to see, is accepted once the 64
+cycles have passed.
 
 Run completion and the ring's records
 -------------------------------------
@@ -248,11 +256,14 @@ start of several runs the copy can change between them. Read STATUS before and a
 records, and read them again if COPIES changed.
 
 ABORT is set when BUSY falls and the ring has not seen the last run of the start
-complete. The core raises a level with the last run's done request, clears it when it
-accepts a start or resets, and the ring notes its rise while BUSY is high. A core reset
+complete. The core raises a final level with the last run's done request and clears it
+only when it accepts the next start, so that a core reset just after the request cannot cut
+it short. The ring notes the rise of the final level while BUSY is high. A core reset
 during any run of a start, including after earlier runs have completed, therefore sets
 ABORT. A core reset within the 32 cycles between the last run's request and the fall of
-busy does not, since that start completed.
+busy does not, since that start completed. Such a reset can cancel the done request before
+the ring has seen it, and the ring then keeps the previous records, although the run's
+records have already left on the result port.
 
 Requests that meet
 ------------------

@@ -36,7 +36,8 @@ at bits 32j+31:32j, with I in bits 32j+15:32j and Q in bits 32j+31:32j+16. Y goe
 Input registers for ``spec_valid``, ``spec_sof`` and ``spec_data`` sit directly behind the
 pins. Like every port register they are on the free-running clock. The 256-bit write-data
 staging register is the only register behind the capture clock gate, which is enabled
-while capture is armed or a write is pending. The valid, frame-start, write-enable and
+while capture is armed. Every write is decided while capture is armed, so no write is
+pending once it disarms. The valid, frame-start, write-enable and
 address registers stay on the free clock, so the memory sees a write enable of 0 whenever
 capture is idle.
 
