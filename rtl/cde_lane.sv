@@ -1,0 +1,199 @@
+// Hypothesis lane
+
+module cde_lane
+  import cde_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic clk,
+  input  logic lane_clk,
+  input  logic rst,
+  input  logic [BCAST_W-1:0] broadcast,
+  input  logic term_valid,
+  input  logic term_first,
+  input  logic term_last,
+  input  logic sweep_start,
+  input  logic [SLOPE_W-1:0] sweep_base,
+  input  logic [SLOPE_W-1:0] sweep_step,
+  input  logic [HOLD_W-1:0] hold_in,
+  input  logic hold_shift,
+  output logic [HOLD_W-1:0] hold_out,
+  output logic pass_done
+);
+
+  localparam int BINS = 4;
+  localparam int CONSTANTS = 4;
+  localparam int GROUP_W = CONSTANTS * PRODUCT_W;
+
+  // Re and Im of one bin stay within 17 bits, because cos + sin never exceeds 1.42
+  localparam int BIN_W = PRODUCT_W;
+  localparam int PAIR_W = BIN_W + 1;
+  localparam int SUM_W = BIN_W + 2;
+
+  // Round a phase to the nearest sixteenth of a turn, ties to even
+  function automatic logic [3:0] phase_angle(input logic [SLOPE_W-1:0] phase_value);
+    logic round_up;
+    round_up = phase_value[15] && (phase_value[14:0] != '0 || phase_value[16]);
+    return phase_value[19:16] + 4'(round_up);
+  endfunction
+
+  // Pick the product for a constant index (4 gives 0), negated on request
+  function automatic logic [PRODUCT_W-1:0] pick(input logic [GROUP_W-1:0] products, input logic [2:0] index,
+                                                input logic negate);
+    logic [PRODUCT_W-1:0] value;
+    value = index[2] ? '0 : products[index[1:0]*PRODUCT_W +: PRODUCT_W];
+    return negate ? -value : value;
+  endfunction
+
+  // Load the first pass's slope while no term is in flight, and step it at each pass start
+  logic [SLOPE_W-1:0] slope_next;
+
+  always_ff @(posedge lane_clk) begin
+    if (!term_valid)
+      slope_next <= sweep_base + SLOPE_W'(LANE) * sweep_step;
+    else if (term_first)
+      slope_next <= slope_next + SLOPE_W'(LANES) * sweep_step;
+  end
+
+  // Track the slope and the phase of bin 4a for the term at B1
+  logic restart;
+  logic [SLOPE_W-1:0] slope;
+  logic [SLOPE_W-1:0] phase;
+
+  assign restart = !term_valid || term_last;
+
+  always_ff @(posedge lane_clk) begin
+    if (restart) begin
+      slope <= slope_next;
+      phase <= '0;
+    end else begin
+      phase <= phase + (slope << 2);
+    end
+  end
+
+  // Predict the angles of the next term's bins, so that they meet it at B1
+  logic [BINS-1:0][3:0] angle;
+  logic [BINS-1:0][3:0] angle_next;
+
+  always_comb begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (restart)
+        angle_next[bin] = phase_angle(SLOPE_W'(bin) * slope_next);
+      else
+        angle_next[bin] = phase_angle(phase + SLOPE_W'(BINS + bin) * slope);
+    end
+  end
+
+  always_ff @(posedge lane_clk)
+    angle <= angle_next;
+
+  // Decode each angle into constant indexes and signs
+  logic [BINS-1:0][2:0] cos_index;
+  logic [BINS-1:0][2:0] sin_index;
+  logic [BINS-1:0] cos_negative;
+  logic [BINS-1:0] sin_negative;
+
+  always_comb begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      cos_index[bin] = angle[bin][2] ? 3'd4 - 3'(angle[bin][1:0]) : 3'(angle[bin][1:0]);
+      sin_index[bin] = angle[bin][2] ? 3'(angle[bin][1:0]) : 3'd4 - 3'(angle[bin][1:0]);
+      cos_negative[bin] = angle[bin][3] ^ angle[bin][2];
+      sin_negative[bin] = angle[bin][3];
+    end
+  end
+
+  // Select and negate the four terms of Re and Im per bin (edge 6)
+  logic [BINS-1:0][PRODUCT_W-1:0] re_cos;
+  logic [BINS-1:0][PRODUCT_W-1:0] re_sin;
+  logic [BINS-1:0][PRODUCT_W-1:0] im_cos;
+  logic [BINS-1:0][PRODUCT_W-1:0] im_sin;
+
+  always_ff @(posedge lane_clk) begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      re_cos[bin] <= pick(broadcast[2*bin*GROUP_W +: GROUP_W], cos_index[bin], cos_negative[bin]);
+      re_sin[bin] <= pick(broadcast[(2*bin + 1)*GROUP_W +: GROUP_W], sin_index[bin], sin_negative[bin]);
+      im_cos[bin] <= pick(broadcast[(2*bin + 1)*GROUP_W +: GROUP_W], cos_index[bin], cos_negative[bin]);
+      im_sin[bin] <= pick(broadcast[2*bin*GROUP_W +: GROUP_W], sin_index[bin], !sin_negative[bin]);
+    end
+  end
+
+  // Add Re and Im per bin (edge 7)
+  logic signed [BIN_W-1:0] re_bin [BINS];
+  logic signed [BIN_W-1:0] im_bin [BINS];
+
+  always_ff @(posedge lane_clk) begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      re_bin[bin] <= $signed(re_cos[bin]) + $signed(re_sin[bin]);
+      im_bin[bin] <= $signed(im_cos[bin]) + $signed(im_sin[bin]);
+    end
+  end
+
+  // Sum pairs of bins (edge 8), then all four (edge 9)
+  logic signed [PAIR_W-1:0] re_pair [2];
+  logic signed [PAIR_W-1:0] im_pair [2];
+  logic signed [SUM_W-1:0] re_sum;
+  logic signed [SUM_W-1:0] im_sum;
+
+  always_ff @(posedge lane_clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      re_pair[pair] <= PAIR_W'(re_bin[2*pair]) + PAIR_W'(re_bin[2*pair + 1]);
+      im_pair[pair] <= PAIR_W'(im_bin[2*pair]) + PAIR_W'(im_bin[2*pair + 1]);
+    end
+    re_sum <= SUM_W'(re_pair[0]) + SUM_W'(re_pair[1]);
+    im_sum <= SUM_W'(im_pair[0]) + SUM_W'(im_pair[1]);
+  end
+
+  // Carry the pass tokens alongside the data (edges 6 to 9)
+  logic [9:6] first_edge;
+  logic [9:6] last_edge;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      first_edge <= '0;
+      last_edge <= '0;
+    end else begin
+      first_edge <= {first_edge[8:6], term_valid && term_first};
+      last_edge <= {last_edge[8:6], term_valid && term_last};
+    end
+  end
+
+  // Accumulate, loading the first term of a pass (edge 10)
+  logic signed [ACC_W-1:0] acc_i;
+  logic signed [ACC_W-1:0] acc_q;
+  logic signed [ACC_W-1:0] start_i;
+  logic signed [ACC_W-1:0] start_q;
+  logic signed [ACC_W-1:0] total_i;
+  logic signed [ACC_W-1:0] total_q;
+
+  assign start_i = first_edge[9] ? '0 : acc_i;
+  assign start_q = first_edge[9] ? '0 : acc_q;
+  assign total_i = start_i + ACC_W'(re_sum);
+  assign total_q = start_q + ACC_W'(im_sum);
+
+  always_ff @(posedge lane_clk) begin
+    acc_i <= total_i;
+    acc_q <= total_q;
+  end
+
+  // Hold the pass result at its last update, and shift it towards the peak search
+  logic [HOLD_W-1:0] hold;
+
+  always_ff @(posedge clk) begin
+    if (last_edge[9])
+      hold <= {total_q, total_i};
+    else if (hold_shift)
+      hold <= hold_in;
+  end
+
+  assign hold_out = hold;
+  assign pass_done = last_edge[9];
+
+  // Check that B1 tokens reach the accumulator four cycles later, unless a reset cut it short
+  assert property (@(posedge clk) disable iff (rst)
+    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |->
+    {first_edge[9], pass_done} == $past({term_valid && term_first, term_valid && term_last}, 4));
+
+  // Check that a pass's terms arrive without a gap, which the angle prediction relies on
+  assert property (@(posedge clk) disable iff (rst) term_valid && !term_last |=> term_valid);
+
+endmodule

@@ -1,0 +1,29 @@
+// Lag product bank
+
+module cde_sram_bank (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  logic [7:0] address;
+  logic       chip_enable;
+
+  // Give the write priority
+  assign address = write_enable ? write_address : read_address;
+  assign chip_enable = write_enable | read_enable;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
