@@ -1,0 +1,41 @@
+# Clevedon-CDE flow settings
+
+export DESIGN = cde
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Outline, in um
+export CORE_WIDTH = 230
+export CORE_HEIGHT = 115
+export CORE_MARGIN = 1.08
+export TARGET_UTILIZATION = 53
+
+# Macro keep-out and taps
+export MACRO_HALO = 2
+export TAP_DISTANCE = 25
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export NORTH_PIN_LAYER = M5
+export NORTH_PIN_PITCH = 0.384
+export SPECTRA_PIN_START = 20
+export RESULT_PIN_START = 200
+export WEST_PIN_LAYERS = M4 M6
+export WEST_PIN_BAND = 30
+
+# Bit-slice columns and scan
+# The columns start past the keep-out of the east banks, which end at x = 110 um.
+export SLICE_X_START = 112
+export SLICE_X_END = 215
+export SCAN_CHAINS_CLK = 8
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, scan flops go in after the floorplan, and the RVT library is read only for
+# the clock gate that the RTL instantiates.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R

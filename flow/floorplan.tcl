@@ -1,0 +1,74 @@
+# Clevedon-CDE floorplan
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# Read the netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} { read_lef $platform/lef/$macro.lef }
+read_verilog $build/synth/$::env(DESIGN).v
+link_design $::env(DESIGN)
+read_timing
+
+# Size the outline on the site and row grid
+set site_name asap7sc7p5t
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_width [expr {round(ceil($::env(CORE_WIDTH) / $site_width - 1e-6)) * $site_width}]
+set core_height [expr {round(ceil($::env(CORE_HEIGHT) / $row_height - 1e-6)) * $row_height}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Place the macros in the columns of the data flow
+# Each SRAM has its pins on one edge (west in R0), so every pair of columns faces a logic channel:
+# strip between the capture memories, term select between the banks, the ring west of the pilot memory.
+foreach {wrapper x y orientation} {
+    u_cap_x   0    0  MY
+    u_cap_y   39   0  R0
+    u_bank2   56   0  MY
+    u_bank0   56   42 MY
+    u_bank3   93   0  R0
+    u_bank1   93   42 R0
+    u_pilot   20 85.5 R0
+} {
+    set macro [get_cells $wrapper.u_macro]
+    place_macro -macro_name [get_full_name $macro] -orientation $orientation \
+        -location [list [expr {$margin + $x}] [expr {$margin + $y}]]
+}
+
+# Cut the rows around the macros and add taps
+tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -distance $::env(TAP_DISTANCE) -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Check that each macro lies in the core and clear of the others
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "[$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            error "[$inst getName] overlaps [$other getName]"
+        }
+    }
+    puts [format "%-18s %-4s x %7.3f .. %7.3f  y %7.3f .. %7.3f" [$inst getName] [$inst getOrient] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+save_stage floorplan
