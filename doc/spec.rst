@@ -166,8 +166,8 @@ Edge   Stage
 ====== =======================================================
 0      bank address register launches
 1      the SRAM captures the address, data valid about 240 ps later
-2      bank data registered
-3      term select and first adders of the constant products
+2      term select, the selected bank data registered
+3      first adders of the constant products (3t and 5t)
 4      product rounding into B0
 5      B1, one copy per group of four lanes
 6      lane select and negate

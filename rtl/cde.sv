@@ -245,7 +245,6 @@ module cde
       .term_valid  (term_valid[lane / 4]),
       .term_first  (term_first[lane / 4]),
       .term_last   (term_last[lane / 4]),
-      .sweep_start (sweep_start),
       .sweep_base  (sweep_base),
       .sweep_step  (sweep_step),
       .hold_in     (hold_chain[lane + 1]),

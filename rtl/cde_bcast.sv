@@ -25,14 +25,15 @@ module cde_bcast
   localparam int TERM_W = 16;
   localparam int WIDE_W = TERM_W + 8;
   localparam int STORED_W = TERM_W + 3 * (TERM_W - 1);
+  localparam int TRIPLE_W = TERM_W + 2;
+  localparam int QUINTUPLE_W = TERM_W + 3;
 
-  // Round a product of c/128 to nearest, ties to even
-  function automatic logic [TERM_W-1:0] round_product(input logic signed [WIDE_W-1:0] product);
-    logic signed [WIDE_W-1:0] biased;
+  // Round a product of c/128 to nearest, ties to even. The product arrives with half an output step
+  // already added, so a tie shows as seven zero bits below the result.
+  function automatic logic [TERM_W-1:0] round_biased(input logic signed [WIDE_W-1:0] biased);
     logic [TERM_W-1:0] rounded;
-    biased = product + WIDE_W'(64);
     rounded = biased[TERM_W+6:7];
-    if (product[6:0] == 7'd64)
+    if (biased[6:0] == 7'd0)
       rounded[0] = 1'b0;
     return rounded;
   endfunction
@@ -54,30 +55,46 @@ module cde_bcast
     end
   end
 
-  // Select the sweep's term from each bank word (edge 2) and delay it (edge 3)
+  // Select the sweep's term from each bank word (edge 2)
   logic [COMPONENTS-1:0][TERM_W-1:0] term;
-  logic [COMPONENTS-1:0][TERM_W-1:0] term_delay;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++)
       term[2*bank +: 2] <= sweep_dgd ? bank_data[bank][63:32] : bank_data[bank][31:0];
-    term_delay <= term;
   end
 
-  // Form the constant products by shift and add. The products by 118 and 91 always carry the
-  // term's sign and the product by 49 fits in 15 bits, so 61 bits per component are stored.
+  // Form three and five times each term (edge 3)
+  logic [COMPONENTS-1:0][TERM_W-1:0] term_delay;
+  logic [COMPONENTS-1:0][TRIPLE_W-1:0] triple;
+  logic [COMPONENTS-1:0][QUINTUPLE_W-1:0] quintuple;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COMPONENTS; k++) begin
+      term_delay[k] <= term[k];
+      triple[k] <= TRIPLE_W'($signed(term[k])) + (TRIPLE_W'($signed(term[k])) <<< 1);
+      quintuple[k] <= QUINTUPLE_W'($signed(term[k])) + (QUINTUPLE_W'($signed(term[k])) <<< 2);
+    end
+  end
+
+  // Finish each product as 128t - 10t, 96t - 5t or 48t + t, one add with the rounding half step
+  // (edge 4). The products by 118 and 91 always carry the term's sign and the product by 49 fits in
+  // 15 bits, so 61 bits per component are stored.
   logic [COMPONENTS-1:0][STORED_W-1:0] scaled;
 
   always_comb begin
     for (int k = 0; k < COMPONENTS; k++) begin
       logic signed [WIDE_W-1:0] wide;
+      logic signed [WIDE_W-1:0] wide_triple;
+      logic signed [WIDE_W-1:0] wide_quintuple;
       logic [TERM_W-1:0] times118;
       logic [TERM_W-1:0] times91;
       logic [TERM_W-1:0] times49;
       wide = WIDE_W'($signed(term_delay[k]));
-      times118 = round_product((wide <<< 7) - (wide <<< 3) - (wide <<< 1));
-      times91 = round_product((wide <<< 7) - (wide <<< 5) - (wide <<< 2) - wide);
-      times49 = round_product((wide <<< 5) + (wide <<< 4) + wide);
+      wide_triple = WIDE_W'($signed(triple[k]));
+      wide_quintuple = WIDE_W'($signed(quintuple[k]));
+      times118 = round_biased((wide <<< 7) - (wide_quintuple <<< 1) + WIDE_W'(64));
+      times91 = round_biased((wide_triple <<< 5) - wide_quintuple + WIDE_W'(64));
+      times49 = round_biased((wide_triple <<< 4) + wide + WIDE_W'(64));
       scaled[k] = {times49[TERM_W-2:0], times91[TERM_W-2:0], times118[TERM_W-2:0], term_delay[k]};
     end
   end

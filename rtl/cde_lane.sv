@@ -12,7 +12,6 @@ module cde_lane
   input  logic term_valid,
   input  logic term_first,
   input  logic term_last,
-  input  logic sweep_start,
   input  logic [SLOPE_W-1:0] sweep_base,
   input  logic [SLOPE_W-1:0] sweep_step,
   input  logic [HOLD_W-1:0] hold_in,
@@ -45,7 +44,8 @@ module cde_lane
     return negate ? -value : value;
   endfunction
 
-  // Load the first pass's slope while no term is in flight, and step it at each pass start
+  // Load the first pass's slope while no term is in flight, and step it at each pass start. Loading
+  // from the sweep inputs, rather than at sweep_start, works even while the lane clock is gated.
   logic [SLOPE_W-1:0] slope_next;
 
   always_ff @(posedge lane_clk) begin

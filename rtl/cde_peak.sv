@@ -42,27 +42,36 @@ module cde_peak
     end
   end
 
-  // Take absolute values of lane 0's result while the chain shifts
-  logic [3:1] valid_stage;
-  logic [ACC_W-1:0] abs_i;
-  logic [ACC_W-1:0] abs_q;
-  logic [ACC_W-1:0] larger;
-  logic [ACC_W-1:0] smaller;
-  logic [ACC_W-1:0] magnitude;
+  // Track the hypotheses through the magnitude stages
+  logic [4:1] valid_stage;
 
   always_ff @(posedge clk) begin
     if (rst)
       valid_stage <= '0;
     else
-      valid_stage <= {valid_stage[2:1], hold_shift};
+      valid_stage <= {valid_stage[3:1], hold_shift};
   end
 
+  // Copy lane 0's result before any arithmetic. Slice placement spreads lane 0's hold register over
+  // the core height, so its wires alone take a good share of the cycle.
+  logic [HOLD_W-1:0] hold_copy;
+
+  always_ff @(posedge clk)
+    hold_copy <= hold_in;
+
+  // Take absolute values
+  logic [ACC_W-1:0] abs_i;
+  logic [ACC_W-1:0] abs_q;
+
   always_ff @(posedge clk) begin
-    abs_i <= hold_in[ACC_W-1] ? -hold_in[ACC_W-1:0] : hold_in[ACC_W-1:0];
-    abs_q <= hold_in[HOLD_W-1] ? -hold_in[HOLD_W-1:ACC_W] : hold_in[HOLD_W-1:ACC_W];
+    abs_i <= hold_copy[ACC_W-1] ? -hold_copy[ACC_W-1:0] : hold_copy[ACC_W-1:0];
+    abs_q <= hold_copy[HOLD_W-1] ? -hold_copy[HOLD_W-1:ACC_W] : hold_copy[HOLD_W-1:ACC_W];
   end
 
   // Order the two components
+  logic [ACC_W-1:0] larger;
+  logic [ACC_W-1:0] smaller;
+
   always_ff @(posedge clk) begin
     if (abs_i > abs_q) begin
       larger <= abs_i;
@@ -74,6 +83,8 @@ module cde_peak
   end
 
   // Add half the smaller, rounded to nearest, ties to even
+  logic [ACC_W-1:0] magnitude;
+
   always_ff @(posedge clk)
     magnitude <= larger + (smaller >> 1) + ACC_W'(smaller[1] && smaller[0]);
 
@@ -86,13 +97,13 @@ module cde_peak
   logic [ACC_W-1:0] previous;
 
   assign in_range = index < (sweep_dgd ? INDEX_W'(DGD_HYPOTHESES) : INDEX_W'(CD_HYPOTHESES));
-  assign take = valid_stage[3] && in_range && (index == '0 || magnitude > best_magnitude);
+  assign take = valid_stage[4] && in_range && (index == '0 || magnitude > best_magnitude);
 
   always_ff @(posedge clk) begin
     if (sweep_start) begin
       index <= '0;
       slope <= sweep_base;
-    end else if (valid_stage[3]) begin
+    end else if (valid_stage[4]) begin
       index <= index + 1'b1;
       slope <= slope + sweep_step;
     end
@@ -100,7 +111,7 @@ module cde_peak
 
   // Keep the first strictly greatest magnitude with its neighbours
   always_ff @(posedge clk) begin
-    if (valid_stage[3])
+    if (valid_stage[4])
       previous <= magnitude;
   end
 
@@ -111,7 +122,7 @@ module cde_peak
       best_magnitude <= magnitude;
       left_magnitude <= index == '0 ? '0 : previous;
       right_magnitude <= '0;
-    end else if (valid_stage[3] && in_range && right_pending) begin
+    end else if (valid_stage[4] && in_range && right_pending) begin
       right_magnitude <= magnitude;
     end
   end
@@ -119,7 +130,7 @@ module cde_peak
   always_ff @(posedge clk) begin
     if (rst || sweep_start)
       right_pending <= 1'b0;
-    else if (valid_stage[3])
+    else if (valid_stage[4])
       right_pending <= take;
   end
 
@@ -128,7 +139,7 @@ module cde_peak
     if (rst)
       done <= 1'b0;
     else
-      done <= valid_stage[3] && index == (sweep_dgd ? INDEX_W'(DGD_LAST) : INDEX_W'(CD_LAST));
+      done <= valid_stage[4] && index == (sweep_dgd ? INDEX_W'(DGD_LAST) : INDEX_W'(CD_LAST));
   end
 
 endmodule

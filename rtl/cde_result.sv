@@ -26,68 +26,72 @@ module cde_result
 
   logic [RECORD_W-1:0]            best_record;
   logic [RECORD_W-1:0]            neighbours_record;
-  logic [DEPTH-1:0]               entry_valid;
   logic [DEPTH-1:0][RECORD_W-1:0] entry_data;
-  logic [DEPTH-1:0]               next_valid;
-  logic [DEPTH-1:0][RECORD_W-1:0] next_data;
-  logic                           take;
+  logic [1:0]                     write_pointer;
+  logic [1:0]                     read_pointer;
   logic [2:0]                     filled;
-  logic [2:0]                     kept;
+  logic [2:0]                     remaining;
   logic [2:0]                     reserved;
+  logic                           head_valid;
+  logic [RECORD_W-1:0]            head_data;
+  logic                           take;
   logic [3:0][RECORD_W-1:0]       run_records;
 
   // Form the two records of a sweep
   assign best_record = {sweep_dgd, 1'b0, run_number, best_index, best_slope, 1'b0, best_magnitude};
   assign neighbours_record = {sweep_dgd, 1'b1, run_number, 2'b00, left_magnitude, right_magnitude};
 
-  // Count the queued entries
-  always_comb begin
-    filled = 3'd0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      filled = filled + {2'b00, entry_valid[entry]};
-    end
-  end
-
+  // Count the queued records, the one on the port included
+  // res_ready reaches only the head register's enable and the pointers, since its budget leaves
+  // less than half a cycle.
   assign take = res_valid & res_ready;
-  assign kept = filled - {2'b00, take};
+  assign remaining = filled - {2'b00, take};
   assign queue_room = ({1'b0, filled} + {1'b0, reserved}) <= 4'(DEPTH - 2);
-
-  // Shift out the head and append the sweep's records
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (take) begin
-        next_valid[entry] = (entry < DEPTH - 1) ? entry_valid[(entry + 1) % DEPTH] : 1'b0;
-        next_data[entry] = entry_data[(entry + 1) % DEPTH];
-      end else begin
-        next_valid[entry] = entry_valid[entry];
-        next_data[entry] = entry_data[entry];
-      end
-      if (peak_done & (3'(entry) == kept)) begin
-        next_valid[entry] = 1'b1;
-        next_data[entry] = best_record;
-      end
-      if (peak_done & (3'(entry) == kept + 3'd1)) begin
-        next_valid[entry] = 1'b1;
-        next_data[entry] = neighbours_record;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
+      filled <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
     end else begin
-      entry_valid <= next_valid;
+      filled <= remaining + {peak_done, 1'b0};
+      if (peak_done) begin
+        write_pointer <= write_pointer + 2'd2;
+      end
+      if (take) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // Append the sweep's records
+  always_ff @(posedge clk) begin
+    if (peak_done) begin
+      entry_data[write_pointer] <= best_record;
+      entry_data[write_pointer + 2'd1] <= neighbours_record;
+    end
+  end
+
+  // Load the port register with the next record, or with a new record when the queue was empty
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (remaining != 3'd0) | peak_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_data <= next_data;
+    if (take & (remaining != 3'd0)) begin
+      head_data <= entry_data[read_pointer + 2'd1];
+    end else if (!head_valid | take) begin
+      head_data <= best_record;
+    end
   end
 
   // Offer nothing while in reset
-  assign res_valid = entry_valid[0] & !rst;
-  assign res_data = entry_data[0];
+  assign res_valid = head_valid & !rst;
+  assign res_data = head_data;
 
   // Reserve two entries for each sweep
   always_ff @(posedge clk) begin

@@ -80,18 +80,31 @@ module cde_strip (
   logic               product_last;
   logic               product_keep;
   logic [9:0]         product_bin;
-  logic signed [19:0] x_ii;
-  logic signed [19:0] x_qq;
-  logic signed [19:0] x_qi;
-  logic signed [19:0] x_iq;
-  logic signed [19:0] y_ii;
-  logic signed [19:0] y_qq;
-  logic signed [19:0] y_qi;
-  logic signed [19:0] y_iq;
-  logic signed [19:0] c_ii;
-  logic signed [19:0] c_qq;
-  logic signed [19:0] c_qi;
-  logic signed [19:0] c_iq;
+  // Each product is kept as two partial products, split at bit 5 of the late factor
+  logic signed [14:0] x_ii_high;
+  logic signed [14:0] x_qq_high;
+  logic signed [14:0] x_qi_high;
+  logic signed [14:0] x_iq_high;
+  logic signed [14:0] y_ii_high;
+  logic signed [14:0] y_qq_high;
+  logic signed [14:0] y_qi_high;
+  logic signed [14:0] y_iq_high;
+  logic signed [14:0] c_ii_high;
+  logic signed [14:0] c_qq_high;
+  logic signed [14:0] c_qi_high;
+  logic signed [14:0] c_iq_high;
+  logic signed [15:0] x_ii_low;
+  logic signed [15:0] x_qq_low;
+  logic signed [15:0] x_qi_low;
+  logic signed [15:0] x_iq_low;
+  logic signed [15:0] y_ii_low;
+  logic signed [15:0] y_qq_low;
+  logic signed [15:0] y_qi_low;
+  logic signed [15:0] y_iq_low;
+  logic signed [15:0] c_ii_low;
+  logic signed [15:0] c_qq_low;
+  logic signed [15:0] c_qi_low;
+  logic signed [15:0] c_iq_low;
 
   // Sum stage
   logic               sum_valid;
@@ -308,20 +321,34 @@ module cde_strip (
     product_bin <= strip_bin - {6'd0, lag_code, 1'b0} - 10'd2;
   end
 
-  // Multiply early by late
+  // Multiply early by the upper and lower parts of late
+  // A whole 10 x 10 product in one cycle missed timing by 21 ps after placement, so the
+  // partial products are added in the sum stage instead.
   always_ff @(posedge clk) begin
-    x_ii <= early_x_i * late_x_i;
-    x_qq <= early_x_q * late_x_q;
-    x_qi <= early_x_q * late_x_i;
-    x_iq <= early_x_i * late_x_q;
-    y_ii <= early_y_i * late_y_i;
-    y_qq <= early_y_q * late_y_q;
-    y_qi <= early_y_q * late_y_i;
-    y_iq <= early_y_i * late_y_q;
-    c_ii <= early_x_i * late_y_i;
-    c_qq <= early_x_q * late_y_q;
-    c_qi <= early_x_q * late_y_i;
-    c_iq <= early_x_i * late_y_q;
+    x_ii_high <= early_x_i * $signed(late_x_i[9:5]);
+    x_qq_high <= early_x_q * $signed(late_x_q[9:5]);
+    x_qi_high <= early_x_q * $signed(late_x_i[9:5]);
+    x_iq_high <= early_x_i * $signed(late_x_q[9:5]);
+    y_ii_high <= early_y_i * $signed(late_y_i[9:5]);
+    y_qq_high <= early_y_q * $signed(late_y_q[9:5]);
+    y_qi_high <= early_y_q * $signed(late_y_i[9:5]);
+    y_iq_high <= early_y_i * $signed(late_y_q[9:5]);
+    c_ii_high <= early_x_i * $signed(late_y_i[9:5]);
+    c_qq_high <= early_x_q * $signed(late_y_q[9:5]);
+    c_qi_high <= early_x_q * $signed(late_y_i[9:5]);
+    c_iq_high <= early_x_i * $signed(late_y_q[9:5]);
+    x_ii_low <= early_x_i * $signed({1'b0, late_x_i[4:0]});
+    x_qq_low <= early_x_q * $signed({1'b0, late_x_q[4:0]});
+    x_qi_low <= early_x_q * $signed({1'b0, late_x_i[4:0]});
+    x_iq_low <= early_x_i * $signed({1'b0, late_x_q[4:0]});
+    y_ii_low <= early_y_i * $signed({1'b0, late_y_i[4:0]});
+    y_qq_low <= early_y_q * $signed({1'b0, late_y_q[4:0]});
+    y_qi_low <= early_y_q * $signed({1'b0, late_y_i[4:0]});
+    y_iq_low <= early_y_i * $signed({1'b0, late_y_q[4:0]});
+    c_ii_low <= early_x_i * $signed({1'b0, late_y_i[4:0]});
+    c_qq_low <= early_x_q * $signed({1'b0, late_y_q[4:0]});
+    c_qi_low <= early_x_q * $signed({1'b0, late_y_i[4:0]});
+    c_iq_low <= early_x_i * $signed({1'b0, late_y_q[4:0]});
   end
 
   // Add the products
@@ -337,10 +364,12 @@ module cde_strip (
     sum_last <= product_last;
     sum_keep <= product_keep;
     sum_bin <= product_bin;
-    sum_s_i <= 22'(x_ii) + 22'(x_qq) + 22'(y_ii) + 22'(y_qq);
-    sum_s_q <= 22'(x_qi) - 22'(x_iq) + 22'(y_qi) - 22'(y_iq);
-    sum_c_i <= 21'(c_ii) + 21'(c_qq);
-    sum_c_q <= 21'(c_qi) - 21'(c_iq);
+    sum_s_i <= (22'(x_ii_high) <<< 5) + 22'(x_ii_low) + (22'(x_qq_high) <<< 5) + 22'(x_qq_low)
+             + (22'(y_ii_high) <<< 5) + 22'(y_ii_low) + (22'(y_qq_high) <<< 5) + 22'(y_qq_low);
+    sum_s_q <= (22'(x_qi_high) <<< 5) + 22'(x_qi_low) - ((22'(x_iq_high) <<< 5) + 22'(x_iq_low))
+             + (22'(y_qi_high) <<< 5) + 22'(y_qi_low) - ((22'(y_iq_high) <<< 5) + 22'(y_iq_low));
+    sum_c_i <= (21'(c_ii_high) <<< 5) + 21'(c_ii_low) + (21'(c_qq_high) <<< 5) + 21'(c_qq_low);
+    sum_c_q <= (21'(c_qi_high) <<< 5) + 21'(c_qi_low) - ((21'(c_iq_high) <<< 5) + 21'(c_iq_low));
   end
 
   // Round and clip the products
