@@ -3,7 +3,7 @@
 package cde_pkg;
 
   // Sizing
-  parameter int LANES = 8;
+  parameter int LANES = 9;
   parameter int GROUPS = (LANES + 3) / 4;
 
   // Sweeps

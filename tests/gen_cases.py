@@ -154,7 +154,8 @@ def bounds_case():
     dgd_start, dgd_step = -32 * 512, 512
     cfg = model.Config(lag_code=4, cd_start=wrap(cd_start), cd_step=cd_step,
                        dgd_start=wrap(dgd_start), dgd_step=dgd_step, runs=4)
-    targets = [(7, 0), (8, 63), (0, 37), (511, 0)]
+    # Bests at the last lane of pass 0 and the first lane of pass 1 (nine lanes), and at both ends
+    targets = [(8, 0), (9, 63), (0, 37), (511, 0)]
     pilots = random_pilots(rng)
     frames = sweep_frames(rng, cfg, pilots, cd_start, cd_step, dgd_start, dgd_step, targets)
     runs = emit("bounds", cfg, model.pilot_words(*pilots), frames)
