@@ -179,6 +179,24 @@ Edge   Stage
 Passes follow each other without a gap: the first address of pass p+1 is read in the cycle
 after the last address of pass p.
 
+Sizing
+~~~~~~
+
+LANES is 9. The hand-off sheet plans 8 lanes and accepts 6 to 10, chosen at trial synthesis
+to come nearest 50,000 cells. At the SS corner the block synthesized to 47,633 cells at 8
+lanes and 51,675 at 9, so 9 was chosen. A lane holds about 3,200 cells and 720 flops.
+
+========================= =========== ===========================================
+Figure                    LANES = 9   Derivation
+========================= =========== ===========================================
+lane groups               3           ceil(9 / 4), the last of one lane
+CD passes                 57          ceil(512 / 9), 1 hypothesis discarded
+DGD passes                8           ceil(64 / 9), 8 hypotheses discarded
+CD sweep                  14,708      57 * 256 + 116 cycles at most
+DGD sweep                 2,164       8 * 256 + 116 cycles at most
+broadcast registers       2,176       B0 and three B1 copies of 544 bits
+========================= =========== ===========================================
+
 Control
 -------
 

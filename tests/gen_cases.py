@@ -296,6 +296,28 @@ def coverage(cfg, frames, codes, result):
     return counts
 
 
+def lanes_case():
+    """Nine runs, the CD and DGD bests of run k on lane k of nine, with steps and starts that
+    set most bits of their registers."""
+    rng = np.random.default_rng(7007)
+    cd_start, cd_step = -0x15A5B, 0x00157
+    dgd_start, dgd_step = -0x02C6D, 0x0016B
+    cfg = model.Config(lag_code=1, cd_start=wrap(cd_start), cd_step=cd_step,
+                       dgd_start=wrap(dgd_start), dgd_step=dgd_step, runs=9)
+    cd_passes = [3, 11, 19, 27, 35, 43, 51, 7, 15]
+    dgd_passes = [1, 2, 3, 4, 5, 6, 0, 1, 2]
+    targets = [(9 * cd_pass + lane + 0.2, 9 * dgd_pass + lane - 0.1)
+               for lane, (cd_pass, dgd_pass) in enumerate(zip(cd_passes, dgd_passes))]
+    pilots = random_pilots(rng)
+    frames = sweep_frames(rng, cfg, pilots, cd_start, cd_step, dgd_start, dgd_step, targets)
+    runs = emit("lanes", cfg, model.pilot_words(*pilots), frames)
+    check_clear_peaks("lanes", runs)
+    check_inside("lanes", runs)
+    for lane, result in enumerate(runs):
+        assert result.cd.index % 9 == lane and result.dgd.index % 9 == lane, f"lanes run {lane}"
+    return runs
+
+
 def saturate_case():
     rng = np.random.default_rng(6006)
     cfg = model.Config(lag_code=6, cd_start=0, cd_step=0x00C40, dgd_start=0, dgd_step=0x01A40)
@@ -323,6 +345,7 @@ def main():
     bounds_case()
     lastbins_case()
     cddgd_case()
+    lanes_case()
     size = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     assert size < 2 * 1024 * 1024
     print(f"cases written to {CASES.relative_to(ROOT)}: {size // 1024} KiB"
