@@ -64,7 +64,8 @@ resets. Hold each low for at least four cycles of its own clock, with that clock
    * - ``rst_n``
      - the beat sampled on the fourth rising edge of ``clk`` after ``rst_n`` rises
      - aborts the run in progress and any start, empties the result queue, disarms capture,
-       and clears the core's busy, final and done levels. ``res_valid`` is low while it is
+       and clears the core's busy level and done request. The final level is kept (see
+       `Run completion and the ring's records`_). ``res_valid`` is low while it is
        asserted. The ring's registers, its copy of the records and the pilot memory keep
        their contents. After the release the core ignores a start request for 64 cycles
        (see `Start`_).
@@ -230,8 +231,9 @@ its own, raises busy and arms capture. PENDING clears when the ring sees BUSY. B
 high through every run of the start and falls 32 ``clk`` cycles after the last run's
 records have been handed to the ring.
 
-A CONTROL write while PENDING or BUSY is refused in full. If it had START set,
-``ERROR.START_IGNORED`` is set too, and the response has REFUSED set.
+A CONTROL write while PENDING or BUSY is refused in full, like any config write, so
+``ERROR.REFUSED`` is set and the response has REFUSED set. If it had START set,
+``ERROR.START_IGNORED`` is set as well.
 
 After a core reset, busy stays low and the start request is ignored for 64 ``clk``
 cycles, so that the ring can withdraw a request whose acknowledge it saw before the reset.

@@ -233,24 +233,32 @@ module cde_ring
   assign payload_out = (access_active & !access_write) ? read_value : in_data;
 
   // Send the flit on
+  // The output is gated by the reset as well, so that it falls on the edge where the synchronised
+  // reset asserts and not one edge later.
+  logic flit_valid;
+  logic flit_sop;
+
   always_ff @(posedge ring_clk) begin
     if (rst) begin
-      ring_out_valid <= 1'b0;
-      ring_out_sop <= 1'b0;
+      flit_valid <= 1'b0;
+      flit_sop <= 1'b0;
       ring_out_data <= 16'h0000;
     end else if (header_forward) begin
-      ring_out_valid <= 1'b1;
-      ring_out_sop <= 1'b1;
+      flit_valid <= 1'b1;
+      flit_sop <= 1'b1;
       ring_out_data <= header_out;
     end else if (payload_forward) begin
-      ring_out_valid <= 1'b1;
-      ring_out_sop <= 1'b0;
+      flit_valid <= 1'b1;
+      flit_sop <= 1'b0;
       ring_out_data <= payload_out;
     end else begin
-      ring_out_valid <= 1'b0;
-      ring_out_sop <= 1'b0;
+      flit_valid <= 1'b0;
+      flit_sop <= 1'b0;
     end
   end
+
+  assign ring_out_valid = flit_valid & !rst;
+  assign ring_out_sop = flit_sop & !rst;
 
   // Write the configuration registers
   always_ff @(posedge ring_clk) begin
