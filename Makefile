@@ -25,11 +25,15 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place image check FORCE
+.PHONY: synth floorplan place image check cts route eco final views signoff FORCE
 synth: $(FLOW_BUILD)/synth/$(DESIGN).v
 floorplan: $(FLOW_BUILD)/pdn/$(DESIGN).odb
 place: $(FLOW_BUILD)/report.txt
 image: $(FLOW_BUILD)/$(DESIGN).png
+cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
+route: $(FLOW_BUILD)/route/$(DESIGN).odb
+eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
+final: $(FLOW_BUILD)/final/$(DESIGN).gds $(FLOW_BUILD)/final/$(DESIGN).png
 check: $(FLOW_BUILD)/scan_stitch/$(DESIGN).odb
 	python3 flow/check_floorplan.py $(FLOW_BUILD)
 
@@ -62,8 +66,14 @@ $(eval $(call stage,pdn,$(call odb,scan_swap)))
 $(eval $(call stage,slice,$(call odb,pdn)))
 $(eval $(call stage,global_place,$(call odb,slice)))
 $(eval $(call stage,scan_stitch,$(call odb,global_place)))
+$(eval $(call stage,cts,$(call odb,scan_stitch)))
+$(eval $(call stage,route,$(call odb,cts)))
+$(eval $(call stage,eco,$(call odb,route)))
+$(eval $(call stage,final,$(call odb,eco)))
 
 $(FLOW_BUILD)/scan_stitch/$(DESIGN).def $(FLOW_BUILD)/scan_stitch/$(DESIGN).v: $(call odb,scan_stitch)
+FINAL_FILES := $(addprefix $(FLOW_BUILD)/final/$(DESIGN),.def .v .lef _slow.spef _fast.spef)
+$(FINAL_FILES): $(call odb,final)
 
 # Placed timing and density at the slow corner
 $(FLOW_BUILD)/report.sha: FORCE | $(call odb,scan_stitch)
@@ -77,5 +87,63 @@ $(FLOW_BUILD)/image.sha: FORCE | $(call odb,scan_stitch)
 	@$(call hash,flow/image.tcl $(FLOW_BUILD)/scan_stitch/$(DESIGN).def)
 
 $(FLOW_BUILD)/$(DESIGN).png: $(FLOW_BUILD)/image.sha | $(call odb,scan_stitch)
-	IMAGE_DEF=$(FLOW_BUILD)/scan_stitch/$(DESIGN).def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(FLOW_BUILD)/scan_stitch/$(DESIGN).def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/image.tcl
+
+# Layout picture of the routed design, at a quarter of the placed one's resolution
+$(FLOW_BUILD)/final/$(DESIGN).png: $(FLOW_BUILD)/final/$(DESIGN).def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/image.tcl
+
+# GDS of the final layout, merged with the cells' layouts
+# The SRAMs have no layout in the kit, so they stay empty cells with their pins.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(call odb,final)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(@D)
+
+$(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
+# Hand-off views: abstract, netlist, parasitics, and timing and constraints at each corner
+VIEWS := $(FLOW_BUILD)/views
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _slow.spef _fast.spef)
+views: $(VIEW_COPIES) $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+$(VIEW_COPIES): $(VIEWS)/%: $(FLOW_BUILD)/final/%
+	mkdir -p $(@D) && cp $< $@
+
+# The views' constraints leave out the port drivers, whose cell would count into every arc.
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D) && sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/inputs.sha: FORCE | $(call odb,final)
+	@$(call hash,flow/views.tcl flow/setup.tcl flow/config.mk $(SDC) $(call odb,final))
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha $(VIEWS)/sdc/cde_func.sdc $(VIEWS)/sdc/cde_common.sdc | $(FINAL_FILES)
+	time env VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS)/$*.log
+
+# Whole sign-off run
+signoff: $(FLOW_BUILD)/final/$(DESIGN).gds
+	signoff run signoff/cde.toml
+
+# Checks of the targets that sign-off does not measure, on the latest outputs of the flow
+CHECKS := scan_shift x_after_reset slvt_ratio slice_sites
+.PHONY: checks $(CHECKS)
+
+checks:
+	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "all checks passed"
+
+# CHECK_ARGS can name another input, such as a netlist or a DEF of your own.
+scan_shift x_after_reset:
+	SIMULATION="$(CHECK_SIMULATION)" python3 signoff/checks/$@.py $(CHECK_ARGS)
+
+slvt_ratio slice_sites:
+	python3 signoff/checks/$@.py $(CHECK_ARGS)

@@ -301,3 +301,60 @@ the free clock, so they share one balanced branch of the tree.
 
 The crossings of `Crossings`_ are bounded by maximum delays of one destination period and
 cut for hold. The asynchronous resets enter their synchronisers only.
+
+Floorplan
+---------
+
+The block is a rectangle of 232.2 x 117.18 um, long edge north, with a core of
+230.04 x 115.02 um (426 rows) and a margin of 1.08 um. Data flow west to east, and every
+macro faces a logic channel of about 20 um with its pins, which leaves room for the hold
+buffers that the macro pins need.
+
+================== ================================================================
+x in the core (um) Contents
+================== ================================================================
+0 to 17            ``u_cap_x``, MY (pins east), on the south and west core edges
+17 to 39           pilot strip and lag products, between the capture memories' pins
+39 to 56           ``u_cap_y``, R0 (pins west)
+56 to 73           ``u_bank0`` above ``u_bank2``, MY (pins east)
+73 to 93           term select and constant products, between the bank pins
+93 to 110          ``u_bank1`` above ``u_bank3``, R0 (pins west)
+112 to 215         B0, then the three lane groups as bit-slice columns, lane 8 in the
+                   west and lane 0 in the east, each group's B1 at its centre
+215 to 230         peak search and result queue, under the result pins
+================== ================================================================
+
+The band above the macros (y 85 to 115 um) holds the ring node, the reset synchronisers
+and ``u_pilot`` (R0) at its west end, and the spectra input registers under their pins.
+The upper banks stand 0.96 um (20 M4 tracks) above the lower ones, so that the lowest read
+pin of an upper bank can be reached. The ring node and the peak and result units are held
+in exclusive regions, since without them the placer drew both towards the middle.
+
+Bit-slice placement puts bit n of every broadcast and lane register at one height, and
+gives each slice rows in proportion to its flops. The registers are placed at computed
+sites and fixed before global placement, and stay within 1 um of them to the routed
+database.
+
+The north pins run west to east as ``spec_valid``, ``spec_sof``, ``spec_data[0]`` to
+``spec_data[255]``, ``res_ready``, ``res_valid``, ``res_data[0]`` to ``res_data[63]``, on
+M5 at a pitch of 0.384 um (eight tracks), the spectra group from x = 20 um and the result
+group from x = 200 um. The 59 west pins sit on M4 and M6 in the upper 30 um of the west
+edge. Signals route on M2 to M7, and M8 and M9 carry only power.
+
+The outline follows from the area at 53% starting utilization: the standard cells after the
+scan swap, the taps and the macros (5,852 um2) over the core area.
+
+Power
+-----
+
+The grid has M1 and M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, 0.544 um M7 straps
+at 10.8 um, and 1.6 um M8 and M9 straps. The M9 straps are the block's power pins. The
+block is fed from the chip's bumps, VDD and VSS each on a 50 um pitch and 25 um apart, and
+the M9 straps lie on that grid (VDD at x = 12.5 + 50k um, VSS at 37.5 + 50k um), so the block
+must be placed on it. The static drop is checked with feed points on the M9 straps under each
+16 um pad. The limit is 3% per rail for the block, and the chip's own drop above M9 comes on
+top.
+
+Macro power is the hand-off sheet's estimate, since the abstracts carry none: 4 mW for each
+256x128, 2.5 mW for each 256x64 and 1 mW for the 64x64, 19 mW in all. The clock pins of about
+13,000 flops take about 10 mW, so the block is expected at up to 65 mW.

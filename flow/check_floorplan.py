@@ -118,6 +118,29 @@ def trace_chain(chain, nets, components, masters):
     return order, False
 
 
+def slice_offsets(sites_path, components):
+    """Give each slice register's distance from its site in um, |dx| + |dy|, or None where it is missing."""
+    offsets = {}
+    for line in Path(sites_path).read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        name, x, y, _ = line.split("\t")
+        name = name.replace("\\", "")
+        place = components.get(name)
+        offsets[name] = None if place is None else abs(place[2] - float(x)) + abs(place[3] - float(y))
+    return offsets
+
+
+def check_slice_sites(result, sites_path, components):
+    """Check that every slice register lies within 1 um of its site; return the names of those that don't."""
+    offsets = slice_offsets(sites_path, components)
+    moved = [name for name, offset in offsets.items() if offset is None or offset > 1.0]
+    placed = [offset for offset in offsets.values() if offset is not None]
+    result.check("slice registers within 1 um of their sites", bool(offsets) and not moved,
+                 f"{len(offsets) - len(moved)} of {len(offsets)}, largest offset {max(placed, default=0):.3f} um")
+    return moved
+
+
 def main():
     build = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
     root = Path(__file__).resolve().parent
@@ -185,13 +208,7 @@ def main():
     result.check("no cell on a macro", overlaps == 0, f"{overlaps} cells overlap a macro")
 
     # Slice registers stay at the sites that the slice placement wrote
-    sites = [line.split("\t") for line in (build / "slice" / "sites.tsv").read_text().splitlines()
-             if not line.startswith("#")]
-    sites = [(name.replace("\\", ""), x, y, orient) for name, x, y, orient in sites]
-    moved = [name for name, x, y, _ in sites
-             if name not in components or abs(components[name][2] - float(x)) + abs(components[name][3] - float(y)) > 1.0]
-    result.check("slice registers within 1 um of their sites", sites and not moved,
-                 f"{len(sites) - len(moved)} of {len(sites)}")
+    check_slice_sites(result, build / "slice" / "sites.tsv", components)
 
     # Pins: north in the neighbours' order on one layer at a fixed pitch, west in the upper band
     north = ["spec_valid", "spec_sof"] + [f"spec_data[{n}]" for n in range(256)]

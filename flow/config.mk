@@ -39,3 +39,18 @@ export PLACE_DENSITY = 0.62
 # DFFHQx4 has no scan twin, scan flops go in after the floorplan, and the RVT library is read only for
 # the clock gate that the RTL instantiates.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# Clock tree
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 50
+
+# Repair
+export HOLD_MARGIN = 10
+
+# Routing
+export ROUTING_ADJUSTMENT = 0.25
+
+# Fill, in each threshold flavour that the rows hold
+export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

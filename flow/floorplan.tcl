@@ -32,14 +32,16 @@ source $platform/openRoad/make_tracks.tcl
 # Place the macros in the columns of the data flow
 # Each SRAM has its pins on one edge (west in R0), so every pair of columns faces a logic channel:
 # strip between the capture memories, term select between the banks, the ring west of the pilot memory.
+# The upper banks stand 0.96 um (20 M4 tracks) clear of the lower ones: abutted, their lowest read
+# pin sat against the lower bank's edge and the router could not reach it without a short.
 foreach {wrapper x y orientation} {
-    u_cap_x   0    0  MY
-    u_cap_y   39   0  R0
-    u_bank2   56   0  MY
-    u_bank0   56   42 MY
-    u_bank3   93   0  R0
-    u_bank1   93   42 R0
-    u_pilot   20 85.5 R0
+    u_cap_x   0    0     MY
+    u_cap_y   39   0     R0
+    u_bank2   56   0     MY
+    u_bank0   56   42.96 MY
+    u_bank3   93   0     R0
+    u_bank1   93   42.96 R0
+    u_pilot   20   85.5  R0
 } {
     set macro [get_cells $wrapper.u_macro]
     place_macro -macro_name [get_full_name $macro] -orientation $orientation \

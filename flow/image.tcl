@@ -7,6 +7,6 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} { read_lef $pla
 read_def $::env(IMAGE_DEF)
 
 # Draw the cells, macros and pins, without the supply straps that would hide them
-save_image -resolution 0.1 \
+save_image -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)

@@ -106,7 +106,38 @@ foreach inst [dict get $flops ring_clk] {
         if {[dict get $domain $other] eq "clk"} { dict set first_stage $inst 1 }
     }
 }
-puts "[dict size $first_stage] flops take a crossing or a reset port"
+
+# Follow each synchroniser through its later stages
+# A stage whose output reaches exactly one flop, through buffers and inverters alone, is not the last,
+# so that flop is a stage too. Sign-off lets no stage but the last drive a scan output.
+proc wire_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend loads {*}[wire_loads [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set front [dict keys $first_stage]
+while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+        set loads [wire_loads [[$inst findITerm QN] getNet]]
+        if {[llength $loads] != 1} continue
+        set load [[lindex $loads 0] getInst]
+        if {[string match SDFH* [[$load getMaster] getName]] && ![dict exists $first_stage $load]} {
+            dict set first_stage $load 1
+            lappend next $load
+        }
+    }
+    set front $next
+}
+puts "[dict size $first_stage] flops take a crossing or a reset port, or follow one in its synchroniser"
 
 # Order a set of flops along a U: east along the lower half, back west along the upper half
 proc u_order {insts} {

@@ -4,14 +4,22 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 
-# Read the slow corner: LVT and SLVT cells, the RVT clock gate and the SRAM views
+# Read each corner: LVT and SLVT cells, the RVT clock gate and the SRAM views
+# Stages from the clock tree on set corners to {slow fast} before this file. The SRAM views are
+# typical only, so both corners read the same ones.
+if {![info exists corners]} { set corners {slow} }
+if {[llength $corners] > 1} { define_corners {*}$corners }
 set libs $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-    foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] { read_liberty $lib }
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+foreach corner $corners {
+    set pvt [dict get {slow SS fast FF} $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT} {
+        foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${pvt}_nldm_*.lib.gz] { read_liberty {*}$scope $lib }
+        read_liberty {*}$scope $libs/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    }
+    read_liberty {*}$scope $libs/asap7sc7p5t_SEQ_RVT_${pvt}_nldm_220123.lib
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} { read_liberty {*}$scope $libs/$macro.lib }
 }
-read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} { read_liberty $libs/$macro.lib }
 
 # Open a stage's database with the functional constraints
 proc open_stage {stage} {
@@ -23,6 +31,61 @@ proc read_timing {} {
     read_sdc $::env(SDC_FILE)
     source $::platform/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Time a built tree
+# With the flag set, the SDC propagates the clocks and counts the port budgets from the registers'
+# mean arrival, so parasitics must be in place first. scan_en is then left free, so that repair sees
+# the shift paths (SE high, every clock gate open) together with the functional ones.
+proc follow_tree {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Report the worst and total negative slack of setup and hold at each corner
+proc report_corners {} {
+    foreach corner $::corners {
+        set line "timing $corner"
+        foreach {check side} {setup max hold min} {
+            set worst ""
+            foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            set total 0
+            foreach end [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+                set total [expr {$total + [get_property $end slack]}]
+            }
+            append line [format " %s_wns %.1f %s_tns %.1f" $check $worst $check $total]
+        }
+        puts $line
+    }
+}
+
+# Report the worst slew at the registers' clock pins, macros included
+proc report_clock_slew {} {
+    set worst 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+            set where [get_full_name $pin]
+        }
+    }
+    puts [format "clock slew %.1f ps at %s" $worst $where]
+}
+
+# Report the area of the standard cells, without taps and fillers
+proc report_cell_area {} {
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    puts [format "cell area %.1f um2" $area]
 }
 
 # Save a stage as database and DEF

@@ -1,0 +1,175 @@
+# Clevedon-CDE clock tree and repair
+
+set corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+open_stage scan_stitch
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Estimate clock wires on M5, where the tree is routed
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Take the SRAMs' clock pins off the clock nets
+# The tree builder would give the macros a tree of their own, clocked well before the registers, so
+# they join the register tree once it is built.
+set clock_ports {clk ring_clk}
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $clock_ports} {
+                lappend macro_clocks $iterm [$bterm getName]
+                $iterm disconnect
+            }
+        }
+    }
+}
+puts "took [expr {[llength $macro_clocks] / 2}] SRAM clock pins off the clock nets"
+
+# Put a buffer on every data port, as sign-off asks
+buffer_ports
+
+# Place each clock gate at the centre of its registers
+# The gate is then the root of a compact branch, and the trunk above it is balanced against the free branches.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    $inst setPlacementStatus PLACED
+    lappend gates $inst
+    puts [format "%-45s %5d registers, placed at %.1f, %.1f um" [$inst getName] $loads \
+        [ord::dbu_to_microns [expr {$sum_x / $loads}]] [ord::dbu_to_microns [expr {$sum_y / $loads}]]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Build the trees of clk and ring_clk
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+# Find the port that clocks a net through the tree's buffers, or nothing behind a clock gate
+proc clock_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Collect the leaf buffers of the free branches, which drive registers
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [clock_source $net]
+    if {$source ne ""} { dict set leaves $net [list $source [$driver getInst]] }
+}
+
+# Hang each SRAM clock pin on the register tree
+# A macro's clock pin loads a leaf as much as its 30 registers do, so each pin gets a buffer of its
+# own, fed from the same net as the nearest leaf buffer of its clock and of that buffer's size.
+set count 0
+foreach {iterm port} $macro_clocks {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set best ""
+    dict for {net found} $leaves {
+        lassign $found source driver
+        if {$source ne $port} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no leaf buffer of $port for [[$iterm getInst] getName]" }
+    set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$count]
+    set net [odb::dbNet_create $block macro_clock_net_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s on its own buffer, fed beside %s %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr count
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Time the tree
+follow_tree
+report_clock_skew
+report_clock_latency
+
+# Report how far the port registers lie from the mean arrival of each clock
+proc report_port_skew {} {
+    set inputs [get_ports {spec_* res_ready ring_in_* scan_in*}]
+    set outputs [get_ports {res_valid res_data* ring_out_* scan_out*}]
+    set at_ports {}
+    foreach pin [get_fanout -from $inputs -endpoints_only] { dict set at_ports [get_full_name [$pin instance]] 1 }
+    foreach pin [get_fanin -to $outputs -startpoints_only] { dict set at_ports [get_full_name [$pin instance]] 1 }
+    foreach clock {clk ring_clk} {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set mean [::clock_arrival::mean $pins]
+            set worst 0
+            set count 0
+            dict for {pin time} $pins {
+                if {![dict exists $at_ports [get_full_name [$pin instance]]]} continue
+                incr count
+                if {abs($time - $mean) >= abs($worst)} {
+                    set worst [expr {$time - $mean}]
+                    set where [get_full_name $pin]
+                }
+            }
+            puts [format "port skew %-8s %-5s mean %6.1f ps, %4d port registers, worst %+6.1f ps at %s" \
+                $clock $corner $mean $count $worst $where]
+        }
+    }
+}
+report_port_skew
+
+# Repair limits, setup and hold at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_corners
+report_clock_slew
+report_cell_area
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_port_skew
+report_design_area
+
+save_stage cts
