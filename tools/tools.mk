@@ -35,3 +35,6 @@ equiv: $(FLOW_BUILD)/scan_stitch/$(DESIGN).v
 sim:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 	    while read -r args; do poppy sim --top $(BENCH_TOP) --seed 1 $(RTL) $(BENCH) $$args || exit 1; done
+
+# Four-state simulation of a check's bench in signoff/checks: the bench's top follows, then its sources and plusargs
+CHECK_SIMULATION = poppy sim --seed 1 --threads 1 --build-threads 4 -nospecify --top
