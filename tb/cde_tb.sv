@@ -283,94 +283,6 @@ module cde_tb;
     ring_expect[2'(ring_cycle + 3)] = next;
   end
 
-  task automatic wait_slot(input int slot, input string what);
-    int edges;
-    edges = 0;
-    while (!slot_done[slot]) begin
-      @(posedge ring_clk);
-      edges++;
-      if (edges > 400) fail($sformatf("no ring response to %s", what));
-    end
-  endtask
-
-  // Wait until every queued flit has left or been dropped
-  task automatic ring_quiet();
-    while (ring_queue.size() != 0) @(posedge ring_clk);
-    repeat (4) @(posedge ring_clk);
-  endtask
-
-  // Return just after a ring edge, so that the next flit queued is sampled two edges later
-  task automatic ring_align();
-    @(posedge ring_clk);
-    #1;
-  endtask
-
-  // Queue a read whose header and data flit pass the node
-  function automatic int post_read(input bit [7:0] address);
-    int slot;
-    slot = alloc_slot();
-    ring_queue.push_back(passing_flit(1'b1, header(1'b0, 1'b0, 1'b0, 5'd0, address),
-                                      header(1'b0, 1'b1, 1'b0, 5'd0, address), 16'hFFFF, -1));
-    ring_queue.push_back(passing_flit(1'b0, 16'($urandom), 16'h0000, 16'h0000, slot));
-    return slot;
-  endfunction
-
-  // Queue a write; refused is 0 or 1 when it is known and -1 when either is allowed
-  function automatic int post_write(input bit [7:0] address, input bit [15:0] value, input int refused);
-    int slot;
-    bit [15:0] mask;
-    slot = alloc_slot();
-    mask = (refused < 0) ? 16'hDFFF : 16'hFFFF;
-    ring_queue.push_back(passing_flit(1'b1, header(1'b1, 1'b0, 1'b0, 5'd0, address),
-                                      header(1'b1, 1'b1, refused == 1, 5'd0, address), mask, slot));
-    ring_queue.push_back(passing_flit(1'b0, value, value, 16'hFFFF, -1));
-    return slot;
-  endfunction
-
-  task automatic ring_read(input bit [7:0] address, output bit [15:0] value);
-    int slot;
-    slot = post_read(address);
-    wait_slot(slot, $sformatf("the read of 0x%02h", address));
-    value = slot_data[slot];
-  endtask
-
-  task automatic ring_write(input bit [7:0] address, input bit [15:0] value, input int refused);
-    int slot;
-    slot = post_write(address, value, refused);
-    wait_slot(slot, $sformatf("the write of 0x%02h", address));
-  endtask
-
-  task automatic expect_register(input bit [7:0] address, input bit [15:0] value, input string what);
-    bit [15:0] got;
-    ring_read(address, got);
-    if (got !== value) fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, address, got, value));
-  endtask
-
-  task automatic read_status(output bit [15:0] status);
-    ring_read(REG_STATUS, status);
-  endtask
-
-  // Read the ring's copy of the records, again if COPIES moved during the reads
-  task automatic read_records(output bit [63:0] records [4], output bit [15:0] status);
-    int slots [18];
-    bit [15:0] opening;
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      slots[0] = post_read(REG_STATUS);
-      for (int i = 0; i < 16; i++) slots[i+1] = post_read(REG_RECORD + 8'(i));
-      slots[17] = post_read(REG_STATUS);
-      for (int i = 0; i < 18; i++) wait_slot(slots[i], "a RECORD read");
-      opening = slot_data[slots[0]];
-      status = slot_data[slots[17]];
-      for (int r = 0; r < 4; r++) begin
-        for (int w = 0; w < 4; w++) records[r][16*w +: 16] = slot_data[slots[1 + 4*r + w]];
-      end
-      if (opening[15:8] == status[15:8]) return;
-      note($sformatf("COPIES moved from %0d to %0d during the RECORD reads, reading again",
-                     opening[15:8], status[15:8]));
-    end
-    fail("COPIES kept moving during eight RECORD read attempts");
-  endtask
-
   // Core clock side
   typedef struct {
     bit [63:0] data;
@@ -453,110 +365,12 @@ module cde_tb;
     res_ready <= next_ready;
   end
 
-  // Spectra source
-  bit stream_stop = 1'b0;
-
-  task automatic spec_idle();
-    spec_valid <= 1'b0;
-    spec_sof <= 1'($urandom);
-    spec_data <= {8{$urandom}};
-    spec_last <= 1'b0;
-  endtask
-
-  task automatic spec_beat(input int frame, input int beat, input bit sof);
-    spec_valid <= 1'b1;
-    spec_sof <= sof;
-    spec_data <= case_frames[frame*256 + beat];
-    spec_last <= beat == 255;
-  endtask
-
-  // A beat of an inverted frame, which no run may use
-  task automatic decoy_beat(input int frame, input int beat);
-    spec_valid <= 1'b1;
-    spec_sof <= beat == 0;
-    spec_data <= ~case_frames[frame*256 + beat];
-    spec_last <= 1'b0;
-  endtask
-
-  // Drive beats first to first+count-1 of a frame and leave the last one on the port
-  task automatic send_beats(input int frame, input int first, input int count, input int gaps);
-    for (int beat = first; beat < first + count; beat++) begin
-      while (gaps > 0 && $urandom_range(99) < gaps) begin
-        @(posedge clk);
-        spec_idle();
-      end
-      @(posedge clk);
-      spec_beat(frame, beat, beat == 0);
-    end
-  endtask
-
-  task automatic spec_end();
-    @(posedge clk);
-    spec_idle();
-  endtask
-
-  task automatic send_frame(input int frame, input int gaps);
-    note($sformatf("sending frame %0d", frame));
-    send_beats(frame, 0, 256, gaps);
-    spec_end();
-  endtask
-
-  // Send a frame and an inverted copy right behind it, while the strip still reads the first
-  task automatic send_frame_and_decoy(input int frame, input int gaps);
-    note($sformatf("sending frame %0d and an inverted copy behind it", frame));
-    send_beats(frame, 0, 256, gaps);
-    for (int beat = 0; beat < 256; beat++) begin
-      while (gaps > 0 && $urandom_range(99) < gaps) begin
-        @(posedge clk);
-        spec_idle();
-      end
-      @(posedge clk);
-      decoy_beat(frame, beat);
-    end
-    spec_end();
-  endtask
-
-  // Start a frame 32 cycles after the node sampled BUSY
-  // The STATUS response comes back two ring cycles (20 clk cycles) after the flit that sampled it.
-  task automatic wait_armed();
-    wait_cycles(13);
-  endtask
-
-  // Stream frames back to back, cycling through the case, until stream_stop
-  task automatic stream_frames(input int frame_count);
-    int frame;
-    frame = 0;
-    stream_stop = 1'b0;
-    forever begin
-      for (int beat = 0; beat < 256; beat++) begin
-        if (stream_stop) begin
-          spec_end();
-          return;
-        end
-        @(posedge clk);
-        spec_beat(frame, beat, beat == 0);
-      end
-      frame = (frame + 1) % frame_count;
-    end
-  endtask
-
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
 
   task automatic wait_until_cycle(input int cycle);
     while (core_cycle < cycle) @(posedge clk);
-  endtask
-
-  task automatic wait_records(input int count, input int timeout, input string what);
-    int limit;
-    limit = core_cycle + timeout;
-    while (received.size() < count) begin
-      @(posedge clk);
-      if (core_cycle > limit)
-        fail($sformatf("%s: %0d of %0d records arrived within %0d core cycles",
-                       what, received.size(), count, timeout));
-    end
   endtask
 
   // Cycles of one run from the last beat of its frame, with a wide margin
@@ -580,77 +394,6 @@ module cde_tb;
     endcase
   endfunction
 
-  // Compare the four records of a run on the result port
-  task automatic check_run(input int index, input int run, input int frame, input string what);
-    for (int part = 0; part < 4; part++) begin
-      if (received[index+part].data !== expected_record(frame, run, part))
-        fail($sformatf("%s run %0d: %s record %h taken at core cycle %0d, expected %h",
-                       what, run, record_name(part), received[index+part].data,
-                       received[index+part].taken, expected_record(frame, run, part)));
-    end
-    note($sformatf("%s run %0d: four records match frame %0d", what, run, frame));
-  endtask
-
-  // Find the frame whose records the run gave, when frames were streamed
-  task automatic check_run_any(input int index, input int run, input int frame_count, input string what,
-                               output int frame);
-    frame = -1;
-    for (int candidate = 0; candidate < frame_count && frame < 0; candidate++) begin
-      bit same;
-      same = 1'b1;
-      for (int part = 0; part < 4; part++)
-        if (received[index+part].data !== expected_record(candidate, run, part)) same = 1'b0;
-      if (same) frame = candidate;
-    end
-    if (frame < 0)
-      fail($sformatf("%s run %0d: records %h %h %h %h match no single complete frame", what, run,
-                     received[index].data, received[index+1].data, received[index+2].data,
-                     received[index+3].data));
-    note($sformatf("%s run %0d: four records match frame %0d", what, run, frame));
-  endtask
-
-  task automatic check_ring_records(input bit [63:0] records [4], input int run, input int frame,
-                                    input string what);
-    for (int part = 0; part < 4; part++) begin
-      if (records[part] !== expected_record(frame, run, part))
-        fail($sformatf("%s: RECORD %0d reads %h, expected %h", what, part, records[part],
-                       expected_record(frame, run, part)));
-    end
-  endtask
-
-  // Register checks
-  task automatic check_identity();
-    bit [15:0] value;
-    expect_register(REG_ID, ID_VALUE, "ID");
-    ring_read(REG_PARAM, value);
-    if (value[15:4] != 0 || value[3:0] == 0) fail($sformatf("PARAM reads %h", value));
-    lanes = int'(value[3:0]);
-    cd_passes = (512 + lanes - 1) / lanes;
-    dgd_passes = (64 + lanes - 1) / lanes;
-    note($sformatf("LANES %0d, %0d CD passes, %0d DGD passes", lanes, cd_passes, dgd_passes));
-  endtask
-
-  task automatic check_defaults(input string what);
-    int slots [$];
-    bit [7:0] addresses [$];
-    bit [15:0] value;
-    for (int a = 2; a <= 8'h12; a++) addresses.push_back(8'(a));
-    for (int a = 0; a < 16; a++) addresses.push_back(REG_RECORD + 8'(a));
-    addresses.push_back(8'h13);
-    addresses.push_back(8'h1F);
-    addresses.push_back(8'h30);
-    addresses.push_back(8'h80);
-    addresses.push_back(8'hFF);
-    foreach (addresses[i]) slots.push_back(post_read(addresses[i]));
-    foreach (addresses[i]) begin
-      wait_slot(slots[i], "a default read");
-      value = slot_data[slots[i]];
-      if (value !== (addresses[i] == REG_LAG ? 16'h0003 : 16'h0000))
-        fail($sformatf("%s: register 0x%02h reads %h, not its default", what, addresses[i], value));
-    end
-    note($sformatf("%s: ring registers hold their defaults", what));
-  endtask
-
   function automatic bit [15:0] field_mask(input bit [7:0] address);
     case (address)
       REG_CONTROL: return 16'h00F0;
@@ -661,118 +404,397 @@ module cde_tb;
     endcase
   endfunction
 
-  // Load the pilot table unless the memory already holds it
-  task automatic load_pilot();
-    bit same;
-    same = pilot_loaded;
-    for (int w = 0; w < 64; w++) if (loaded_pilot[w] !== case_pilot[w]) same = 1'b0;
-    if (same) begin
-      note("pilot memory already holds this table");
-      return;
-    end
-    void'(post_write(REG_PILOT_ADDR, 16'h0000, 0));
-    for (int w = 0; w < 64; w++) begin
-      for (int i = 0; i < 4; i++) void'(post_write(REG_PILOT_DATA0 + 8'(i), case_pilot[w][16*i +: 16], 0));
-    end
-    ring_quiet();
-    expect_register(REG_PILOT_ADDR, 16'h0000, "PILOT_ADDR after 64 words");
-    expect_register(REG_PILOT_DATA3, case_pilot[63][63:48], "PILOT_DATA3 after 64 words");
-    for (int w = 0; w < 64; w++) loaded_pilot[w] = case_pilot[w];
-    pilot_loaded = 1'b1;
-    note("pilot table written");
-  endtask
+  // Ring host
+  class ring_host;
 
-  task automatic write_config();
-    int slots [$];
-    for (int i = 1; i < 10; i++) void'(post_write(REG_CONTROL + 8'(i), case_config[i], 0));
-    for (int i = 1; i < 10; i++) slots.push_back(post_read(REG_CONTROL + 8'(i)));
-    for (int i = 1; i < 10; i++) begin
-      bit [7:0] address;
-      address = REG_CONTROL + 8'(i);
-      wait_slot(slots[i-1], "a config read");
-      if (slot_data[slots[i-1]] !== (case_config[i] & field_mask(address)))
-        fail($sformatf("config register 0x%02h reads %h after writing %h", address, slot_data[slots[i-1]],
-                       case_config[i]));
-    end
-  endtask
+    // Queue a read whose header and data flit pass the node
+    function automatic int post_read(input bit [7:0] address);
+      int slot;
+      slot = alloc_slot();
+      ring_queue.push_back(passing_flit(1'b1, header(1'b0, 1'b0, 1'b0, 5'd0, address),
+                                        header(1'b0, 1'b1, 1'b0, 5'd0, address), 16'hFFFF, -1));
+      ring_queue.push_back(passing_flit(1'b0, 16'($urandom), 16'h0000, 16'h0000, slot));
+      return slot;
+    endfunction
 
-  task automatic request_start(input int runs);
-    ring_write(REG_CONTROL, 16'(((runs - 1) << 4) | 1), 0);
-    note($sformatf("start requested, %0d runs", runs));
-  endtask
+    // Queue a write; refused is 0 or 1 when it is known and -1 when either is allowed
+    function automatic int post_write(input bit [7:0] address, input bit [15:0] value, input int refused);
+      int slot;
+      bit [15:0] mask;
+      slot = alloc_slot();
+      mask = (refused < 0) ? 16'hDFFF : 16'hFFFF;
+      ring_queue.push_back(passing_flit(1'b1, header(1'b1, 1'b0, 1'b0, 5'd0, address),
+                                        header(1'b1, 1'b1, refused == 1, 5'd0, address), mask, slot));
+      ring_queue.push_back(passing_flit(1'b0, value, value, 16'hFFFF, -1));
+      return slot;
+    endfunction
 
-  // Poll STATUS until BUSY reads 1
-  task automatic wait_busy();
-    bit [15:0] status;
-    for (int poll = 0; poll < 100; poll++) begin
-      read_status(status);
-      if ((status & (STATUS_PENDING | STATUS_BUSY)) == 0)
-        fail($sformatf("STATUS reads %h after a start, neither PENDING nor BUSY", status));
-      if (status[1]) begin
-        note("STATUS.BUSY reads 1");
+    task automatic wait_slot(input int slot, input string what);
+      int edges;
+      edges = 0;
+      while (!slot_done[slot]) begin
+        @(posedge ring_clk);
+        edges++;
+        if (edges > 400) fail($sformatf("no ring response to %s", what));
+      end
+    endtask
+
+    // Wait until every queued flit has left or been dropped
+    task automatic quiet();
+      while (ring_queue.size() != 0) @(posedge ring_clk);
+      repeat (4) @(posedge ring_clk);
+    endtask
+
+    // Return just after a ring edge, so that the next flit queued is sampled two edges later
+    task automatic align();
+      @(posedge ring_clk);
+      #1;
+    endtask
+
+    task automatic read(input bit [7:0] address, output bit [15:0] value);
+      int slot;
+      slot = post_read(address);
+      wait_slot(slot, $sformatf("the read of 0x%02h", address));
+      value = slot_data[slot];
+    endtask
+
+    task automatic write(input bit [7:0] address, input bit [15:0] value, input int refused);
+      int slot;
+      slot = post_write(address, value, refused);
+      wait_slot(slot, $sformatf("the write of 0x%02h", address));
+    endtask
+
+    task automatic expect_register(input bit [7:0] address, input bit [15:0] value, input string what);
+      bit [15:0] got;
+      read(address, got);
+      if (got !== value) fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, address, got, value));
+    endtask
+
+    task automatic read_status(output bit [15:0] status);
+      read(REG_STATUS, status);
+    endtask
+
+    // Read the ring's copy of the records, again if COPIES moved during the reads
+    task automatic read_records(output bit [63:0] records [4], output bit [15:0] status);
+      int slots [18];
+      bit [15:0] opening;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        slots[0] = post_read(REG_STATUS);
+        for (int i = 0; i < 16; i++) slots[i+1] = post_read(REG_RECORD + 8'(i));
+        slots[17] = post_read(REG_STATUS);
+        for (int i = 0; i < 18; i++) wait_slot(slots[i], "a RECORD read");
+        opening = slot_data[slots[0]];
+        status = slot_data[slots[17]];
+        for (int r = 0; r < 4; r++) begin
+          for (int w = 0; w < 4; w++) records[r][16*w +: 16] = slot_data[slots[1 + 4*r + w]];
+        end
+        if (opening[15:8] == status[15:8]) return;
+        note($sformatf("COPIES moved from %0d to %0d during the RECORD reads, reading again",
+                       opening[15:8], status[15:8]));
+      end
+      fail("COPIES kept moving during eight RECORD read attempts");
+    endtask
+
+    // Register checks
+    task automatic check_identity();
+      bit [15:0] value;
+      expect_register(REG_ID, ID_VALUE, "ID");
+      read(REG_PARAM, value);
+      if (value[15:4] != 0 || value[3:0] == 0) fail($sformatf("PARAM reads %h", value));
+      lanes = int'(value[3:0]);
+      cd_passes = (512 + lanes - 1) / lanes;
+      dgd_passes = (64 + lanes - 1) / lanes;
+      note($sformatf("LANES %0d, %0d CD passes, %0d DGD passes", lanes, cd_passes, dgd_passes));
+    endtask
+
+    task automatic check_defaults(input string what);
+      int slots [$];
+      bit [7:0] addresses [$];
+      bit [15:0] value;
+      for (int a = 2; a <= 8'h12; a++) addresses.push_back(8'(a));
+      for (int a = 0; a < 16; a++) addresses.push_back(REG_RECORD + 8'(a));
+      addresses.push_back(8'h13);
+      addresses.push_back(8'h1F);
+      addresses.push_back(8'h30);
+      addresses.push_back(8'h80);
+      addresses.push_back(8'hFF);
+      foreach (addresses[i]) slots.push_back(post_read(addresses[i]));
+      foreach (addresses[i]) begin
+        wait_slot(slots[i], "a default read");
+        value = slot_data[slots[i]];
+        if (value !== (addresses[i] == REG_LAG ? 16'h0003 : 16'h0000))
+          fail($sformatf("%s: register 0x%02h reads %h, not its default", what, addresses[i], value));
+      end
+      note($sformatf("%s: ring registers hold their defaults", what));
+    endtask
+
+    // Load the pilot table unless the memory already holds it
+    task automatic load_pilot();
+      bit same;
+      same = pilot_loaded;
+      for (int w = 0; w < 64; w++) if (loaded_pilot[w] !== case_pilot[w]) same = 1'b0;
+      if (same) begin
+        note("pilot memory already holds this table");
         return;
       end
-    end
-    fail("STATUS.BUSY never read 1 after a start");
-  endtask
+      void'(post_write(REG_PILOT_ADDR, 16'h0000, 0));
+      for (int w = 0; w < 64; w++) begin
+        for (int i = 0; i < 4; i++) void'(post_write(REG_PILOT_DATA0 + 8'(i), case_pilot[w][16*i +: 16], 0));
+      end
+      quiet();
+      expect_register(REG_PILOT_ADDR, 16'h0000, "PILOT_ADDR after 64 words");
+      expect_register(REG_PILOT_DATA3, case_pilot[63][63:48], "PILOT_DATA3 after 64 words");
+      for (int w = 0; w < 64; w++) loaded_pilot[w] = case_pilot[w];
+      pilot_loaded = 1'b1;
+      note("pilot table written");
+    endtask
 
-  task automatic wait_idle(input int timeout, output bit [15:0] status);
-    int limit;
-    limit = core_cycle + timeout;
-    forever begin
-      read_status(status);
-      if ((status & (STATUS_PENDING | STATUS_BUSY)) == 0) return;
-      if (core_cycle > limit) fail($sformatf("STATUS still reads %h after %0d core cycles", status, timeout));
-    end
-  endtask
+    task automatic write_config();
+      int slots [$];
+      for (int i = 1; i < 10; i++) void'(post_write(REG_CONTROL + 8'(i), case_config[i], 0));
+      for (int i = 1; i < 10; i++) slots.push_back(post_read(REG_CONTROL + 8'(i)));
+      for (int i = 1; i < 10; i++) begin
+        bit [7:0] address;
+        address = REG_CONTROL + 8'(i);
+        wait_slot(slots[i-1], "a config read");
+        if (slot_data[slots[i-1]] !== (case_config[i] & field_mask(address)))
+          fail($sformatf("config register 0x%02h reads %h after writing %h", address, slot_data[slots[i-1]],
+                         case_config[i]));
+      end
+    endtask
 
-  task automatic wait_copies(input int copies, input int timeout, output bit [15:0] status);
-    int limit;
-    limit = core_cycle + timeout;
-    forever begin
-      read_status(status);
-      if (status[15:8] == copies[7:0]) return;
-      if (core_cycle > limit)
-        fail($sformatf("STATUS.COPIES reads %0d after %0d core cycles, expected %0d", status[15:8], timeout, copies));
-    end
-  endtask
+    task automatic request_start(input int runs);
+      write(REG_CONTROL, 16'(((runs - 1) << 4) | 1), 0);
+      note($sformatf("start requested, %0d runs", runs));
+    endtask
 
-  // Check the ring after a start has finished normally
-  task automatic check_start_end(input int copies, input int run, input int frame, input string what);
-    bit [15:0] status;
-    bit [63:0] records [4];
-    wait_idle(2000, status);
-    if (status[15:8] != copies[7:0])
-      fail($sformatf("%s: BUSY fell with COPIES %0d, expected %0d", what, status[15:8], copies));
-    read_records(records, status);
-    if (status !== {8'(copies), 8'h00} + STATUS_RECORDS)
-      fail($sformatf("%s: STATUS reads %h at the end, expected COPIES %0d and RECORDS_VALID", what, status, copies));
-    check_ring_records(records, run, frame, what);
-    expect_register(REG_ERROR, 16'h0000, {what, ": ERROR at the end"});
-    note($sformatf("%s: STATUS, ERROR and RECORD registers hold run %0d", what, run));
-  endtask
+    // Poll STATUS until BUSY reads 1
+    task automatic wait_busy();
+      bit [15:0] status;
+      for (int poll = 0; poll < 100; poll++) begin
+        read_status(status);
+        if ((status & (STATUS_PENDING | STATUS_BUSY)) == 0)
+          fail($sformatf("STATUS reads %h after a start, neither PENDING nor BUSY", status));
+        if (status[1]) begin
+          note("STATUS.BUSY reads 1");
+          return;
+        end
+      end
+      fail("STATUS.BUSY never read 1 after a start");
+    endtask
+
+    task automatic wait_idle(input int timeout, output bit [15:0] status);
+      int limit;
+      limit = core_cycle + timeout;
+      forever begin
+        read_status(status);
+        if ((status & (STATUS_PENDING | STATUS_BUSY)) == 0) return;
+        if (core_cycle > limit) fail($sformatf("STATUS still reads %h after %0d core cycles", status, timeout));
+      end
+    endtask
+
+    task automatic wait_copies(input int copies, input int timeout, output bit [15:0] status);
+      int limit;
+      limit = core_cycle + timeout;
+      forever begin
+        read_status(status);
+        if (status[15:8] == copies[7:0]) return;
+        if (core_cycle > limit)
+          fail($sformatf("STATUS.COPIES reads %0d after %0d core cycles, expected %0d", status[15:8], timeout, copies));
+      end
+    endtask
+
+  endclass
+
+  ring_host host = new;
+
+  // Spectra source
+  bit stream_stop = 1'b0;
+
+  class spectra_source;
+
+    // Blocking assignments, so that the node and the clk process take a beat on the edge that
+    // drives it. The frame timing and the sweep figures rely on this.
+    task automatic drive_idle();
+      spec_valid = 1'b0;
+      spec_sof = 1'($urandom);
+      spec_data = {8{$urandom}};
+      spec_last = 1'b0;
+    endtask
+
+    task automatic drive_beat(input int frame, input int beat, input bit sof);
+      spec_valid = 1'b1;
+      spec_sof = sof;
+      spec_data = case_frames[frame*256 + beat];
+      spec_last = beat == 255;
+    endtask
+
+    // A beat of an inverted frame, which no run may use
+    task automatic drive_decoy(input int frame, input int beat);
+      spec_valid = 1'b1;
+      spec_sof = beat == 0;
+      spec_data = ~case_frames[frame*256 + beat];
+      spec_last = 1'b0;
+    endtask
+
+    // Drive beats first to first+count-1 of a frame and leave the last one on the port
+    task automatic send_beats(input int frame, input int first, input int count, input int gaps);
+      for (int beat = first; beat < first + count; beat++) begin
+        while (gaps > 0 && $urandom_range(99) < gaps) begin
+          @(posedge clk);
+          drive_idle();
+        end
+        @(posedge clk);
+        drive_beat(frame, beat, beat == 0);
+      end
+    endtask
+
+    task automatic end_frame();
+      @(posedge clk);
+      drive_idle();
+    endtask
+
+    task automatic send_frame(input int frame, input int gaps);
+      note($sformatf("sending frame %0d", frame));
+      send_beats(frame, 0, 256, gaps);
+      end_frame();
+    endtask
+
+    // Send a frame and an inverted copy right behind it, while the strip still reads the first
+    task automatic send_frame_and_decoy(input int frame, input int gaps);
+      note($sformatf("sending frame %0d and an inverted copy behind it", frame));
+      send_beats(frame, 0, 256, gaps);
+      for (int beat = 0; beat < 256; beat++) begin
+        while (gaps > 0 && $urandom_range(99) < gaps) begin
+          @(posedge clk);
+          drive_idle();
+        end
+        @(posedge clk);
+        drive_decoy(frame, beat);
+      end
+      end_frame();
+    endtask
+
+    // Start a frame 32 cycles after the node sampled BUSY
+    // The STATUS response comes back two ring cycles (20 clk cycles) after the flit that sampled it.
+    task automatic wait_armed();
+      wait_cycles(13);
+    endtask
+
+    // Stream frames back to back, cycling through the case, until stream_stop
+    task automatic stream_frames(input int frame_count);
+      int frame;
+      frame = 0;
+      stream_stop = 1'b0;
+      forever begin
+        for (int beat = 0; beat < 256; beat++) begin
+          if (stream_stop) begin
+            end_frame();
+            return;
+          end
+          @(posedge clk);
+          drive_beat(frame, beat, beat == 0);
+        end
+        frame = (frame + 1) % frame_count;
+      end
+    endtask
+
+  endclass
+
+  spectra_source source = new;
+
+  // Result checks
+  class result_checker;
+
+    task automatic wait_records(input int count, input int timeout, input string what);
+      int limit;
+      limit = core_cycle + timeout;
+      while (received.size() < count) begin
+        @(posedge clk);
+        if (core_cycle > limit)
+          fail($sformatf("%s: %0d of %0d records arrived within %0d core cycles",
+                         what, received.size(), count, timeout));
+      end
+    endtask
+
+    // Compare the four records of a run on the result port
+    task automatic check_run(input int index, input int run, input int frame, input string what);
+      for (int part = 0; part < 4; part++) begin
+        if (received[index+part].data !== expected_record(frame, run, part))
+          fail($sformatf("%s run %0d: %s record %h taken at core cycle %0d, expected %h",
+                         what, run, record_name(part), received[index+part].data,
+                         received[index+part].taken, expected_record(frame, run, part)));
+      end
+      note($sformatf("%s run %0d: four records match frame %0d", what, run, frame));
+    endtask
+
+    // Find the frame whose records the run gave, when frames were streamed
+    task automatic check_run_any(input int index, input int run, input int frame_count, input string what,
+                                 output int frame);
+      frame = -1;
+      for (int candidate = 0; candidate < frame_count && frame < 0; candidate++) begin
+        bit same;
+        same = 1'b1;
+        for (int part = 0; part < 4; part++)
+          if (received[index+part].data !== expected_record(candidate, run, part)) same = 1'b0;
+        if (same) frame = candidate;
+      end
+      if (frame < 0)
+        fail($sformatf("%s run %0d: records %h %h %h %h match no single complete frame", what, run,
+                       received[index].data, received[index+1].data, received[index+2].data,
+                       received[index+3].data));
+      note($sformatf("%s run %0d: four records match frame %0d", what, run, frame));
+    endtask
+
+    task automatic check_ring_records(input bit [63:0] records [4], input int run, input int frame,
+                                      input string what);
+      for (int part = 0; part < 4; part++) begin
+        if (records[part] !== expected_record(frame, run, part))
+          fail($sformatf("%s: RECORD %0d reads %h, expected %h", what, part, records[part],
+                         expected_record(frame, run, part)));
+      end
+    endtask
+
+    // Check the ring after a start has finished normally
+    task automatic check_start_end(input int copies, input int run, input int frame, input string what);
+      bit [15:0] status;
+      bit [63:0] records [4];
+      host.wait_idle(2000, status);
+      if (status[15:8] != copies[7:0])
+        fail($sformatf("%s: BUSY fell with COPIES %0d, expected %0d", what, status[15:8], copies));
+      host.read_records(records, status);
+      if (status !== {8'(copies), 8'h00} + STATUS_RECORDS)
+        fail($sformatf("%s: STATUS reads %h at the end, expected COPIES %0d and RECORDS_VALID", what, status, copies));
+      check_ring_records(records, run, frame, what);
+      host.expect_register(REG_ERROR, 16'h0000, {what, ": ERROR at the end"});
+      note($sformatf("%s: STATUS, ERROR and RECORD registers hold run %0d", what, run));
+    endtask
+
+  endclass
+
+  result_checker results = new;
 
   // One start with a frame per run, frame r+1 sent after run r's first record has left
   task automatic run_start(input int runs, input int gaps, input bit figures, input bit decoys, input string what);
     int base;
     bit [15:0] status;
     int frame_end;
-    read_status(status);
+    host.read_status(status);
     base = received.size();
-    request_start(runs);
-    wait_busy();
-    wait_armed();
-    if (decoys) send_frame_and_decoy(0, gaps);
-    else send_frame(0, gaps);
+    host.request_start(runs);
+    host.wait_busy();
+    source.wait_armed();
+    if (decoys) source.send_frame_and_decoy(0, gaps);
+    else source.send_frame(0, gaps);
     frame_end = last_beat_cycle;
     for (int run = 1; run < runs; run++) begin
-      wait_records(base + 4*(run-1) + 1, (run + 1) * run_budget(), what);
-      if (decoys) send_frame_and_decoy(run, gaps);
-      else send_frame(run, gaps);
+      results.wait_records(base + 4*(run-1) + 1, (run + 1) * run_budget(), what);
+      if (decoys) source.send_frame_and_decoy(run, gaps);
+      else source.send_frame(run, gaps);
     end
-    wait_records(base + 4*runs, (runs + 1) * run_budget(), what);
+    results.wait_records(base + 4*runs, (runs + 1) * run_budget(), what);
     records_expected += 4 * runs;
-    for (int run = 0; run < runs; run++) check_run(base + 4*run, run, run, what);
+    for (int run = 0; run < runs; run++) results.check_run(base + 4*run, run, run, what);
     if (figures) begin
       int cd_cycles;
       int dgd_cycles;
@@ -789,7 +811,7 @@ module cde_tb;
       $display("FIGURE dgd_sweep_cycles %0d", dgd_cycles);
       $display("FIGURE dgd_passes %0d", dgd_passes);
     end
-    check_start_end(int'(status[15:8]) + runs, runs - 1, runs - 1, what);
+    results.check_start_end(int'(status[15:8]) + runs, runs - 1, runs - 1, what);
   endtask
 
   // Tests
@@ -801,8 +823,8 @@ module cde_tb;
     if (case2_name != "") names.push_back(case2_name);
     foreach (names[i]) begin
       load_case(names[i]);
-      load_pilot();
-      write_config();
+      host.load_pilot();
+      host.write_config();
       run_start(case_runs, gap_percent, figures, !figures, names[i]);
     end
   endtask
@@ -812,21 +834,21 @@ module cde_tb;
     bit [15:0] status;
     int frame_end;
     load_case(case_name);
-    load_pilot();
-    write_config();
+    host.load_pilot();
+    host.write_config();
     ready_mode = READY_HOLD;
-    request_start(2);
-    wait_busy();
-    wait_armed();
+    host.request_start(2);
+    host.wait_busy();
+    source.wait_armed();
 
     // send a partial frame, then restart it with a full one
     note("sending 100 beats of frame 1, then frame 0 whole");
-    send_beats(1, 0, 100, 0);
-    send_beats(0, 0, 256, 0);
-    spec_end();
+    source.send_beats(1, 0, 100, 0);
+    source.send_beats(0, 0, 256, 0);
+    source.end_frame();
 
     // hold res_ready low until the ring has the run's records
-    wait_copies(1, run_budget(), status);
+    host.wait_copies(1, run_budget(), status);
     wait_cycles(1000);
     if (received.size() != 0 || res_valid !== 1'b1)
       fail($sformatf("with res_ready low, %0d records were taken and res_valid is %b", received.size(), res_valid));
@@ -835,27 +857,27 @@ module cde_tb;
     // let the CD records go and send the next frame
     ready_allow = 2;
     ready_mode = READY_ALLOW;
-    wait_records(1, 100, "stall");
+    results.wait_records(1, 100, "stall");
     fork
-      send_frame(1, 20);
-      wait_records(2, 100, "stall");
+      source.send_frame(1, 20);
+      results.wait_records(2, 100, "stall");
     join
     frame_end = last_beat_cycle;
 
     // run 1's DGD sweep must wait for room while its CD records fill the queue
     wait_until_cycle(frame_end + 1024 + 256 * (cd_passes + dgd_passes) + 2000);
-    read_status(status);
+    host.read_status(status);
     if (status[15:8] != 1 || !status[1] || received.size() != 2)
       fail($sformatf("with two records queued and res_ready low, STATUS reads %h and %0d records were taken",
                      status, received.size()));
     note("run 1 waits with a full queue");
 
     ready_mode = READY_RANDOM;
-    wait_records(8, run_budget(), "stall");
+    results.wait_records(8, run_budget(), "stall");
     records_expected += 8;
-    check_run(0, 0, 0, "stall");
-    check_run(4, 1, 1, "stall");
-    check_start_end(2, 1, 1, "stall");
+    results.check_run(0, 0, 0, "stall");
+    results.check_run(4, 1, 1, "stall");
+    results.check_start_end(2, 1, 1, "stall");
   endtask
 
   // Refused requests, streamed frames and RECORD reads across a start
@@ -867,60 +889,60 @@ module cde_tb;
     int snapshot_copies [$];
     int frame;
     load_case(case_name);
-    load_pilot();
-    write_config();
+    host.load_pilot();
+    host.write_config();
 
     // stream frames through the moments capture is armed
     fork
-      stream_frames(case_runs);
+      source.stream_frames(case_runs);
     join_none
     wait_cycles(300);
-    void'(post_write(REG_CONTROL, 16'h0011, 0));
-    void'(post_write(REG_CONTROL, 16'h0011, 1));
-    ring_quiet();
-    ring_read(REG_ERROR, value);
+    void'(host.post_write(REG_CONTROL, 16'h0011, 0));
+    void'(host.post_write(REG_CONTROL, 16'h0011, 1));
+    host.quiet();
+    host.read(REG_ERROR, value);
     if ((value & ~ERROR_REFUSED) !== ERROR_START_IGNORED)
       fail($sformatf("ERROR reads %h after a start while PENDING", value));
     note("a second start while PENDING was refused");
-    wait_busy();
+    host.wait_busy();
     fork
       begin
-        wait_records(1, 2 * run_budget(), "busy");
+        results.wait_records(1, 2 * run_budget(), "busy");
         stream_stop = 1'b1;
         note("stream stopped");
       end
     join_none
 
     // a start, config and pilot writes while BUSY
-    ring_write(REG_ERROR, ERROR_REFUSED | ERROR_START_IGNORED, 0);
-    ring_write(REG_CONTROL, 16'h0001, 1);
-    ring_read(REG_ERROR, value);
+    host.write(REG_ERROR, ERROR_REFUSED | ERROR_START_IGNORED, 0);
+    host.write(REG_CONTROL, 16'h0001, 1);
+    host.read(REG_ERROR, value);
     if ((value & ~ERROR_REFUSED) !== ERROR_START_IGNORED)
       fail($sformatf("ERROR reads %h after a start while BUSY", value));
-    ring_write(REG_LAG, ~case_config[1], 1);
-    ring_write(REG_CD_START_LO, ~case_config[2], 1);
-    ring_write(REG_PILOT_ADDR, 16'h0005, 1);
-    ring_write(REG_PILOT_DATA0, 16'h1234, 1);
-    ring_write(REG_PILOT_DATA3, 16'h5678, 1);
-    ring_write(REG_CONTROL, 16'h0000, 1);
-    ring_write(REG_ID, 16'h0000, -1);
-    expect_register(REG_ERROR, ERROR_REFUSED | ERROR_START_IGNORED, "writes while BUSY");
-    expect_register(REG_LAG, case_config[1] & 16'h0007, "LAG after a refused write");
-    expect_register(REG_CD_START_LO, case_config[2], "CD_START_LO after a refused write");
-    expect_register(REG_PILOT_ADDR, 16'h0000, "PILOT_ADDR after a refused write");
-    expect_register(REG_PILOT_DATA0, case_pilot[63][15:0], "PILOT_DATA0 after a refused write");
-    expect_register(REG_PILOT_DATA3, case_pilot[63][63:48], "PILOT_DATA3 after a refused write");
-    expect_register(REG_CONTROL, 16'h0010, "CONTROL after a refused write");
-    expect_register(REG_ID, ID_VALUE, "ID after a write");
-    ring_write(REG_ERROR, ERROR_REFUSED, 0);
-    expect_register(REG_ERROR, ERROR_START_IGNORED, "ERROR after clearing REFUSED");
-    ring_write(REG_ERROR, ERROR_START_IGNORED, 0);
-    expect_register(REG_ERROR, 16'h0000, "ERROR after clearing START_IGNORED");
+    host.write(REG_LAG, ~case_config[1], 1);
+    host.write(REG_CD_START_LO, ~case_config[2], 1);
+    host.write(REG_PILOT_ADDR, 16'h0005, 1);
+    host.write(REG_PILOT_DATA0, 16'h1234, 1);
+    host.write(REG_PILOT_DATA3, 16'h5678, 1);
+    host.write(REG_CONTROL, 16'h0000, 1);
+    host.write(REG_ID, 16'h0000, -1);
+    host.expect_register(REG_ERROR, ERROR_REFUSED | ERROR_START_IGNORED, "writes while BUSY");
+    host.expect_register(REG_LAG, case_config[1] & 16'h0007, "LAG after a refused write");
+    host.expect_register(REG_CD_START_LO, case_config[2], "CD_START_LO after a refused write");
+    host.expect_register(REG_PILOT_ADDR, 16'h0000, "PILOT_ADDR after a refused write");
+    host.expect_register(REG_PILOT_DATA0, case_pilot[63][15:0], "PILOT_DATA0 after a refused write");
+    host.expect_register(REG_PILOT_DATA3, case_pilot[63][63:48], "PILOT_DATA3 after a refused write");
+    host.expect_register(REG_CONTROL, 16'h0010, "CONTROL after a refused write");
+    host.expect_register(REG_ID, ID_VALUE, "ID after a write");
+    host.write(REG_ERROR, ERROR_REFUSED, 0);
+    host.expect_register(REG_ERROR, ERROR_START_IGNORED, "ERROR after clearing REFUSED");
+    host.write(REG_ERROR, ERROR_START_IGNORED, 0);
+    host.expect_register(REG_ERROR, 16'h0000, "ERROR after clearing START_IGNORED");
     note("requests while BUSY were refused and flagged");
 
     // read the ring's records until BUSY falls
     forever begin
-      read_records(snapshot, status);
+      host.read_records(snapshot, status);
       for (int part = 0; part < 4; part++) snapshots.push_back(snapshot[part]);
       snapshot_copies.push_back(int'(status[15:8]));
       if (!status[1]) begin
@@ -930,9 +952,9 @@ module cde_tb;
       if (core_cycle > 4 * run_budget() + 20000) fail("busy: BUSY did not fall");
     end
 
-    wait_records(8, run_budget(), "busy");
+    results.wait_records(8, run_budget(), "busy");
     records_expected += 8;
-    for (int run = 0; run < 2; run++) check_run_any(4*run, run, case_runs, "busy", frame);
+    for (int run = 0; run < 2; run++) results.check_run_any(4*run, run, case_runs, "busy", frame);
     begin
       int seen [3];
       seen = '{0, 0, 0};
@@ -953,9 +975,9 @@ module cde_tb;
                      seen[0], seen[1], seen[2]));
       if (seen[1] == 0) fail("busy: no RECORD snapshot was taken between the two runs");
     end
-    wait_idle(2000, status);
+    host.wait_idle(2000, status);
     if (status !== 16'h0200 + STATUS_RECORDS) fail($sformatf("busy: STATUS reads %h at the end", status));
-    expect_register(REG_ERROR, 16'h0000, "busy: ERROR at the end");
+    host.expect_register(REG_ERROR, 16'h0000, "busy: ERROR at the end");
   endtask
 
   // Core reset with the ring checked while it is held
@@ -976,36 +998,36 @@ module cde_tb;
           spec_data <= {8{$urandom}};
           spec_last <= 1'b0;
         end
-        spec_idle();
+        source.drive_idle();
       end
     join_none
     wait_cycles(5);
     ready_mode = READY_RANDOM;
     wait_cycles(35);
-    expect_register(REG_ID, ID_VALUE, "ID during the core reset");
-    read_status(status);
+    host.expect_register(REG_ID, ID_VALUE, "ID during the core reset");
+    host.read_status(status);
     if (status[1:0] != 2'b00) fail($sformatf("STATUS reads %h during the core reset", status));
-    expect_register(REG_ERROR, error_expected, "ERROR during the core reset");
+    host.expect_register(REG_ERROR, error_expected, "ERROR during the core reset");
     wait_cycles(20);
   endtask
 
   // Release the core reset so that a start is sampled on the first ring edge and a beat on the first clk edge after it
   task automatic release_with_start(input int runs, input int garbage_frame);
     int slot;
-    ring_align();
-    void'(post_write(REG_CONTROL, 16'(((runs - 1) << 4) | 1), 0));
+    host.align();
+    void'(host.post_write(REG_CONTROL, 16'(((runs - 1) << 4) | 1), 0));
     @(posedge ring_clk);
     #2;
     @(posedge clk);
-    spec_beat(garbage_frame, 0, 1'b1);
+    source.drive_beat(garbage_frame, 0, 1'b1);
     #(clk_period * 0.3);
     rst_n = 1'b1;
     ready_mode = READY_ALWAYS;
     note($sformatf("core reset released, start of %0d runs on the first ring edge, frame %0d beats from the first clk edge",
                    runs, garbage_frame));
-    slot = post_read(REG_STATUS);
-    send_beats(garbage_frame, 1, 255, 0);
-    spec_end();
+    slot = host.post_read(REG_STATUS);
+    source.send_beats(garbage_frame, 1, 255, 0);
+    source.end_frame();
     if (slot_data[slot][1:0] !== 2'b01)
       fail($sformatf("STATUS reads %h within 64 clk cycles of the core reset, expected PENDING without BUSY",
                      slot_data[slot]));
@@ -1021,16 +1043,16 @@ module cde_tb;
     bit [63:0] previous [4];
     int copies;
     int base;
-    read_records(previous, status);
+    host.read_records(previous, status);
     copies = int'(status[15:8]);
     base = received.size();
-    if (!requested) request_start(1);
-    wait_busy();
-    wait_armed();
-    send_frame(frame, 0);
-    wait_records(base + 4, run_budget(), "core reset");
+    if (!requested) host.request_start(1);
+    host.wait_busy();
+    source.wait_armed();
+    source.send_frame(frame, 0);
+    results.wait_records(base + 4, run_budget(), "core reset");
     records_expected += 4;
-    check_run(base, 0, frame, "core reset");
+    results.check_run(base, 0, frame, "core reset");
     wait_until_cycle(received[base+3].offered + offset);
     #(clk_period * 0.37);
     rst_n = 1'b0;
@@ -1038,11 +1060,11 @@ module cde_tb;
     #(clk_period * 0.41);
     rst_n = 1'b1;
     wait_cycles(100);
-    read_records(records, status);
-    ring_read(REG_ERROR, error);
+    host.read_records(records, status);
+    host.read(REG_ERROR, error);
     if (status[1:0] != 2'b00) fail($sformatf("core reset: STATUS reads %h after a reset at the end of a start", status));
     if (int'(status[15:8]) == copies + 1) begin
-      check_ring_records(records, 0, frame, "RECORD after a reset at the end of a start");
+      results.check_ring_records(records, 0, frame, "RECORD after a reset at the end of a start");
       if (error !== 16'h0000) fail($sformatf("ERROR reads %h after a reset of a start whose records were copied", error));
       note($sformatf("core reset %0d cycles after the last record: records copied, ABORT clear", offset));
     end else if (int'(status[15:8]) == copies) begin
@@ -1056,7 +1078,7 @@ module cde_tb;
     end else begin
       fail($sformatf("COPIES moved from %0d to %0d over one start", copies, status[15:8]));
     end
-    ring_write(REG_ERROR, 16'h0007, 0);
+    host.write(REG_ERROR, 16'h0007, 0);
   endtask
 
   task automatic test_core_reset();
@@ -1066,41 +1088,41 @@ module cde_tb;
     int copies;
     int offsets [10];
     load_case(case_name);
-    load_pilot();
-    write_config();
+    host.load_pilot();
+    host.write_config();
 
     // reset in the CD sweep of run 0 of three
-    request_start(3);
-    wait_busy();
-    wait_armed();
-    send_frame(0, 0);
+    host.request_start(3);
+    host.wait_busy();
+    source.wait_armed();
+    source.send_frame(0, 0);
     wait_until_cycle(last_beat_cycle + 1024 + 3000);
     if (received.size() != 0) fail("core reset: a record arrived before the CD sweep could end");
     core_reset_held("mid CD sweep of run 0", ERROR_ABORT);
-    read_status(status);
+    host.read_status(status);
     if (status !== 16'h0000) fail($sformatf("core reset: STATUS reads %h, expected no records", status));
     release_with_start(2, 3);
-    expect_register(REG_ERROR, ERROR_ABORT, "ERROR after the reset");
-    ring_write(REG_ERROR, ERROR_ABORT, 0);
+    host.expect_register(REG_ERROR, ERROR_ABORT, "ERROR after the reset");
+    host.write(REG_ERROR, ERROR_ABORT, 0);
 
     // restart, and reset again in run 1 once run 0 has completed
-    wait_busy();
-    wait_armed();
-    send_frame(0, 0);
-    wait_records(1, run_budget(), "core reset");
-    send_frame(1, 0);
-    wait_records(4, run_budget(), "core reset");
+    host.wait_busy();
+    source.wait_armed();
+    source.send_frame(0, 0);
+    results.wait_records(1, run_budget(), "core reset");
+    source.send_frame(1, 0);
+    results.wait_records(4, run_budget(), "core reset");
     records_expected += 4;
-    check_run(0, 0, 0, "core reset restart");
-    wait_copies(1, 2000, status);
+    results.check_run(0, 0, 0, "core reset restart");
+    host.wait_copies(1, 2000, status);
     wait_until_cycle(received[3].taken + 1024 + 3000);
     core_reset_held("mid CD sweep of run 1", ERROR_ABORT);
-    read_records(records, status);
+    host.read_records(records, status);
     if (status !== 16'h0100 + STATUS_RECORDS) fail($sformatf("core reset: STATUS reads %h after run 0 and a reset", status));
-    check_ring_records(records, 0, 0, "RECORD after a reset in run 1");
+    results.check_ring_records(records, 0, 0, "RECORD after a reset in run 1");
     release_with_start(1, 1);
-    expect_register(REG_ERROR, ERROR_ABORT, "ERROR after the reset in run 1");
-    ring_write(REG_ERROR, ERROR_ABORT, 0);
+    host.expect_register(REG_ERROR, ERROR_ABORT, "ERROR after the reset in run 1");
+    host.write(REG_ERROR, ERROR_ABORT, 0);
 
     // restart twice, and reset just after the last records
     reset_after_last_record(4, 2, 1'b1);
@@ -1111,9 +1133,9 @@ module cde_tb;
     aborts = 0;
     foreach (offsets[i]) begin
       bit [15:0] error;
-      ring_write(REG_ERROR, 16'h0007, 0);
-      ring_align();
-      void'(post_write(REG_CONTROL, 16'h0001, 0));
+      host.write(REG_ERROR, 16'h0007, 0);
+      host.align();
+      void'(host.post_write(REG_CONTROL, 16'h0001, 0));
       repeat (3) @(posedge ring_clk);
       #(clk_period * offsets[i]);
       rst_n = 1'b0;
@@ -1121,13 +1143,13 @@ module cde_tb;
       #(clk_period * 0.4);
       rst_n = 1'b1;
       wait_cycles(100);
-      ring_read(REG_ERROR, error);
-      read_status(status);
+      host.read(REG_ERROR, error);
+      host.read_status(status);
       if (error[2]) begin
         if (status[1:0] != 2'b00) fail($sformatf("core reset %0d cycles after START: ABORT set, STATUS reads %h",
                                                  offsets[i], status));
         wait_cycles(300);
-        read_status(status);
+        host.read_status(status);
         if (status[1:0] != 2'b00)
           fail($sformatf("core reset %0d cycles after START: the start was restarted, STATUS reads %h",
                          offsets[i], status));
@@ -1136,41 +1158,41 @@ module cde_tb;
       end else begin
         if (status[1:0] == 2'b00)
           fail($sformatf("core reset %0d cycles after START: the start vanished without ABORT", offsets[i]));
-        wait_busy();
+        host.wait_busy();
         note($sformatf("core reset %0d cycles after the START write: request still pending, accepted later",
                        offsets[i]));
         core_reset_held("in the capture wait", ERROR_ABORT);
         rst_n = 1'b1;
         ready_mode = READY_ALWAYS;
         wait_cycles(100);
-        read_status(status);
+        host.read_status(status);
         if (status[1:0] != 2'b00) fail($sformatf("core reset: STATUS reads %h after a reset", status));
       end
     end
     if (aborts == 0) fail("core reset: no reset after a START write was seen as an abort");
 
     // reset during the capture of a frame
-    ring_write(REG_ERROR, 16'h0007, 0);
-    request_start(1);
-    wait_busy();
-    wait_armed();
-    send_beats(3, 0, 120, 0);
+    host.write(REG_ERROR, 16'h0007, 0);
+    host.request_start(1);
+    host.wait_busy();
+    source.wait_armed();
+    source.send_beats(3, 0, 120, 0);
     core_reset_held("during capture", ERROR_ABORT);
-    spec_idle();
+    source.drive_idle();
     rst_n = 1'b1;
     ready_mode = READY_HOLD;
     wait_cycles(100);
-    ring_write(REG_ERROR, ERROR_ABORT, 0);
+    host.write(REG_ERROR, ERROR_ABORT, 0);
 
     // reset with the records of a completed start waiting on the result port
-    read_status(status);
+    host.read_status(status);
     copies = int'(status[15:8]) + 1;
-    request_start(1);
-    wait_busy();
-    wait_armed();
-    send_frame(1, 0);
-    wait_copies(copies, run_budget(), status);
-    wait_idle(2000, status);
+    host.request_start(1);
+    host.wait_busy();
+    source.wait_armed();
+    source.send_frame(1, 0);
+    host.wait_copies(copies, run_budget(), status);
+    host.wait_idle(2000, status);
     wait_cycles(20);
     if (res_valid !== 1'b1 || received.size() != records_expected)
       fail("core reset: the records of a start with res_ready low are not waiting");
@@ -1178,11 +1200,11 @@ module cde_tb;
     rst_n = 1'b1;
     ready_mode = READY_ALWAYS;
     wait_cycles(200);
-    read_records(records, status);
+    host.read_records(records, status);
     if (status !== {8'(copies), 8'h00} + STATUS_RECORDS)
       fail($sformatf("core reset: STATUS reads %h after the last reset", status));
-    check_ring_records(records, 0, 1, "RECORD after a reset with records waiting");
-    expect_register(REG_ERROR, 16'h0000, "ERROR after a reset of a completed start");
+    results.check_ring_records(records, 0, 1, "RECORD after a reset with records waiting");
+    host.expect_register(REG_ERROR, 16'h0000, "ERROR after a reset of a completed start");
     note("a core reset emptied the result queue of a completed start");
     wait_cycles(200);
     if (received.size() != records_expected) fail("core reset: records arrived from an aborted start or an emptied queue");
@@ -1195,33 +1217,33 @@ module cde_tb;
     bit [15:0] value;
     int slot;
     load_case(case_name);
-    load_pilot();
-    write_config();
-    request_start(2);
-    wait_busy();
+    host.load_pilot();
+    host.write_config();
+    host.request_start(2);
+    host.wait_busy();
 
     // pilot write on the first ring edge after a ring reset
-    ring_align();
+    host.align();
     ring_rst_n = 1'b0;
     repeat (5) @(posedge ring_clk);
     #1;
     ring_rst_n = 1'b1;
     ring_queue.push_back(idle_flit());
-    slot = post_write(REG_PILOT_DATA3, ~case_pilot[0][63:48], 1);
-    wait_slot(slot, "the pilot write after the ring reset");
+    slot = host.post_write(REG_PILOT_DATA3, ~case_pilot[0][63:48], 1);
+    host.wait_slot(slot, "the pilot write after the ring reset");
     note("a pilot write on the first ring edge after the reset was refused");
-    expect_register(REG_ERROR, ERROR_REFUSED, "ERROR after the refused pilot write");
-    read_status(status);
+    host.expect_register(REG_ERROR, ERROR_REFUSED, "ERROR after the refused pilot write");
+    host.read_status(status);
     if (status !== STATUS_BUSY) fail($sformatf("STATUS reads %h after the ring reset", status));
-    expect_register(REG_PILOT_DATA3, 16'h0000, "PILOT_DATA3 after the refused write");
-    expect_register(REG_LAG, 16'h0003, "LAG after the ring reset");
-    ring_write(REG_ERROR, ERROR_REFUSED, 0);
-    expect_register(REG_ERROR, 16'h0000, "ERROR after clearing");
-    send_frame(0, 0);
+    host.expect_register(REG_PILOT_DATA3, 16'h0000, "PILOT_DATA3 after the refused write");
+    host.expect_register(REG_LAG, 16'h0003, "LAG after the ring reset");
+    host.write(REG_ERROR, ERROR_REFUSED, 0);
+    host.expect_register(REG_ERROR, 16'h0000, "ERROR after clearing");
+    source.send_frame(0, 0);
 
     // ring reset in the CD sweep, an orphan data flit first after it
     wait_until_cycle(last_beat_cycle + 1024 + 3000);
-    ring_align();
+    host.align();
     ring_rst_n = 1'b0;
     ring_queue.push_back(dropped_flit(1'b1, header(1'b0, 1'b0, 1'b0, 5'd0, REG_ID)));
     ring_queue.push_back(dropped_flit(1'b0, 16'h0000));
@@ -1230,44 +1252,44 @@ module cde_tb;
     ring_rst_n = 1'b1;
     ring_queue.push_back(idle_flit());
     ring_queue.push_back(dropped_flit(1'b0, header(1'b1, 1'b0, 1'b0, 5'd0, REG_LAG)));
-    slot = post_read(REG_STATUS);
-    wait_slot(slot, "STATUS after an orphan flit");
+    slot = host.post_read(REG_STATUS);
+    host.wait_slot(slot, "STATUS after an orphan flit");
     if (slot_data[slot] !== STATUS_BUSY) fail($sformatf("STATUS reads %h after the second ring reset", slot_data[slot]));
     note("ring reset in the CD sweep: orphan data flit dropped, STATUS read");
 
     // ring reset held across the end of run 0
-    wait_records(1, run_budget(), "ring reset");
-    send_frame(1, 0);
-    wait_records(2, run_budget(), "ring reset");
-    ring_align();
+    results.wait_records(1, run_budget(), "ring reset");
+    source.send_frame(1, 0);
+    results.wait_records(2, run_budget(), "ring reset");
+    host.align();
     ring_rst_n = 1'b0;
     note("ring reset held across the end of run 0");
     for (int i = 0; i < 8; i++) begin
       ring_queue.push_back(dropped_flit(1'b1, header(1'b0, 1'b0, 1'b0, 5'd0, REG_STATUS)));
       ring_queue.push_back(dropped_flit(1'b0, 16'h0000));
     end
-    wait_records(4, run_budget(), "ring reset");
+    results.wait_records(4, run_budget(), "ring reset");
     wait_cycles(300);
-    ring_quiet();
-    ring_align();
+    host.quiet();
+    host.align();
     ring_rst_n = 1'b1;
     ring_queue.push_back(idle_flit());
-    slot = post_read(REG_STATUS);
-    wait_slot(slot, "STATUS on the first ring edge after the reset");
+    slot = host.post_read(REG_STATUS);
+    host.wait_slot(slot, "STATUS on the first ring edge after the reset");
     value = slot_data[slot];
     if (!value[1] || value[15:8] > 1)
       fail($sformatf("STATUS reads %h on the first ring edge after the reset, run 1 is in progress", value));
-    wait_copies(1, 500, status);
-    read_records(records, status);
-    check_ring_records(records, 0, 0, "RECORD after a ring reset across run 0's end");
-    expect_register(REG_ERROR, 16'h0000, "ERROR after the ring reset");
+    host.wait_copies(1, 500, status);
+    host.read_records(records, status);
+    results.check_ring_records(records, 0, 0, "RECORD after a ring reset across run 0's end");
+    host.expect_register(REG_ERROR, 16'h0000, "ERROR after the ring reset");
     note("records of the run that ended in the ring reset were copied after it");
 
-    wait_records(8, 2 * run_budget(), "ring reset");
+    results.wait_records(8, 2 * run_budget(), "ring reset");
     records_expected += 8;
-    check_run(0, 0, 0, "ring reset");
-    check_run(4, 1, 1, "ring reset");
-    check_start_end(2, 1, 1, "ring reset");
+    results.check_run(0, 0, 0, "ring reset");
+    results.check_run(4, 1, 1, "ring reset");
+    results.check_start_end(2, 1, 1, "ring reset");
   endtask
 
   // Register map and flit handling with no start
@@ -1282,38 +1304,38 @@ module cde_tb;
 
     // widths, read-only and unlisted registers
     foreach (patterns[p]) begin
-      for (int a = 2; a <= 8'h10; a++) void'(post_write(8'(a), patterns[p], 0));
-      ring_quiet();
+      for (int a = 2; a <= 8'h10; a++) void'(host.post_write(8'(a), patterns[p], 0));
+      host.quiet();
       for (int a = 2; a <= 8'h10; a++) begin
         bit [15:0] expected;
         expected = patterns[p] & field_mask(8'(a));
         if (8'(a) == REG_PILOT_ADDR) expected = (expected + 16'd1) & 16'h003F;
-        expect_register(8'(a), expected, $sformatf("a write of %h", patterns[p]));
+        host.expect_register(8'(a), expected, $sformatf("a write of %h", patterns[p]));
       end
     end
-    read_status(value);
+    host.read_status(value);
     if (value !== 16'h0000) fail($sformatf("STATUS reads %h after CONTROL writes without START", value));
-    foreach (targets[i]) void'(post_write(targets[i], 16'hFFFF, 0));
-    ring_quiet();
-    expect_register(REG_ID, ID_VALUE, "ID after a write");
-    expect_register(REG_PARAM, 16'(lanes), "PARAM after a write");
-    expect_register(REG_STATUS, 16'h0000, "STATUS after a write");
-    expect_register(REG_ERROR, 16'h0000, "ERROR after a write");
-    expect_register(REG_RECORD, 16'h0000, "RECORD after a write");
-    expect_register(REG_RECORD + 8'd15, 16'h0000, "RECORD after a write");
-    expect_register(8'h13, 16'h0000, "an unlisted address after a write");
-    expect_register(8'h30, 16'h0000, "an unlisted address after a write");
+    foreach (targets[i]) void'(host.post_write(targets[i], 16'hFFFF, 0));
+    host.quiet();
+    host.expect_register(REG_ID, ID_VALUE, "ID after a write");
+    host.expect_register(REG_PARAM, 16'(lanes), "PARAM after a write");
+    host.expect_register(REG_STATUS, 16'h0000, "STATUS after a write");
+    host.expect_register(REG_ERROR, 16'h0000, "ERROR after a write");
+    host.expect_register(REG_RECORD, 16'h0000, "RECORD after a write");
+    host.expect_register(REG_RECORD + 8'd15, 16'h0000, "RECORD after a write");
+    host.expect_register(8'h13, 16'h0000, "an unlisted address after a write");
+    host.expect_register(8'h30, 16'h0000, "an unlisted address after a write");
 
     // PILOT_ADDR wraps at 64
-    ring_write(REG_PILOT_ADDR, 16'd63, 0);
-    for (int i = 0; i < 4; i++) void'(post_write(REG_PILOT_DATA0 + 8'(i), 16'hA5A0 + 16'(i), 0));
-    ring_quiet();
-    expect_register(REG_PILOT_ADDR, 16'h0000, "PILOT_ADDR after word 63");
-    for (int i = 0; i < 4; i++) expect_register(REG_PILOT_DATA0 + 8'(i), 16'hA5A0 + 16'(i), "pilot staging");
+    host.write(REG_PILOT_ADDR, 16'd63, 0);
+    for (int i = 0; i < 4; i++) void'(host.post_write(REG_PILOT_DATA0 + 8'(i), 16'hA5A0 + 16'(i), 0));
+    host.quiet();
+    host.expect_register(REG_PILOT_ADDR, 16'h0000, "PILOT_ADDR after word 63");
+    for (int i = 0; i < 4; i++) host.expect_register(REG_PILOT_DATA0 + 8'(i), 16'hA5A0 + 16'(i), "pilot staging");
     note("register widths, read-only, unlisted and PILOT_ADDR checks passed");
 
     // headers for other nodes and responses pass through
-    ring_write(REG_LAG, 16'h0005, 0);
+    host.write(REG_LAG, 16'h0005, 0);
     hdr = header(1'b0, 1'b0, 1'b0, 5'd3, REG_ID);
     ring_queue.push_back(passing_flit(1'b1, hdr, header(1'b0, 1'b0, 1'b0, 5'd2, REG_ID), 16'hFFFF, -1));
     ring_queue.push_back(passing_flit(1'b0, 16'hBEEF, 16'hBEEF, 16'hFFFF, -1));
@@ -1326,8 +1348,8 @@ module cde_tb;
     hdr = header(1'b0, 1'b1, 1'b0, 5'd7, REG_ID);
     ring_queue.push_back(passing_flit(1'b1, hdr, hdr, 16'hFFFF, -1));
     ring_queue.push_back(passing_flit(1'b0, 16'h1234, 16'h1234, 16'hFFFF, -1));
-    ring_quiet();
-    expect_register(REG_LAG, 16'h0005, "LAG after writes addressed elsewhere");
+    host.quiet();
+    host.expect_register(REG_LAG, 16'h0005, "LAG after writes addressed elsewhere");
     note("forwarded headers and responses passed unchanged");
 
     // orphan data flits and headers without data are dropped
@@ -1337,22 +1359,22 @@ module cde_tb;
     ring_queue.push_back(idle_flit());
     ring_queue.push_back(dropped_flit(1'b0, 16'h0001));
     ring_queue.push_back(dropped_flit(1'b1, header(1'b1, 1'b0, 1'b0, 5'd0, REG_LAG)));
-    slot = post_read(REG_LAG);
+    slot = host.post_read(REG_LAG);
     ring_queue.push_back(dropped_flit(1'b0, 16'h0002));
     ring_queue.push_back(dropped_flit(1'b1, header(1'b0, 1'b0, 1'b0, 5'd0, REG_ID)));
     ring_queue.push_back(dropped_flit(1'b1, header(1'b1, 1'b0, 1'b0, 5'd4, REG_LAG)));
-    wait_slot(slot, "a read after a dropped header");
+    host.wait_slot(slot, "a read after a dropped header");
     if (slot_data[slot] !== 16'h0005) fail($sformatf("LAG reads %h after dropped flits", slot_data[slot]));
-    ring_quiet();
-    expect_register(REG_LAG, 16'h0005, "LAG after dropped flits");
+    host.quiet();
+    host.expect_register(REG_LAG, 16'h0005, "LAG after dropped flits");
     note("orphan data flits and headers without data were dropped");
 
     // ring reset pin falling between a header and its data flit, then a read on the first edge
     // The data flit still arrives before the reset acts, so the header leaves and the data flit
     // is cut off in flight.
-    ring_write(REG_CD_START_LO, 16'h1234, 0);
-    ring_align();
-    void'(post_write(REG_LAG, 16'h0001, 0));
+    host.write(REG_CD_START_LO, 16'h1234, 0);
+    host.align();
+    void'(host.post_write(REG_LAG, 16'h0001, 0));
     repeat (2) @(posedge ring_clk);
     #1;
     ring_rst_n = 1'b0;
@@ -1360,25 +1382,25 @@ module cde_tb;
     #1;
     ring_rst_n = 1'b1;
     ring_queue.push_back(idle_flit());
-    slot = post_read(REG_LAG);
-    wait_slot(slot, "LAG on the first edge after a ring reset");
+    slot = host.post_read(REG_LAG);
+    host.wait_slot(slot, "LAG on the first edge after a ring reset");
     if (slot_data[slot] !== 16'h0003) fail($sformatf("LAG reads %h after the ring reset", slot_data[slot]));
-    expect_register(REG_CD_START_LO, 16'h0000, "CD_START_LO after the ring reset");
-    check_defaults("after a ring reset");
+    host.expect_register(REG_CD_START_LO, 16'h0000, "CD_START_LO after the ring reset");
+    host.check_defaults("after a ring reset");
     note("ring reset between a header and its data: read on the first edge after it answered");
 
     // header in the last reset cycle and data on the first edge after it
-    ring_align();
+    host.align();
     ring_rst_n = 1'b0;
     repeat (5) @(posedge ring_clk);
     #1;
     ring_rst_n = 1'b1;
     ring_queue.push_back(dropped_flit(1'b1, header(1'b1, 1'b0, 1'b0, 5'd0, REG_LAG)));
     ring_queue.push_back(dropped_flit(1'b0, 16'h0006));
-    ring_write(REG_CD_START_HI, 16'h0009, 0);
-    ring_quiet();
-    expect_register(REG_LAG, 16'h0003, "LAG after a header in reset");
-    expect_register(REG_CD_START_HI, 16'h0009, "CD_START_HI after the ring reset");
+    host.write(REG_CD_START_HI, 16'h0009, 0);
+    host.quiet();
+    host.expect_register(REG_LAG, 16'h0003, "LAG after a header in reset");
+    host.expect_register(REG_CD_START_HI, 16'h0009, "CD_START_HI after the ring reset");
     note("a data flit on the first edge after a ring reset was dropped");
   endtask
 
@@ -1405,7 +1427,7 @@ module cde_tb;
     for (int i = 0; i < 4; i++) ring_expect[i] = idle_flit();
 
     // apply both resets
-    spec_idle();
+    source.drive_idle();
     repeat (4) @(posedge ring_clk);
     ring_checks = 1'b1;
     repeat (6) @(posedge clk);
@@ -1415,8 +1437,8 @@ module cde_tb;
     #7.3;
     rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
-    check_identity();
-    check_defaults("after reset");
+    host.check_identity();
+    host.check_defaults("after reset");
 
     case (test_name)
       "workload":   test_cases(1'b1);
@@ -1431,7 +1453,7 @@ module cde_tb;
 
     // nothing more may arrive
     wait_cycles(500);
-    ring_quiet();
+    host.quiet();
     if (received.size() != records_expected)
       fail($sformatf("%0d records arrived, expected %0d", received.size(), records_expected));
     if (res_valid !== 1'b0) fail("res_valid is high at the end");
