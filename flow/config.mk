@@ -5,8 +5,11 @@ export PLATFORM = asap7
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Outline, in um
-export CORE_WIDTH = 230
-export CORE_HEIGHT = 115
+# Sized at RTL freeze from the measured area: 14,791 um2 of cells after scan swap, taps and macros at
+# 55.9% of the trial core (230.04 x 115.02 um) need 27,908 um2 at 53%, so 236.52 x 117.99 um (4,380
+# sites by 437 rows), which the floorplan rounds up to its grids.
+export CORE_WIDTH = 236.52
+export CORE_HEIGHT = 117.99
 export CORE_MARGIN = 1.08
 export TARGET_UTILIZATION = 53
 
@@ -22,14 +25,15 @@ export MAX_ROUTING_LAYER = M7
 export NORTH_PIN_LAYER = M5
 export NORTH_PIN_PITCH = 0.384
 export SPECTRA_PIN_START = 20
-export RESULT_PIN_START = 200
+export RESULT_PIN_START = 206
 export WEST_PIN_LAYERS = M4 M6
 export WEST_PIN_BAND = 30
 
 # Bit-slice columns and scan
-# The columns start past the keep-out of the east banks, which end at x = 110 um.
+# The columns start past the keep-out of the east banks, which end at x = 110 um, and leave 15.5 um
+# east of them for the peak search and result queue.
 export SLICE_X_START = 112
-export SLICE_X_END = 215
+export SLICE_X_END = 221
 export SCAN_CHAINS_CLK = 8
 
 # Placement

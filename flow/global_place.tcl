@@ -45,10 +45,13 @@ proc unit_cells {prefixes} {
 # Fence the units that the plan puts at the ends of the die
 # The ring node sits west of the pilot memory beside its pins, and the peak search and result queue
 # east of lane 0 under the result pins.
-foreach {name prefixes x0 y0 x1 y1} {
-    ring        {u_ring}          0  85  20  115.02
-    peak_result {u_peak u_result} 215 0  230.04 115.02
-} {
+set core_box [$block getCoreArea]
+set core_width [ord::dbu_to_microns [$core_box dx]]
+set core_height [ord::dbu_to_microns [$core_box dy]]
+foreach {name prefixes x0 y0 x1 y1} [list \
+    ring        {u_ring}          0                      85 20           $core_height \
+    peak_result {u_peak u_result} $::env(SLICE_X_END)    0  $core_width  $core_height \
+] {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu [expr {$value + $margin}] }]

@@ -48,13 +48,18 @@ puts [format "%d cells, %.1f%% of them SLVT" [dict get $counts cell] [expr {100.
 
 # Report the placed density by region of the floorplan, over the room that the macros leave
 set margin $::env(CORE_MARGIN)
-set regions {
-    strip        17   0   39  85
-    term_select  73   0   93  85
-    upper_band    0  85  112 115
-    lanes       112   0  215 115
-    peak_result 215   0  230 115
-}
+set core_box [$block getCoreArea]
+set core_width [ord::dbu_to_microns [$core_box dx]]
+set core_height [ord::dbu_to_microns [$core_box dy]]
+set slice_start $::env(SLICE_X_START)
+set slice_end $::env(SLICE_X_END)
+set regions [list \
+    strip        17           0   39           85 \
+    term_select  73           0   93           85 \
+    upper_band    0          85   $slice_start $core_height \
+    lanes        $slice_start 0   $slice_end   $core_height \
+    peak_result  $slice_end   0   $core_width  $core_height \
+]
 foreach {name x0 y0 x1 y1} $regions { dict set used $name 0; dict set blocked $name 0 }
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
