@@ -64,6 +64,7 @@
       "+test=busy +case=workload",
       "+test=core_reset +case=bounds",
       "+test=ring_reset +case=workload",
+      "+test=handover +case=workload",
       "+test=ring"
     ]
   },

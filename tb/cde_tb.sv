@@ -62,25 +62,52 @@ module cde_tb;
   logic [8:0]   scan_in = '0;
   logic [8:0]   scan_out;
 
+  // Delay the inputs by 100 ps
+  // The bench drives them on the clock edge, from module and class code alike. Behind a clock tree
+  // the netlist's flops are triggered after that code has run and would take the new value on the
+  // same edge, so the block sees every input change 100 ps after the edge.
+  wire rst_n_in;
+  assign #0.1 rst_n_in = rst_n;
+  wire spec_valid_in;
+  assign #0.1 spec_valid_in = spec_valid;
+  wire spec_sof_in;
+  assign #0.1 spec_sof_in = spec_sof;
+  wire [255:0] spec_data_in;
+  assign #0.1 spec_data_in = spec_data;
+  wire res_ready_in;
+  assign #0.1 res_ready_in = res_ready;
+  wire ring_rst_n_in;
+  assign #0.1 ring_rst_n_in = ring_rst_n;
+  wire ring_in_valid_in;
+  assign #0.1 ring_in_valid_in = ring_in_valid;
+  wire ring_in_sop_in;
+  assign #0.1 ring_in_sop_in = ring_in_sop;
+  wire [15:0]  ring_in_data_in;
+  assign #0.1 ring_in_data_in = ring_in_data;
+  wire scan_en_in;
+  assign #0.1 scan_en_in = scan_en;
+  wire [8:0]   scan_in_in;
+  assign #0.1 scan_in_in = scan_in;
+
   cde dut (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .spec_valid     (spec_valid),
-    .spec_sof       (spec_sof),
-    .spec_data      (spec_data),
+    .rst_n          (rst_n_in),
+    .spec_valid     (spec_valid_in),
+    .spec_sof       (spec_sof_in),
+    .spec_data      (spec_data_in),
     .res_valid      (res_valid),
     .res_data       (res_data),
-    .res_ready      (res_ready),
+    .res_ready      (res_ready_in),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_sop    (ring_in_sop),
-    .ring_in_data   (ring_in_data),
+    .ring_rst_n     (ring_rst_n_in),
+    .ring_in_valid  (ring_in_valid_in),
+    .ring_in_sop    (ring_in_sop_in),
+    .ring_in_data   (ring_in_data_in),
     .ring_out_valid (ring_out_valid),
     .ring_out_sop   (ring_out_sop),
     .ring_out_data  (ring_out_data),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .scan_en        (scan_en_in),
+    .scan_in        (scan_in_in),
     .scan_out       (scan_out)
   );
 
@@ -271,7 +298,7 @@ module cde_tb;
                               ring_cycle, ring_out_sop, ring_out_data));
       end
     end
-    ring_sync = {ring_sync[0], ring_rst_n};
+    ring_sync = {ring_sync[0], ring_rst_n_in};
 
     // drive the next flit; one sampled while the reset acts is dropped
     if (ring_queue.size() > 0) next = ring_queue.pop_front();
@@ -302,6 +329,8 @@ module cde_tb;
   int ready_mode = READY_ALWAYS;
   int ready_allow = 0;
   logic spec_last = 1'b0;
+  wire spec_last_in;
+  assign #0.1 spec_last_in = spec_last;
   int last_beat_cycle = 0;
   int frames_completed = 0;
   int records_expected = 0;
@@ -351,11 +380,11 @@ module cde_tb;
       hold_open = res_valid && !res_ready;
       hold_data = res_data;
     end
-    if (!in_reset && spec_valid && spec_last) begin
+    if (!in_reset && spec_valid_in && spec_last_in) begin
       last_beat_cycle = core_cycle;
       frames_completed++;
     end
-    core_sync = {core_sync[1:0], rst_n};
+    core_sync = {core_sync[1:0], rst_n_in};
     case (ready_mode)
       READY_ALWAYS: next_ready = 1'b1;
       READY_HOLD:   next_ready = 1'b0;
@@ -613,8 +642,9 @@ module cde_tb;
 
   class spectra_source;
 
-    // Blocking assignments, so that the node and the clk process take a beat on the edge that
-    // drives it. The frame timing and the sweep figures rely on this.
+    // Drive with blocking assignments
+    // The block and the monitor of the clk process both read the delayed copies, so they take a
+    // beat on the edge after the one that drives it.
     task automatic drive_idle();
       spec_valid = 1'b0;
       spec_sof = 1'($urandom);
@@ -649,9 +679,11 @@ module cde_tb;
       end
     endtask
 
+    // Return once the monitor has counted the last beat, which it takes on this edge
     task automatic end_frame();
       @(posedge clk);
       drive_idle();
+      #0.05;
     endtask
 
     task automatic send_frame(input int frame, input int gaps);
@@ -1292,6 +1324,73 @@ module cde_tb;
     results.check_start_end(2, 1, 1, "ring reset");
   endtask
 
+  // Hold the ring in reset, with no flit in flight
+  task automatic ring_reset_hold(input string what);
+    host.quiet();
+    host.align();
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    note($sformatf("ring reset held %s", what));
+  endtask
+
+  // Release the ring reset and read STATUS on the first ring edge after it
+  task automatic ring_reset_release(output bit [15:0] status);
+    int slot;
+    host.align();
+    ring_rst_n = 1'b1;
+    ring_queue.push_back(idle_flit());
+    slot = host.post_read(REG_STATUS);
+    host.wait_slot(slot, "STATUS on the first ring edge after the reset");
+    status = slot_data[slot];
+  endtask
+
+  // Records handed to the ring when ring resets span the end of a run
+  task automatic test_handover();
+    bit [15:0] status;
+    bit [63:0] records [4];
+    load_case(case_name);
+    if (case_runs < 3) fail($sformatf("handover: case %s has %0d runs, three are needed", case_name, case_runs));
+    host.load_pilot();
+    host.write_config();
+    host.request_start(3);
+    host.wait_busy();
+    source.wait_armed();
+    source.send_frame(0, 0);
+
+    // ring reset from run 0's CD sweep until run 1's CD records have left
+    results.wait_records(1, run_budget(), "handover");
+    ring_reset_hold("across the end of run 0");
+    source.send_frame(1, 0);
+    results.wait_records(5, 2 * run_budget(), "handover");
+    source.send_frame(2, 0);
+    results.wait_records(6, run_budget(), "handover");
+    ring_reset_release(status);
+    if (!status[1] || status[15:8] > 1)
+      fail($sformatf("handover: STATUS reads %h on the first ring edge after the reset, run 1 is in progress", status));
+
+    // the ring must copy run 0's records, held since run 0 ended
+    host.wait_copies(1, 1000, status);
+    host.read_records(records, status);
+    if (status[15:8] != 1 || received.size() != 6)
+      fail($sformatf("handover: run 1 ended before run 0's copy was read, STATUS reads %h", status));
+    results.check_ring_records(records, 0, 0, "RECORD after a ring reset until run 1's CD sweep ended");
+    note("the ring copied run 0's records after run 1's CD sweep had ended");
+
+    // ring reset again before run 1 ends, until run 2 waits with all its records sent
+    ring_reset_hold("across the end of runs 1 and 2");
+    if (received.size() != 6) fail("handover: run 1's DGD records left before the second ring reset");
+    results.wait_records(12, 2 * run_budget(), "handover");
+    wait_cycles(300);
+    ring_reset_release(status);
+    if (!status[1])
+      fail($sformatf("handover: STATUS reads %h after the reset, run 2 must wait for run 1's copy", status));
+
+    // runs 1 and 2 are then copied one after the other
+    records_expected += 12;
+    for (int run = 0; run < 3; run++) results.check_run(4*run, run, run, "handover");
+    results.check_start_end(2, 2, 2, "handover");
+  endtask
+
   // Register map and flit handling with no start
   task automatic test_ring();
     bit [15:0] value;
@@ -1447,6 +1546,7 @@ module cde_tb;
       "busy":       test_busy();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "handover":   test_handover();
       "ring":       test_ring();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
