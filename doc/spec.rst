@@ -305,8 +305,8 @@ cut for hold. The asynchronous resets enter their synchronisers only.
 Floorplan
 ---------
 
-The block is a rectangle of 232.2 x 117.18 um, long edge north, with a core of
-230.04 x 115.02 um (426 rows) and a margin of 1.08 um. Data flow west to east, and every
+The block is a rectangle of 238.68 x 120.15 um (28,677 um2), long edge north, with a core of
+236.52 x 117.99 um (4,380 sites by 437 rows) and a margin of 1.08 um. Data flow west to east, and every
 macro faces a logic channel of about 20 um with its pins, which leaves room for the hold
 buffers that the macro pins need.
 
@@ -319,12 +319,12 @@ x in the core (um) Contents
 56 to 73           ``u_bank0`` above ``u_bank2``, MY (pins east)
 73 to 93           term select and constant products, between the bank pins
 93 to 110          ``u_bank1`` above ``u_bank3``, R0 (pins west)
-112 to 215         B0, then the three lane groups as bit-slice columns, lane 8 in the
+112 to 221         B0, then the three lane groups as bit-slice columns, lane 8 in the
                    west and lane 0 in the east, each group's B1 at its centre
-215 to 230         peak search and result queue, under the result pins
+221 to 236.5       peak search and result queue, under the result pins
 ================== ================================================================
 
-The band above the macros (y 85 to 115 um) holds the ring node, the reset synchronisers
+The band above the macros (y 85 to 118 um) holds the ring node, the reset synchronisers
 and ``u_pilot`` (R0) at its west end, and the spectra input registers under their pins.
 The upper banks stand 0.96 um (20 M4 tracks) above the lower ones, so that the lowest read
 pin of an upper bank can be reached. The ring node and the peak and result units are held
@@ -338,11 +338,14 @@ database.
 The north pins run west to east as ``spec_valid``, ``spec_sof``, ``spec_data[0]`` to
 ``spec_data[255]``, ``res_ready``, ``res_valid``, ``res_data[0]`` to ``res_data[63]``, on
 M5 at a pitch of 0.384 um (eight tracks), the spectra group from x = 20 um and the result
-group from x = 200 um. The 59 west pins sit on M4 and M6 in the upper 30 um of the west
+group from x = 206 um. The 59 west pins sit on M4 and M6 in the upper 30 um of the west
 edge. Signals route on M2 to M7, and M8 and M9 carry only power.
 
-The outline follows from the area at 53% starting utilization: the standard cells after the
-scan swap, the taps and the macros (5,852 um2) over the core area.
+The outline follows from the area at 53% starting utilization, counted as the standard cells
+after the scan swap, the taps and the macros over the core area. At RTL freeze, the nine-lane
+netlist filled the trial core of 230.04 x 115.02 um to 55.9%, that is 14,791 um2. At 53% this
+needs 27,908 um2, so a core of 236.52 x 117.99 um at a ratio of 2:1, rounded to whole sites
+and rows. The floorplan then reads 53.0%.
 
 Power
 -----

@@ -76,7 +76,9 @@ sources.VSS = [
     ["M9", 37.5, 68.0], ["M9", 37.5, 71.5], ["M9", 37.5, 75.0], ["M9", 37.5, 78.5], ["M9", 37.5, 82.0],
     ["M9", 87.5, 68.0], ["M9", 87.5, 71.5], ["M9", 87.5, 75.0], ["M9", 87.5, 78.5], ["M9", 87.5, 82.0],
     ["M9", 137.5, 68.0], ["M9", 137.5, 71.5], ["M9", 137.5, 75.0], ["M9", 137.5, 78.5], ["M9", 137.5, 82.0],
-    ["M9", 187.5, 68.0], ["M9", 187.5, 71.5], ["M9", 187.5, 75.0], ["M9", 187.5, 78.5], ["M9", 187.5, 82.0]
+    ["M9", 187.5, 68.0], ["M9", 187.5, 71.5], ["M9", 187.5, 75.0], ["M9", 187.5, 78.5], ["M9", 187.5, 82.0],
+    ["M9", 237.5, 18.0], ["M9", 237.5, 21.5], ["M9", 237.5, 25.0], ["M9", 237.5, 28.5], ["M9", 237.5, 32.0],
+    ["M9", 237.5, 68.0], ["M9", 237.5, 71.5], ["M9", 237.5, 75.0], ["M9", 237.5, 78.5], ["M9", 237.5, 82.0]
 ]
 
 # Crossings between clk and ring_clk, and the asynchronous resets
