@@ -129,9 +129,11 @@ $(VIEWS)/inputs.sha: FORCE | $(call odb,final)
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha $(VIEWS)/sdc/cde_func.sdc $(VIEWS)/sdc/cde_common.sdc | $(FINAL_FILES)
 	time env VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS)/$*.log
 
-# Whole sign-off run
-signoff: $(FLOW_BUILD)/final/$(DESIGN).gds
-	signoff run signoff/cde.toml
+# Whole sign-off run, then the checks that it does not make
+# Both always run, and the target fails if either does.
+signoff: final views check
+	@status=0; signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Checks of the targets that sign-off does not measure, on the latest outputs of the flow
 CHECKS := scan_shift x_after_reset slvt_ratio slice_sites

@@ -20,7 +20,8 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
 
 # The chip's bumps lie on a 50 um grid for each rail, VDD and VSS 25 um apart. The M9 straps sit under
 # them at x = 12.5 + 50k (VDD) and 37.5 + 50k (VSS), so the block goes on that grid in the chip.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {12.5 - $::env(CORE_MARGIN)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {12.5 - $::env(CORE_MARGIN)}] \
+    -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
