@@ -71,9 +71,13 @@ $(eval $(call stage,route,$(call odb,cts)))
 $(eval $(call stage,eco,$(call odb,route)))
 $(eval $(call stage,final,$(call odb,eco)))
 
+# A stage writes these beside its database. Each rule has a recipe, so that make reads the file's
+# time again after the stage has run and remakes what depends on it.
 $(FLOW_BUILD)/scan_stitch/$(DESIGN).def $(FLOW_BUILD)/scan_stitch/$(DESIGN).v: $(call odb,scan_stitch)
+	@test -f $@
 FINAL_FILES := $(addprefix $(FLOW_BUILD)/final/$(DESIGN),.def .v .lef _slow.spef _fast.spef)
 $(FINAL_FILES): $(call odb,final)
+	@test -f $@
 
 # Placed timing and density at the slow corner
 $(FLOW_BUILD)/report.sha: FORCE | $(call odb,scan_stitch)

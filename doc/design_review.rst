@@ -43,7 +43,7 @@ covers it. A run named here that has not been made yet is marked *planned*.
      - Port registers and the write enable and address are on the free clock. Only the
        write-data staging is gated.
      - bench frames streamed through the arming cycle and core reset during capture;
-       port-register skew in sign-off (*planned*)
+       port-register skew in sign-off ``clocks``
    * - R5
      - serious
      - A ring reset alone cleared the ring's record of an active run, so pilot writes after
@@ -64,7 +64,7 @@ covers it. A run named here that has not been made yet is marked *planned*.
        against 3%, and the cell power was underestimated.
      - Feed points under each 16 um pad, M9 pitch on the bump grid, wider M7 to M9 straps,
        grid sized for about 65 mW.
-     - sign-off ``ir`` with the bump sources (*planned*)
+     - sign-off ``ir`` with the bump sources
    * - R8
      - serious
      - The lanes held two thirds of the flops in 76 um of width, a starting density of 62%
@@ -96,7 +96,7 @@ covers it. A run named here that has not been made yet is marked *planned*.
      - minor
      - A 0.4 um north pin pitch was off the M5 track grid, and the result pins did not fit
        over the peak column.
-     - 0.384 um pitch, result pins at about x = 200 to 226 um.
+     - 0.384 um pitch, result pins from x = 206 um.
      - floorplan check of pin sides and order in CI
    * - S1
      - serious
@@ -118,7 +118,8 @@ covers it. A run named here that has not been made yet is marked *planned*.
        run's completion was lost or its records mixed with the previous run's.
      - The core finishes one handshake before it changes the held records or raises the
        next request, and a start can wait there for the ring reset to end.
-     - bench ring reset held across a run end (*planned*)
+     - bench ``ring_reset`` run (ring reset across run 0's end) and ``handover`` run
+       (ring resets across the ends of runs 0 and 1 of a three-run start)
    * - S4
      - serious
      - A short core reset during the start handshake let the core accept the same request
