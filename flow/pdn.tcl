@@ -16,12 +16,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 10.5 -pitch 25 -offset 5.0
 
-# The chip's bumps lie on a 50 um grid for each rail, VDD and VSS 25 um apart. The M9 straps sit under
-# them at x = 12.5 + 50k (VDD) and 37.5 + 50k (VSS), so the block goes on that grid in the chip.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {12.5 - $::env(CORE_MARGIN)}] \
-    -starts_with POWER
+# The chip's bumps lie on a 50 um grid for each rail, VDD and VSS 25 um apart. Three M9 straps of each
+# rail sit under each bump column, at x = 12.5 + 50k um (VDD) and 37.5 + 50k um (VSS) and 5 um either
+# side. One 1.6 um strap let the drop at the pilot memory, 45 um from the nearest bump row, exceed 3%
+# on VSS, and 2 um is the widest that M8 and M9 allow.
+foreach {net centre} {VDD 12.5 VSS 37.5} {
+    foreach side {-5 0 5} {
+        add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50 \
+            -offset [expr {$centre + $side - $::env(CORE_MARGIN)}]
+    }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
