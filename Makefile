@@ -153,3 +153,9 @@ scan_shift x_after_reset:
 
 slvt_ratio slice_sites:
 	python3 signoff/checks/$@.py $(CHECK_ARGS)
+
+# Layout picture for the README, copied from the final stage
+.PHONY: picture
+picture: doc/layout.png
+doc/layout.png: $(FLOW_BUILD)/final/$(DESIGN).png
+	cp $< $@

@@ -351,13 +351,24 @@ Power
 -----
 
 The grid has M1 and M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, 0.544 um M7 straps
-at 10.8 um, and 1.6 um M8 and M9 straps. The M9 straps are the block's power pins. The
-block is fed from the chip's bumps, VDD and VSS each on a 50 um pitch and 25 um apart, and
-the M9 straps lie on that grid (VDD at x = 12.5 + 50k um, VSS at 37.5 + 50k um), so the block
-must be placed on it. The static drop is checked with feed points on the M9 straps under each
+at 10.8 um, 2 um M8 straps at 25 um, and three 2 um M9 straps of each rail under each bump
+column, 5 um apart. The M9 straps are the block's power pins. The block is fed from the chip's
+bumps, VDD and VSS each on a 50 um pitch and 25 um apart, and the M9 straps lie on that grid
+(centred at x = 12.5 + 50k um for VDD and 37.5 + 50k um for VSS), so the block must be placed on
+it, with bump rows at y = 25 and 75 um. The static drop is checked with feed points on the M9 straps under each
 16 um pad. The limit is 3% per rail for the block, and the chip's own drop above M9 comes on
 top.
 
 Macro power is the hand-off sheet's estimate, since the abstracts carry none: 4 mW for each
 256x128, 2.5 mW for each 256x64 and 1 mW for the 64x64, 19 mW in all. The clock pins of about
-13,000 flops take about 10 mW, so the block is expected at up to 65 mW.
+13,000 flops take about 10 mW, so the block was expected at up to 65 mW. Sign-off measured
+73.7 mW at TT on the workload (whole run on commit 4b2e346), 39.0 mW of it in the SRAMs, whose
+Liberty adds its own figures to the estimates above. The drop at that power is 2.23% on VDD
+and 2.61% on VSS, worst at the pilot memory, which is farthest from a bump row.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4548790, and the outline of `Floorplan`_ was sized from it. A later
+change to the RTL needs a reason from a report, a review or a failing test, given in its commit
+message and in ``runs/``.

@@ -1,0 +1,112 @@
+# Clevedon-CDE
+
+Clevedon-CDE is the pilot-aided chromatic-dispersion (CD) and differential-group-delay (DGD)
+estimator of a dual-channel coherent DSP, one per channel, run at link start-up. It captures a
+frame of X and Y spectra from the receive FFT, strips the known QPSK pilots, forms lag products,
+sweeps 512 CD hypotheses and then 64 DGD hypotheses centred on the CD winner in nine parallel
+lanes, and reports the best hypothesis of each sweep with both neighbours as 64-bit records. It is
+closed flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as a hard macro of 51,602 cells and seven SRAMs,
+with a register ring on its own 100 MHz clock for control.
+
+![Routed layout](doc/layout.png)
+
+The routed block, 238.68 x 120.15 um: capture memories and banks on the west half with the strip
+and term-select logic in their channels, the pilot memory and ring node in the north-west corner,
+the nine lanes in bit-slice columns east of the banks, and the peak search and result queue at the
+east edge under the result pins. The picture is made by `make final` and copied by `make picture`.
+
+## Status
+
+The figures below come from the whole sign-off run `signoff run signoff/cde.toml --record` on
+commit 4b2e346, on the layout that `make final views` built from that commit, which ended
+**SIGNOFF PASS** (28 checks passed, 6 not applicable). The run is recorded in
+`runs/signoff_01.rst`, and its figures in `runs/signoff.csv`.
+
+| Target (hand-off sheet) | Required | Measured |
+|---|---|---|
+| Core clock at SS with OCV | 1.0 ns | setup slack +36.6 ps at SS, hold slack +9.7 ps at FF, both modes |
+| Cells | about 50,000 | 51,602 after synthesis (LANES = 9) |
+| Outline | near 2:1, long edge north, 53% at start | 238.68 x 120.15 um (28,677 um2), 1.99:1, 53.0% |
+| Static IR drop per rail | at most 3% | VDD 2.23%, VSS 2.61%, fed from the bump plan |
+| SLVT share | at most 35% of cells | 8.9% |
+| Slice registers in the routed database | within 1 um of site | 7,622 of 7,622, largest offset 0.000 um |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routed, pins on M4 to M6 |
+| CD sweep overhead | at most 116 cycles | 41 (14,633 cycles for 57 passes) |
+| DGD sweep overhead | at most 116 cycles | 67 (2,115 cycles for 8 passes) |
+| Bit-exact records on the workload | match the model | every bench run passes on RTL, synthesised and final netlists |
+| Power (TT, workload) | not a target | 73.7 mW, of which 39.0 mW in the SRAMs |
+
+The project's own checks (`make checks`) on the same layout: scan shift through all nine chains,
+no control output unknown after reset in a four-state simulation, SLVT share and slice sites, all
+passing. The floorplan check (`make check`) passes on utilization, pin sides and order, macro
+orientation, keep-outs, scan chains and routing layers.
+
+### Closed
+
+- Every check of the sign-off command on commit 4b2e346, in both modes at SS, TT and FF.
+- RTL with every unit and the seven macros, a self-checking bench of 12 runs, 16 model-derived
+  cases, mutants (29 of 30 caught over all modules, 19 of 20 in control) and coverage
+  (lines 99.7%, branches 98.7%).
+- Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), clock trees, routing, fill and an
+  ECO stage, and the hand-off views (`make views`).
+
+### Open
+
+- The limits file plans 100,000 cells where the requirements plan about 50,000, so the sign-off's
+  size bound is 150,000 instead of 75,000. The design meets both. This stands in
+  `signoff/pending`, and the limits file is not edited.
+- The hand-off Liberty views are written by `make views` but not compared by sign-off, since no
+  `[[rebuilt]]` view is listed.
+
+### Known weaknesses
+
+- Three mutants survive. Two were analysed as changing nothing at the ports (a lane-group clock
+  gate enable held high, which costs only power, and a bit of the result-queue reservation count,
+  which is zero whenever the sequencer tests for room). The third, the strip's late-bin register
+  loading on invalid cycles, is set aside by the sign-off command as touching only unused values.
+- With a random initial state, two RTL assertions (`cde_lane.sv`, B1 token latency, and `cde.sv`,
+  sweep pipeline latency) fire in the first cycle, before reset has acted. The bench runs from a
+  zero state and the netlists carry no assertions, so no run is affected.
+- Power is 73.7 mW at TT on the workload against the 65 mW that the grid was first sized for,
+  since the SRAMs draw 39 mW in sign-off's estimate against 19 mW in the requirements. The drop
+  still meets 3% on both rails.
+- The slow and fast SPEF come from one extraction, since the platform has one set of RC rules, so
+  the fast corner is not timed with minimum wire RC.
+- Global routing ends with 160 tracks of overflow against the adjusted capacity, all on edges with
+  free tracks, and detailed routing ends clean.
+
+## RTL freeze
+
+The RTL is frozen at commit 4548790 (the last change to `rtl/`). The outline was sized from that
+RTL. A later RTL change needs a reason from a report, a review or a failing test, recorded in its
+commit message and in `runs/`.
+
+## Using the repository
+
+You need the ASAP7 kit and OpenROAD-flow-scripts (`PDK_ROOT`, `FLOW_HOME`), Verilator, KLayout,
+the machine's `signoff` command (the project's sign-off, required), and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives
+their versions and which tool runs each step.
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 15 minutes |
+| `make place` | Synthesis to stitched global placement, with the placed timing and density report |
+| `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
+| `make views` | Hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty at SS and FF |
+| `make signoff` | Everything above from a clean checkout, then the sign-off command and the project's checks |
+| `make checks` | The project's own checks of the targets that sign-off does not measure |
+| `make equiv` | Equivalence of the stitched netlist with the RTL |
+
+`build/` holds every result and is never committed. Each stage saves a database and reruns only
+when the content of its inputs changes.
+
+## Documents
+
+- *Clevedon-CDE specification*: data path, sizing, clocking, floorplan and power.
+- *Clevedon-CDE interface*: ports, ring registers, frame and record formats, resets and conflicts.
+- *Clevedon-CDE design review*: the review findings and the runs that cover them.
+
+All three are in `doc/`.
+- `runs/`: the table of runs (`runs.csv`) and a record of each run that decided something.
+- `signoff/`: the sign-off configuration, the list of open items (`pending`) and the own checks.
