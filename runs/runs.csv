@@ -15,3 +15,10 @@ lanes_9,b28077a,cts,28.6,0.0,10.0,,,9483.8
 lanes_9,b28077a,route,13.0,0.0,4.9,412,0,9661.2
 lanes_9,b28077a,eco,12.6,0.0,10.0,,0,9745.0
 lanes_9,b28077a,final,12.6,0.0,10.0,,0,9745.0
+outline_53,1efaffd,final,24.9,0.0,10.0,,0,9632.3
+outline_53,1efaffd,signoff,32.8,0.0,8.4,,0,9632.3
+grid_m9,4b2e346,cts,23.6,0.0,10.0,,,9424.4
+grid_m9,4b2e346,route,30.4,0.0,7.6,160,0,9520.2
+grid_m9,4b2e346,eco,30.4,0.0,10.2,,0,9611.0
+grid_m9,4b2e346,final,30.4,0.0,10.2,,0,9611.0
+grid_m9,4b2e346,signoff,36.6,0.0,9.7,,0,9611.0
