@@ -115,9 +115,9 @@ $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUIL
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 
-# Hand-off views: abstract, netlist, parasitics, and timing and constraints at each corner
+# Hand-off views: layout, abstract, netlist, parasitics, and timing and constraints at each corner
 VIEWS := $(FLOW_BUILD)/views
-VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _slow.spef _fast.spef)
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _slow.spef _fast.spef)
 views: $(VIEW_COPIES) $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 
 $(VIEW_COPIES): $(VIEWS)/%: $(FLOW_BUILD)/final/%
