@@ -75,9 +75,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts [format "\n%-12s %-22s %9s %7s" region "x, y (um)" "cells um2" density]
+puts [format "\n%-12s %-28s %9s %7s" region "x, y (um)" "cells um2" density]
 foreach {name x0 y0 x1 y1} $regions {
     set room [expr {($x1 - $x0) * ($y1 - $y0) - [dict get $blocked $name]}]
-    puts [format "%-12s %3d..%3d, %3d..%3d %11.1f %6.1f%%" $name $x0 $x1 $y0 $y1 [dict get $used $name] \
+    puts [format "%-12s %5.1f..%5.1f, %5.1f..%5.1f %9.1f %6.1f%%" $name $x0 $x1 $y0 $y1 [dict get $used $name] \
         [expr {100 * [dict get $used $name] / $room}]]
 }
