@@ -154,6 +154,35 @@ scan_shift x_after_reset:
 slvt_ratio slice_sites:
 	python3 signoff/checks/$@.py $(CHECK_ARGS)
 
+# Every own check on a bad input made from the latest outputs, which it must fail
+# A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
+# for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
+BAD := $(CURDIR)/build/checks/bad
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites
+bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
+bad_line_floorplan_pins := ^FAIL north pins spec_valid
+bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
+bad_line_floorplan_macro := ^FAIL u_bank1.u_macro pins face logic
+bad_run_scan_shift := python3 signoff/checks/scan_shift.py $(BAD)/stitched_crossed.v
+bad_line_scan_shift := ^scan_shift: FAIL \([0-9] of 9 chains
+bad_run_x_after_reset := python3 signoff/checks/x_after_reset.py --source $(BAD)/rtl/cde_ring.sv
+bad_line_x_after_reset := ^x_after_reset: FAIL \([0-9]+ unknown output samples
+bad_run_slvt_ratio := python3 signoff/checks/slvt_ratio.py $(BAD)/final_slvt.def
+bad_line_slvt_ratio := ^slvt_ratio: FAIL \(SLVT
+bad_run_slice_sites := python3 signoff/checks/slice_sites.py $(BAD)/final_slice_moved.def
+bad_line_slice_sites := ^slice_sites: FAIL \([0-9]+ of [0-9]+ registers
+
+.PHONY: checks-bad
+checks-bad:
+	python3 signoff/checks/bad_inputs.py $(BAD)
+	@export SIMULATION="$(CHECK_SIMULATION)" CHECK_WORK=$(BAD); passed=""; other=""; \
+	$(foreach check,$(BAD_CHECKS),echo "== $(check) on its bad input"; \
+	    if $(bad_run_$(check)) 2>&1 | tee $(BAD)/$(check).log; then passed="$$passed $(check)"; \
+	    elif ! grep -Eq '$(bad_line_$(check))' $(BAD)/$(check).log; then other="$$other $(check)"; fi;) \
+	[ -z "$$passed" ] || echo "passed a bad input:$$passed"; \
+	[ -z "$$other" ] || echo "failed without the expected FAIL line:$$other"; \
+	[ -z "$$passed$$other" ] && echo "every check failed on its bad input"
+
 # Layout picture for the README, copied from the final stage
 .PHONY: picture
 picture: doc/layout.png

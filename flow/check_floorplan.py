@@ -7,6 +7,9 @@ import sys
 from pathlib import Path
 
 ORIENT_PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+# Pin side of each macro, as the floorplan table of the specification gives it
+MACRO_PIN_SIDE = {"u_cap_x": "east", "u_cap_y": "west", "u_bank0": "east", "u_bank2": "east", "u_bank1": "west",
+                  "u_bank3": "west", "u_pilot": "west"}
 WEST_PORTS = ("clk", "rst_n", "ring_", "scan_")
 
 
@@ -184,8 +187,10 @@ def main():
         else:
             edges = [b[0] for other, b in boxes.items() if other != name and b[0] >= x1 and b[1] < y1 and b[3] > y0]
             channel = min(edges + [core[2]]) - x1
-        result.check(f"{name} pins face logic", side is not None and channel >= 20,
-                     f"{orient}, pins {side}, channel {channel:.1f} um")
+        wanted = MACRO_PIN_SIDE.get(name.split(".")[0])
+        result.check(f"{name} pins face logic", side is not None and side == wanted and channel >= 20,
+                     f"{orient}, pins {side}" + (f" where the floorplan has them {wanted}" if side != wanted else "")
+                     + f", channel {channel:.1f} um")
     halo = float(settings["MACRO_HALO"])
     intrusions = [(row, name) for row in rows for name, (x0, y0, x1, y1, _) in boxes.items()
                   if row[0] < x1 + halo - 1e-3 and row[2] > x0 - halo + 1e-3

@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 FLOW_BUILD = ROOT / "build" / "flow"
-WORK = ROOT / "build" / "checks"
+WORK = Path(os.environ.get("CHECK_WORK", ROOT / "build" / "checks"))
 DESIGN = "cde"
 STAGES = ("floorplan", "pins", "scan_swap", "pdn", "slice", "global_place", "scan_stitch", "cts", "route", "eco",
           "final")

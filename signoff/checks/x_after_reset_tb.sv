@@ -131,6 +131,26 @@ module x_after_reset_tb;
     $display("MEMORIES %0d of %0d words unknown at start", unknown_words, 6 * 256 + 64);
   endtask
 
+  // Hold both synchronised resets asserted from time 0 until their synchronisers have filled
+  // The synchronisers have no reset, and an RTL "if (rst)" takes its else branch while rst is unknown.
+  // That would load a register that the reset only holds with a value that no flop has at power-up.
+  initial begin
+    force dut.rst = 1'b1;
+    force dut.u_ring.rst = 1'b1;
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        release dut.rst;
+      end
+      begin
+        repeat (2) @(posedge ring_clk);
+        @(negedge ring_clk);
+        release dut.u_ring.rst;
+      end
+    join
+  end
+
   // Begin checking each domain once both synchronised resets have asserted
   initial begin
     memories_at_start();
