@@ -96,6 +96,7 @@ their versions and which tool runs each step.
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty at SS and FF |
 | `make signoff` | Everything above from a clean checkout, then the sign-off command and the project's checks |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
+| `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make equiv` | Equivalence of the stitched netlist with the RTL |
 
 `build/` holds every result and is never committed. Each stage saves a database and reruns only
