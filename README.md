@@ -36,6 +36,10 @@ commit 4b2e346, on the layout that `make final views` built from that commit, wh
 | Bit-exact records on the workload | match the model | every bench run passes on RTL, synthesised and final netlists |
 | Power (TT, workload) | not a target | 73.7 mW, of which 39.0 mW in the SRAMs |
 
+A clean checkout of commit 77fd6d9 (same RTL, flow and constraints) rebuilt every result with
+`make signoff`, which again ended SIGNOFF PASS, with every recorded figure within 2% of
+`runs/signoff.csv`; the comparison with the locked limits was not applicable in that checkout.
+
 The project's own checks (`make checks`) on the same layout: scan shift through all nine chains,
 no control output unknown after reset in a four-state simulation, SLVT share and slice sites, all
 passing. The floorplan check (`make check`) passes on utilization, pin sides and order, macro
