@@ -186,6 +186,10 @@ LANES is 9. The hand-off sheet plans 8 lanes and accepts 6 to 10, chosen at tria
 to come nearest 50,000 cells. At the SS corner the block synthesized to 47,633 cells at 8
 lanes and 51,675 at 9, so 9 was chosen. A lane holds about 3,200 cells and 720 flops.
 
+The specification plans a ceiling of 100,000 cells, twice the estimate, because synthesis
+settings alone can move the count by half. Sign-off's size check allows 150,000 from it. The
+estimate of about 50,000 is held by the measured count after synthesis.
+
 ========================= =========== ===========================================
 Figure                    LANES = 9   Derivation
 ========================= =========== ===========================================

@@ -68,3 +68,15 @@ max = 116
 figure = "dgd_sweep_overhead_cycles"
 value = "bench_dgd_sweep_cycles - 256 * bench_dgd_passes"
 max = 116
+
+# Outline fixed at RTL freeze: 53% starting utilization, long edge north
+[[goal]]
+figure = "die_area_um2"
+min = 28677
+max = 28678
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1

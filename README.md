@@ -56,9 +56,6 @@ orientation, keep-outs, scan chains and routing layers.
 
 ### Open
 
-- The limits file plans 100,000 cells where the requirements plan about 50,000, so the sign-off's
-  size bound is 150,000 instead of 75,000. The design meets both. This stands in
-  `signoff/pending`, and the limits file is not edited.
 - The hand-off Liberty views are written by `make views` but not compared by sign-off, since no
   `[[rebuilt]]` view is listed.
 
@@ -114,4 +111,4 @@ when the content of its inputs changes.
 
 All three are in `doc/`.
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that decided something.
-- `signoff/`: the sign-off configuration, the list of open items (`pending`) and the own checks.
+- `signoff/`: the sign-off configuration, its limits, the list of open items (`pending`, absent while none is open) and the own checks.
