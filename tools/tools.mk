@@ -31,10 +31,15 @@ equiv: $(FLOW_BUILD)/scan_stitch/$(DESIGN).v
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
 # Simulation of the testbench on the RTL, one run for each entry of the bench's plusargs
+# The RTL instantiates the kit's clock gate, whose model comes from the platform's sequential cells.
+# SIM_ARGS can add options, such as a random start state:
+#   make sim SIM_ARGS="--two-state=random:7 --two-state-module cde"
+SIM_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 .PHONY: sim
 sim:
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
-	    while read -r args; do poppy sim --top $(BENCH_TOP) --seed 1 $(RTL) $(BENCH) $$args || exit 1; done
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	    while read -r args; do echo "== $$args"; \
+	    poppy sim --top $(BENCH_TOP) --seed 1 $(SIM_ARGS) $(SIM_CELLS) $(RTL) $(BENCH) $$args || exit 1; done
 
 # Four-state simulation of a check's bench in signoff/checks: the bench's top follows, then its sources and plusargs
 CHECK_SIMULATION = poppy sim --seed 1 --threads 1 --build-threads 4 -nospecify --top
