@@ -376,3 +376,8 @@ RTL freeze
 The RTL is frozen at commit 4548790, and the outline of `Floorplan`_ was sized from it. A later
 change to the RTL needs a reason from a report, a review or a failing test, given in its commit
 message and in ``runs/``.
+
+One change followed the freeze, to checks that synthesis does not read: the sweep-pipeline
+assertions wait for the reset to hold on three edges, because a random start state made them
+fire before it had acted (recorded in ``runs/reset_assertions.rst``). The synthesized netlist is
+unchanged.

@@ -362,19 +362,31 @@ module cde
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has been high on three edges in a row
+  // The registers and the reset synchroniser itself start undefined, so the reset can pulse for up
+  // to two edges before it holds.
+  bit [2:0] reset_history = '0;
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst === 1'b1};
+    if (&reset_history) reset_seen <= 1'b1;
+  end
+
   // Check the sweep pipeline
   // The bank address register launches at edge 0 and the accumulators load at edge 10, so a token
   // sampled with the read is sampled at the accumulator nine cycles later. A core reset clears the
   // tokens in flight, and since it lasts at least four cycles, the samples 4 and 8 cycles back see it.
-  first_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  first_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $past(read_first, 9) && !$past(rst, 4) && !$past(rst, 8) |-> u_lane_gen[0].u_lane.first_edge[9]);
-  first_source: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  first_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     u_lane_gen[0].u_lane.first_edge[9] |-> $past(read_first, 9));
-  last_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  last_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $past(read_last, 9) && !$past(rst, 4) && !$past(rst, 8) |-> lane_pass_done[0]);
-  last_source: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  last_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     lane_pass_done[0] |-> $past(read_last, 9));
-  lanes_together: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  lanes_together: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     lane_pass_done == {LANES{lane_pass_done[0]}});
+`endif
 
 endmodule

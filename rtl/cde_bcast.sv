@@ -155,11 +155,23 @@ module cde_bcast
       assign broadcast[group][k*CONSTANTS*PRODUCT_W +: CONSTANTS*PRODUCT_W] = expand(b1[k]);
     end
 
+`ifndef SYNTHESIS
+    // Hold the checks off until the reset has been high on three edges in a row
+    // The registers and the reset synchroniser itself start undefined, so the reset can pulse for up
+    // to two edges before it holds.
+    bit [2:0] reset_history = '0;
+    bit reset_seen = 1'b0;
+    always @(posedge clk) begin
+      reset_history <= {reset_history[1:0], rst};
+      if (&reset_history) reset_seen <= 1'b1;
+    end
+
     // Check the five-cycle token delay from the bank address register, unless a reset cut it short
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
       {term_valid[group], term_first[group], term_last[group]} ==
       $past({bank_read, bank_read && read_first, bank_read && read_last}, 5));
+`endif
   end
 
 endmodule

@@ -188,12 +188,24 @@ module cde_lane
   assign hold_out = hold;
   assign pass_done = last_edge[9];
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has been high on three edges in a row
+  // The registers and the reset synchroniser itself start undefined, so the reset can pulse for up
+  // to two edges before it holds.
+  bit [2:0] reset_history = '0;
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (&reset_history) reset_seen <= 1'b1;
+  end
+
   // Check that B1 tokens reach the accumulator four cycles later, unless a reset cut it short
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |->
     {first_edge[9], pass_done} == $past({term_valid && term_first, term_valid && term_last}, 4));
 
   // Check that a pass's terms arrive without a gap, which the angle prediction relies on
-  assert property (@(posedge clk) disable iff (rst) term_valid && !term_last |=> term_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) term_valid && !term_last |=> term_valid);
+`endif
 
 endmodule

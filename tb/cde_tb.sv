@@ -269,8 +269,8 @@ module cde_tb;
     if (ring_trace && (ring_in_valid || ring_out_valid || !ring_rst_n))
       $display("ring %0d: rst %b in %b %b %h out %b %b %h", ring_cycle, ring_rst_n, ring_in_valid, ring_in_sop,
                ring_in_data, ring_out_valid, ring_out_sop, ring_out_data);
-    expected = ring_expect[2'(ring_cycle)];
-    ring_expect[2'(ring_cycle)] = idle_flit();
+    expected = ring_expect[ring_cycle % 4];
+    ring_expect[ring_cycle % 4] = idle_flit();
     in_reset = !ring_sync[1];
     if (ring_checks) begin
       ring_valid_known: assert (!$isunknown(ring_out_valid))
@@ -307,7 +307,7 @@ module cde_tb;
     ring_in_valid <= next.valid;
     ring_in_sop <= next.sop;
     ring_in_data <= next.data;
-    ring_expect[2'(ring_cycle + 3)] = next;
+    ring_expect[(ring_cycle + 3) % 4] = next;
   end
 
   // Core clock side

@@ -65,9 +65,6 @@ orientation, keep-outs, scan chains and routing layers.
   gate enable held high, which costs only power, and a bit of the result-queue reservation count,
   which is zero whenever the sequencer tests for room). The third, the strip's late-bin register
   loading on invalid cycles, is set aside by the sign-off command as touching only unused values.
-- With a random initial state, two RTL assertions (`cde_lane.sv`, B1 token latency, and `cde.sv`,
-  sweep pipeline latency) fire in the first cycle, before reset has acted. The bench runs from a
-  zero state and the netlists carry no assertions, so no run is affected.
 - Power is 73.7 mW at TT on the workload against the 65 mW that the grid was first sized for,
   since the SRAMs draw 39 mW in sign-off's estimate against 19 mW in the requirements. The drop
   still meets 3% on both rails.
@@ -78,7 +75,9 @@ orientation, keep-outs, scan chains and routing layers.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4548790 (the last change to `rtl/`). The outline was sized from that
+The RTL is frozen at commit 4548790. One later change, to assertions that synthesis does not read,
+is described in the specification's "RTL freeze" section and in `runs/reset_assertions.rst`; the
+synthesized netlist is byte-identical. The outline was sized from that
 RTL. A later RTL change needs a reason from a report, a review or a failing test, recorded in its
 commit message and in `runs/`.
 
