@@ -76,12 +76,15 @@ Setup, SS                        +36.6 ps, ``u_seq.sweep_step[0]`` to lane 8's `
 Hold, FF                         +9.7 ps, within ``u_result.run_records`` (scan path)
 Port-register skew, SS           11.7 ps on ``clk`` (limit 50), 6.9 ps on ``ring_clk``
 Clock slew, TT                   36.4 ps (limit 60)
-Static drop                      VDD 2.23%, VSS 2.61% (limit 3%)
-Power, TT, workload              73.7 mW, 39.0 mW of it in the SRAMs
+Static drop (estimate)           VDD 2.23%, VSS 2.61% (limit 3%)
+Power, TT, workload (estimate)   73.7 mW, 39.0 mW of it in the SRAMs
 Coverage                         lines 99.7%, branches 98.7%
 Mutants                          29 of 30 over all modules, 19 of 20 in control
 Cells after synthesis            51,602 (sign-off counts 51,511 without buffers and ties)
 ================================ ============================================================
+
+Power and static drop are estimates, because the SRAMs' power rests on their typical-only
+Liberty and the hand-off sheet's figure per instance, which sign-off adds up (20.0 and 19.0 mW).
 
 Not checked or open
 -------------------

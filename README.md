@@ -27,14 +27,14 @@ commit 4b2e346, on the layout that `make final views` built from that commit, wh
 | Core clock at SS with OCV | 1.0 ns | setup slack +36.6 ps at SS, hold slack +9.7 ps at FF, both modes |
 | Cells | about 50,000 | 51,602 after synthesis (LANES = 9) |
 | Outline | near 2:1, long edge north, 53% at start | 238.68 x 120.15 um (28,677 um2), 1.99:1, 53.0% |
-| Static IR drop per rail | at most 3% | VDD 2.23%, VSS 2.61%, fed from the bump plan |
+| Static IR drop per rail | at most 3% | VDD 2.23%, VSS 2.61% (estimate), fed from the bump plan |
 | SLVT share | at most 35% of cells | 8.9% |
 | Slice registers in the routed database | within 1 um of site | 7,622 of 7,622, largest offset 0.000 um |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routed, pins on M4 to M6 |
 | CD sweep overhead | at most 116 cycles | 41 (14,633 cycles for 57 passes) |
 | DGD sweep overhead | at most 116 cycles | 67 (2,115 cycles for 8 passes) |
 | Bit-exact records on the workload | match the model | every bench run passes on RTL, synthesised and final netlists |
-| Power (TT, workload) | not a target | 73.7 mW, of which 39.0 mW in the SRAMs |
+| Power (TT, workload) | not a target | 73.7 mW (estimate), of which 39.0 mW in the SRAMs |
 
 A clean checkout of commit 77fd6d9 (same RTL, flow and constraints) rebuilt every result with
 `make signoff`, which again ended SIGNOFF PASS, with every recorded figure within 2% of
