@@ -6,6 +6,10 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Layout: the flow's Tcl holds OpenROAD commands, which this tool runs
 LAYOUT = laypnr -exit
 
+# The first line that the layout tool writes into its views, which names it; the hand-off views
+# carry the project's header instead
+LAYOUT_HEADER = ^\(\# \|\/\* \)generated-by:
+
 # Equivalence of the placed netlist with the RTL, scan held off
 EQUIV_DIR = $(FLOW_BUILD)/equiv
 EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE,\
