@@ -75,7 +75,7 @@ $(eval $(call stage,final,$(call odb,eco)))
 # time again after the stage has run and remakes what depends on it.
 $(FLOW_BUILD)/scan_stitch/$(DESIGN).def $(FLOW_BUILD)/scan_stitch/$(DESIGN).v: $(call odb,scan_stitch)
 	@test -f $@
-FINAL_FILES := $(addprefix $(FLOW_BUILD)/final/$(DESIGN),.def .v .lef _slow.spef _fast.spef)
+FINAL_FILES := $(addprefix $(FLOW_BUILD)/final/$(DESIGN),.def .v _slow.spef _fast.spef)
 $(FINAL_FILES): $(call odb,final)
 	@test -f $@
 
@@ -115,23 +115,64 @@ $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUIL
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 
-# Hand-off views: layout, abstract, netlist, parasitics, and timing and constraints at each corner
+# Hand-off views: layout, netlist and parasitics from the final stage, and the abstract, the timing
+# model of each corner and the constraints of each mode written from its database
+# The views are written on a fixed number of threads, so that two builds from one database give equal
+# files. Each written view starts with the header below in place of its writer's own first line
+# (LAYOUT_HEADER); make handoff copies the abstract and the models into views/ unchanged.
 VIEWS := $(FLOW_BUILD)/views
-VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _slow.spef _fast.spef)
-views: $(VIEW_COPIES) $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+VIEW_THREADS := 4
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN),.gds .v _slow.spef _fast.spef)
+VIEW_MODELS := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+VIEW_SDCS := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+views: $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS)
+
+view_header = Clevedon-CDE $(1), written by make views from the final layout. Do not edit.
+handoff_header = Clevedon-CDE $(1), written by make views from the final layout and copied into views/ by make handoff. Do not edit.
+view_write = time env THREADS=$(VIEW_THREADS) $(1) $(LAYOUT) $(FLOW_DIR)/$(2) 2>&1 | tee $(3)
+view_stamp = sed -i -e '1i $(1)' -e '/$(LAYOUT_HEADER)/d' $@
 
 $(VIEW_COPIES): $(VIEWS)/%: $(FLOW_BUILD)/final/%
 	mkdir -p $(@D) && cp $< $@
 
-# The views' constraints leave out the port drivers, whose cell would count into every arc.
+$(VIEWS)/inputs.sha: FORCE | $(call odb,final)
+	@$(call hash,flow/views.tcl flow/abstract.tcl flow/view_sdc.tcl flow/setup.tcl flow/config.mk $(SDC) $(call odb,final))
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha | $(call odb,final)
+	$(call view_write,,abstract.tcl,$(VIEWS)/abstract.log)
+	$(call view_stamp,# $(call handoff_header,abstract))
+
+# The models' constraints leave out the port drivers, whose cell would count into every arc.
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D) && sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/inputs.sha: FORCE | $(call odb,final)
-	@$(call hash,flow/views.tcl flow/setup.tcl flow/config.mk $(SDC) $(call odb,final))
-
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha $(VIEWS)/sdc/cde_func.sdc $(VIEWS)/sdc/cde_common.sdc | $(FINAL_FILES)
-	time env VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS)/$*.log
+	$(call view_write,VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc,views.tcl,$(VIEWS)/$*.log)
+	$(call view_stamp,/* $(call handoff_header,timing model at the $* corner) */)
+
+# The constraints of each mode are written as sign-off reads them, port drivers included.
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/inputs.sha | $(FINAL_FILES)
+	$(call view_write,VIEW_MODE=$* VIEW_SDC=constraints/cde_$*.sdc,view_sdc.tcl,$(VIEWS)/$*.log)
+	$(call view_stamp,# $(call view_header,constraints of the $* mode))
+
+# Committed copies of the abstract and the models, which sign-off compares with those just built
+HANDOFF := $(addprefix views/$(DESIGN),.lef _slow.lib _fast.lib)
+.PHONY: handoff
+handoff: $(HANDOFF)
+
+$(HANDOFF): views/%: $(VIEWS)/%
+	mkdir -p $(@D) && cp $< $@
+
+# Port timing of the models in a wrapper beside the layout's own, at each corner
+# Not part of the CI script; run it on each layout that is handed off.
+VIEW_TIMING := $(FLOW_BUILD)/view_timing
+.PHONY: view-timing
+view-timing: $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) | $(FINAL_FILES)
+	mkdir -p $(VIEW_TIMING)
+	for corner in slow fast; do for side in layout model; do \
+	    $(call view_write,VIEW_CORNER=$$corner VIEW_SIDE=$$side,view_timing.tcl,$(VIEW_TIMING)/$${side}_$$corner.log) || exit 1; \
+	done; done
+	cat $(VIEW_TIMING)/insertion_slow.rst $(VIEW_TIMING)/insertion_fast.rst $(VIEW_TIMING)/ports_slow.rst $(VIEW_TIMING)/ports_fast.rst
 
 # Whole sign-off run, then the checks that it does not make
 # Both always run, and the target fails if either does.

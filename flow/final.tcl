@@ -23,10 +23,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Save the final database, netlist and abstract
+# Save the final database and netlist
 save_stage final
 write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL*] $build/final/$::env(DESIGN).v
-write_abstract_lef $build/final/$::env(DESIGN).lef
 
 # Extract and write the parasitics of each corner
 # The kit has one set of extraction rules, so both files hold the same values.

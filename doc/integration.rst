@@ -1,0 +1,289 @@
+Clevedon-CDE integration notes
+==============================
+
+Clevedon-CDE is a flat hard macro on ASAP7 that estimates chromatic dispersion and differential
+group delay from one frame of the receive FFT's spectra. The DSP holds two instances, one per
+channel, each with its north edge against its channel's FFT. This page gives what you need to
+place them, feed them, clock them and time them at the top. The function, ports and registers are
+in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
+
+Figures marked *current build* come from the layout in the build tree when this page was
+written, and are renewed for each layout that is handed off.
+
+Abstract
+--------
+
+The block is 238.68 x 120.15 um, with its origin at the lower left corner. Its rows and taps
+stay 1.08 um inside the outline (the core margin). The abstract blocks M1 to M7 over the whole outline,
+so your signals cross the block on M8 and M9 only. On M8 it blocks the block's ten straps, and on
+M9 it holds the power pins and nothing else, so your grid can run over the block on both. The block
+needs no halo: you can place standard cells against every edge, and the FFT abuts the north edge
+as planned. Note that the outermost M8 and M9 straps come within 0.18 um of the east edge, so a
+grid of yours on those layers must keep its spacing from the outline there.
+
+Signal pins lie on the north and west edges only, and each sits against the outline.
+
+============ ======= ================ ================================================================
+Edge         Layer   Pin shape (um)   Pins, in order
+============ ======= ================ ================================================================
+north        M5      0.024 x 0.084    ``spec_valid``, ``spec_sof``, ``spec_data[0]`` to
+                                      ``spec_data[255]``, west to east, pin centres from x = 19.980
+                                      to 118.668 um at a pitch of 0.384 um
+north        M5      0.024 x 0.084    ``res_ready``, ``res_valid``, ``res_data[0]`` to
+                                      ``res_data[63]``, west to east, from x = 205.980 to 230.940 um
+                                      at 0.384 um
+west         M4, M6  0.084 x 0.024,   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
+                     0.070 x 0.032    ``ring_in_valid``, ``ring_in_sop``, ``ring_in_data[0]`` to
+                                      ``[15]``, ``ring_out_valid``, ``ring_out_sop``,
+                                      ``ring_out_data[0]`` to ``[15]``, ``scan_en``, then
+                                      ``scan_in[n]`` and ``scan_out[n]`` for n = 0 to 8, top down,
+                                      from y = 118.092 to 90.060 um, about 0.48 um apart, alternately
+                                      on M4 and M6 starting with M4
+============ ======= ================ ================================================================
+
+The north order is the neighbours' order: bins 0 to 3, X before Y, I before Q, LSB first, west to
+east. The south and east edges have no signal pins.
+
+The block's grid ends in two layers that the abstract gives shape by shape:
+
+* M9 holds the power pins: 15 VDD straps, 2 um wide, centred at x = 7.5, 12.5 and 17.5 um plus
+  50k um (k = 0 to 4), from y = 1.071 to 119.580 um, and 14 VSS straps centred at x = 32.5, 37.5
+  and 42.5 um plus 50k um, the last column only at 232.5 and 237.5 um, from y = 1.071 to
+  119.079 um.
+* M8 holds ten 2 um straps across the block, VDD centred at y = 18.58 + 25k um and VSS at
+  6.08 + 25k um (k = 0 to 4). They are not pins.
+
+Both instances keep their north edge towards their FFT in two orientations. With the FFT to the
+north, place the block in R0 (DEF ``N``). With the FFT to the south, place it in MX (DEF ``FS``),
+which keeps the pins in order from west to east. MY and R180 reverse the order of the north pins,
+so they match the FFT only if you mirror the FFT as well. The mirrored orientations move the
+power pins, and the bumps must move with them (see `Power`_).
+
+Power
+-----
+
+The block is fed from the chip's bumps straight into its M9 straps. VDD and VSS bumps each lie on
+a 50 um grid, VSS 25 um east of VDD, and the block's three straps of each rail sit under each bump
+column. The static drop was measured with these bumps, relative to the block's origin in R0:
+
+===== ============================================ ===================
+Rail  Bump columns, x (um)                         Bump rows, y (um)
+===== ============================================ ===================
+VDD   12.5, 62.5, 112.5, 162.5, 212.5              25, 75
+VSS   37.5, 87.5, 137.5, 187.5, 237.5              25, 75
+===== ============================================ ===================
+
+The drop figures take each bump as feeding the centre strap of its column at five points under
+its 16 um pad, from 7 um below its centre to 7 um above it. Place each instance so that your
+bumps fall on these positions. In
+MX the rows lie at y = 45.15 and 95.15 um from the placed origin, and in MY the columns lie at
+238.68 um less the x above.
+
+With ideal supplies at those points, the drop on the sign-off workload at TT (73.7 mW, of which
+39.0 mW in the SRAMs) is 2.23% on VDD (15.6 mV) and 2.61% on VSS (18.2 mV), both worst at the
+pilot memory (25.26, 100.51 um), in the whole sign-off run of commit 4b2e346 and again in the
+current build. The specification's limit is 3% per rail for the whole supply path, and the drops
+of the levels add. If you feed the block through your own grid instead of from bumps above its
+straps, the drop of your grid at the block's straps must stay within what is left:
+
+===== ============== ======================
+Rail  Block's drop   Left for the chip
+===== ============== ======================
+VDD   2.23%          0.77% (5.4 mV at 0.7 V)
+VSS   2.61%          0.39% (2.7 mV at 0.7 V)
+===== ============== ======================
+
+The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both run at
+100 MHz in scan shift. Each has its own tree inside the block, built from the pin.
+
+The port budgets count from the mean clock arrival at the block's registers, so your registers on
+these ports must see the clock at that time. Treat the block's clock pins as sinks with the
+insertion delays below when you balance your trees. The figures (current build, ``make
+view-timing``) are measured on the final database with the SPEF of each corner, one corner to a
+session, from the input of the block's root clock buffer. Early and late include the 5% derates,
+and each register's mean lies midway between them.
+
+======== ====== ================================ ============== ==========
+Clock    Corner Port registers: early, mean,     All registers, Pin to
+                late (ps)                        mean (ps)      root (ps)
+======== ====== ================================ ============== ==========
+clk      SS     234.0, 257.3, 282.3              260.2          25.7
+clk      FF     138.4, 153.4, 167.5              152.3          13.3
+ring_clk SS     100.1, 115.3, 126.8              116.0          34.8
+ring_clk FF     57.2, 64.9, 70.9                 64.8           17.9
+======== ====== ================================ ============== ==========
+
+*Pin to root* is the arrival at the root buffer when the pin is driven by the BUFx2 of the
+constraints through 4 fF, so from the clock edge at such a driver the registers' mean arrival
+is 285.9 ps at SS and 165.6 ps at FF on ``clk``, and 150.8 and 82.7 ps on ``ring_clk``. The
+timing models also carry the insertion delay, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables on both clock pins.
+
+The budgets assume no skew between your registers and the block's mean. The block's own port
+registers lie within 11.7 ps of that mean at SS on ``clk`` (sign-off's port skew on the current
+build, limit 50 ps), and the 30 ps setup and 8 ps hold uncertainties must cover your tree's error
+against it.
+
+Port timing
+-----------
+
+The block was closed to these budgets, each counted from the mean clock arrival at its registers:
+
+========================= ========================================== ==========================
+Ports                     Your share (input or output delay)         Block's share, after the
+                                                                     30 ps uncertainty
+========================= ========================================== ==========================
+``spec_*``                450 ps, at least 0 ps                      520 ps
+``res_ready``             500 ps, at least 0 ps                      470 ps
+``res_valid``,            500 ps, at least 0 ps                      470 ps, clock to output
+``res_data``                                                         included
+``ring_in_*``,            4000 ps (40% of the 10 ns ring period),    5970 ps
+``ring_out_*``            at least 0 ps
+========================= ========================================== ==========================
+
+Each input is driven by a ``BUFx2_ASAP7_75t_L`` and every port carries 4 fF, as the block's
+constraints set them. So that both sides meet 1 ns, you must:
+
+* clock your registers on these ports at the block's mean arrival, as given in `Clocks`_;
+* bring the spectra to the buffer that drives each pin within 450 ps of that edge, and
+  ``res_ready`` within 500 ps, at SS with your derates, and change no input before that edge;
+* take ``res_valid`` and ``res_data`` from the pins into your registers in at most 500 ps, your
+  setup and uncertainty included;
+* drive each input as a BUFx2 through 4 fF would, or count the difference into your share. A
+  slower driver takes from the block's setup margin and a faster one from its hold margin, of
+  which the ring inputs keep only 12.7 ps at FF in sign-off, and none with an ideal driver.
+
+At the pins the models give these figures, counted from the clock edge at the driver of
+``clk`` (current build, ``make view-timing``, run record *Port timing of the hand-off models*).
+An input's setup figure is how long before that edge the data must reach its driver, so a
+negative one allows data after the edge. Its hold figure is how long after the edge the data must
+stay.
+
+=============== ========== ========== ========== ==========
+Ports           SS setup   SS hold    FF setup   FF hold
+=============== ========== ========== ========== ==========
+``spec_*``      -44.9      191.6      -42.2      119.9
+``res_ready``   115.5      203.1      60.6       120.2
+``ring_in_*``   325.9      92.6       166.4      54.7
+=============== ========== ========== ========== ==========
+
+=============== =========== ============ =========== ============
+Ports           SS latest   SS earliest  FF latest   FF earliest
+=============== =========== ============ =========== ============
+``res_*``       559.7       393.5        305.0       223.1
+``ring_out_*``  510.4       293.8        275.5       158.4
+=============== =========== ============ =========== ============
+
+The hold figures are large because the block's registers are clocked some 260 ps after its
+pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
+arrival fails hold into the block by up to 211 ps at SS (``res_ready``, with the 8 ps
+uncertainty).
+
+Time the models with your usual 5% derate on cell delays. The models' setup and hold checks carry
+the block's derates already, and a delay derate does not touch them, while their clock-to-output
+arcs carry none. Without your derate the result outputs come out 26 ps too early at their latest
+and 21 ps too late at their earliest at SS. Load every port as the block's constraints do: a model's
+pin capacitance covers only the block's own wire and first cell (5.3 fF at ``clk``).
+
+Resets, ring and scan
+---------------------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is asynchronous at the pin and
+synchronised inside, in three stages on ``clk`` and two on ``ring_clk``. Hold each low for at
+least four cycles of its own clock with that clock running. Neither reset depends on the other,
+so you can release them in any order. What each one does alone is given in
+*Clevedon-CDE interface*, section Resets. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Reset
+     - What it does alone
+     - First transfer after release
+   * - ``rst_n``
+     - aborts the run and any start, empties the result queue and disarms capture. The ring, its
+       records and the pilot memory keep their contents. A start is ignored for 64 ``clk``
+       cycles after release.
+     - the beat on the fourth rising ``clk`` edge after ``rst_n`` rises
+   * - ``ring_rst_n``
+     - returns the ring registers to their defaults, clears the ring's copy of the records and
+       drops any transaction in flight. A running start goes on.
+     - the flit on the third rising ``ring_clk`` edge after release
+
+At power-up, release both resets and write the configuration, the pilot memory and a start over
+the ring. A start written within 64 ``clk`` cycles of the core's release stays pending until they
+have passed, and is then accepted.
+
+The block is one node of the DSP's register ring. Connect ``ring_out_*`` of the node before it to
+its ``ring_in_*``, and its ``ring_out_*`` to the next node. Every flit leaves the node exactly two
+ring cycles after it arrives. A header's HOPS field counts the nodes still to pass, so an instance's
+address on the ring is the number of nodes between the node that sends the request and it. You
+can find each instance by reading register ``ID`` (0xCDE1) at each hop count.
+
+Scan has nine chains, stitched by location, which the current build's stitching record gives as:
+
+======= ======== ============ ===========================
+Chain   Clock    Flops        Output against input
+======= ======== ============ ===========================
+0       clk      1,570        same
+1       clk      1,571        inverted
+2       clk      1,570        same
+3       clk      1,571        inverted
+4       clk      1,571        inverted
+5       clk      1,570        same
+6       clk      1,571        inverted
+7       clk      1,571        inverted
+8       ring_clk 487          inverted
+======= ======== ============ ===========================
+
+The scan flops have only a QN output, so a chain of an odd number of flops inverts. To shift, hold
+``scan_en`` at 1 and run both clocks at 100 MHz. Present each ``scan_in`` bit before the
+rising edge and read ``scan_out`` after it: the first bit that you shift in appears at
+``scan_out`` after as many edges as the chain has flops, 1,571 for the longest. Every clock gate is
+open while ``scan_en`` is 1. The scan ports are timed with 40% of the 10 ns period on your side,
+against the chain's own clock. The SRAMs are not in the chains. Hold ``scan_en`` at 0 in
+functional mode.
+
+Views
+-----
+
+``make views`` writes every view to ``build/flow/views/`` from the final layout, and ``make
+handoff`` copies the abstract and the timing models into ``views/``, where sign-off checks that
+they equal the ones just built.
+
+======================= ==================== ===================================================
+View                    File                 Contents
+======================= ==================== ===================================================
+Layout                  ``cde.gds``          the routed block merged with the cells' layouts.
+                                             The SRAMs are empty cells with their pins, since the
+                                             kit has no layout for them
+Abstract                ``cde.lef``          outline, pins and obstructions, also in ``views/``
+Netlist                 ``cde.v``            the final netlist without fill and taps
+Parasitics              ``cde_slow.spef``,   extracted wires for SS and FF
+                        ``cde_fast.spef``
+Timing models           ``cde_slow.lib``,    one cell at SS (0.63 V, 100 C) and at FF (0.77 V,
+                        ``cde_fast.lib``     0 C), functional mode with ``scan_en`` held at 0,
+                                             also in ``views/``
+Constraints             ``cde_func.sdc``,    the block's constraints in each mode as sign-off
+                        ``cde_shift.sdc``    reads them, written at SS
+======================= ==================== ===================================================
+
+Each timing model is written in a session with only its own corner and with constraints that
+leave out the port drivers, which would otherwise count into every arc. Two builds from one
+database give the same abstract and models byte for byte. ``make view-timing`` times both models
+in a wrapper beside the layout and writes the tables of this page.
+
+Some figures rest on estimates:
+
+* The SRAMs have typical views only. Their timing is derated by 10% either way in both models,
+  and their power comes from those views and the hand-off sheet's figures (4 mW for each
+  256x128, 2.5 mW for each 256x64 and 1 mW for the 64x64), so the power and the static drop are
+  estimates.
+* The kit has one set of RC rules, so both SPEF files hold the same extraction, and the fast
+  model is not timed with minimum wire RC.

@@ -56,8 +56,8 @@ orientation, keep-outs, scan chains and routing layers.
 
 ### Open
 
-- The hand-off Liberty views are written by `make views` but not compared by sign-off, since no
-  `[[rebuilt]]` view is listed.
+- The abstract and the timing models are committed in `views/` by `make handoff` and listed under
+  `[[rebuilt]]`, but no whole sign-off run has compared them with a fresh build yet.
 
 ### Known weaknesses
 
@@ -93,7 +93,9 @@ their versions and which tool runs each step.
 | `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 15 minutes |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
-| `make views` | Hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty at SS and FF |
+| `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes |
+| `make handoff` | Copies the LEF and the two Liberty models into `views/`, which sign-off compares with the built ones |
+| `make view-timing` | Times each Liberty model in a wrapper beside the layout's own port timing, outside CI |
 | `make signoff` | Everything above from a clean checkout, then the sign-off command and the project's checks |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
@@ -107,7 +109,9 @@ when the content of its inputs changes.
 - *Clevedon-CDE specification*: data path, sizing, clocking, floorplan and power.
 - *Clevedon-CDE interface*: ports, ring registers, frame and record formats, resets and conflicts.
 - *Clevedon-CDE design review*: the review findings and the runs that cover them.
+- *Clevedon-CDE integration notes*: abstract, power, clocks, port timing, resets, ring, scan and
+  views, for placing the block in the DSP.
 
-All three are in `doc/`.
+All four are in `doc/`. The committed abstract and timing models are in `views/`.
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that decided something.
 - `signoff/`: the sign-off configuration, its limits, the list of open items (`pending`, absent while none is open) and the own checks.
