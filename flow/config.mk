@@ -53,8 +53,10 @@ export CTS_MAX_SLEW = 50
 # Repair
 export HOLD_MARGIN = 10
 
-# Routing
-export ROUTING_ADJUSTMENT = 0.25
+# Routing capacity held back from global routing, by layer
+# M2 and M3 keep a quarter of their tracks for reaching the cells' pins. Above them 15% is enough:
+# over the pilot memory the detailed router has cleared M6 gcells that carried 7 routes on 8 or 9 tracks.
+export ROUTING_ADJUSTMENT = M2-M3 0.25 M4-M7 0.15
 
 # Fill, in each threshold flavour that the rows hold
 export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

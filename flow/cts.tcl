@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
     puts [format "%-45s %5d registers, placed at %.1f, %.1f um" [$inst getName] $loads \
         [ord::dbu_to_microns [expr {$sum_x / $loads}]] [ord::dbu_to_microns [expr {$sum_y / $loads}]]]
 }
+fence_free_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -119,6 +120,7 @@ foreach {iterm port} $macro_clocks {
     incr count
 }
 global_connect
+fence_free_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -158,6 +160,7 @@ report_port_skew
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+fence_free_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

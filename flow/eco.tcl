@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+fence_free_cells
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -80,7 +81,7 @@ if {$rerouted > 0} {
 save_stage eco
 
 # Extract and report the repaired timing at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/$::env(DESIGN).spef
 read_spef $build/eco/$::env(DESIGN).spef
 report_corners

@@ -61,7 +61,12 @@ foreach {name prefixes x0 y0 x1 y1} [list \
     puts "fenced [llength $cells] cells of $prefixes in $name"
 }
 
+# Add the cells that serve the fenced units
+fence_free_cells
+
 # Place around the fixed slice registers, weighting the late nets
+# The placer judges congestion by global routes, so it gets the router's capacities.
+adjust_routing_layers
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 save_stage global_place

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 follow_tree
 
 # Route globally, and stop here if any gcell overflows
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+adjust_routing_layers
 file mkdir $build/route
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
 
@@ -23,6 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+fence_free_cells
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt
@@ -42,8 +43,7 @@ check_antennas
 save_stage route
 
 # Extract and report routed timing at each corner
-# Faults that the router left only warn here, so that the stage still reports them with its timing.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route/$::env(DESIGN).spef
 read_spef $build/route/$::env(DESIGN).spef
 report_corners

@@ -219,6 +219,7 @@ foreach members $chains {
 close $record
 
 # Legalize the placement around the fixed slice registers
+fence_free_cells
 detailed_placement
 check_placement
 

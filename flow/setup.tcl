@@ -88,6 +88,90 @@ proc report_cell_area {} {
     puts [format "cell area %.1f um2" $area]
 }
 
+# Hold back the share of each layer's tracks that global routing leaves to the detailed router
+proc adjust_routing_layers {} {
+    foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) { set_global_routing_layer_adjustment $layers $adjustment }
+}
+
+# Find the group whose region a macro pin touches
+proc edge_group {iterm} {
+    set pin [$iterm getBBox]
+    foreach group [[ord::get_db_block] getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            if {[$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+                return $group
+            }
+        }
+    }
+    return NULL
+}
+
+# Put the free cells that serve a fenced unit into its group
+# A region keeps out every cell outside its group, so the port buffers, clock buffers, repair
+# buffers and output inverters of the ring node would be legalized beyond the pilot memory, whose
+# pins face the ring, and their nets would cross the memory on M6. A free cell joins the group that
+# holds more than half of the pins that drive it and that it drives. A macro pin counts for the
+# group whose region it touches, and registers stay with their units.
+proc fence_free_cells {} {
+    set block [ord::get_db_block]
+    set front {}
+    foreach group [$block getGroups] { lappend front {*}[$group getInsts] }
+    foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend front $inst } }
+    set joined 0
+    while {[llength $front]} {
+        # Take the free cells on the nets of the last members
+        set candidates {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    if {[[$other getInst] getGroup] eq "NULL"} { dict set candidates [$other getInst] 1 }
+                }
+            }
+        }
+
+        # Count the groups of the pins that drive each candidate and that it drives
+        set front {}
+        foreach inst [dict keys $candidates] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+            if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} continue
+            set counts {}
+            set total 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$iterm isOutputSignal]} {
+                    set others [$net getITerms]
+                } else {
+                    set others [list [$net getFirstOutput]]
+                }
+                foreach other $others {
+                    if {$other eq "NULL"} continue
+                    set cell [$other getInst]
+                    if {$cell eq $inst} continue
+                    if {[[$cell getMaster] isBlock]} {
+                        set group [edge_group $other]
+                    } else {
+                        set group [$cell getGroup]
+                    }
+                    if {$group ne "NULL"} { dict incr counts [$group getName] }
+                    incr total
+                }
+            }
+            dict for {name count} $counts {
+                if {2 * $count > $total} {
+                    [$block findGroup $name] addInst $inst
+                    lappend front $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    puts "fences: $joined free cells joined the groups of their neighbours"
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
     file mkdir $::build/$stage
