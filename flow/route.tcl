@@ -10,7 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 estimate_parasitics -placement
 follow_tree
 
-# Route globally, and stop here if any gcell overflows
+# Route globally with the capacity that the detailed router needs held back
 adjust_routing_layers
 file mkdir $build/route
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
