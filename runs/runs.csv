@@ -22,8 +22,9 @@ grid_m9,4b2e346,route,30.4,0.0,7.6,160,0,9520.2
 grid_m9,4b2e346,eco,30.4,0.0,10.2,,0,9611.0
 grid_m9,4b2e346,final,30.4,0.0,10.2,,0,9611.0
 grid_m9,4b2e346,signoff,36.6,0.0,9.7,,0,9611.0
-fence_members,wt,cts,27.6,0.0,10.0,,,9455.8
-fence_members,wt,route,25.8,0.0,7.2,1,0,9545.0
-fence_members,wt,eco,30.5,0.0,10.0,,0,9611.8
-fence_members,wt,final,30.5,0.0,10.0,,0,9611.8
-fence_members,wt,signoff_partial,31.6,0.0,9.4,,0,9611.8
+fence_members,a10c7cc,cts,27.6,0.0,10.0,,,9455.8
+fence_members,a10c7cc,route,25.8,0.0,7.2,1,0,9545.0
+fence_members,a10c7cc,eco,30.5,0.0,10.0,,0,9611.8
+fence_members,a10c7cc,final,30.5,0.0,10.0,,0,9611.8
+fence_members,a10c7cc,signoff_partial,31.6,0.0,9.4,,0,9611.8
+fence_members,a10c7cc,signoff,31.6,0.0,9.4,,0,9611.8

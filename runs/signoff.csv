@@ -4,17 +4,18 @@ cde,bench_cd_sweep_cycles,14633
 cde,bench_dgd_passes,8
 cde,bench_dgd_sweep_cycles,2115
 cde,cd_sweep_overhead_cycles,41
-cde,cell_area_um2,9610.99
+cde,cell_area_um2,9611.84
 cde,core_area_um2,27907
 cde,dgd_sweep_overhead_cycles,67
 cde,die_area_um2,28677.4
+cde,die_aspect_ratio,1.98652
 cde,excepted_endpoints,1400
 cde,exceptions,8
-cde,hold_slack_ns,0.009746
+cde,hold_slack_ns,0.009432
 cde,max_delays_ns,1
 cde,period_ns,1
-cde,power_mw,73.6955
-cde,setup_slack_ns,0.036567
+cde,power_mw,73.6222
+cde,setup_slack_ns,0.031635
 cde,synth_cells,51602
 cde,timed_endpoints,53700
-cde,wire_length_um,542170
+cde,wire_length_um,523305
