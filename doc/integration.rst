@@ -7,8 +7,8 @@ channel, each with its north edge against its channel's FFT. This page gives wha
 place them, feed them, clock them and time them at the top. The function, ports and registers are
 in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
-Figures marked *current build* come from the layout in the build tree when this page was
-written, and are renewed for each layout that is handed off.
+Measured figures name the layout that they come from, here the layout of commit 8beb83d, and
+are renewed for each layout that is handed off.
 
 Abstract
 --------
@@ -79,18 +79,18 @@ bumps fall on these positions. In
 MX the rows lie at y = 45.15 and 95.15 um from the placed origin, and in MY the columns lie at
 238.68 um less the x above.
 
-With ideal supplies at those points, the drop on the sign-off workload at TT (73.7 mW, of which
-39.0 mW in the SRAMs) is 2.23% on VDD (15.6 mV) and 2.61% on VSS (18.2 mV), both worst at the
-pilot memory (25.26, 100.51 um), in the whole sign-off run of commit 4b2e346 and again in the
-current build. The specification's limit is 3% per rail for the whole supply path, and the drops
-of the levels add. If you feed the block through your own grid instead of from bumps above its
-straps, the drop of your grid at the block's straps must stay within what is left:
+With ideal supplies at those points, the drop on the sign-off workload at TT (73.6 mW, of which
+39.0 mW in the SRAMs) is 2.24% on VDD (15.7 mV) and 2.61% on VSS (18.2 mV), both worst at the
+pilot memory (25.26, 100.51 um), in the whole sign-off run on commit 8beb83d. The specification's
+limit is 3% per rail for the whole supply path, and the drops of the levels add. If you feed the
+block through your own grid instead of from bumps above its straps, the drop of your grid at the
+block's straps must stay within what is left:
 
 ===== ============== ======================
 Rail  Block's drop   Left for the chip
 ===== ============== ======================
-VDD   2.23%          0.77% (5.4 mV at 0.7 V)
-VSS   2.61%          0.39% (2.7 mV at 0.7 V)
+VDD   2.24%          0.76% (5.3 mV at 0.7 V)
+VSS   2.61%          0.39% (2.8 mV at 0.7 V)
 ===== ============== ======================
 
 The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too.
@@ -103,7 +103,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers, so your registers on
 these ports must see the clock at that time. Treat the block's clock pins as sinks with the
-insertion delays below when you balance your trees. The figures (current build, ``make
+insertion delays below when you balance your trees. The figures (layout of commit 8beb83d, ``make
 view-timing``) are measured on the final database with the SPEF of each corner, one corner to a
 session, from the input of the block's root clock buffer. Early and late include the 5% derates,
 and each register's mean lies midway between them.
@@ -112,22 +112,22 @@ and each register's mean lies midway between them.
 Clock    Corner Port registers: early, mean,     All registers, Pin to
                 late (ps)                        mean (ps)      root (ps)
 ======== ====== ================================ ============== ==========
-clk      SS     234.0, 257.3, 282.3              260.2          25.7
-clk      FF     138.4, 153.4, 167.5              152.3          13.3
-ring_clk SS     100.1, 115.3, 126.8              116.0          34.8
-ring_clk FF     57.2, 64.9, 70.9                 64.8           17.9
+clk      SS     230.4, 257.7, 281.8              258.4          22.1
+clk      FF     137.7, 153.8, 169.5              151.2          11.2
+ring_clk SS     79.2, 90.7, 101.1                89.8           26.9
+ring_clk FF     45.7, 52.2, 58.0                 51.2           14.3
 ======== ====== ================================ ============== ==========
 
 *Pin to root* is the arrival at the root buffer when the pin is driven by the BUFx2 of the
 constraints through 4 fF, so from the clock edge at such a driver the registers' mean arrival
-is 285.9 ps at SS and 165.6 ps at FF on ``clk``, and 150.8 and 82.7 ps on ``ring_clk``. The
+is 280.5 ps at SS and 162.4 ps at FF on ``clk``, and 116.8 and 65.4 ps on ``ring_clk``. The
 timing models also carry the insertion delay, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables on both clock pins.
 
 The budgets assume no skew between your registers and the block's mean. The block's own port
-registers lie within 11.7 ps of that mean at SS on ``clk`` (sign-off's port skew on the current
-build, limit 50 ps), and the 30 ps setup and 8 ps hold uncertainties must cover your tree's error
-against it.
+registers lie within 10.1 ps of that mean at SS on ``clk`` (sign-off's port skew in the whole
+sign-off run on commit 8beb83d, limit 50 ps), and the 30 ps setup and 8 ps hold uncertainties must
+cover your tree's error against it.
 
 Port timing
 -----------
@@ -156,39 +156,38 @@ constraints set them. So that both sides meet 1 ns, you must:
   setup and uncertainty included;
 * drive each input as a BUFx2 through 4 fF would, or count the difference into your share. A
   slower driver takes from the block's setup margin and a faster one from its hold margin, of
-  which the ring inputs keep only 12.7 ps at FF in sign-off, and none with an ideal driver.
+  which the ring inputs keep only 11.7 ps at FF in sign-off, and 5.2 ps with an ideal driver.
 
-At the pins the models give these figures, counted from the clock edge at the driver of
-``clk`` (current build, ``make view-timing``, run record *Port timing of the hand-off models*).
-An input's setup figure is how long before that edge the data must reach its driver, so a
-negative one allows data after the edge. Its hold figure is how long after the edge the data must
-stay.
+At the pins the models give these figures, counted from the clock edge at the driver of ``clk``
+(layout of commit 8beb83d, ``make view-timing``, run record *Port timing of the hand-off models*).
+An input's setup figure is how long before that edge the data must reach its driver, so a negative
+one allows data after the edge. Its hold figure is how long after the edge the data must stay.
 
 =============== ========== ========== ========== ==========
 Ports           SS setup   SS hold    FF setup   FF hold
 =============== ========== ========== ========== ==========
-``spec_*``      -44.9      191.6      -42.2      119.9
-``res_ready``   115.5      203.1      60.6       120.2
-``ring_in_*``   325.9      92.6       166.4      54.7
+``spec_*``      -54.6      198.8      -47.2      121.5
+``res_ready``   138.0      183.5      69.0       117.7
+``ring_in_*``   316.2      64.1       162.1      40.8
 =============== ========== ========== ========== ==========
 
 =============== =========== ============ =========== ============
 Ports           SS latest   SS earliest  FF latest   FF earliest
 =============== =========== ============ =========== ============
-``res_*``       559.7       393.5        305.0       223.1
-``ring_out_*``  510.4       293.8        275.5       158.4
+``res_*``       589.2       375.0        329.2       216.1
+``ring_out_*``  695.8       203.4        385.8       111.7
 =============== =========== ============ =========== ============
 
 The hold figures are large because the block's registers are clocked some 260 ps after its
 pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
-arrival fails hold into the block by up to 211 ps at SS (``res_ready``, with the 8 ps
+arrival fails hold into the block by up to 207 ps at SS (``spec_*``, with the 8 ps
 uncertainty).
 
 Time the models with your usual 5% derate on cell delays. The models' setup and hold checks carry
 the block's derates already, and a delay derate does not touch them, while their clock-to-output
-arcs carry none. Without your derate the result outputs come out 26 ps too early at their latest
-and 21 ps too late at their earliest at SS. Load every port as the block's constraints do: a model's
-pin capacitance covers only the block's own wire and first cell (5.3 fF at ``clk``).
+arcs carry none. Without your derate the result outputs come out 28 ps too early at their latest
+and 20 ps too late at their earliest at SS. Load every port as the block's constraints do: a model's
+pin capacitance covers only the block's own wire and first cell (3.9 fF at ``clk``).
 
 Resets, ring and scan
 ---------------------
@@ -226,7 +225,8 @@ ring cycles after it arrives. A header's HOPS field counts the nodes still to pa
 address on the ring is the number of nodes between the node that sends the request and it. You
 can find each instance by reading register ``ID`` (0xCDE1) at each hop count.
 
-Scan has nine chains, stitched by location, which the current build's stitching record gives as:
+Scan has nine chains, stitched by location, which the stitching record of the layout of commit
+8beb83d gives as:
 
 ======= ======== ============ ===========================
 Chain   Clock    Flops        Output against input

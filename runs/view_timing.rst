@@ -1,7 +1,7 @@
 Port timing of the hand-off models
 ==================================
 
-Layout: current build. Each timing model (``build/flow/views/cde_slow.lib`` and
+Layout: commit 8beb83d. Each timing model (``build/flow/views/cde_slow.lib`` and
 ``cde_fast.lib``, equal to the copies in ``views/``) was read with the abstract in a fresh
 session, as an instance in a wrapper netlist (``flow/view_wrapper.v``), and timed with the clocks,
 drivers, loads and uncertainties of the block's own constraints and a 5% derate on cell and wire
@@ -19,115 +19,116 @@ where the chip is to clock its own registers on these ports.
 Model against layout
 --------------------
 
-The models agree with the layout within 0.8 ps at both corners.
+The models agree with the layout within 0.6 ps at both corners.
 
 ============================ ======== ======== ========
 Figure (slow, ps)               Model   Layout   Change
 ============================ ======== ======== ========
-spec_* setup                    -44.9    -44.9     -0.1
-spec_* hold                     191.6    191.5     +0.1
-spec_* setup slack              279.1    279.0     +0.1
-spec_* hold slack                86.2     86.3     -0.1
-res_ready setup                 115.5    115.6     -0.1
-res_ready hold                  203.1    203.1     +0.0
-res_ready setup slack            68.6     68.5     +0.1
-res_ready hold slack             74.7     74.7     -0.0
-res_* latest                    559.7    559.5     +0.2
-res_* earliest                  393.5    393.6     -0.1
-res_* setup slack               196.1    196.3     -0.2
-res_* hold slack                 99.6     99.7     -0.1
-ring_in_* setup                 325.9    326.0     -0.1
-ring_in_* hold                   92.6     92.7     -0.1
-ring_in_* setup slack          5493.3   5493.2     +0.1
-ring_in_* hold slack             50.1     50.1     +0.1
-ring_out_* latest               510.4    509.8     +0.6
-ring_out_* earliest             293.8    293.7     +0.1
-ring_out_* setup slack         5610.3   5610.9     -0.6
-ring_out_* hold slack           135.1    135.0     +0.1
+spec_* setup                    -54.6    -54.5     -0.1
+spec_* hold                     198.8    198.7     +0.1
+spec_* setup slack              294.1    294.0     +0.1
+spec_* hold slack                73.7     73.8     -0.1
+res_ready setup                 138.0    138.1     -0.1
+res_ready hold                  183.5    183.5     +0.1
+res_ready setup slack            51.5     51.4     +0.1
+res_ready hold slack             89.0     89.0     -0.1
+res_* latest                    589.2    589.1     +0.1
+res_* earliest                  375.0    375.1     -0.1
+res_* setup slack               161.3    161.4     -0.1
+res_* hold slack                 86.5     86.6     -0.1
+ring_in_* setup                 316.2    316.4     -0.2
+ring_in_* hold                   64.1     63.9     +0.2
+ring_in_* setup slack          5537.0   5536.8     +0.2
+ring_in_* hold slack             44.6     44.9     -0.2
+ring_out_* latest               695.8    695.3     +0.5
+ring_out_* earliest             203.4    203.4     +0.0
+ring_out_* setup slack         5391.0   5391.5     -0.5
+ring_out_* hold slack            78.6     78.6     +0.0
 ============================ ======== ======== ========
 
 ============================ ======== ======== ========
 Figure (fast, ps)               Model   Layout   Change
 ============================ ======== ======== ========
-spec_* setup                    -42.2    -42.1     -0.1
-spec_* hold                     119.9    119.8     +0.2
-spec_* setup slack              396.6    396.5     +0.1
-spec_* hold slack                37.7     37.9     -0.2
-res_ready setup                  60.6     60.7     -0.1
-res_ready hold                  120.2    120.1     +0.1
-res_ready setup slack           243.8    243.7     +0.1
-res_ready hold slack             37.5     37.6     -0.1
-res_* latest                    305.0    304.7     +0.3
-res_* earliest                  223.1    223.1     -0.1
-res_* setup slack               330.7    331.0     -0.3
-res_* hold slack                 49.4     49.5     -0.1
-ring_in_* setup                 166.4    166.6     -0.2
-ring_in_* hold                   54.7     54.6     +0.0
-ring_in_* setup slack          5721.0   5720.7     +0.2
-ring_in_* hold slack             20.0     20.0     -0.0
-ring_out_* latest               275.5    274.7     +0.8
-ring_out_* earliest             158.4    158.0     +0.3
-ring_out_* setup slack         5777.1   5778.0     -0.8
-ring_out_* hold slack            67.7     67.4     +0.3
+spec_* setup                    -47.2    -47.1     -0.1
+spec_* hold                     121.5    121.4     +0.1
+spec_* setup slack              404.8    404.7     +0.1
+spec_* hold slack                32.9     33.0     -0.1
+res_ready setup                  69.0     69.0     -0.0
+res_ready hold                  117.7    117.6     +0.1
+res_ready setup slack           238.6    238.6     +0.0
+res_ready hold slack             36.7     36.8     -0.1
+res_* latest                    329.2    329.1     +0.2
+res_* earliest                  216.1    216.2     -0.1
+res_* setup slack               303.2    303.3     -0.2
+res_* hold slack                 45.7     45.8     -0.1
+ring_in_* setup                 162.1    162.3     -0.2
+ring_in_* hold                   40.8     40.5     +0.3
+ring_in_* setup slack          5742.4   5742.3     +0.2
+ring_in_* hold slack             16.6     16.9     -0.3
+ring_out_* latest               385.8    385.2     +0.6
+ring_out_* earliest             111.7    111.5     +0.1
+ring_out_* setup slack         5649.6   5650.2     -0.6
+ring_out_* hold slack            38.2     38.1     +0.1
 ============================ ======== ======== ========
 
 Clock-to-output arcs carry no derate
 ------------------------------------
 
-The first wrapper session set no derate, on the reasoning that the models were written from
-derated constraints. The outputs then came out early at the latest and late at the earliest. A
-model written without the derates had the same clock-to-output tables, byte for byte, while its
-setup and hold tables moved (by 20 ps on the spectra inputs at SS), so the writer derates the
-checks and not the delay arcs. A delay derate leaves the checks alone, so the chip's usual 5% on cell delays gives the
-arcs exactly what they lack, and the wrapper now sets it.
+The first wrapper session set no derate, on the reasoning that the models were written from derated
+constraints. The outputs then came out early at the latest and late at the earliest. A model written
+without the derates had the same clock-to-output tables, byte for byte, while its setup and hold
+tables moved (by 20 to 25 ps on the spectra inputs at SS), so the writer derates the checks and not
+the delay arcs. A delay derate leaves the checks alone, so the chip's usual 5% on cell delays gives
+the arcs exactly what they lack, and the wrapper now sets it.
 
 ========================== ============ ============ ========
 res_* figure (slow, ps)    No derate    5% derate    Layout
 ========================== ============ ============ ========
-latest                     533.1        559.7        559.5
-earliest                   414.2        393.5        393.6
+latest                     561.2        589.2        589.1
+earliest                   394.7        375.0        375.1
 ========================== ============ ============ ========
 
-At the fast corner the same change moved the latest from 290.4 to 305.0 ps (layout 304.7) and the
-earliest from 234.8 to 223.1 ps (layout 223.1). The input figures moved by 3 ps or less, which
+At the fast corner the same change moved the latest from 313.6 to 329.2 ps (layout 329.1) and the
+earliest from 227.5 to 216.1 ps (layout 216.2). The input figures moved by 2 ps or less, which
 is the derate on the BUFx2 driver.
 
 Port loads
 ----------
 
-A model's input capacitance covers the block's own wire and first cell, 5.3 fF at ``clk``. The
+A model's input capacitance covers the block's own wire and first cell, 3.9 fF at ``clk``. The
 block's constraints add 4 fF outside every port, which the layout session counts and a wrapper
-without it does not. With the 4 fF on the outputs only, the driver of ``clk`` saw 5.3 fF instead
-of 9.3 fF, the clock reached the model 11 ps sooner with a sharper edge, and the outputs came out
-14 ps early at SS (6 ps at FF). The wrapper now loads every port with 4 fF, as the constraints
-do.
+without it does not. With the 4 fF on the outputs only, the driver of ``clk`` saw 3.9 fF instead of
+7.9 fF, the clock reached the model 11 ps sooner with a sharper edge, and the outputs came out
+14 to 15 ps early at SS (6 to 7 ps at FF). The wrapper now loads every port with 4 fF, as the
+constraints do.
 
 Sign-off's own port slacks
 --------------------------
 
 Sign-off counts each budget from the register that its constraints take as the reference, at
 that register's late arrival for setup and early arrival for hold, with the pessimism of the
-shared clock path removed, and it extracts the layout afresh (mean arrival 287.4 ps at SS against
-285.9 ps from the flow's SPEF). Its port slacks on the same layout therefore lie up to 27 ps from
-the ones above, lower at the ``clk`` inputs and higher at the outputs, mostly by the 5% derate on
-the reference register's arrival. The worst of them, from ``timing/func/SS/sta.tsv`` and
-``timing/func/FF/sta.tsv`` of the sign-off run:
+shared clock path removed, and it extracts the layout afresh (mean arrival 280.5 ps at SS, the
+same as from the flow's SPEF). Its port slacks on the same layout therefore lie up to 38 ps from
+the ones above, lower at the ``clk`` inputs and higher at the outputs, mostly because the reference
+register's derated arrival is not the mean (304.7 ps for setup at SS, 24 ps after it). The worst
+of them, from ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of the whole sign-off run
+on commit 8beb83d:
 
 =============== ======== ======== ======== ========
 Ports (ps)      SS setup SS hold  FF setup FF hold
 =============== ======== ======== ======== ========
-spec_*          257.3    59.3     383.7    22.1
-res_ready       55.0     56.8     236.2    25.5
-res_*           223.0    117.6    346.0    60.9
-ring_in_*       5496.2   35.6     5721.7   12.7
-ring_out_*      5629.4   142.5    5787.2   71.3
+spec_*          267.1    47.7     390.5    18.8
+res_ready       31.6     69.8     228.5    26.3
+res_*           199.5    108.0    323.3    57.6
+ring_in_*       5539.7   34.9     5742.9   11.7
+ring_out_*      5409.6   87.5     5659.3   42.8
 =============== ======== ======== ======== ========
 
 The Liberty session of the fast model, which reads the constraints without the port drivers,
-reports a hold slack of -0.29 ps at ``u_ring.in_data[12]`` against the reference register. With
-the BUFx2 driver sign-off finds 13.1 ps there (12.7 ps at ``in_data[13]``), so a ring input driven
-much harder than by a BUFx2 through 4 fF has no hold margin left at FF, as *Clevedon-CDE
-integration notes* warns.
+reports a worst ring input hold slack of 5.2 ps, at ``u_ring.access_active`` against the
+reference register. With the BUFx2 driver sign-off finds 11.7 ps there (from ``ring_in_valid``),
+the worst of the ring inputs, so a ring input driven much harder than by a BUFx2 through 4 fF has
+only about 5 ps of hold margin left at FF, as *Clevedon-CDE integration notes* warns.
 
 Clock insertion
 ---------------
@@ -140,10 +141,10 @@ is the mean over every register, from which the budgets count.
 ======== ====== ========= ======= ======= ======= ======= ============= ========
 Clock    Corner Registers   Early    Mean    Late  Spread All registers     Root
 ======== ====== ========= ======= ======= ======= ======= ============= ========
-clk      slow         329   234.0   257.3   282.3     8.5         260.2     25.7
-ring_clk slow          49   100.1   115.3   126.8     9.2         116.0     34.8
-clk      fast         329   138.4   153.4   167.5     7.1         152.3     13.3
-ring_clk fast          49    57.2    64.9    70.9     4.4          64.8     17.9
+clk      slow         329   230.4   257.7   281.8    12.7         258.4     22.1
+ring_clk slow          49    79.2    90.7   101.1     7.4          89.8     26.9
+clk      fast         329   137.7   153.8   169.5     9.8         151.2     11.2
+ring_clk fast          49    45.7    52.2    58.0     4.7          51.2     14.3
 ======== ====== ========= ======= ======= ======= ======= ============= ========
 
 Not checked
