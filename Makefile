@@ -199,7 +199,7 @@ slvt_ratio slice_sites:
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
 # for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
 BAD := $(CURDIR)/build/checks/bad
-BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue
 bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
 bad_line_floorplan_pins := ^FAIL north pins spec_valid
 bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
@@ -212,6 +212,8 @@ bad_run_slvt_ratio := python3 signoff/checks/slvt_ratio.py $(BAD)/final_slvt.def
 bad_line_slvt_ratio := ^slvt_ratio: FAIL \(SLVT
 bad_run_slice_sites := python3 signoff/checks/slice_sites.py $(BAD)/final_slice_moved.def
 bad_line_slice_sites := ^slice_sites: FAIL \([0-9]+ of [0-9]+ registers
+bad_run_prove_queue := tests/mutants/prove_queue.sh tests/mutants/cde_result_room1.patch
+bad_line_prove_queue := ^prove_queue: FAIL \(rule PASS, equal outputs FAIL\)
 
 .PHONY: checks-bad
 checks-bad:
@@ -223,6 +225,11 @@ checks-bad:
 	[ -z "$$passed" ] || echo "passed a bad input:$$passed"; \
 	[ -z "$$other" ] || echo "failed without the expected FAIL line:$$other"; \
 	[ -z "$$passed$$other" ] && echo "every check failed on its bad input"
+
+# Proof that mutant 104 of the control draw changes no output of the block
+.PHONY: proof
+proof:
+	tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
 
 # Layout picture for the README, copied from the final stage
 .PHONY: picture

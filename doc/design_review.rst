@@ -4,7 +4,8 @@ Clevedon-CDE design review
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan, and a second set of cases was worked through the plan later. Each finding below
 has a failing case, the fix that the specification now carries, and the test or run that
-covers it. A run named here that has not been made yet is marked *planned*.
+covers it. A run named here that has not been made yet is marked *planned*. Rows M1 and M2
+come from mutants that survived every bench run in sign-off's mutants check.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +127,17 @@ covers it. A run named here that has not been made yet is marked *planned*.
        again, while the ring flagged an abort.
      - After a core reset the start request is ignored for 64 cycles.
      - bench core reset a few cycles after the START write
+   * - M1
+     - minor
+     - Mutant 11 held the enable of lane group 1's clock gate at 1. Every record stayed right,
+       since a pass loads the accumulators at its first term, so only power showed it.
+     - The lane groups share one enable, and the specification gives the edges on which the
+       lane clocks pulse and where they stand still.
+     - bench lane clock check, run with ``workload``, ``stall`` and ``core_reset``
+   * - M2
+     - minor
+     - Mutant 104 held bit 1 of the reservation sum at 0, so the result queue never counts
+       reserved entries.
+     - No change. The sequencer tests for room only while nothing is reserved, so no output
+       of the block differs.
+     - proof of the sequencer and result queue against the mutant (``make proof``)

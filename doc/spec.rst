@@ -271,8 +271,12 @@ clocks run at 100 MHz. The SRAMs are not tested by scan.
 Clock gates are the kit's ICG cell behind ``cde_clock_gate``, with the test enable on
 ``scan_en``, so every flop shifts in shift mode. There is one gate on the capture
 write-data staging and one on each group of four lanes, whose enable covers the passes of a
-sweep and the pipeline behind them. The hold registers stay on the free clock, so the
-readout chain shifts during any pass.
+sweep and the pipeline behind them. The lane groups share that enable, so a group without a
+hypothesis in the last pass is clocked through it as well. The lane clocks pulse from the edge
+before a sweep's first bank address launches to edge 14 of its last address, four edges after
+the last hold load, which makes 256 pulses a pass and 15 more. They also pulse at every edge
+while a core reset acts, to clear the lanes' tokens, and stand still at every other edge. The
+hold registers stay on the free clock, so the readout chain shifts during any pass.
 
 Clocks and timing budgets
 -------------------------
