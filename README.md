@@ -17,61 +17,73 @@ east edge under the result pins. The picture is made by `make final` and copied 
 
 ## Status
 
-The figures below come from the whole sign-off run `signoff run signoff/cde.toml --record` on
-commit 4b2e346, on the layout that `make final views` built from that commit, which ended
-**SIGNOFF PASS** (28 checks passed, 6 not applicable). The run is recorded in
-`runs/signoff_01.rst`, and its figures in `runs/signoff.csv`.
+The figures below come from the whole sign-off run `signoff run signoff/cde.toml --record` on the
+tree of commit 8beb83d, on the layout that `make final views handoff` built from it, which ended
+**SIGNOFF PASS** (29 checks passed, 5 not applicable), with the outline goals of the limits in. The
+figures are in `runs/signoff.csv`, and the run in `runs/signoff_02.rst`.
 
 | Target (hand-off sheet) | Required | Measured |
 |---|---|---|
-| Core clock at SS with OCV | 1.0 ns | setup slack +36.6 ps at SS, hold slack +9.7 ps at FF, both modes |
-| Cells | about 50,000 | 51,602 after synthesis (LANES = 9) |
+| Core clock at SS with OCV | 1.0 ns | setup slack +31.6 ps at SS, hold slack +9.4 ps at FF, both modes |
+| Cells | about 50,000 (ceiling 100,000) | 51,602 after synthesis (LANES = 9) |
 | Outline | near 2:1, long edge north, 53% at start | 238.68 x 120.15 um (28,677 um2), 1.99:1, 53.0% |
-| Static IR drop per rail | at most 3% | VDD 2.23%, VSS 2.61% (estimate), fed from the bump plan |
-| SLVT share | at most 35% of cells | 8.9% |
+| Static IR drop per rail | at most 3% | VDD 2.24%, VSS 2.61% (estimate), fed from the bump plan |
+| SLVT share | at most 35% of cells | 8.8% |
 | Slice registers in the routed database | within 1 um of site | 7,622 of 7,622, largest offset 0.000 um |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routed, pins on M4 to M6 |
+| Global routing | no overflow | none at the route that detailed routing starts from (1 track at the first pass) |
 | CD sweep overhead | at most 116 cycles | 41 (14,633 cycles for 57 passes) |
 | DGD sweep overhead | at most 116 cycles | 67 (2,115 cycles for 8 passes) |
 | Bit-exact records on the workload | match the model | every bench run passes on RTL, synthesised and final netlists |
-| Power (TT, workload) | not a target | 73.7 mW (estimate), of which 39.0 mW in the SRAMs |
+| Power (TT, workload) | not a target | 73.6 mW (estimate), of which 39.0 mW in the SRAMs |
 
-A clean checkout of commit 77fd6d9 (same RTL, flow and constraints) rebuilt every result with
-`make signoff`, which again ended SIGNOFF PASS, with every recorded figure within 2% of
-`runs/signoff.csv`; the comparison with the locked limits was not applicable in that checkout.
+Other sign-off figures of the same run: port-register skew 10.1 ps on `clk` at SS (limit 50),
+clock slew 46.5 ps at TT (limit 60), wire length 523,305 um, coverage lines 99.7% and branches
+98.7%, mutants 30 of 30 over all modules and 19 of 20 in control.
 
 The project's own checks (`make checks`) on the same layout: scan shift through all nine chains,
 no control output unknown after reset in a four-state simulation, SLVT share and slice sites, all
 passing. The floorplan check (`make check`) passes on utilization, pin sides and order, macro
-orientation, keep-outs, scan chains and routing layers.
+orientation, keep-outs, scan chains and routing layers. `make checks-bad` sees each own check fail
+on a bad input. `make proof` proves that the result-queue mutant which sign-off lists as a survivor
+changes no output.
 
 ### Closed
 
-- Every check of the sign-off command on commit 4b2e346, in both modes at SS, TT and FF.
-- RTL with every unit and the seven macros, a self-checking bench of 12 runs, 16 model-derived
-  cases, mutants (29 of 30 caught over all modules, 19 of 20 in control) and coverage
-  (lines 99.7%, branches 98.7%).
+- Every check of the sign-off command, in both modes at SS, TT and FF, with the outline goals.
+- RTL with every unit and the seven macros, a self-checking bench of 12 runs and a lane clock
+  check, 16 model-derived cases, mutants and coverage as above. The RTL assertions pass from a
+  random start state (`runs/reset_assertions.rst`).
 - Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), clock trees, routing, fill and an
-  ECO stage, and the hand-off views (`make views`).
+  ECO stage, with no global-route overflow left for detailed routing (`runs/route_overflow.rst`).
+- Hand-off views (`make views`): the abstract and the SS and FF timing models are committed in
+  `views/` and held equal to the build by sign-off. The integration notes give the integrator
+  the abstract, power, clocks, port timing, resets, ring, scan and views.
 
 ### Open
 
-- The abstract and the timing models are committed in `views/` by `make handoff` and listed under
-  `[[rebuilt]]`, but no whole sign-off run has compared them with a fresh build yet.
+No item is pending in `signoff/pending`.
 
 ### Known weaknesses
 
-- Three mutants survive. Two were analysed as changing nothing at the ports (a lane-group clock
-  gate enable held high, which costs only power, and a bit of the result-queue reservation count,
-  which is zero whenever the sequencer tests for room). The third, the strip's late-bin register
-  loading on invalid cycles, is set aside by the sign-off command as touching only unused values.
-- Power is 73.7 mW at TT on the workload against the 65 mW that the grid was first sized for,
-  since the SRAMs draw 39 mW in sign-off's estimate against 19 mW in the requirements. The drop
-  still meets 3% on both rails.
+- Sign-off lists mutant 104 of the control draw (a bit of the result-queue reservation count) as a
+  survivor, since its own prover gives up. The equivalence tool gave no answer on it, and an
+  open-tool proof (`make proof`, `runs/mutants_11_104.rst`) shows that it changes no output of the
+  sequencer and result queue, with their other inputs free, from a start of zeros. The strip's
+  late-bin mutant is set aside by the sign-off command as touching only unused values.
+- Mutant 11 (a lane-group clock-gate enable held high) is caught only by the lane clock check,
+  an extra bench that runs on the RTL and the mutated RTL, since gate names do not survive in the
+  netlists. The main bench alone catches 29 of 30. The capture clock gate is not checked.
+- The first global-route pass ends one track over, on M2 at lane 5's west register column. The
+  route after the routed repair, from which detailed routing starts, ends with none.
+- Power is 73.6 mW at TT on the workload against the 65 mW that the grid was first sized for,
+  since the SRAMs draw 39 mW in sign-off's estimate (their Liberty plus the hand-off sheet's
+  figures) against 19 mW in the requirements. Power and drop are estimates. The drop still meets
+  3% on both rails.
 - The slow and fast SPEF come from one extraction, since the platform has one set of RC rules, so
   the fast corner is not timed with minimum wire RC.
-- Global routing ends with 160 tracks of overflow against the adjusted capacity, all on edges with
-  free tracks, and detailed routing ends clean.
+- The ring inputs keep 11.7 ps of hold at FF with the constraints' BUFx2 driver, and about 5 ps
+  with an ideal one (*Clevedon-CDE integration notes*, Port timing).
 
 ## RTL freeze
 
@@ -90,7 +102,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 15 minutes |
+| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the mutant proof, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 5 minutes |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes |
@@ -100,6 +112,8 @@ their versions and which tool runs each step.
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make equiv` | Equivalence of the stitched netlist with the RTL |
+| `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
+| `make proof` | The proof that result-queue mutant 104 changes no output |
 
 `build/` holds every result and is never committed. Each stage saves a database and reruns only
 when the content of its inputs changes.
