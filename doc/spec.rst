@@ -370,7 +370,7 @@ top.
 Macro power is the hand-off sheet's estimate, since the abstracts carry none: 4 mW for each
 256x128, 2.5 mW for each 256x64 and 1 mW for the 64x64, 19 mW in all. The clock pins of about
 13,000 flops take about 10 mW, so the block was expected at up to 65 mW. Sign-off measured
-73.7 mW at TT on the workload (whole run on commit 4b2e346), 39.0 mW of it in the SRAMs. That
+73.6 mW at TT on the workload (release 1.0, commit 5d88175), 39.0 mW of it in the SRAMs. That
 figure adds the sheet's 19 mW to what the SRAMs' typical-only Liberty gives on the workload's
 activity, 20.0 mW:
 
@@ -386,7 +386,7 @@ total                                                          39.04
 
 Of each Liberty figure, 2.69 mW (2.96 for the 64x64) is internal power, 0.13 mW leakage and
 the rest switching at the pins. Both parts are estimates, so the power and the static drop
-below are estimates too. The drop at that power is 2.23% on VDD and 2.61% on VSS, worst at the
+below are estimates too. The drop at that power is 2.24% on VDD and 2.61% on VSS, worst at the
 pilot memory, which is farthest from a bump row.
 
 RTL freeze

@@ -28,3 +28,4 @@ fence_members,a10c7cc,eco,30.5,0.0,10.0,,0,9611.8
 fence_members,a10c7cc,final,30.5,0.0,10.0,,0,9611.8
 fence_members,a10c7cc,signoff_partial,31.6,0.0,9.4,,0,9611.8
 fence_members,a10c7cc,signoff,31.6,0.0,9.4,,0,9611.8
+release_1_0,5d88175,signoff,31.6,0.0,9.4,,0,9611.8

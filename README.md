@@ -15,10 +15,25 @@ and term-select logic in their channels, the pilot memory and ring node in the n
 the nine lanes in bit-slice columns east of the banks, and the peak search and result queue at the
 east edge under the result pins. The picture is made by `make final` and copied by `make picture`.
 
+## Release 1.0
+
+Release 1.0 is commit 5d88175 (tag `v1.0`). A clean checkout of it rebuilt everything with
+`make signoff`, which ended **SIGNOFF PASS** (30 checks passed, frozen, antenna, levels and faults
+not applicable), with every recorded figure equal to `runs/signoff.csv` and every own check
+passing, and `signoff run --release` passed on the same build (`runs/release_1_0.rst`). The
+figures against the targets are those of the Status table below, which that run reproduced
+exactly. No item is open in `signoff/pending`; the weaknesses listed under Status stand.
+
+The hand-off views are written by `make views`: GDS, abstract (`cde.lef`), netlist, SPEF at SS
+and FF, timing models at SS and FF, and constraints of the `func` and `shift` modes. The abstract
+and both models are committed in `views/` and held equal to the build by sign-off. The GDS,
+netlist and SPEF are not committed. *Clevedon-CDE integration notes* tells the integrator how to
+place, feed, clock and time the block, with each figure from the layout of this release.
+
 ## Status
 
 The figures below come from the whole sign-off run `signoff run signoff/cde.toml --record` on the
-tree of commit 8beb83d, on the layout that `make final views handoff` built from it, which ended
+tree of commit 8beb83d (the layout of release 1.0), on the layout that `make final views handoff` built from it, which ended
 **SIGNOFF PASS** (29 checks passed, 5 not applicable), with the outline goals of the limits in. The
 figures are in `runs/signoff.csv`, and the run in `runs/signoff_02.rst`.
 
