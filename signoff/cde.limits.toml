@@ -11,6 +11,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 [power]
+workload = "+test=workload +case=workload"
+mode = "func"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_64x64 = 1.0
@@ -80,3 +82,8 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.9
 max = 2.1
+
+# Power recovery: the planned 65 mW on the sustained workload, at TT
+[[goal]]
+figure = "power_mw"
+max = 65

@@ -73,7 +73,6 @@ output_ns = [0.0, 0.5]
 # bump columns, VDD at x = 12.5 + 50k um and VSS at x = 37.5 + 50k um, and the bump rows are taken at
 # y = 25 and 75 um. Each bump feeds its strap at five points under its 16 um pad.
 [power]
-workload = "+test=workload +case=workload"
 sources.VDD = [
     ["M9", 12.5, 18.0], ["M9", 12.5, 21.5], ["M9", 12.5, 25.0], ["M9", 12.5, 28.5], ["M9", 12.5, 32.0],
     ["M9", 62.5, 18.0], ["M9", 62.5, 21.5], ["M9", 62.5, 25.0], ["M9", 62.5, 28.5], ["M9", 62.5, 32.0],
