@@ -156,6 +156,7 @@ module cde
   cde_strip u_strip (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (strip_start),
     .lag_code      (lag_code),
     .cap_x_data    (cap_x_data),
@@ -258,6 +259,7 @@ module cde
   cde_peak u_peak (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .sweep_start     (sweep_start),
     .sweep_dgd       (sweep_dgd),
     .sweep_base      (sweep_base),
@@ -277,6 +279,7 @@ module cde
   cde_result u_result (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .res_ready       (res_ready),
     .queue_reserve   (queue_reserve),
     .peak_done       (peak_done),

@@ -5,6 +5,7 @@ module cde_peak
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic sweep_start,
   input  logic sweep_dgd,
   input  logic [SLOPE_W-1:0] sweep_base,
@@ -25,10 +26,26 @@ module cde_peak
   localparam int CD_LAST = CD_PASSES * LANES - 1;
   localparam int DGD_LAST = DGD_PASSES * LANES - 1;
 
-  // Shift the hold chain for one cycle per lane after each pass
   logic [COUNT_W-1:0] shift_count;
+  logic [4:1] valid_stage;
+  logic peak_enable;
+  logic peak_clk;
 
-  always_ff @(posedge clk) begin
+  // Clock the search from each pass's end until its last hypothesis is in
+  // The chain shifts for 9 edges and the magnitude stages are 4 deep, so hold_shift and the last
+  // stage's valid together cover every edge on which a register changes. The sweep start and the
+  // clearing edge of done take their own terms. A gate held open changes nothing but power.
+  assign peak_enable = rst | sweep_start | pass_done | hold_shift | valid_stage[4] | done;
+
+  cde_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (peak_enable),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  // Shift the hold chain for one cycle per lane after each pass
+  always_ff @(posedge peak_clk) begin
     if (rst) begin
       hold_shift <= 1'b0;
       shift_count <= '0;
@@ -43,9 +60,7 @@ module cde_peak
   end
 
   // Track the hypotheses through the magnitude stages
-  logic [4:1] valid_stage;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (rst)
       valid_stage <= '0;
     else
@@ -56,14 +71,14 @@ module cde_peak
   // the core height, so its wires alone take a good share of the cycle.
   logic [HOLD_W-1:0] hold_copy;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge peak_clk)
     hold_copy <= hold_in;
 
   // Take absolute values
   logic [ACC_W-1:0] abs_i;
   logic [ACC_W-1:0] abs_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     abs_i <= hold_copy[ACC_W-1] ? -hold_copy[ACC_W-1:0] : hold_copy[ACC_W-1:0];
     abs_q <= hold_copy[HOLD_W-1] ? -hold_copy[HOLD_W-1:ACC_W] : hold_copy[HOLD_W-1:ACC_W];
   end
@@ -72,7 +87,7 @@ module cde_peak
   logic [ACC_W-1:0] larger;
   logic [ACC_W-1:0] smaller;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (abs_i > abs_q) begin
       larger <= abs_i;
       smaller <= abs_q;
@@ -85,7 +100,7 @@ module cde_peak
   // Add half the smaller, rounded to nearest, ties to even
   logic [ACC_W-1:0] magnitude;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge peak_clk)
     magnitude <= larger + (smaller >> 1) + ACC_W'(smaller[1] && smaller[0]);
 
   // Count hypotheses and track their slope
@@ -99,7 +114,7 @@ module cde_peak
   assign in_range = index < (sweep_dgd ? INDEX_W'(DGD_HYPOTHESES) : INDEX_W'(CD_HYPOTHESES));
   assign take = valid_stage[4] && in_range && (index == '0 || magnitude > best_magnitude);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (sweep_start) begin
       index <= '0;
       slope <= sweep_base;
@@ -110,12 +125,12 @@ module cde_peak
   end
 
   // Keep the first strictly greatest magnitude with its neighbours
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (valid_stage[4])
       previous <= magnitude;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (take) begin
       best_index <= index[8:0];
       best_slope <= slope;
@@ -127,7 +142,7 @@ module cde_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (rst || sweep_start)
       right_pending <= 1'b0;
     else if (valid_stage[4])
@@ -135,7 +150,7 @@ module cde_peak
   end
 
   // Signal the sweep's end once its last hypothesis is in
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (rst)
       done <= 1'b0;
     else

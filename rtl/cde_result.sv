@@ -5,6 +5,7 @@ module cde_result
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     res_ready,
   input  logic                     queue_reserve,
   input  logic                     peak_done,
@@ -36,10 +37,25 @@ module cde_result
   logic [RECORD_W-1:0]            head_data;
   logic                           take;
   logic [3:0][RECORD_W-1:0]       run_records;
+  logic                           queue_enable;
+  logic                           queue_clk;
 
   // Form the two records of a sweep
   assign best_record = {sweep_dgd, 1'b0, run_number, best_index, best_slope, 1'b0, best_magnitude};
   assign neighbours_record = {sweep_dgd, 1'b1, run_number, 2'b00, left_magnitude, right_magnitude};
+
+  // Clock the entries, the reservations and the held records only when a sweep reserves or ends, or
+  // when the ring's records are taken
+  // The count, the read pointer and the port register stay on the free clock, because res_ready
+  // reaches them. A gate held open changes nothing but power.
+  assign queue_enable = rst | peak_done | queue_reserve | records_hold;
+
+  cde_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
 
   // Count the queued records, the one on the port included
   // res_ready reaches only the head register's enable and the pointers, since its budget leaves
@@ -51,13 +67,9 @@ module cde_result
   always_ff @(posedge clk) begin
     if (rst) begin
       filled <= 3'd0;
-      write_pointer <= 2'd0;
       read_pointer <= 2'd0;
     end else begin
       filled <= remaining + {peak_done, 1'b0};
-      if (peak_done) begin
-        write_pointer <= write_pointer + 2'd2;
-      end
       if (take) begin
         read_pointer <= read_pointer + 2'd1;
       end
@@ -65,7 +77,15 @@ module cde_result
   end
 
   // Append the sweep's records
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
+    if (rst) begin
+      write_pointer <= 2'd0;
+    end else if (peak_done) begin
+      write_pointer <= write_pointer + 2'd2;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
     if (peak_done) begin
       entry_data[write_pointer] <= best_record;
       entry_data[write_pointer + 2'd1] <= neighbours_record;
@@ -94,7 +114,7 @@ module cde_result
   assign res_data = head_data;
 
   // Reserve two entries for each sweep
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       reserved <= 3'd0;
     end else if (queue_reserve & !peak_done) begin
@@ -105,14 +125,14 @@ module cde_result
   end
 
   // Keep the run's records and hold them for the ring
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (peak_done) begin
       run_records[{sweep_dgd, 1'b0}] <= best_record;
       run_records[{sweep_dgd, 1'b1}] <= neighbours_record;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (records_hold) begin
       held_records <= run_records;
     end

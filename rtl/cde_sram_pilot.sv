@@ -11,13 +11,26 @@ module cde_sram_pilot (
   output logic [63:0] read_data
 );
 
+  logic read_macro_clk;
+
+  // Clock the read side only on the edges that read
+  // The write side runs on the ring clock and stays free.
+  cde_clock_gate #(
+    .MACRO (1'b1)
+  ) u_read_clock_gate (
+    .clk         (read_clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_macro_clk)
+  );
+
   fakeregfile_64x64 u_macro (
     .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (read_clk),
+    .rclk      (read_macro_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)

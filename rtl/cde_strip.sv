@@ -3,6 +3,7 @@
 module cde_strip (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [2:0]   lag_code,
   input  logic [127:0] cap_x_data,
@@ -123,6 +124,9 @@ module cde_strip (
   // Write stage
   logic               write_last;
 
+  logic               strip_enable;
+  logic               strip_clk;
+
   // Round to nearest even, dropping six bits
   function automatic logic signed [10:0] round_pilot(input logic signed [15:0] value);
     logic up;
@@ -155,8 +159,23 @@ module cde_strip (
     return rounded[15:0];
   endfunction
 
+  // Clock the strip from its start until its last bank write is done
+  // The reads run for 1024 edges and the pipeline behind them is 7 deep, so reading and the bank
+  // write strobes together cover every edge on which a register changes, and done adds its own
+  // clearing edge. The one exception is a new lag code between runs, which product_keep and
+  // product_bin take at the start edge instead, eight edges before the first bank write uses them.
+  // A gate held open changes nothing but power.
+  assign strip_enable = rst | start | reading | (|bank_write) | done;
+
+  cde_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (strip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (strip_clk)
+  );
+
   // Step through the bins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       reading <= 1'b0;
       cap_read <= 1'b0;
@@ -172,7 +191,7 @@ module cde_strip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (start) begin
       read_bin <= 10'd0;
     end else if (reading) begin
@@ -184,7 +203,7 @@ module cde_strip (
   assign pilot_address = read_bin[9:4];
 
   // Free the capture memories after their last read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       capture_free <= 1'b0;
     end else begin
@@ -193,7 +212,7 @@ module cde_strip (
   end
 
   // Follow the reads through the memories
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
       fetch_cap <= 1'b0;
@@ -207,7 +226,7 @@ module cde_strip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     fetch_first <= read_bin == 10'd0;
     fetch_last <= read_bin == 10'd1023;
     fetch_bin <= read_bin[3:0];
@@ -217,7 +236,7 @@ module cde_strip (
   end
 
   // Register the memory words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (fetch_cap) begin
       word_x <= cap_x_data;
       word_y <= cap_y_data;
@@ -237,7 +256,7 @@ module cde_strip (
   // Narrow before the strip
   // Rounding comes ahead of the swap and negation so that the negation works on 11 bits. RNE is symmetric,
   // and -(-32768) ends as 511 in either order, so the result is the same.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       round_valid <= 1'b0;
     end else begin
@@ -245,7 +264,7 @@ module cde_strip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     round_first <= word_first;
     round_last <= word_last;
     round_x_i <= round_pilot(bin_x_i);
@@ -262,7 +281,7 @@ module cde_strip (
   assign turn_y_i = negate(code_y[0] ? round_y_q : round_y_i, code_y[1]);
   assign turn_y_q = negate(code_y[0] ? round_y_i : round_y_q, code_y[1] ^ code_y[0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       strip_valid <= 1'b0;
     end else begin
@@ -270,7 +289,7 @@ module cde_strip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (round_valid) begin
       strip_last <= round_last;
       strip_bin <= round_first ? 10'd0 : strip_bin + 10'd1;
@@ -282,7 +301,7 @@ module cde_strip (
   end
 
   // Delay the stripped bins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (round_valid) begin
       history[0] <= {late_y_q, late_y_i, late_x_q, late_x_i};
       for (int entry = 1; entry < 15; entry++) begin
@@ -293,7 +312,7 @@ module cde_strip (
 
   // Pick the partner L bins back as the new bin arrives
   // It is selected a cycle ahead, from one entry nearer, to keep the lag multiplexer out of the multiplier stage.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (round_valid) begin
       early <= history[{lag_code, 1'b0}];
     end
@@ -307,7 +326,7 @@ module cde_strip (
   // Name the output bin k, L bins back
   // Bins below L have no partner yet. Their cycles write the zero words of bins 1024-L to 1023, so every lag
   // takes 1024 writes in 1024 cycles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
@@ -315,7 +334,7 @@ module cde_strip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     product_last <= strip_last;
     product_keep <= strip_bin[9:1] > {6'd0, lag_code};
     product_bin <= strip_bin - {6'd0, lag_code, 1'b0} - 10'd2;
@@ -324,7 +343,7 @@ module cde_strip (
   // Multiply early by the upper and lower parts of late
   // A whole 10 x 10 product in one cycle missed timing by 21 ps after placement, so the
   // partial products are added in the sum stage instead.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     x_ii_high <= early_x_i * $signed(late_x_i[9:5]);
     x_qq_high <= early_x_q * $signed(late_x_q[9:5]);
     x_qi_high <= early_x_q * $signed(late_x_i[9:5]);
@@ -352,7 +371,7 @@ module cde_strip (
   end
 
   // Add the products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
     end else begin
@@ -360,7 +379,7 @@ module cde_strip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     sum_last <= product_last;
     sum_keep <= product_keep;
     sum_bin <= product_bin;
@@ -379,7 +398,7 @@ module cde_strip (
   assign narrow_c_q = round_clip(sum_c_q[20:4], sum_c_q[3], |sum_c_q[2:0]);
 
   // Write bin k to bank k mod 4
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (rst) begin
       bank_write <= 4'd0;
       write_last <= 1'b0;
@@ -391,7 +410,7 @@ module cde_strip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     bank_address <= sum_bin[9:2];
     bank_data <= sum_keep ? {narrow_c_q, narrow_c_i, narrow_s_q, narrow_s_i} : 64'd0;
   end
