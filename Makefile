@@ -231,6 +231,23 @@ checks-bad:
 proof:
 	tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
 
+# Clock enable shares of the workload run, from a probe bound into the RTL beside the bench
+POWER_BUILD := $(CURDIR)/build/power
+POWER_RUN := +test=workload +case=workload
+.PHONY: power-shares
+power-shares:
+	mkdir -p $(POWER_BUILD) && rm -f $(POWER_BUILD)/workload.log $(POWER_BUILD)/shares.tsv
+	$(CHECK_SIMULATION) $(BENCH_TOP) $(SIM_CELLS) $(RTL) $(BENCH) tests/power/cde_power_probe.sv $(POWER_RUN) \
+	    2>&1 | tee $(POWER_BUILD)/workload.log
+	python3 tests/power/shares.py $(POWER_BUILD)/workload.log $(POWER_BUILD)/shares.tsv
+
+# Power of the release by class and unit, and the savings expected from the enable shares
+RELEASE_SIGNOFF := /var/cache/cde-release/signoff/cde
+.PHONY: power-breakdown
+power-breakdown: power-shares
+	python3 tests/power/breakdown.py --signoff $(RELEASE_SIGNOFF) --shares $(POWER_BUILD)/shares.tsv \
+	    | tee $(POWER_BUILD)/breakdown.txt
+
 # Layout picture for the README, copied from the final stage
 .PHONY: picture
 picture: doc/layout.png

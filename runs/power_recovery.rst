@@ -1,0 +1,202 @@
+Power recovery: clock gates for the SRAMs and the idle units
+============================================================
+
+Release 1.0 passed sign-off at 73.62 mW on the sustained workload at TT, against a goal of
+65 mW. This record breaks that figure down from the sign-off's own power run of the release (a
+clean checkout of 5d88175), measures how often each SRAM and each idle unit really needs its
+clock during the workload run, and estimates what new clock gates will save. The figures under
+"Measured" are added once the gates are in the RTL and a new sign-off has run.
+
+Report lines of the release's sign-off::
+
+    power annotated 100 % (at least 95), of 238616 pins
+    power total 73.62 mW on the run +test=workload +case=workload, mode func, corner TT
+
+Power by class
+--------------
+
+``make power-breakdown`` runs ``tests/power/breakdown.py`` on the per-instance table of the
+release's power run and on its final netlist. The SRAM sheet figure is the ``macro_mw`` of each
+instance in the limits, which sign-off adds on top of the macros' Liberty power.
+
+================ ======= ======= ======
+Class              Cells      mW  Share
+================ ======= ======= ======
+SRAM Liberty           7   20.04  27.2%
+SRAM sheet             7   19.00  25.8%
+Flops              13052   19.23  26.1%
+Clock gates            4    0.01   0.0%
+Clock tree           426    5.50   7.5%
+Other logic        46205    9.85  13.4%
+Total                      73.62
+================ ======= ======= ======
+
+The classes add up to the report's ``power_mw`` of 73.62 mW to within 0.0001 mW. Flops are
+the sequential cells of the kit, which in this netlist are all scan flops (``SDFHx1`` to
+``SDFHx3``). The clock tree is found by tracing the netlist from the ``clk`` and ``ring_clk``
+ports through every buffer or inverter whose input sits on a clock net, and on through the clock
+gates. The trace stops at flop clock pins and SRAM clock pins, and the script fails if a clock
+net reaches any other pin (seen on a copy of the netlist with one logic input moved onto a leaf
+clock net). It finds 426 buffers, all of them named ``clkbuf_*`` by the tree
+builder or ``macro_clock_buffer_*``, so the name patterns and the trace agree. Other logic is
+everything else with power, including 7,309 hold and repair buffers and the port buffers.
+Physical cells (fill, tap, end caps) have no power and are left out of the counts.
+
+Power by unit
+-------------
+
+Synthesis keeps the registers under their RTL names, but it gives the combinational cells
+anonymous names (``_056829_``), so 8.60 mW of logic has no hierarchy prefix. The script hands each
+such cell to the unit of the nearest register whose data input it feeds, and a cell that feeds no
+register to the nearest register that feeds it. The Logic column is therefore an attribution, not
+a hierarchy sum. The Macro column is the macro's Liberty power and the Sheet column its sheet
+figure.
+
+================== ======= ======= ======= ======= ======= =======
+Unit                 Flops   Gates   Logic   Macro   Sheet   Total
+================== ======= ======= ======= ======= ======= =======
+u_capture             0.48   0.001    0.00    0.00    0.00    0.49
+u_cap_x               0.00   0.000    0.00    2.82    4.00    6.82
+u_cap_y               0.00   0.000    0.00    2.82    4.00    6.82
+u_pilot               0.00   0.000    0.00    3.09    1.00    4.09
+u_strip               2.03   0.000    0.10    0.00    0.00    2.14
+u_bank0               0.00   0.000    0.00    2.83    2.50    5.33
+u_bank1               0.00   0.000    0.00    2.83    2.50    5.33
+u_bank2               0.00   0.000    0.00    2.83    2.50    5.33
+u_bank3               0.00   0.000    0.00    2.83    2.50    5.33
+u_bcast               4.45   0.005    1.31    0.00    0.00    5.76
+u_lane_gen[0]         1.16   0.000    1.06    0.00    0.00    2.21
+u_lane_gen[1]         1.16   0.000    0.69    0.00    0.00    1.85
+u_lane_gen[2]         1.16   0.000    0.69    0.00    0.00    1.85
+u_lane_gen[3]         1.16   0.000    0.71    0.00    0.00    1.87
+u_lane_gen[4]         1.15   0.000    1.07    0.00    0.00    2.22
+u_lane_gen[5]         1.17   0.000    0.71    0.00    0.00    1.88
+u_lane_gen[6]         1.16   0.000    0.71    0.00    0.00    1.87
+u_lane_gen[7]         1.16   0.000    0.73    0.00    0.00    1.89
+u_lane_gen[8]         1.16   0.000    0.79    0.00    0.00    1.95
+u_peak                0.47   0.000    0.01    0.00    0.00    0.48
+u_result              1.02   0.000    0.00    0.00    0.00    1.02
+u_seq                 0.26   0.000    0.01    0.00    0.00    0.27
+u_ring                0.06   0.000    0.01    0.00    0.00    0.07
+u_rst_sync            0.00   0.000    0.00    0.00    0.00    0.00
+clock tree            0.00   0.000    5.50    0.00    0.00    5.50
+repair buffers        0.00   0.000    1.23    0.00    0.00    1.23
+port buffers          0.00   0.000    0.01    0.00    0.00    0.01
+unattributed          0.00   0.000    0.02    0.00    0.00    0.02
+================== ======= ======= ======= ======= ======= =======
+
+Lanes 0 and 4 take about 0.35 mW more logic than the others. The nearest-register rule breaks
+ties in netlist order, so logic shared by several lanes (the broadcast fan-out) lands on the
+first lane it meets, and the per-lane logic split should not be read closely.
+
+Busy shares
+-----------
+
+``make power-shares`` runs the bench on the RTL of the release with the locked workload case
+(``+test=workload +case=workload``) and with ``tests/power/cde_power_probe.sv`` compiled beside
+it. The probe binds a counter into ``cde`` and into each unit, which counts the ``clk`` cycles on
+which the planned enable is high (an unknown value counts as low). ``tests/power/shares.py``
+prints the table and fails if the run does not end with ``BENCH PASS`` or if any counter is
+missing. The run takes 61,362 ``clk`` cycles, the same count as the release's power run. With
+the run cut short by the watchdog (``make power-shares POWER_RUN="+test=workload +case=workload
++watchdog_us=20"``) the target fails as it should::
+
+    power-shares: FAIL (the workload run did not end with BENCH PASS)
+
+========================== ======== ====== =============================================
+Instance                    Enabled  Share Enable
+========================== ======== ====== =============================================
+``u_cap_x``                    1536   2.5% ``mem_write | cap_read``
+``u_cap_y``                    1536   2.5% ``mem_write | cap_read``
+``u_bank0`` to ``u_bank3``    50688  82.6% ``bank_write[i] | bank_read``
+``u_pilot`` (read side)         192   0.3% ``strip_pilot_read``
+``u_strip``                    3244   5.3% ``rst``, ``start``, the read and pipeline valids,
+                                           ``capture_free``, ``|bank_write``,
+                                           ``write_last``, ``done``
+``u_peak``                     2887   4.7% ``rst | sweep_start | pass_done | hold_shift |
+                                           (|valid_stage) | done``
+``u_result``                    160   0.3% ``rst | peak_done | queue_reserve | records_hold``
+Lane groups (``u_bcast``)     50155  81.7% ``lane_enable | rst``
+Capture stage                 30102  49.1% ``armed``
+========================== ======== ====== =============================================
+
+The lane groups and the capture stage are gated already in release 1.0, so their shares are
+given for reference and no saving is counted for them.
+
+Expected savings
+----------------
+
+Every SRAM clock pin is charged 1.345 pJ per transition, two transitions a cycle, whatever its
+chip enable does (``pin(clk)``, and ``pin(rclk)`` and ``pin(wclk)`` of the pilot memory, in the
+power run's Liberty files ``power/macro0.lib`` to ``macro2.lib`` of the sign-off folder). That is
+2.690 mW per pin at 1 GHz, which matches the 2.6906 mW of internal power that the table gives each
+bank and the 2.6903 mW of each capture memory. A gated SRAM clock saves this on every disabled
+cycle. The sheet figure does not depend on activity, so the 19.00 mW stays.
+
+For a unit gate, the flops' internal power is taken as clock power. The flops of ``u_result``
+(busy 0.3%) spend 1.209 uW each and those of ``u_strip`` (busy 5.3%) 1.212 uW, so a flop whose D
+input is steady spends almost all its internal power on the clock pin. The gate also stops the
+leaf buffers of the tree below it. Each leaf buffer's power is shared among the units of its sinks
+in proportion to their number, and the upper levels of the tree are assumed to keep running.
+
+========================== ====== ======= ======= ======= =======
+Change                       Busy   Flops  Leaves   Clock   Saved
+========================== ====== ======= ======= ======= =======
+``u_cap_x`` clock            2.5%                   2.690   2.623
+``u_cap_y`` clock            2.5%                   2.690   2.623
+``u_bank0`` clock           82.6%                   2.690   0.468
+``u_bank1`` clock           82.6%                   2.690   0.468
+``u_bank2`` clock           82.6%                   2.690   0.468
+``u_bank3`` clock           82.6%                   2.690   0.468
+``u_pilot`` read clock       0.3%                   2.690   2.682
+``u_strip`` gate             5.3%   2.005   0.695   2.700   2.558
+``u_peak`` gate              4.7%   0.469   0.166   0.635   0.606
+``u_result`` gate            0.3%   1.020   0.375   1.394   1.391
+Total                                                      14.35
+========================== ====== ======= ======= ======= =======
+
+The expected figure is 73.62 - 14.35 = 59.27 mW, which leaves 5.7 mW of margin to the goal. The
+SRAM gates give 9.80 mW of it and the unit gates 4.56 mW.
+
+Not counted or not checked:
+
+* The power of the new gates themselves and of their enable logic. The four gates of release 1.0
+  spend 6 uW together.
+* The eight ``macro_clock_buffer_*`` cells (0.11 mW together), which stop too when a gate sits
+  above them.
+* The pilot memory's write clock (``ring_clk``, 0.27 mW), which no plan gates.
+* Ungated flops outside the plan. The largest group is the 1,052 flops of ``u_bcast`` on the
+  main clock (1.72 mW).
+* The shares come from the RTL, the release's power from the activity of its final netlist. Both
+  runs take 61,362 cycles, but the per-signal activity was not compared.
+
+Measured
+--------
+
+The figures of release 1.0 come from the sign-off report and the tables above. The 1.1 column is
+filled in from the sign-off of the change.
+
+=========================================== ======== ======
+Figure                                      1.0      1.1
+=========================================== ======== ======
+Power, total (mW)                           73.62
+SRAM Liberty (mW)                           20.04
+SRAM sheet (mW)                             19.00
+Flops (mW)                                  19.23
+Clock gates (mW)                            0.01
+Clock tree (mW)                             5.50
+Other logic (mW)                            9.85
+``u_strip`` (mW)                            2.14
+``u_peak`` (mW)                             0.48
+``u_result`` (mW)                           1.02
+``u_cap_x`` and ``u_cap_y`` (mW)            13.64
+``u_bank0`` to ``u_bank3`` (mW)             21.31
+``u_pilot`` (mW)                            4.09
+Clock power, sign-off (mW)                  5.50
+IR drop, VDD (mV)                           15.7
+IR drop, VSS (mV)                           18.2
+Setup WNS, SS (ps)                          +31.6
+Hold WNS, FF (ps)                           +9.4
+Cells (synthesis)                           51602
+Clock tree cells                            426
+=========================================== ======== ======
