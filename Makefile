@@ -92,12 +92,12 @@ $(FLOW_BUILD)/image.sha: FORCE | $(call odb,scan_stitch)
 
 $(FLOW_BUILD)/$(DESIGN).png: $(FLOW_BUILD)/image.sha | $(call odb,scan_stitch)
 	IMAGE_DEF=$(FLOW_BUILD)/scan_stitch/$(DESIGN).def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init flow/image.tcl
+	    openroad -gui -exit -no_init flow/image.tcl
 
-# Layout picture of the routed design, at a quarter of the placed one's resolution
+# Layout picture of the routed design, at half the placed one's resolution
 $(FLOW_BUILD)/final/$(DESIGN).png: $(FLOW_BUILD)/final/$(DESIGN).def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/image.tcl
 
 # GDS of the final layout, merged with the cells' layouts
 # The SRAMs have no layout in the kit, so they stay empty cells with their pins.
