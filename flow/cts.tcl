@@ -32,6 +32,28 @@ foreach inst [$block getInsts] {
 }
 puts "took [expr {[llength $macro_clocks] / 2}] SRAM clock pins off the clock nets"
 
+# Take the SRAM clock gates off the clock nets too, and put each beside its macro's clock pin
+# A gate stands where a macro's own leaf buffer would, and is hung on the tree in the same way once
+# the tree is built, so that the macro keeps a leaf buffer's latency and edge rate.
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set macro_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
+    }
+    if {$macro_pin eq ""} continue
+    set clock [$inst findITerm CLK]
+    set port [[lindex [[$clock getNet] getBTerms] 0] getName]
+    $clock disconnect
+    lassign [$macro_pin getAvgXY] ok pin_x pin_y
+    $inst setLocation $pin_x $pin_y
+    $inst setPlacementStatus PLACED
+    lappend macro_clocks $clock $port
+    dict set macro_gates $inst 1
+    puts [format "%s beside %s/%s" [$inst getName] [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName]]
+}
+
 # Put a buffer on every data port, as sign-off asks
 buffer_ports
 
@@ -39,7 +61,7 @@ buffer_ports
 # The gate is then the root of a compact branch, and the trunk above it is balanced against the free branches.
 set gates {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $macro_gates $inst]} continue
     set sum_x 0
     set sum_y 0
     set loads 0
@@ -89,12 +111,16 @@ foreach inst [$block getInsts] {
     if {$source ne ""} { dict set leaves $net [list $source [$driver getInst]] }
 }
 
-# Hang each SRAM clock pin on the register tree
-# A macro's clock pin loads a leaf as much as its 30 registers do, so each pin gets a buffer of its
-# own, fed from the same net as the nearest leaf buffer of its clock and of that buffer's size.
+# Hang each SRAM clock pin and SRAM clock gate on the register tree
+# A macro's clock pin loads a leaf as much as its 30 registers do, so each pin without a gate gets a
+# buffer of its own, fed from the same net as the nearest leaf buffer of its clock and of that
+# buffer's size. A gate takes that buffer's place.
 set count 0
 foreach {iterm port} $macro_clocks {
     lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {[dict exists $macro_gates [$iterm getInst]]} {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+    }
     set best ""
     dict for {net found} $leaves {
         lassign $found source driver
@@ -107,6 +133,12 @@ foreach {iterm port} $macro_clocks {
         }
     }
     if {$best eq ""} { error "no leaf buffer of $port for [[$iterm getInst] getName]" }
+    if {[dict exists $macro_gates [$iterm getInst]]} {
+        $iterm connect [[$best findITerm A] getNet]
+        puts [format "%s fed beside %s %.1f um away" [[$iterm getInst] getName] [$best getName] \
+            [ord::dbu_to_microns $best_distance]]
+        continue
+    }
     set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$count]
     set net [odb::dbNet_create $block macro_clock_net_$count]
     $net setSigType CLOCK
