@@ -210,7 +210,7 @@ slvt_ratio slice_sites:
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
 # for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
 BAD := $(CURDIR)/build/checks/bad
-BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue clocks
 bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
 bad_line_floorplan_pins := ^FAIL north pins spec_valid
 bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
@@ -225,6 +225,9 @@ bad_run_slice_sites := python3 signoff/checks/slice_sites.py $(BAD)/final_slice_
 bad_line_slice_sites := ^slice_sites: FAIL \([0-9]+ of [0-9]+ registers
 bad_run_prove_queue := tests/mutants/prove_queue.sh tests/mutants/cde_result_room1.patch
 bad_line_prove_queue := ^prove_queue: FAIL \(rule PASS, equal outputs FAIL\)
+bad_run_clocks := python3 tb/clocks.py --cells $(SIM_CELLS) --work build/checks/bad/clocks \
+    --patch tests/mutants/cde_peak_gate_open.patch
+bad_line_clocks := ^clocks: FAIL \([0-9] of [0-9] runs failed
 
 .PHONY: checks-bad
 checks-bad:
@@ -236,6 +239,20 @@ checks-bad:
 	[ -z "$$passed" ] || echo "passed a bad input:$$passed"; \
 	[ -z "$$other" ] || echo "failed without the expected FAIL line:$$other"; \
 	[ -z "$$passed$$other" ] && echo "every check failed on its bad input"
+
+# Clock check on the RTL, one run for each entry of its sign-off bench
+.PHONY: clocks
+clocks:
+	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS)
+
+# Stuck-open clock gate mutants, each of which the clock check must catch and name
+# GATE_BENCH=1 also runs the main bench on each, which must pass, since a gate held open changes
+# nothing but power.
+GATE_MUTANTS := $(sort $(wildcard tests/mutants/*_gate_open.patch))
+.PHONY: gate-mutants
+gate-mutants:
+	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work build/mutants/gates \
+	    $(if $(GATE_BENCH),--bench) --mutants $(GATE_MUTANTS)
 
 # Proof that mutant 104 of the control draw changes no output of the block
 .PHONY: proof

@@ -133,7 +133,8 @@ come from mutants that survived every bench run in sign-off's mutants check.
        since a pass loads the accumulators at its first term, so only power showed it.
      - The lane groups share one enable, and the specification gives the edges on which the
        lane clocks pulse and where they stand still.
-     - bench lane clock check, run with ``workload``, ``stall`` and ``core_reset``
+     - bench clock check of every gate, run with ``workload``, ``bounds`` with gaps, ``stall``,
+       ``busy`` and ``core_reset``
    * - M2
      - minor
      - Mutant 104 held bit 1 of the reservation sum at 0, so the result queue never counts

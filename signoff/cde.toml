@@ -15,14 +15,20 @@ built = "build/flow/views/cde.lef"
 committed = "views/cde_*.lib"
 built = "build/flow/views/cde_*.lib"
 
-# Lane clock check
-# This copy of the bench taps the clock gate cells inside the block. The main bench may not reach
+# Clock check
+# This copy of the bench taps every clock gate cell inside the block. The main bench may not reach
 # inside, and the gates keep their names only in the RTL and the mutated RTL, which are all that
 # an extra bench runs on.
 [[extra_bench]]
 top = "cde_tb"
-files = ["tb/cde_tb.sv", "tb/cde_lane_clocks.sv"]
-plusargs = ["+test=workload +case=workload", "+test=stall +case=bounds", "+test=core_reset +case=bounds"]
+files = ["tb/cde_tb.sv", "tb/cde_clocks.sv"]
+plusargs = [
+    "+test=workload +case=workload",
+    "+test=cases +case=bounds +gaps=30 +ready=random",
+    "+test=stall +case=bounds",
+    "+test=busy +case=workload",
+    "+test=core_reset +case=bounds"
+]
 
 [[mode]]
 name = "func"

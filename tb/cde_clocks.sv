@@ -1,0 +1,641 @@
+// Clock gate check
+
+`timescale 1ns/1ps
+
+package cde_clock_pkg;
+
+  localparam int GATES = 15;
+  localparam int MOST_GROUPS = 4;
+
+  // Gate slots after the lane groups
+  localparam int CAPTURE = 4;
+  localparam int CAP_X = 5;
+  localparam int CAP_Y = 6;
+  localparam int PILOT = 7;
+  localparam int BANK0 = 8;
+  localparam int STRIP = 12;
+  localparam int PEAK = 13;
+  localparam int RESULT = 14;
+
+  // Instance path of each gate under the block
+  function automatic string name_of(input int gate);
+    case (gate)
+      0: return "u_bcast.g_group[0].u_clock_gate";
+      1: return "u_bcast.g_group[1].u_clock_gate";
+      2: return "u_bcast.g_group[2].u_clock_gate";
+      3: return "u_bcast.g_group[3].u_clock_gate";
+      CAPTURE: return "u_capture.u_stage_gate";
+      CAP_X: return "u_cap_x.u_clock_gate";
+      CAP_Y: return "u_cap_y.u_clock_gate";
+      PILOT: return "u_pilot.u_read_clock_gate";
+      BANK0: return "u_bank0.u_clock_gate";
+      BANK0 + 1: return "u_bank1.u_clock_gate";
+      BANK0 + 2: return "u_bank2.u_clock_gate";
+      BANK0 + 3: return "u_bank3.u_clock_gate";
+      STRIP: return "u_strip.u_clock_gate";
+      PEAK: return "u_peak.u_clock_gate";
+      RESULT: return "u_result.u_clock_gate";
+      default: return "";
+    endcase
+  endfunction
+
+  int unsigned pulses [GATES];
+  int unsigned unknown [GATES];
+  int taps [GATES];
+  string strays [$];
+
+  // Take the gate from a tap's instance path, or -1 for a gate that is not listed
+  function automatic int gate_of(input string path);
+    for (int gate = 0; gate < GATES; gate++) begin
+      string key;
+      key = {".", name_of(gate), "."};
+      for (int at = 0; at + key.len() <= path.len(); at++)
+        if (path.substr(at, at + key.len() - 1) == key) return gate;
+    end
+    return -1;
+  endfunction
+
+endpackage
+
+// Count the pulses of one gated clock
+module cde_clock_tap (
+  input wire GCLK
+);
+
+  int gate = -1;
+
+  initial begin
+    gate = cde_clock_pkg::gate_of($sformatf("%m"));
+    if (gate < 0) cde_clock_pkg::strays.push_back($sformatf("%m"));
+    else cde_clock_pkg::taps[gate]++;
+  end
+
+  always @(posedge GCLK)
+    if (gate >= 0) begin
+      cde_clock_pkg::pulses[gate]++;
+      if (GCLK !== 1'b1) cde_clock_pkg::unknown[gate]++;
+    end
+
+endmodule
+
+// Judge every gate once a cycle, on the falling edge of clk
+module cde_clock_check (
+  input logic clk,
+  input logic rst_n,
+  input logic spec_valid,
+  input logic spec_sof,
+  input int   lanes,
+  input int   cd_passes,
+  input int   dgd_passes
+);
+
+  import cde_clock_pkg::*;
+
+  localparam int LANE_EXTRA = 15;
+  localparam int STRIP_EDGES = 1033;
+  localparam int PASS_EDGES = 14;
+  localparam int RUN_RESULT_EDGES = 5;
+  localparam int CAP_READS = 256;
+  localparam int CAP_READ_STEP = 4;
+  localparam int PILOT_READS = 64;
+  localparam int PILOT_READ_STEP = 16;
+  localparam int BANK_WRITES = 256;
+  localparam int PASS_READS = 256;
+  localparam int LAST_BEAT = 255;
+
+  // Follow the core reset synchroniser from the pin
+  // The reset acts on edge E when rst_n was low at edge E-3. The bench moves rst_n up to 0.51
+  // cycles after an edge, past the falling edge, so rst_n is sampled on the rising edge.
+  int cycle = 0;
+  logic [3:0] rst_n_history = 'x;
+
+  always @(posedge clk) begin
+    cycle++;
+    rst_n_history = {rst_n_history[2:0], rst_n};
+  end
+
+  // What the next edge samples, taken on the falling edge before it
+  logic at_valid = 1'b0;
+  logic at_sof = 1'b0;
+  logic at_arm = 1'bx;
+  logic at_strip_start = 1'bx;
+  logic at_strip_done = 1'bx;
+  logic at_sweep_start = 1'bx;
+  logic at_pass_done = 1'bx;
+  logic at_peak_done = 1'bx;
+  logic at_reserve = 1'bx;
+  logic at_hold = 1'bx;
+  logic at_cap_read = 1'bx;
+  logic at_pilot_read = 1'bx;
+  logic [3:0] at_bank_write = 'x;
+  logic [3:0] at_bank_read = 'x;
+
+  // Pulses of this edge
+  int unsigned counted [GATES];
+  int unsigned counted_unknown [GATES];
+  int unsigned pulsed [GATES];
+  bit settled = 1'b0;
+  int groups = -1;
+  bit sized = 1'b0;
+
+  // Counts per run, a run being one arm of capture, and on start-up and reset edges
+  int unsigned run_counts [int];
+  int unsigned reset_counts [GATES];
+  int runs = 0;
+  int first_open = 0;
+  bit run_cut [int];
+  bit run_held [int];
+  int runs_checked = 0;
+
+  // Capture, followed from the spectra pins and the arm strobe
+  typedef enum {CAPTURE_UNKNOWN, CAPTURE_IDLE, CAPTURE_WAITING, CAPTURE_FILLING} capture_state_t;
+  capture_state_t capture_state = CAPTURE_UNKNOWN;
+  logic beat_valid = 1'b0;
+  logic beat_sof = 1'b0;
+  int beat_count = 0;
+  bit write_next = 1'b0;
+  int write_run = -1;
+  int capture_run = -1;
+  int armed_cycle = 0;
+  int stored [int];
+
+  // Strip window
+  bit strip_open = 1'b0;
+  int strip_run = -1;
+  int strip_start_cycle = 0;
+  int strip_length = 0;
+  int last_cap_read = 0;
+  int last_pilot_read = 0;
+  int cap_reads [int];
+  int pilot_reads [int];
+  int bank_writes [int];
+
+  // Sweeps
+  int sweep_run = -1;
+  int reservations = 0;
+  bit sweep_active = 1'b0;
+  bit sweep_dgd = 1'b0;
+  bit next_dgd = 1'b0;
+  int sweep_start_cycle = 0;
+  int passes_seen = 0;
+  int pass_left = 0;
+  int pass_cycle = 0;
+  int sweep_pulses = 0;
+  int read_burst = 0;
+  int read_start = 0;
+  int lane_burst = 0;
+  int lane_start = 0;
+  bit lane_dgd = 1'b0;
+  int reserves [int];
+  int sweep_ends [int];
+  int holds [int];
+
+  function automatic int passes(input bit dgd);
+    return dgd ? dgd_passes : cd_passes;
+  endfunction
+
+  function automatic string sweep_name(input bit dgd);
+    return dgd ? "DGD" : "CD";
+  endfunction
+
+  function automatic void fail(input string reason);
+    cde_tb.fail({"clocks: ", reason});
+  endfunction
+
+  // Compare one gate with its rule, and count its pulse for a run, or for reset when run < 0
+  function automatic void judge(input int gate, input bit expected, input string rule, input int run);
+    if (pulsed[gate] > 1)
+      fail($sformatf("%s pulsed %0d times in core cycle %0d", name_of(gate), pulsed[gate], cycle));
+    else if (pulsed[gate] != expected)
+      fail($sformatf("%s %s in core cycle %0d, %s", name_of(gate), expected ? "stood still" : "pulsed", cycle, rule));
+    count(gate, run);
+  endfunction
+
+  function automatic void count(input int gate, input int run);
+    if (run < 0) reset_counts[gate] += pulsed[gate];
+    else run_counts[run * GATES + gate] += pulsed[gate];
+  endfunction
+
+  function automatic int unsigned run_count(input int run, input int gate);
+    return run_counts.exists(run * GATES + gate) ? run_counts[run * GATES + gate] : 0;
+  endfunction
+
+  function automatic void known(input logic value, input string what);
+    if ($isunknown(value)) fail($sformatf("%s is unknown in core cycle %0d", what, cycle));
+  endfunction
+
+  // Find every gate on the first edge
+  function automatic void find_gates();
+    foreach (strays[i]) fail($sformatf("clock gate %s is not one of the gates checked", strays[i]));
+    for (int gate = CAPTURE; gate < GATES; gate++) begin
+      if (taps[gate] == 0) fail($sformatf("clock gate %s was not found", name_of(gate)));
+      if (taps[gate] > 1) fail($sformatf("%0d clock gates are named %s", taps[gate], name_of(gate)));
+    end
+    groups = 0;
+    while (groups < MOST_GROUPS && taps[groups] == 1) groups++;
+    for (int group = groups; group < MOST_GROUPS; group++)
+      if (taps[group] != 0) fail($sformatf("clock gate %s found without the groups before it", name_of(group)));
+    if (groups == 0) fail("no clock gate of a lane group was found");
+    cde_tb.note($sformatf("clocks: watching %0d gates, %0d of them lane groups", GATES - MOST_GROUPS + groups, groups));
+  endfunction
+
+  // Mark the runs that a core reset cut short
+  function automatic void cut_runs();
+    for (int run = first_open; run < runs; run++)
+      if (!run_held.exists(run)) begin
+        run_cut[run] = 1'b1;
+        cde_tb.note($sformatf("clocks: run %0d cut by a core reset", run));
+      end
+    first_open = runs;
+  endfunction
+
+  always @(negedge clk) begin
+    logic reset_now;
+    bit expected;
+    string rule;
+    int lanes_pulsed;
+    bit cap_write;
+    bit sweep_closing;
+
+    foreach (pulsed[gate]) begin
+      pulsed[gate] = pulses[gate] - counted[gate];
+      counted[gate] = pulses[gate];
+    end
+    reset_now = !rst_n_history[3];
+
+    if (cycle == 1) find_gates();
+    if (!sized && lanes > 0) begin
+      sized = 1'b1;
+      if (groups != (lanes + 3) / 4) fail($sformatf("%0d lane group gates found for %0d lanes", groups, lanes));
+    end
+
+    // Before the reset synchroniser holds, every gate may pulse or go unknown
+    if ($isunknown(reset_now)) begin
+      foreach (pulsed[gate]) count(gate, -1);
+
+    end else begin
+
+      // no gate goes unknown once the reset has acted
+      if (settled)
+        foreach (pulsed[gate])
+          if (unknown[gate] != counted_unknown[gate])
+            fail($sformatf("%s went unknown in core cycle %0d", name_of(gate), cycle));
+
+      // take a new sweep run at the CD reservation, before the lanes and the result are counted
+      if (!reset_now && at_reserve === 1'b1) begin
+        reservations++;
+        if (reservations % 2 == 1) sweep_run = strip_run;
+      end
+
+      // Lane groups: all together, one burst per sweep, every edge while the reset acts
+      if (reset_now) begin
+        for (int group = 0; group < groups; group++) judge(group, 1'b1, "while the core reset acts", -1);
+        if (lane_burst != 0)
+          cde_tb.note($sformatf("clocks: %s lane burst from core cycle %0d cut by a core reset after %0d pulses",
+                                sweep_name(lane_dgd), lane_start, lane_burst));
+        lane_burst = 0;
+        lane_dgd = 1'b0;
+      end else begin
+        lanes_pulsed = 0;
+        for (int group = 0; group < groups; group++) begin
+          if (pulsed[group] > 1)
+            fail($sformatf("%s pulsed %0d times in core cycle %0d", name_of(group), pulsed[group], cycle));
+          lanes_pulsed += pulsed[group];
+        end
+        if (lanes_pulsed != 0 && lanes_pulsed != groups)
+          fail($sformatf("%0d of %0d lane groups pulsed in core cycle %0d", lanes_pulsed, groups, cycle));
+        if (lanes_pulsed != 0) begin
+          if (cd_passes == 0) fail($sformatf("lane groups pulsed in core cycle %0d, before the bench read PARAM", cycle));
+          if (lane_burst == 0) lane_start = cycle;
+          lane_burst++;
+          if (lane_burst > PASS_READS * passes(lane_dgd) + LANE_EXTRA)
+            fail($sformatf("lane groups still pulsing %0d edges after core cycle %0d, a %s sweep pulses them %0d times",
+                           lane_burst, lane_start, sweep_name(lane_dgd), PASS_READS * passes(lane_dgd) + LANE_EXTRA));
+          for (int group = 0; group < groups; group++) count(group, sweep_run);
+        end else if (lane_burst != 0) begin
+          if (lane_burst != PASS_READS * passes(lane_dgd) + LANE_EXTRA)
+            fail($sformatf("lane groups pulsed %0d times from core cycle %0d, a %s sweep pulses them %0d times",
+                           lane_burst, lane_start, sweep_name(lane_dgd), PASS_READS * passes(lane_dgd) + LANE_EXTRA));
+          lane_burst = 0;
+          lane_dgd = !lane_dgd;
+        end
+      end
+
+      // Strip: every edge from the start strobe to the edge that clears done
+      if (reset_now) begin
+        judge(STRIP, 1'b1, "while the core reset acts", -1);
+        if (strip_open)
+          cde_tb.note($sformatf("clocks: strip window from core cycle %0d cut by a core reset after %0d edges",
+                                strip_start_cycle, strip_length));
+        strip_open = 1'b0;
+      end else begin
+        known(at_strip_start, "the strip's start");
+        known(at_strip_done, "the strip's done");
+        if (at_strip_start && !strip_open) begin
+          strip_open = 1'b1;
+          strip_run = capture_run;
+          strip_start_cycle = cycle;
+          strip_length = 0;
+          last_cap_read = 0;
+          last_pilot_read = 0;
+          cap_reads[strip_run] = 0;
+          pilot_reads[strip_run] = 0;
+          for (int bank = 0; bank < 4; bank++) bank_writes[strip_run * 4 + bank] = 0;
+        end
+        if (strip_open) begin
+          judge(STRIP, 1'b1, $sformatf("in the strip window from core cycle %0d", strip_start_cycle), strip_run);
+          strip_length++;
+          if (strip_length > STRIP_EDGES)
+            fail($sformatf("%s window from core cycle %0d is still open after %0d edges", name_of(STRIP),
+                           strip_start_cycle, STRIP_EDGES));
+        end else begin
+          judge(STRIP, 1'b0, "outside a strip window", -1);
+        end
+      end
+
+      // Peak search: the sweep start, then 14 edges from each pass end and 15 from the last
+      sweep_closing = 1'b0;
+      if (reset_now) begin
+        judge(PEAK, 1'b1, "while the core reset acts", -1);
+        if (sweep_active)
+          cde_tb.note($sformatf("clocks: %s sweep from core cycle %0d cut by a core reset after %0d passes",
+                                sweep_name(sweep_dgd), sweep_start_cycle, passes_seen));
+        sweep_active = 1'b0;
+        next_dgd = 1'b0;
+        pass_left = 0;
+      end else begin
+        known(at_sweep_start, "the peak search's sweep start");
+        known(at_pass_done, "the peak search's pass end");
+        expected = 1'b0;
+        rule = "outside a sweep start and the windows of its passes";
+        if (at_sweep_start) begin
+          if (cd_passes == 0) fail($sformatf("a sweep started in core cycle %0d, before the bench read PARAM", cycle));
+          if (sweep_active)
+            fail($sformatf("a sweep started in core cycle %0d before the %s sweep from core cycle %0d ended",
+                           cycle, sweep_name(sweep_dgd), sweep_start_cycle));
+          sweep_active = 1'b1;
+          sweep_dgd = next_dgd;
+          next_dgd = !next_dgd;
+          sweep_start_cycle = cycle;
+          passes_seen = 0;
+          sweep_pulses = 0;
+          expected = 1'b1;
+          rule = "at a sweep start";
+        end
+        if (at_pass_done) begin
+          if (!sweep_active) fail($sformatf("a pass ended in core cycle %0d outside a sweep", cycle));
+          passes_seen++;
+          if (passes_seen > passes(sweep_dgd))
+            fail($sformatf("pass %0d of a %s sweep ended in core cycle %0d", passes_seen, sweep_name(sweep_dgd), cycle));
+          pass_left = passes_seen == passes(sweep_dgd) ? PASS_EDGES + 1 : PASS_EDGES;
+          pass_cycle = cycle;
+        end
+        if (pass_left > 0) begin
+          expected = 1'b1;
+          rule = $sformatf("in the window of the pass that ended in core cycle %0d", pass_cycle);
+          pass_left--;
+          sweep_closing = pass_left == 0 && passes_seen == passes(sweep_dgd);
+        end
+        judge(PEAK, expected, rule, sweep_run);
+        if (expected) sweep_pulses++;
+        if (sweep_closing) begin
+          if (sweep_pulses != 1 + PASS_EDGES * passes(sweep_dgd) + 1)
+            fail($sformatf("%s pulsed %0d times in the %s sweep from core cycle %0d", name_of(PEAK), sweep_pulses,
+                           sweep_name(sweep_dgd), sweep_start_cycle));
+          cde_tb.note($sformatf("clocks: run %0d %s sweep from core cycle %0d, %0d passes, %0d peak search pulses",
+                                sweep_run, sweep_name(sweep_dgd), sweep_start_cycle, passes_seen, sweep_pulses));
+          sweep_active = 1'b0;
+        end
+      end
+
+      // Result queue: reservations, sweep ends and the records hold, each a single edge
+      if (reset_now) begin
+        judge(RESULT, 1'b1, "while the core reset acts", -1);
+      end else begin
+        known(at_reserve, "the result queue's reservation");
+        known(at_peak_done, "the result queue's sweep end");
+        known(at_hold, "the result queue's records hold");
+        expected = at_reserve | at_peak_done | at_hold;
+        judge(RESULT, expected, expected ? "at a reservation, sweep end or records hold"
+                                         : "outside a reservation, sweep end or records hold", sweep_run);
+        if (sweep_run >= 0) begin
+          if (at_reserve) reserves[sweep_run]++;
+          if (at_peak_done) sweep_ends[sweep_run]++;
+          if (at_hold) holds[sweep_run]++;
+        end
+        if (at_hold) begin
+          if (sweep_run < 0 || reserves[sweep_run] != 2 || sweep_ends[sweep_run] != 2 || holds[sweep_run] != 1 ||
+              run_count(sweep_run, RESULT) != RUN_RESULT_EDGES)
+            fail($sformatf("%s pulsed %0d times in run %0d, %0d reservations, %0d sweep ends and %0d holds",
+                           name_of(RESULT), run_count(sweep_run, RESULT), sweep_run, reserves[sweep_run],
+                           sweep_ends[sweep_run], holds[sweep_run]));
+          run_held[sweep_run] = 1'b1;
+          first_open = sweep_run + 1;
+          if (!run_cut.exists(sweep_run)) runs_checked++;
+          cde_tb.note($sformatf("clocks: run %0d records held, %0d result queue pulses", sweep_run,
+                                run_count(sweep_run, RESULT)));
+        end
+      end
+
+      // The rest hold their enable registers unknown until the first reset edge clears them
+      if (!settled) begin
+        for (int gate = CAPTURE; gate < STRIP; gate++) count(gate, -1);
+
+      end else begin
+
+        // Capture stage: every edge from the one after the arm strobe through the store of the last beat
+        expected = capture_state == CAPTURE_WAITING || capture_state == CAPTURE_FILLING;
+        judge(CAPTURE, expected, expected ? $sformatf("while capture is armed from core cycle %0d", armed_cycle)
+                                          : "while capture is not armed", capture_run);
+
+        // Capture memories: the writes of the stored beats and the strip's reads, on both together
+        known(at_cap_read, "the capture memories' read enable");
+        cap_write = write_next;
+        expected = cap_write | at_cap_read;
+        rule = cap_write ? $sformatf("at the write of a beat of run %0d", write_run)
+             : at_cap_read ? "at a strip read" : "with neither a write nor a read";
+        judge(CAP_X, expected, rule, cap_write ? write_run : strip_run);
+        judge(CAP_Y, expected, rule, cap_write ? write_run : strip_run);
+        if (at_cap_read) begin
+          if (!strip_open) fail($sformatf("the capture memories were read in core cycle %0d, outside a strip window", cycle));
+          else begin
+            if (last_cap_read != 0 && cycle - last_cap_read != CAP_READ_STEP)
+              fail($sformatf("the capture memories were read in core cycles %0d and %0d", last_cap_read, cycle));
+            last_cap_read = cycle;
+            cap_reads[strip_run]++;
+          end
+        end
+
+        // Pilot memory: the strip's reads
+        known(at_pilot_read, "the pilot memory's read enable");
+        judge(PILOT, at_pilot_read, at_pilot_read ? "at a strip read" : "without a read", strip_run);
+        if (at_pilot_read) begin
+          if (!strip_open) fail($sformatf("the pilot memory was read in core cycle %0d, outside a strip window", cycle));
+          else begin
+            if (last_pilot_read != 0 && cycle - last_pilot_read != PILOT_READ_STEP)
+              fail($sformatf("the pilot memory was read in core cycles %0d and %0d", last_pilot_read, cycle));
+            last_pilot_read = cycle;
+            pilot_reads[strip_run]++;
+          end
+        end
+
+        // Banks: the strip's writes and the sweeps' reads, every bank read on the same edges
+        for (int bank = 0; bank < 4; bank++) begin
+          known(at_bank_write[bank], $sformatf("bank %0d's write enable", bank));
+          known(at_bank_read[bank], $sformatf("bank %0d's read enable", bank));
+          expected = at_bank_write[bank] | at_bank_read[bank];
+          judge(BANK0 + bank, expected, at_bank_write[bank] ? "at a strip write" : at_bank_read[bank] ? "at a sweep read"
+                                        : "with neither a write nor a read", at_bank_write[bank] ? strip_run : sweep_run);
+          if (at_bank_read[bank] != at_bank_read[0])
+            fail($sformatf("bank %0d and bank 0 differ in their reads in core cycle %0d", bank, cycle));
+          if (at_bank_write[bank]) begin
+            if (!strip_open) fail($sformatf("bank %0d was written in core cycle %0d, outside a strip window", bank, cycle));
+            else bank_writes[strip_run * 4 + bank]++;
+          end
+        end
+        // The lanes start pulsing on the edge before the first bank address launches, two before its read.
+        if (at_bank_read[0]) begin
+          if (read_burst == 0) begin
+            read_start = cycle;
+            if (!sweep_active) fail($sformatf("the banks were read in core cycle %0d, outside a sweep", cycle));
+            if (lane_burst == 0 || lane_start != cycle - 2)
+              fail($sformatf("the banks were first read in core cycle %0d, and the lane groups started pulsing in %0d",
+                             cycle, lane_burst == 0 ? 0 : lane_start));
+          end
+          read_burst++;
+          if (read_burst > PASS_READS * passes(sweep_dgd))
+            fail($sformatf("the banks are still read %0d edges after core cycle %0d, a %s sweep reads them %0d times",
+                           read_burst, read_start, sweep_name(sweep_dgd), PASS_READS * passes(sweep_dgd)));
+        end else if (read_burst != 0) begin
+          if (read_burst != PASS_READS * passes(sweep_dgd))
+            fail($sformatf("the banks were read %0d times from core cycle %0d, a %s sweep reads them %0d times",
+                           read_burst, read_start, sweep_name(sweep_dgd), PASS_READS * passes(sweep_dgd)));
+          read_burst = 0;
+        end
+      end
+
+      // Close the strip window on the edge that clears done
+      if (!reset_now && strip_open && at_strip_done === 1'b1 && cde_tb.dut.u_strip.done === 1'b0) begin
+        if (strip_length != STRIP_EDGES)
+          fail($sformatf("%s window from core cycle %0d closed after %0d edges", name_of(STRIP), strip_start_cycle,
+                         strip_length));
+        if (cap_reads[strip_run] != CAP_READS || pilot_reads[strip_run] != PILOT_READS)
+          fail($sformatf("the strip from core cycle %0d read the capture memories %0d times and the pilot memory %0d times",
+                         strip_start_cycle, cap_reads[strip_run], pilot_reads[strip_run]));
+        for (int bank = 0; bank < 4; bank++)
+          if (bank_writes[strip_run * 4 + bank] != BANK_WRITES)
+            fail($sformatf("the strip from core cycle %0d wrote bank %0d %0d times", strip_start_cycle, bank,
+                           bank_writes[strip_run * 4 + bank]));
+        cde_tb.note($sformatf("clocks: run %0d strip from core cycle %0d, %0d edges, %0d capture and %0d pilot reads",
+                              strip_run, strip_start_cycle, strip_length, cap_reads[strip_run], pilot_reads[strip_run]));
+        strip_open = 1'b0;
+      end
+
+      // Follow capture: the pin register, then the frame rules of the interface
+      if (reset_now) begin
+        if (capture_state == CAPTURE_WAITING || capture_state == CAPTURE_FILLING)
+          cde_tb.note($sformatf("clocks: capture armed from core cycle %0d cut by a core reset", armed_cycle));
+        capture_state = CAPTURE_IDLE;
+        write_next = 1'b0;
+      end else begin
+        bit armed;
+        bit frame_start;
+        bit store;
+        bit last;
+        known(at_arm, "the capture's arm strobe");
+        armed = capture_state == CAPTURE_WAITING || capture_state == CAPTURE_FILLING;
+        frame_start = !at_arm && beat_valid && beat_sof && armed;
+        store = frame_start || (!at_arm && beat_valid && capture_state == CAPTURE_FILLING);
+        last = !at_arm && beat_valid && !beat_sof && capture_state == CAPTURE_FILLING && beat_count == LAST_BEAT;
+        if (at_arm) begin
+          capture_state = CAPTURE_WAITING;
+          capture_run = runs;
+          runs++;
+          stored[capture_run] = 0;
+          armed_cycle = cycle + 1;
+        end else if (frame_start) begin
+          capture_state = CAPTURE_FILLING;
+          beat_count = 1;
+        end else if (last) begin
+          capture_state = CAPTURE_IDLE;
+        end else if (store) begin
+          beat_count++;
+        end
+        if (store) begin
+          stored[capture_run]++;
+          write_run = capture_run;
+        end
+        if (last)
+          cde_tb.note($sformatf("clocks: run %0d frame stored, capture armed from core cycle %0d to %0d, %0d beats written",
+                                capture_run, armed_cycle, cycle, stored[capture_run]));
+        write_next = store;
+      end
+      beat_valid = reset_now ? 1'b0 : at_valid;
+      beat_sof = reset_now ? 1'b0 : at_sof;
+
+      if (reset_now) begin
+        cut_runs();
+        strip_open = 1'b0;
+        read_burst = 0;
+        reservations = 0;
+        settled = 1'b1;
+      end
+    end
+    counted_unknown = unknown;
+
+    // Sample what the next edge takes
+    at_valid = spec_valid;
+    at_sof = spec_sof;
+    at_arm = cde_tb.dut.u_capture.arm;
+    at_strip_start = cde_tb.dut.u_strip.start;
+    at_strip_done = cde_tb.dut.u_strip.done;
+    at_sweep_start = cde_tb.dut.u_peak.sweep_start;
+    at_pass_done = cde_tb.dut.u_peak.pass_done;
+    at_peak_done = cde_tb.dut.u_result.peak_done;
+    at_reserve = cde_tb.dut.u_result.queue_reserve;
+    at_hold = cde_tb.dut.u_result.records_hold;
+    at_cap_read = cde_tb.dut.u_cap_x.read_enable;
+    at_pilot_read = cde_tb.dut.u_pilot.read_enable;
+    at_bank_write = {cde_tb.dut.u_bank3.write_enable, cde_tb.dut.u_bank2.write_enable,
+                     cde_tb.dut.u_bank1.write_enable, cde_tb.dut.u_bank0.write_enable};
+    at_bank_read = {cde_tb.dut.u_bank3.read_enable, cde_tb.dut.u_bank2.read_enable,
+                    cde_tb.dut.u_bank1.read_enable, cde_tb.dut.u_bank0.read_enable};
+  end
+
+  // Print the pulses of every gate per run, on start-up and reset edges, and in total
+  final begin
+    if (!cde_tb.failed) begin
+      if (!settled) $display("BENCH FAIL clocks: the core reset never acted");
+      else if (runs_checked == 0) $display("BENCH FAIL clocks: no run was checked from capture to records");
+      else if (strip_open || sweep_active || lane_burst != 0 || read_burst != 0)
+        $display("BENCH FAIL clocks: a strip or sweep window was still open at the end");
+    end
+    $display("clocks: %0d runs, %0d checked from capture to records, * cut by a core reset", runs, runs_checked);
+    for (int gate = 0; gate < GATES; gate++) begin
+      string line;
+      int unsigned total;
+      if (gate >= groups && gate < MOST_GROUPS) continue;
+      total = reset_counts[gate];
+      line = "";
+      for (int run = 0; run < runs; run++) begin
+        line = {line, $sformatf(" %0d", run_count(run, gate))};
+        if (run_cut.exists(run)) line = {line, "*"};
+        total += run_count(run, gate);
+      end
+      $display("clocks: %s runs%s, start-up and reset %0d, total %0d", name_of(gate), line, reset_counts[gate], total);
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R cde_clock_tap u_clock_tap (.GCLK(GCLK));
+bind ICGx8DC_ASAP7_75t_R cde_clock_tap u_clock_tap (.GCLK(GCLK));
+bind cde_tb cde_clock_check u_clock_check (
+  .clk        (clk),
+  .rst_n      (rst_n_in),
+  .spec_valid (spec_valid_in),
+  .spec_sof   (spec_sof_in),
+  .lanes      (lanes),
+  .cd_passes  (cd_passes),
+  .dgd_passes (dgd_passes)
+);

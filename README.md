@@ -66,8 +66,8 @@ changes no output.
 ### Closed
 
 - Every check of the sign-off command, in both modes at SS, TT and FF, with the outline goals.
-- RTL with every unit and the seven macros, a self-checking bench of 12 runs and a lane clock
-  check, 16 model-derived cases, mutants and coverage as above. The RTL assertions pass from a
+- RTL with every unit and the seven macros, a self-checking bench of 12 runs and a clock check
+  of every clock gate, 16 model-derived cases, mutants and coverage as above. The RTL assertions pass from a
   random start state (`runs/reset_assertions.rst`).
 - Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), clock trees, routing, fill and an
   ECO stage, with no global-route overflow left for detailed routing (`runs/route_overflow.rst`).
@@ -86,9 +86,12 @@ No item is pending in `signoff/pending`.
   open-tool proof (`make proof`, `runs/mutants_11_104.rst`) shows that it changes no output of the
   sequencer and result queue, with their other inputs free, from a start of zeros. The strip's
   late-bin mutant is set aside by the sign-off command as touching only unused values.
-- Mutant 11 (a lane-group clock-gate enable held high) is caught only by the lane clock check,
-  an extra bench that runs on the RTL and the mutated RTL, since gate names do not survive in the
-  netlists. The main bench alone catches 29 of 30. The capture clock gate is not checked.
+- Mutant 11 (a lane-group clock-gate enable held high) is caught only by the clock check, an
+  extra bench that runs on the RTL and the mutated RTL, since gate names do not survive in the
+  netlists. The main bench alone catches 29 of 30. The same holds for the stuck-open mutants of
+  the capture stage, SRAM, strip, peak-search and result-queue gates (`make gate-mutants`). The
+  clock check places most gate windows by the units' own strobes, so a strobe that moves takes
+  its window along, and only the window lengths and counts catch it (`tb/README.rst`).
 - The first global-route pass ends one track over, on M2 at lane 5's west register column. The
   route after the routed repair, from which detailed routing starts, ends with none.
 - Power is 73.6 mW at TT on the workload against the 65 mW that the grid was first sized for,
@@ -117,7 +120,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the mutant proof, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 5 minutes |
+| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the mutant proof, the clock check and its gate mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 5 minutes |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes |
@@ -129,6 +132,8 @@ their versions and which tool runs each step.
 | `make equiv` | Equivalence of the stitched netlist with the RTL |
 | `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
 | `make proof` | The proof that result-queue mutant 104 changes no output |
+| `make clocks` | The clock check of every clock gate on the RTL, with the runs of its sign-off bench |
+| `make gate-mutants` | The clock check on each stuck-open gate mutant, passing only if every one is caught |
 
 `build/` holds every result and is never committed. Each stage saves a database and reruns only
 when the content of its inputs changes.
