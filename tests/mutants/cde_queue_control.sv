@@ -51,6 +51,7 @@ module cde_queue_control
   cde_result u_result (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .res_ready       (res_ready),
     .queue_reserve   (queue_reserve),
     .peak_done       (peak_done),

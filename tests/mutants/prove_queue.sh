@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 patch_file=${1:-tests/mutants/cde_result_104.patch}
 work=build/mutants/$(basename "$patch_file" .patch)
-rtl="rtl/cde_pkg.sv rtl/cde_sync.sv rtl/cde_seq.sv"
+rtl="rtl/cde_pkg.sv rtl/cde_sync.sv rtl/cde_seq.sv tests/mutants/cde_clock_gate_open.sv"
 wrapper=tests/mutants/cde_queue_control.sv
 export TMPDIR=/tmp
 
