@@ -174,16 +174,16 @@ view-timing: $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) | $(FINAL_FILES)
 	done; done
 	cat $(VIEW_TIMING)/insertion_slow.rst $(VIEW_TIMING)/insertion_fast.rst $(VIEW_TIMING)/ports_slow.rst $(VIEW_TIMING)/ports_fast.rst
 
-# Clock tree figures of a layout, one corner a session: tree cells, and the insertion delay at the
-# SRAM clock pins and at the port registers. CLOCK_LAYOUT names another layout's database and
-# parasitics, without their suffixes.
+# Clock tree figures of a layout, one corner a session: tree cells, the insertion delay at the SRAM
+# clock pins and at the port registers, and the slack at the SRAM inputs. CLOCK_LAYOUT names another
+# layout's database and parasitics, without their suffixes.
 CLOCK_LAYOUT ?= $(FLOW_BUILD)/final/$(DESIGN)
 .PHONY: clock-report
 clock-report: | $(FINAL_FILES)
 	for corner in slow fast; do \
 	    CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_LAYOUT).odb CLOCK_SPEF=$(CLOCK_LAYOUT)_$$corner.spef \
 	    $(LAYOUT) $(FLOW_DIR)/clock_report.tcl > $(FLOW_BUILD)/clock_report_$$corner.log 2>&1 || exit 1; \
-	    grep -E '^(clock tree|insertion)' $(FLOW_BUILD)/clock_report_$$corner.log; done
+	    grep -E '^(clock tree|insertion|macro inputs)' $(FLOW_BUILD)/clock_report_$$corner.log; done
 
 # Whole sign-off run, then the checks that it does not make
 # Both always run, and the target fails if either does.

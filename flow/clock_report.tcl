@@ -48,6 +48,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Report the worst hold and setup slack at each SRAM's inputs
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set line [format "macro inputs %s %-16s" $corner [$inst getName]]
+    foreach {check side} {hold min setup max} {
+        set path [lindex [find_timing_paths -to $inputs -path_delay $side -group_path_count 1] 0]
+        append line [format " %s %6.1f ps" $check [get_property $path slack]]
+    }
+    puts $line
+}
+
 # Report the mean insertion delay of the port registers and of all registers of each clock
 set inputs [get_ports {spec_* res_ready ring_in_* scan_in*}]
 set outputs [get_ports {res_valid res_data* ring_out_* scan_out*}]
