@@ -268,15 +268,83 @@ are stitched by location after global placement. Chain 8 holds the ``ring_clk`` 
 chain ends on the first stage of a synchroniser. In shift mode ``scan_en`` is 1 and both
 clocks run at 100 MHz. The SRAMs are not tested by scan.
 
-Clock gates are the kit's ICG cell behind ``cde_clock_gate``, with the test enable on
-``scan_en``, so every flop shifts in shift mode. There is one gate on the capture
-write-data staging and one on each group of four lanes, whose enable covers the passes of a
-sweep and the pipeline behind them. The lane groups share that enable, so a group without a
-hypothesis in the last pass is clocked through it as well. The lane clocks pulse from the edge
-before a sweep's first bank address launches to edge 14 of its last address, four edges after
-the last hold load, which makes 256 pulses a pass and 15 more. They also pulse at every edge
-while a core reset acts, to clear the lanes' tokens, and stand still at every other edge. The
-hold registers stay on the free clock, so the readout chain shifts during any pass.
+Every flop shifts in shift mode, because each register clock gate takes ``scan_en`` as its
+test enable. The SRAM clock gates take a test enable tied low, since the macros are not
+scanned, and are timed as ordinary gates in both modes.
+
+Clock gates
+-----------
+
+Every clock gate is the kit's latch-based ICG cell behind ``cde_clock_gate``. A gate that
+drives registers is an ICGx1, and the root of a branch of the tree placed at its registers'
+centroid. A gate that drives an SRAM clock pin (about 25 fF) is an ICGx8DC, which gives that
+pin about the delay and edge rate of a leaf buffer (49 ps and 50 ps at SS). It stands beside
+the pin and is fed where a leaf buffer of its clock would be, so the macro keeps the latency of
+the registers near it.
+
+Every gate is a power measure only. Each gated unit keeps its own hold logic and each macro
+ignores an edge without chip enable, so a gate held open changes no output. A register gate's
+enable covers every edge on which one of its registers changes, the edges that clear its own
+registered strobes included, and every edge of a core reset, since the resets are synchronous.
+The port registers and every register that ``res_ready`` reaches (``filled``,
+``read_pointer``, ``head_valid`` and the head data of the result queue) stay on the free
+clock. A run below is one frame captured, stripped and swept (CD, then DGD).
+
+=================================== ================================ ========= =====================================
+Gate                                Enable                           Test      Edges passed
+=================================== ================================ ========= =====================================
+``u_bcast.g_group[g].u_clock_gate`` ``lane_enable``, or core reset   scan_en   256 a pass and 15 more a sweep, all
+                                                                               three groups together
+``u_capture.u_stage_gate``          capture armed                    scan_en   from the edge after the arm strobe to
+                                                                               the one that stages the last beat
+``u_cap_x``, ``u_cap_y``            write or read                    0         512 a run (256 writes, 256 reads),
+                                                                               and one more for each beat stored
+                                                                               before a frame restarts
+``u_pilot.u_read_clock_gate``       read enable (``clk`` side)       0         64 a run, during the strip
+``u_bank0`` to ``u_bank3``          write or read                    0         16,896 a run each: 256 writes and
+                                                                               256 reads a pass for 65 passes
+``u_strip.u_clock_gate``            start, reading, bank write or    scan_en   1,033 edges a run in one burst, from
+                                    done, or core reset                        the start strobe to the edge that
+                                                                               clears ``done``
+``u_peak.u_clock_gate``             sweep start, pass end, hold      scan_en   1 at each sweep start, 14 a pass from
+                                    shift, last magnitude stage or             the pass end, 15 for the sweep's last
+                                    ``done``, or core reset                    pass: 800 a CD and 114 a DGD sweep
+``u_result.u_clock_gate``           sweep end, reservation or        scan_en   5 single edges a run (2 reservations,
+                                    records hold, or core reset                2 sweep ends, 1 records hold)
+=================================== ================================ ========= =====================================
+
+Every register gate also passes every edge of a core reset, except the capture staging gate,
+whose register has no reset. The macro gates are named by their wrapper (``u_cap_x.u_clock_gate``
+and so on). On the workload (three runs, 61,362 cycles), the gates pass the edges below, counted
+on the RTL by the clock check of the testbench. The counts include 148 edges of the first
+core reset for the register gates, and 4 start-up edges for the SRAM gates, while the
+registers behind their enables are still unknown.
+
+=================================== ============ ===========
+Gate                                Edges        Share
+=================================== ============ ===========
+lane groups, each                   50,158       81.7%
+capture staging                     30,106       49.1%
+``u_cap_x``, ``u_cap_y``, each      1,540        2.5%
+``u_pilot`` read                    196          0.3%
+``u_bank0`` to ``u_bank3``, each    50,692       82.6%
+``u_strip``                         3,247        5.3%
+``u_peak``                          2,890        4.7%
+``u_result``                        163          0.3%
+=================================== ============ ===========
+
+The lane groups share one enable, so a group without a hypothesis in the last pass is clocked
+through it as well. The lane clocks pulse from the edge before a sweep's first bank address
+launches to edge 14 of its last address, four edges after the last hold load. The hold
+registers stay on the free clock, so the readout chain shifts during any pass.
+
+The strip's reads take 1,024 edges and its pipeline is seven deep, so the read strobe and the
+bank write strobes together cover its working edges, and ``done`` adds its clearing edge. One
+exception is a new lag code between runs. On a free clock, ``product_keep`` and ``product_bin``
+would take it on the next edge. Under the gate they take it at the start edge, eight edges
+before a bank write first uses them, and their values in between reach no macro write. The
+peak search shifts the hold chain for nine edges and its magnitude stages are four deep, so
+``hold_shift`` and the last stage's valid cover the pass, and ``done`` its clearing edge.
 
 Clocks and timing budgets
 -------------------------
@@ -368,26 +436,32 @@ it, with bump rows at y = 25 and 75 um. The static drop is checked with feed poi
 top.
 
 Macro power is the hand-off sheet's estimate, since the abstracts carry none: 4 mW for each
-256x128, 2.5 mW for each 256x64 and 1 mW for the 64x64, 19 mW in all. The clock pins of about
-13,000 flops take about 10 mW, so the block was expected at up to 65 mW. Sign-off measured
-73.6 mW at TT on the workload (release 1.0, commit 5d88175), 39.0 mW of it in the SRAMs. That
-figure adds the sheet's 19 mW to what the SRAMs' typical-only Liberty gives on the workload's
-activity, 20.0 mW:
+256x128, 2.5 mW for each 256x64 and 1 mW for the 64x64, 19 mW in all. Sign-off adds it to what
+the SRAMs' typical-only Liberty gives on the workload's activity. Both parts are estimates, so
+the power and the static drop below are estimates too.
+
+The Liberty views charge 1.345 pJ for each transition at an SRAM clock pin, whether the macro is
+enabled or not, which is 2.69 mW for a free-running pin at 1 GHz. Release 1.0 clocked every
+macro at every edge and was measured at 73.6 mW on the workload (commit 5d88175), against the
+65 mW that the grid was planned for. With the SRAM clock gates of `Clock gates`_, a macro is
+charged only for the edges that access it: 2.5% of the workload's edges for a capture memory,
+82.6% for a bank and 0.3% for the pilot memory's read side. This saves 9.8 mW, and the unit
+gates of the strip, the peak search and the result queue save 4.6 mW more in their flops and
+their branches of the tree. Sign-off measured 59.3 mW at TT on the workload for release 1.1,
+29.2 mW of it in the SRAMs:
 
 ==================== ========= ============= ================= =========
 Instance             Macro     Liberty (mW)  Sheet (mW)        Sum (mW)
 ==================== ========= ============= ================= =========
-``u_cap_x``          256x128   2.82          4.0               6.82
-``u_cap_y``          256x128   2.82          4.0               6.82
-``u_bank0`` to ``3`` 256x64    2.83 each     2.5 each          21.32
-``u_pilot``          64x64     3.09          1.0               4.09
-total                                                          39.04
+``u_cap_x``          256x128   0.20          4.0               4.20
+``u_cap_y``          256x128   0.20          4.0               4.20
+``u_bank0`` to ``3`` 256x64    2.36 each     2.5 each          19.47
+``u_pilot``          64x64     0.41          1.0               1.41
+total                                                          29.24
 ==================== ========= ============= ================= =========
 
-Of each Liberty figure, 2.69 mW (2.96 for the 64x64) is internal power, 0.13 mW leakage and
-the rest switching at the pins. Both parts are estimates, so the power and the static drop
-below are estimates too. The drop at that power is 2.24% on VDD and 2.61% on VSS, worst at the
-pilot memory, which is farthest from a bump row.
+The pilot memory's write side runs on ``ring_clk`` at 100 MHz and is not gated. The drop at
+59.3 mW is 1.51% on VDD and 1.75% on VSS, worst at ``u_bank3``.
 
 RTL freeze
 ----------
@@ -400,3 +474,10 @@ One change followed the freeze, to checks that synthesis does not read: the swee
 assertions wait for the reset to hold on three edges, because a random start state made them
 fire before it had acted (recorded in ``runs/reset_assertions.rst``). The synthesized netlist is
 unchanged.
+
+The second change is the power recovery of release 1.1, whose reason is sign-off's power report
+of release 1.0: 73.6 mW on the workload against the 65 mW that the grid was planned for, with
+each SRAM's clock pin charged at every edge and the strip, the peak search and the result queue
+clocked through long idle stretches. It adds the SRAM and unit clock gates of `Clock gates`_
+and changes nothing else, as the bench's unchanged results and cycle counts show (recorded in
+``runs/power_recovery.rst``).
