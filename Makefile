@@ -270,7 +270,7 @@ power-shares:
 	python3 tests/power/shares.py $(POWER_BUILD)/workload.log $(POWER_BUILD)/shares.tsv
 
 # Power of the release by class and unit, and the savings expected from the enable shares
-RELEASE_SIGNOFF := /var/cache/cde-release/signoff/cde
+RELEASE_SIGNOFF ?= $(CURDIR)/build/signoff/cde
 .PHONY: power-breakdown
 power-breakdown: power-shares
 	python3 tests/power/breakdown.py --signoff $(RELEASE_SIGNOFF) --shares $(POWER_BUILD)/shares.tsv \

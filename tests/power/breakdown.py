@@ -300,7 +300,7 @@ def main():
     # Flop internal power per flop, as a check that idle flops spend it on the clock
     print("\nFlop internal power per flop on the ungated clock (uW): " + ", ".join(
         f"{unit} {1e3 * sum(values) / len(values):.3f} ({len(values)})"
-        for unit, values in sorted(flop_internal.items(), key=lambda item: str(item[0]))))
+        for unit, values in sorted(flop_internal.items(), key=lambda item: str(item[0])) if values))
     below = collections.Counter(gate for gate in sink_gate.values() if gate)
     print("Sinks below the release's gates: " + ", ".join(f"{gate} {count}" for gate, count in sorted(below.items())))
     print(f"Leaf buffers shared out: {sum(leaf.values()):.3f} mW")
