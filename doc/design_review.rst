@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 the plan, and a second set of cases was worked through the plan later. Each finding below
 has a failing case, the fix that the specification now carries, and the test or run that
 covers it. A run named here that has not been made yet is marked *planned*. Rows M1 and M2
-come from mutants that survived every bench run in sign-off's mutants check.
+come from mutants that survived every bench run in sign-off's mutants check. Rows P1 to P7
+come from the review of the power recovery of release 1.1, made before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +138,60 @@ come from mutants that survived every bench run in sign-off's mutants check.
        ``busy`` and ``core_reset``
    * - M2
      - minor
-     - Mutant 104 held bit 1 of the reservation sum at 0, so the result queue never counts
-       reserved entries.
+     - Mutant 104 (105 in the draw of release 1.1) held bit 1 of the reservation sum at 0, so
+       the result queue never counts reserved entries.
      - No change. The sequencer tests for room only while nothing is reserved, so no output
        of the block differs.
      - proof of the sequencer and result queue against the mutant (``make proof``)
+   * - P1
+     - serious
+     - An ICGx1 on a 25 fF SRAM clock pin gives about a 330 ps edge and 167 ps of delay at SS,
+       so the macros would fail clock slew and be clocked about 60 ps late at FF, which takes
+       the hold of their input pins below zero.
+     - Each SRAM gate is an ICGx8DC, placed beside the macro's clock pin and fed where the
+       macro's leaf buffer was, so latency and edge rate stay as before.
+     - sign-off clock slew (39.0 ps at TT) and hold at FF (+9.5 ps), and ``make clock-report``
+       on both layouts: SRAM clock latency and the slack at the SRAM inputs
+       (``runs/power_recovery.rst``)
+   * - P2
+     - serious
+     - A unit enable that covers only the edges of work stops one edge early, so ``done`` of
+       the peak search stays high and the queue fills every cycle, or bank 3 keeps writing and
+       the run hangs.
+     - Each unit's enable covers every edge on which one of its registers changes, the
+       clearing edges of its strobes included, and the specification gives each gate's edges.
+     - every bench run on RTL, synthesized and final netlists, and the clock check's pulse
+       counts of each gate
+   * - P3
+     - serious
+     - A stuck-open gate changes no port, and the clock check is an extra bench, so new gate
+       mutants could take the release's mutant bars below their limits.
+     - Every gate is a power measure only, and the clock check covers every gate with exact
+       counts. Sign-off's mutants check runs on the gated RTL before layout.
+     - sign-off mutants on the gated RTL (30 of 30 and 19 of 20 by the main bench alone) and
+       ``make gate-mutants`` (each stuck-open gate caught by the clock check)
+   * - P4
+     - serious
+     - Separate lane-group enables save about 0.15 mW but break the rule that all groups
+       pulse together, and a stopped group keeps its last valid, so lanes 4 to 8 could start
+       the next CD sweep with the DGD slope.
+     - Not done. The groups keep their shared enable.
+     - clock check and the RTL assertions, as before
+   * - P5
+     - minor
+     - The SRAM saving was first estimated at 7 mW, while the Liberty clock-pin energy gives
+       about 8.4 mW.
+     - The estimate follows the Liberty figures, and power and drop stay marked as estimates.
+     - sign-off power before and after: SRAMs 39.0 to 29.2 mW (``runs/power_recovery.rst``)
+   * - P6
+     - minor
+     - The power run's workload and mode sat in the project's configuration, so the activity
+       that the goal is measured on could move.
+     - The workload and mode are in the limits, and power is taken over the whole run.
+     - sign-off lock check
+   * - P7
+     - minor
+     - ``filled``, ``read_pointer`` and ``head_valid`` are reached by ``res_ready`` with about
+       50 ps of setup slack at SS, and are port registers.
+     - They stay on the free clock, outside the result queue's gate.
+     - sign-off port-register skew (17.6 ps at SS, limit 50) and setup at SS (+37.4 ps)

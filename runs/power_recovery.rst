@@ -173,30 +173,92 @@ Not counted or not checked:
 Measured
 --------
 
-The figures of release 1.0 come from the sign-off report and the tables above. The 1.1 column is
-filled in from the sign-off of the change.
+The gates went in as planned (commit 80118f2 for the RTL, cc5734b for the clock tree), and the
+first layout built from them closed every check of sign-off except the power goal's pending row,
+which had nothing left to hold, and the record of the old power figure. The 1.0 column comes from
+the release's own sign-off, the 1.1 column from the whole sign-off run ``so_11b`` with
+``--record`` on that layout (``runs/signoff_03.rst``), and ``make power-breakdown``'s script on
+each run's ``power/instances.tsv``. The clock tree rows come from ``make clock-report`` on each
+layout's final database, with the SS and FF parasitics, one corner a session.
 
-=========================================== ======== ======
-Figure                                      1.0      1.1
-=========================================== ======== ======
-Power, total (mW)                           73.62
-SRAM Liberty (mW)                           20.04
-SRAM sheet (mW)                             19.00
-Flops (mW)                                  19.23
-Clock gates (mW)                            0.01
-Clock tree (mW)                             5.50
-Other logic (mW)                            9.85
-``u_strip`` (mW)                            2.14
-``u_peak`` (mW)                             0.48
-``u_result`` (mW)                           1.02
-``u_cap_x`` and ``u_cap_y`` (mW)            13.64
-``u_bank0`` to ``u_bank3`` (mW)             21.31
-``u_pilot`` (mW)                            4.09
-Clock power, sign-off (mW)                  5.50
-IR drop, VDD (mV)                           15.7
-IR drop, VSS (mV)                           18.2
-Setup WNS, SS (ps)                          +31.6
-Hold WNS, FF (ps)                           +9.4
-Cells (synthesis)                           51602
-Clock tree cells                            426
-=========================================== ======== ======
+=========================================== ======== ======== ========
+Figure                                      1.0      1.1      Change
+=========================================== ======== ======== ========
+Power, total (mW)                           73.62    59.28    -14.34
+SRAM Liberty (mW)                           20.04    10.24    -9.80
+SRAM sheet (mW)                             19.00    19.00    0
+Flops (mW)                                  19.23    16.05    -3.18
+Clock gates (mW)                            0.01     0.07     +0.06
+Clock tree (mW)                             5.50     4.04     -1.46
+Other logic (mW)                            9.85     9.89     +0.04
+``u_strip``, flops and logic (mW)           2.14     0.29     -1.85
+``u_peak``, flops and logic (mW)            0.48     0.04     -0.44
+``u_result``, flops and logic (mW)          1.02     0.09     -0.93
+``u_cap_x`` and ``u_cap_y`` (mW)            13.64    8.40     -5.24
+``u_bank0`` to ``u_bank3`` (mW)             21.31    19.47    -1.84
+``u_pilot`` (mW)                            4.09     1.41     -2.68
+Clock power, sign-off (mW)                  5.50     4.10     -1.40
+IR drop, VDD (mV, %)                        15.7     10.6     1.51%
+IR drop, VSS (mV, %)                        18.2     12.2     1.75%
+Setup WNS, SS (ps)                          +31.6    +37.4
+Hold WNS, FF (ps)                           +9.4     +9.5
+Cells (synthesis)                           51,602   51,726   +124
+Clock tree buffers and inverters            426      467      +41
+Clock gates                                 4        14       +10
+Clock slew, TT (ps)                         46.5     39.0
+Port-register skew, ``clk`` SS (ps)         10.1     17.6
+=========================================== ======== ======== ========
+
+The drops of 1.0 were 2.24% (VDD) and 2.61% (VSS). Both the SRAM saving (9.80 mW, 9.80 expected)
+and the unit gates' (4.64 mW in flops and tree, 4.56 expected) came out as estimated, because
+the enables pass exactly the edges that the shares counted. The gates and their enable logic
+cost 0.06 mW. The strip, the peak search and the result queue keep about a tenth of their
+power, which is what their registers spend on the edges that they work.
+
+Clock tree
+~~~~~~~~~~
+
+Each SRAM gate was placed at its macro's clock pin and fed from the input net of the nearest leaf
+buffer, the place of the macro's own leaf buffer in 1.0. The unit gates were placed at their
+registers' centroid (strip 1,655 registers, result queue 773, peak search 378), and the tree
+builder gave each a branch. Insertion delay at SS and FF, midway between early and late, from the
+clock port:
+
+=========================================== ============= =============
+Figure (ps)                                 1.0 SS / FF   1.1 SS / FF
+=========================================== ============= =============
+SRAM clock pins on ``clk``, range           285 to 291 /  309 to 315 /
+                                            163 to 169    175 to 185
+``u_pilot`` write clock (``ring_clk``)      132 / 72      126 / 69
+Port registers on ``clk``, mean             280 / 165     304 / 179
+Port registers on ``clk``, spread           15 / 14       27 / 22
+All ``clk`` registers, mean                 281 / 162     296 / 172
+SRAM clock slew, worst (SS / FF)            47 / 25       45 / 23
+Worst hold slack at SRAM inputs, FF         +16.5         +19.6
+Worst setup slack at SRAM inputs, SS        +457          +395
+=========================================== ============= =============
+
+The tree came out about 15 ps deeper at SS, gated and free branches alike. The SRAMs moved with
+it and now lie about 15 ps after the mean register at SS (7 ps in 1.0), so hold at their inputs
+rose rather than fell. The port registers spread more, and the port-register skew rose from 10.1
+to 17.6 ps (worst at ``u_capture.beat_data[104]``) against the limit of 50 ps. The cause of the
+wider spread was not looked into.
+
+Attempts
+~~~~~~~~
+
+One layout attempt was made, and it closed. What failed on the way:
+
+* The result-queue proof (``make proof``) stopped at elaboration on the new gate, for which its
+  front end has no model. It now takes the gate as held open (``tests/mutants/
+  cde_clock_gate_open.sv``), which the rule that each gated register changes only on edges that
+  its enable passes allows. That rule is checked by the clock check and the bench, not proven.
+* The clock check found the capture memories' rule of 512 edges a run too narrow: a frame that
+  restarts adds a write for each beat stored before the restart (612 in run 0 of ``stall``). The
+  specification now says so. The RTL did not change.
+* The first enable planned for the strip named every pipeline valid. The RTL uses the smallest
+  cover with the same edges (start, reading, bank writes, done, core reset), so that no term is
+  redundant and a mutant that drops one changes the pulse count.
+
+Not checked: glitches on the gated clocks (the simulations have no delays), shift mode in the
+clock check, and the activity of the netlist signal by signal against the RTL's.
