@@ -7,8 +7,8 @@ channel, each with its north edge against its channel's FFT. This page gives wha
 place them, feed them, clock them and time them at the top. The function, ports and registers are
 in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
-Measured figures name the layout that they come from, here the layout of commit 8beb83d, and
-are renewed for each layout that is handed off.
+Measured figures name the layout that they come from, here the layout of release 1.1 (commit
+cc5734b, with the SRAM and unit clock gates), and are renewed for each layout that is handed off.
 
 Abstract
 --------
@@ -79,9 +79,10 @@ bumps fall on these positions. In
 MX the rows lie at y = 45.15 and 95.15 um from the placed origin, and in MY the columns lie at
 238.68 um less the x above.
 
-With ideal supplies at those points, the drop on the sign-off workload at TT (73.6 mW, of which
-39.0 mW in the SRAMs) is 2.24% on VDD (15.7 mV) and 2.61% on VSS (18.2 mV), both worst at the
-pilot memory (25.26, 100.51 um), in the whole sign-off run on commit 8beb83d. The specification's
+With ideal supplies at those points, the drop on the sign-off workload at TT (59.3 mW, of which
+29.2 mW in the SRAMs) is 1.51% on VDD (10.6 mV) and 1.75% on VSS (12.2 mV), both worst at
+``u_bank3`` (102.44, 22.27 um), in the whole sign-off run recorded in ``runs/signoff_03.rst``.
+Release 1.0, without the clock gates, drew 73.6 mW and dropped 2.24% and 2.61%. The specification's
 limit is 3% per rail for the whole supply path, and the drops of the levels add. If you feed the
 block through your own grid instead of from bumps above its straps, the drop of your grid at the
 block's straps must stay within what is left:
@@ -89,8 +90,8 @@ block's straps must stay within what is left:
 ===== ============== ======================
 Rail  Block's drop   Left for the chip
 ===== ============== ======================
-VDD   2.24%          0.76% (5.3 mV at 0.7 V)
-VSS   2.61%          0.39% (2.8 mV at 0.7 V)
+VDD   1.51%          1.49% (10.4 mV at 0.7 V)
+VSS   1.75%          1.25% (8.8 mV at 0.7 V)
 ===== ============== ======================
 
 The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too.
@@ -103,7 +104,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers, so your registers on
 these ports must see the clock at that time. Treat the block's clock pins as sinks with the
-insertion delays below when you balance your trees. The figures (layout of commit 8beb83d, ``make
+insertion delays below when you balance your trees. The figures (layout of release 1.1, ``make
 view-timing``) are measured on the final database with the SPEF of each corner, one corner to a
 session, from the input of the block's root clock buffer. Early and late include the 5% derates,
 and each register's mean lies midway between them.
@@ -112,21 +113,27 @@ and each register's mean lies midway between them.
 Clock    Corner Port registers: early, mean,     All registers, Pin to
                 late (ps)                        mean (ps)      root (ps)
 ======== ====== ================================ ============== ==========
-clk      SS     230.4, 257.7, 281.8              258.4          22.1
-clk      FF     137.7, 153.8, 169.5              151.2          11.2
-ring_clk SS     79.2, 90.7, 101.1                89.8           26.9
-ring_clk FF     45.7, 52.2, 58.0                 51.2           14.3
+clk      SS     242.9, 279.9, 313.4              271.7          24.7
+clk      FF     141.5, 165.8, 187.4              158.9          12.9
+ring_clk SS     75.0, 85.7, 96.5                 85.4           26.8
+ring_clk FF     43.9, 49.5, 55.3                 49.1           14.2
 ======== ====== ================================ ============== ==========
 
 *Pin to root* is the arrival at the root buffer when the pin is driven by the BUFx2 of the
 constraints through 4 fF, so from the clock edge at such a driver the registers' mean arrival
-is 280.5 ps at SS and 162.4 ps at FF on ``clk``, and 116.8 and 65.4 ps on ``ring_clk``. The
+is 296.4 ps at SS and 171.8 ps at FF on ``clk``, and 112.2 and 63.3 ps on ``ring_clk``. The
 timing models also carry the insertion delay, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables on both clock pins.
+``max_clock_tree_path`` tables on both clock pins. The gated tree of release 1.1 is about 15 ps
+deeper at SS than that of release 1.0 (280.5 ps).
+
+The SRAM clock pins are inside the block and need nothing from you. Each is driven by its clock
+gate, fed beside a leaf buffer, and sees the clock 309 to 315 ps after the edge at the driver at
+SS and 175 to 185 ps at FF (``make clock-report``), about 15 ps and 8 ps after the registers'
+mean.
 
 The budgets assume no skew between your registers and the block's mean. The block's own port
-registers lie within 10.1 ps of that mean at SS on ``clk`` (sign-off's port skew in the whole
-sign-off run on commit 8beb83d, limit 50 ps), and the 30 ps setup and 8 ps hold uncertainties must
+registers lie within 17.6 ps of that mean at SS on ``clk`` (sign-off's port skew in the whole
+sign-off run recorded in ``runs/signoff_03.rst``, limit 50 ps), and the 30 ps setup and 8 ps hold uncertainties must
 cover your tree's error against it.
 
 Port timing
@@ -156,38 +163,39 @@ constraints set them. So that both sides meet 1 ns, you must:
   setup and uncertainty included;
 * drive each input as a BUFx2 through 4 fF would, or count the difference into your share. A
   slower driver takes from the block's setup margin and a faster one from its hold margin, of
-  which the ring inputs keep only 11.7 ps at FF in sign-off, and 5.2 ps with an ideal driver.
+  which the ring inputs keep only 12.0 ps at FF in sign-off, and 5.2 ps with an ideal driver.
 
 At the pins the models give these figures, counted from the clock edge at the driver of ``clk``
-(layout of commit 8beb83d, ``make view-timing``, run record *Port timing of the hand-off models*).
+(layout of release 1.1, ``make view-timing``, run record *Port timing of the hand-off models*).
 An input's setup figure is how long before that edge the data must reach its driver, so a negative
 one allows data after the edge. Its hold figure is how long after the edge the data must stay.
 
 =============== ========== ========== ========== ==========
 Ports           SS setup   SS hold    FF setup   FF hold
 =============== ========== ========== ========== ==========
-``spec_*``      -54.6      198.8      -47.2      121.5
-``res_ready``   138.0      183.5      69.0       117.7
-``ring_in_*``   316.2      64.1       162.1      40.8
+``spec_*``      -47.4      207.4      -46.0      129.6
+``res_ready``   67.7       221.7      35.9       128.1
+``ring_in_*``   358.5      58.8       186.0      38.5
 =============== ========== ========== ========== ==========
 
 =============== =========== ============ =========== ============
 Ports           SS latest   SS earliest  FF latest   FF earliest
 =============== =========== ============ =========== ============
-``res_*``       589.2       375.0        329.2       216.1
-``ring_out_*``  695.8       203.4        385.8       111.7
+``res_*``       538.0       382.1        299.8       214.3
+``ring_out_*``  359.3       198.5        201.4       109.2
 =============== =========== ============ =========== ============
 
-The hold figures are large because the block's registers are clocked some 260 ps after its
+The hold figures are large because the block's registers are clocked some 280 ps after its
 pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
-arrival fails hold into the block by up to 207 ps at SS (``spec_*``, with the 8 ps
+arrival fails hold into the block by up to 230 ps at SS (``res_ready``, with the 8 ps
 uncertainty).
 
 Time the models with your usual 5% derate on cell delays. The models' setup and hold checks carry
 the block's derates already, and a delay derate does not touch them, while their clock-to-output
-arcs carry none. Without your derate the result outputs come out 28 ps too early at their latest
-and 20 ps too late at their earliest at SS. Load every port as the block's constraints do: a model's
-pin capacitance covers only the block's own wire and first cell (3.9 fF at ``clk``).
+arcs carry none. Without your derate the result outputs came out 28 ps too early at their latest
+and 20 ps too late at their earliest at SS on the layout of release 1.0. Load every port as the
+block's constraints do: a model's pin capacitance covers only the block's own wire and first cell
+(3.9 fF at ``clk``).
 
 Resets, ring and scan
 ---------------------
@@ -225,8 +233,8 @@ ring cycles after it arrives. A header's HOPS field counts the nodes still to pa
 address on the ring is the number of nodes between the node that sends the request and it. You
 can find each instance by reading register ``ID`` (0xCDE1) at each hop count.
 
-Scan has nine chains, stitched by location, which the stitching record of the layout of commit
-8beb83d gives as:
+Scan has nine chains, stitched by location, which the stitching record of the layout of release
+1.1 gives as:
 
 ======= ======== ============ ===========================
 Chain   Clock    Flops        Output against input
@@ -245,8 +253,8 @@ Chain   Clock    Flops        Output against input
 The scan flops have only a QN output, so a chain of an odd number of flops inverts. To shift, hold
 ``scan_en`` at 1 and run both clocks at 100 MHz. Present each ``scan_in`` bit before the
 rising edge and read ``scan_out`` after it: the first bit that you shift in appears at
-``scan_out`` after as many edges as the chain has flops, 1,571 for the longest. Every clock gate is
-open while ``scan_en`` is 1. The scan ports are timed with 40% of the 10 ns period on your side,
+``scan_out`` after as many edges as the chain has flops, 1,571 for the longest. Every register
+clock gate is open while ``scan_en`` is 1. The SRAM clock gates follow their chip enables. The scan ports are timed with 40% of the 10 ns period on your side,
 against the chain's own clock. The SRAMs are not in the chains. Hold ``scan_en`` at 0 in
 functional mode.
 

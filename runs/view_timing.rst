@@ -1,7 +1,8 @@
 Port timing of the hand-off models
 ==================================
 
-Layout: commit 8beb83d. Each timing model (``build/flow/views/cde_slow.lib`` and
+Layout: commit cc5734b, the gated layout of release 1.1 (release 1.0's figures, from the layout of
+commit 8beb83d, are in the history of this file). Each timing model (``build/flow/views/cde_slow.lib`` and
 ``cde_fast.lib``, equal to the copies in ``views/``) was read with the abstract in a fresh
 session, as an instance in a wrapper netlist (``flow/view_wrapper.v``), and timed with the clocks,
 drivers, loads and uncertainties of the block's own constraints and a 5% derate on cell and wire
@@ -24,57 +25,57 @@ The models agree with the layout within 0.6 ps at both corners.
 ============================ ======== ======== ========
 Figure (slow, ps)               Model   Layout   Change
 ============================ ======== ======== ========
-spec_* setup                    -54.6    -54.5     -0.1
-spec_* hold                     198.8    198.7     +0.1
-spec_* setup slack              294.1    294.0     +0.1
-spec_* hold slack                73.7     73.8     -0.1
-res_ready setup                 138.0    138.1     -0.1
-res_ready hold                  183.5    183.5     +0.1
-res_ready setup slack            51.5     51.4     +0.1
-res_ready hold slack             89.0     89.0     -0.1
-res_* latest                    589.2    589.1     +0.1
-res_* earliest                  375.0    375.1     -0.1
-res_* setup slack               161.3    161.4     -0.1
-res_* hold slack                 86.5     86.6     -0.1
-ring_in_* setup                 316.2    316.4     -0.2
-ring_in_* hold                   64.1     63.9     +0.2
-ring_in_* setup slack          5537.0   5536.8     +0.2
-ring_in_* hold slack             44.6     44.9     -0.2
-ring_out_* latest               695.8    695.3     +0.5
-ring_out_* earliest             203.4    203.4     +0.0
-ring_out_* setup slack         5391.0   5391.5     -0.5
-ring_out_* hold slack            78.6     78.6     +0.0
+spec_* setup                    -47.4    -47.2     -0.2
+spec_* hold                     207.4    207.3     +0.1
+spec_* setup slack              270.9    270.8     +0.2
+spec_* hold slack                81.0     81.1     -0.1
+res_ready setup                  67.7     67.8     -0.0
+res_ready hold                  221.7    221.7     +0.0
+res_ready setup slack           105.9    105.8     +0.0
+res_ready hold slack             66.7     66.7     -0.0
+res_* latest                    538.0    537.6     +0.5
+res_* earliest                  382.1    382.3     -0.2
+res_* setup slack               228.4    228.9     -0.5
+res_* hold slack                 77.7     77.9     -0.2
+ring_in_* setup                 358.5    358.8     -0.2
+ring_in_* hold                   58.8     58.5     +0.2
+ring_in_* setup slack          5499.2   5499.0     +0.2
+ring_in_* hold slack             45.4     45.7     -0.2
+ring_out_* latest               359.3    358.7     +0.6
+ring_out_* earliest             198.5    198.5     +0.0
+ring_out_* setup slack         5722.9   5723.5     -0.6
+ring_out_* hold slack            78.3     78.3     +0.0
 ============================ ======== ======== ========
 
 ============================ ======== ======== ========
 Figure (fast, ps)               Model   Layout   Change
 ============================ ======== ======== ========
-spec_* setup                    -47.2    -47.1     -0.1
-spec_* hold                     121.5    121.4     +0.1
-spec_* setup slack              404.8    404.7     +0.1
-spec_* hold slack                32.9     33.0     -0.1
-res_ready setup                  69.0     69.0     -0.0
-res_ready hold                  117.7    117.6     +0.1
-res_ready setup slack           238.6    238.6     +0.0
-res_ready hold slack             36.7     36.8     -0.1
-res_* latest                    329.2    329.1     +0.2
-res_* earliest                  216.1    216.2     -0.1
-res_* setup slack               303.2    303.3     -0.2
-res_* hold slack                 45.7     45.8     -0.1
-ring_in_* setup                 162.1    162.3     -0.2
-ring_in_* hold                   40.8     40.5     +0.3
-ring_in_* setup slack          5742.4   5742.3     +0.2
-ring_in_* hold slack             16.6     16.9     -0.3
-ring_out_* latest               385.8    385.2     +0.6
-ring_out_* earliest             111.7    111.5     +0.1
-ring_out_* setup slack         5649.6   5650.2     -0.6
-ring_out_* hold slack            38.2     38.1     +0.1
+spec_* setup                    -46.0    -45.9     -0.1
+spec_* hold                     129.6    129.4     +0.2
+spec_* setup slack              394.1    394.0     +0.1
+spec_* hold slack                34.3     34.4     -0.2
+res_ready setup                  35.9     35.8     +0.1
+res_ready hold                  128.1    128.1     +0.0
+res_ready setup slack           262.3    262.3     -0.1
+res_ready hold slack             35.7     35.7     -0.0
+res_* latest                    299.8    299.5     +0.3
+res_* earliest                  214.3    214.3     -0.0
+res_* setup slack               342.0    342.3     -0.3
+res_* hold slack                 34.5     34.5     -0.0
+ring_in_* setup                 186.0    186.3     -0.2
+ring_in_* hold                   38.5     38.2     +0.3
+ring_in_* setup slack          5720.7   5720.5     +0.2
+ring_in_* hold slack             16.8     17.1     -0.3
+ring_out_* latest               201.4    201.0     +0.4
+ring_out_* earliest             109.2    109.1     +0.1
+ring_out_* setup slack         5831.8   5832.3     -0.4
+ring_out_* hold slack            37.9     37.8     +0.1
 ============================ ======== ======== ========
 
 Clock-to-output arcs carry no derate
 ------------------------------------
 
-The first wrapper session set no derate, on the reasoning that the models were written from derated
+On the layout of release 1.0 (commit 8beb83d), the first wrapper session set no derate, on the reasoning that the models were written from derated
 constraints. The outputs then came out early at the latest and late at the earliest. A model written
 without the derates had the same clock-to-output tables, byte for byte, while its setup and hold
 tables moved (by 20 to 25 ps on the spectra inputs at SS), so the writer derates the checks and not
@@ -107,28 +108,27 @@ Sign-off's own port slacks
 
 Sign-off counts each budget from the register that its constraints take as the reference, at
 that register's late arrival for setup and early arrival for hold, with the pessimism of the
-shared clock path removed, and it extracts the layout afresh (mean arrival 280.5 ps at SS, the
-same as from the flow's SPEF). Its port slacks on the same layout therefore lie up to 38 ps from
-the ones above, lower at the ``clk`` inputs and higher at the outputs, mostly because the reference
-register's derated arrival is not the mean (304.7 ps for setup at SS, 24 ps after it). The worst
-of them, from ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of the whole sign-off run
-on commit 8beb83d:
+shared clock path removed, and it extracts the layout afresh (reference arrival 296.8 ps at SS).
+Its port slacks on the same layout therefore differ from the ones above, lower at most ``clk``
+inputs and higher at the outputs, mostly because the reference register's derated arrival is not
+the mean. The worst of them, from ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of
+the whole sign-off run ``so_11b`` on the same layout:
 
 =============== ======== ======== ======== ========
 Ports (ps)      SS setup SS hold  FF setup FF hold
 =============== ======== ======== ======== ========
-spec_*          267.1    47.7     390.5    18.8
-res_ready       31.6     69.8     228.5    26.3
-res_*           199.5    108.0    323.3    57.6
-ring_in_*       5539.7   34.9     5742.9   11.7
-ring_out_*      5409.6   87.5     5659.3   42.8
+spec_*          249.1    54.2     383.9    22.7
+res_ready       91.3     42.9     251.8    24.0
+res_*           256.3    99.6     354.7    45.1
+ring_in_*       5503.1   35.7     5723.0   12.0
+ring_out_*      5735.1   87.7     5838.0   42.7
 =============== ======== ======== ======== ========
 
 The Liberty session of the fast model, which reads the constraints without the port drivers,
-reports a worst ring input hold slack of 5.2 ps, at ``u_ring.access_active`` against the
-reference register. With the BUFx2 driver sign-off finds 11.7 ps there (from ``ring_in_valid``),
-the worst of the ring inputs, so a ring input driven much harder than by a BUFx2 through 4 fF has
-only about 5 ps of hold margin left at FF, as *Clevedon-CDE integration notes* warns.
+reports a worst ring input hold slack of 5.2 ps, at ``u_ring.in_sop``. With the BUFx2 driver
+sign-off finds 12.0 ps for the ring inputs, so a ring input driven much harder than by a BUFx2
+through 4 fF has only about 5 ps of hold margin left at FF, as *Clevedon-CDE integration notes*
+warns.
 
 Clock insertion
 ---------------
@@ -141,10 +141,10 @@ is the mean over every register, from which the budgets count.
 ======== ====== ========= ======= ======= ======= ======= ============= ========
 Clock    Corner Registers   Early    Mean    Late  Spread All registers     Root
 ======== ====== ========= ======= ======= ======= ======= ============= ========
-clk      slow         329   230.4   257.7   281.8    12.7         258.4     22.1
-ring_clk slow          49    79.2    90.7   101.1     7.4          89.8     26.9
-clk      fast         329   137.7   153.8   169.5     9.8         151.2     11.2
-ring_clk fast          49    45.7    52.2    58.0     4.7          51.2     14.3
+clk      slow         329   242.9   279.9   313.4    27.3         271.7     24.7
+ring_clk slow          49    75.0    85.7    96.5     6.9          85.4     26.8
+clk      fast         329   141.5   165.8   187.4    21.8         158.9     12.9
+ring_clk fast          49    43.9    49.5    55.3     3.7          49.1     14.2
 ======== ====== ========= ======= ======= ======= ======= ============= ========
 
 Not checked
