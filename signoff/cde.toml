@@ -16,9 +16,9 @@ committed = "views/cde_*.lib"
 built = "build/flow/views/cde_*.lib"
 
 # Clock check
-# This copy of the bench taps every clock gate cell inside the block. The main bench may not reach
-# inside, and the gates keep their names only in the RTL and the mutated RTL, which are all that
-# an extra bench runs on.
+# This copy of the bench taps every clock gate cell and SRAM macro inside the block. The main bench
+# may not reach inside, and the cells and macros keep their names only in the RTL and the mutated
+# netlist, which are all that an extra bench runs on.
 [[extra_bench]]
 top = "cde_tb"
 files = ["tb/cde_tb.sv", "tb/cde_clocks.sv"]

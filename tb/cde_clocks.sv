@@ -39,19 +39,65 @@ package cde_clock_pkg;
     endcase
   endfunction
 
-  int unsigned pulses [GATES];
-  int unsigned unknown [GATES];
-  int taps [GATES];
+  // SRAM macros
+  localparam int MACROS = 7;
+  localparam int CAP_X_MACRO = 0;
+  localparam int CAP_Y_MACRO = 1;
+  localparam int PILOT_MACRO = 2;
+  localparam int BANK0_MACRO = 3;
+
+  function automatic string macro_name_of(input int macro);
+    case (macro)
+      CAP_X_MACRO: return "u_cap_x.u_macro";
+      CAP_Y_MACRO: return "u_cap_y.u_macro";
+      PILOT_MACRO: return "u_pilot.u_macro";
+      BANK0_MACRO: return "u_bank0.u_macro";
+      BANK0_MACRO + 1: return "u_bank1.u_macro";
+      BANK0_MACRO + 2: return "u_bank2.u_macro";
+      BANK0_MACRO + 3: return "u_bank3.u_macro";
+      default: return "";
+    endcase
+  endfunction
+
+  // Core edges kept of every tap, enough for the pass end nine edges back and two ahead
+  localparam int HISTORY = 16;
+
+  int unsigned pulses [GATES] = '{default: 0};
+  int unsigned unknown [GATES] = '{default: 0};
+  int taps [GATES] = '{default: 0};
+  int macro_taps [MACROS] = '{default: 0};
+  logic macro_enable [MACROS][HISTORY];
+  logic macro_write [MACROS][HISTORY];
+  logic [7:0] macro_address [MACROS][HISTORY];
   string strays [$];
 
-  // Take the gate from a tap's instance path, or -1 for a gate that is not listed
+  // Drop the escapes of a flattened netlist, whose cells keep their paths as one escaped name
+  function automatic string plain(input string path);
+    string text;
+    text = "";
+    for (int at = 0; at < path.len(); at++)
+      if (path[at] != "\\" && path[at] != " ") text = {text, path.substr(at, at)};
+    return text;
+  endfunction
+
+  function automatic bit contains(input string path, input string name);
+    string key;
+    key = {".", name, "."};
+    for (int at = 0; at + key.len() <= path.len(); at++)
+      if (path.substr(at, at + key.len() - 1) == key) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Take the gate or macro from a tap's instance path, or -1 for one that is not listed
   function automatic int gate_of(input string path);
-    for (int gate = 0; gate < GATES; gate++) begin
-      string key;
-      key = {".", name_of(gate), "."};
-      for (int at = 0; at + key.len() <= path.len(); at++)
-        if (path.substr(at, at + key.len() - 1) == key) return gate;
-    end
+    for (int gate = 0; gate < GATES; gate++)
+      if (contains(plain(path), name_of(gate))) return gate;
+    return -1;
+  endfunction
+
+  function automatic int macro_of(input string path);
+    for (int macro = 0; macro < MACROS; macro++)
+      if (contains(plain(path), macro_name_of(macro))) return macro;
     return -1;
   endfunction
 
@@ -78,7 +124,34 @@ module cde_clock_tap (
 
 endmodule
 
-// Judge every gate once a cycle, on the falling edge of clk
+// Follow the pins of one SRAM macro
+module cde_macro_tap (
+  input wire       enable,
+  input wire       write,
+  input wire [7:0] address
+);
+
+  int macro = -1;
+
+  initial begin
+    macro = cde_clock_pkg::macro_of($sformatf("%m"));
+    if (macro < 0) cde_clock_pkg::strays.push_back($sformatf("%m"));
+    else cde_clock_pkg::macro_taps[macro]++;
+  end
+
+  // Keep what the next core edge takes, by the number of that edge
+  always @(negedge cde_tb.clk)
+    if (macro >= 0) begin
+      int slot;
+      slot = (cde_tb.core_cycle + 1) % cde_clock_pkg::HISTORY;
+      cde_clock_pkg::macro_enable[macro][slot] = enable;
+      cde_clock_pkg::macro_write[macro][slot] = write;
+      cde_clock_pkg::macro_address[macro][slot] = address;
+    end
+
+endmodule
+
+// Judge every gate a few edges late, on the falling edge of clk
 module cde_clock_check (
   input logic clk,
   input logic rst_n,
@@ -102,45 +175,70 @@ module cde_clock_check (
   localparam int BANK_WRITES = 256;
   localparam int PASS_READS = 256;
   localparam int LAST_BEAT = 255;
+  localparam int LAST_ADDRESS = 255;
+
+  // Latencies from the SRAM pins to the strobes they stand for, in core edges
+  localparam int LOOKAHEAD = 2;
+  localparam int PASS_END_DELAY = 9;
+  localparam int ARM_DELAY = 2;
+  localparam int HOLD_DELAY = 2;
+  localparam int QUIET_EDGES = 66;
 
   // Follow the core reset synchroniser from the pin
   // The reset acts on edge E when rst_n was low at edge E-3. The bench moves rst_n up to 0.51
-  // cycles after an edge, past the falling edge, so rst_n is sampled on the rising edge.
-  int cycle = 0;
-  logic [3:0] rst_n_history = 'x;
+  // cycles after an edge, past the falling edge, so rst_n is sampled on the rising edge. Edges are
+  // counted rather than the history started unknown, because a two-state simulator starts it at
+  // random.
+  logic [3:0] rst_n_history = '0;
+  int rising_edges = 0;
 
   always @(posedge clk) begin
-    cycle++;
     rst_n_history = {rst_n_history[2:0], rst_n};
+    rising_edges++;
   end
 
-  // What the next edge samples, taken on the falling edge before it
-  logic at_valid = 1'b0;
-  logic at_sof = 1'b0;
-  logic at_arm = 1'bx;
-  logic at_strip_start = 1'bx;
-  logic at_strip_done = 1'bx;
-  logic at_sweep_start = 1'bx;
-  logic at_pass_done = 1'bx;
-  logic at_peak_done = 1'bx;
-  logic at_reserve = 1'bx;
-  logic at_hold = 1'bx;
-  logic at_cap_read = 1'bx;
-  logic at_pilot_read = 1'bx;
-  logic [3:0] at_bank_write = 'x;
-  logic [3:0] at_bank_read = 'x;
+  // Edges kept for the look back and ahead, by edge number
+  int unsigned edge_pulses [HISTORY][GATES];
+  bit edge_unknown [HISTORY][GATES];
+  logic edge_reset [HISTORY] = '{default: 1'bx};
+  logic edge_valid [HISTORY] = '{default: 1'b0};
+  logic edge_sof [HISTORY] = '{default: 1'b0};
+  int cycle = 0;
 
-  // Pulses of this edge
-  int unsigned counted [GATES];
-  int unsigned counted_unknown [GATES];
-  int unsigned pulsed [GATES];
+  // What the judged edge takes
+  logic at_valid;
+  logic at_sof;
+  bit at_arm;
+  bit at_strip_start;
+  bit at_sweep_start;
+  bit at_pass_done;
+  bit at_peak_done;
+  bit at_reserve;
+  bit at_hold;
+  bit at_cap_read;
+  bit at_pilot_read;
+  bit [3:0] at_bank_write;
+  bit [3:0] at_bank_read;
+
+  // Edges set ahead by earlier strobes
+  int chain_arm_edge = 0;
+  int quiet_edge = 0;
+  int strip_close_edge = 0;
+  int hold_edge = 0;
+  int pending_runs = 0;
+  int strip_writes = 0;
+
+  // Pulses of the judged edge
+  int unsigned counted [GATES] = '{default: 0};
+  int unsigned counted_unknown [GATES] = '{default: 0};
+  int unsigned pulsed [GATES] = '{default: 0};
   bit settled = 1'b0;
   int groups = -1;
   bit sized = 1'b0;
 
   // Counts per run, a run being one arm of capture, and on start-up and reset edges
   int unsigned run_counts [int];
-  int unsigned reset_counts [GATES];
+  int unsigned reset_counts [GATES] = '{default: 0};
   int runs = 0;
   int first_open = 0;
   bit run_cut [int];
@@ -226,10 +324,14 @@ module cde_clock_check (
 
   // Find every gate on the first edge
   function automatic void find_gates();
-    foreach (strays[i]) fail($sformatf("clock gate %s is not one of the gates checked", strays[i]));
+    foreach (strays[i]) fail($sformatf("%s is not one of the clock gates or SRAM macros checked", strays[i]));
     for (int gate = CAPTURE; gate < GATES; gate++) begin
       if (taps[gate] == 0) fail($sformatf("clock gate %s was not found", name_of(gate)));
       if (taps[gate] > 1) fail($sformatf("%0d clock gates are named %s", taps[gate], name_of(gate)));
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_taps[macro] == 0) fail($sformatf("SRAM macro %s was not found", macro_name_of(macro)));
+      if (macro_taps[macro] > 1) fail($sformatf("%0d SRAM macros are named %s", macro_taps[macro], macro_name_of(macro)));
     end
     groups = 0;
     while (groups < MOST_GROUPS && taps[groups] == 1) groups++;
@@ -249,7 +351,53 @@ module cde_clock_check (
     first_open = runs;
   endfunction
 
+  // Take the pulses of this edge and the pins of the next, then judge the edge LOOKAHEAD back
   always @(negedge clk) begin
+    int now;
+    now = cde_tb.core_cycle;
+    foreach (pulses[gate]) begin
+      edge_pulses[now % HISTORY][gate] = pulses[gate] - counted[gate];
+      edge_unknown[now % HISTORY][gate] = unknown[gate] != counted_unknown[gate];
+      counted[gate] = pulses[gate];
+      counted_unknown[gate] = unknown[gate];
+    end
+    edge_reset[now % HISTORY] = rising_edges < 4 ? 1'bx : !rst_n_history[3];
+    edge_valid[(now + 1) % HISTORY] = spec_valid;
+    edge_sof[(now + 1) % HISTORY] = spec_sof;
+    if (now > LOOKAHEAD) judge_edge(now - LOOKAHEAD);
+  end
+
+  function automatic bit pulsed_at(input int at, input int gate);
+    return edge_pulses[at % HISTORY][gate] != 0;
+  endfunction
+
+  function automatic bit reset_at(input int at);
+    return edge_reset[at % HISTORY] === 1'b1;
+  endfunction
+
+  function automatic bit read_at(input int at, input int macro);
+    if (at < 1) return 1'b0;
+    return macro_enable[macro][at % HISTORY] === 1'b1 && macro_write[macro][at % HISTORY] === 1'b0;
+  endfunction
+
+  function automatic bit written_at(input int at, input int macro);
+    return macro_enable[macro][at % HISTORY] === 1'b1 && macro_write[macro][at % HISTORY] === 1'b1;
+  endfunction
+
+  function automatic logic [7:0] address_at(input int at, input int macro);
+    return macro_address[macro][at % HISTORY];
+  endfunction
+
+  // A pass ends nine edges after the banks read its last address
+  function automatic bit pass_end_at(input int at);
+    if (at <= PASS_END_DELAY || !read_at(at - PASS_END_DELAY, BANK0_MACRO)) return 1'b0;
+    if (address_at(at - PASS_END_DELAY, BANK0_MACRO) !== 8'(LAST_ADDRESS)) return 1'b0;
+    for (int back = 0; back <= PASS_END_DELAY; back++)
+      if (reset_at(at - back)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void judge_edge(input int at);
     logic reset_now;
     bit expected;
     string rule;
@@ -257,11 +405,24 @@ module cde_clock_check (
     bit cap_write;
     bit sweep_closing;
 
-    foreach (pulsed[gate]) begin
-      pulsed[gate] = pulses[gate] - counted[gate];
-      counted[gate] = pulses[gate];
+    cycle = at;
+    foreach (pulsed[gate]) pulsed[gate] = edge_pulses[at % HISTORY][gate];
+    reset_now = edge_reset[at % HISTORY];
+
+    // Strobes that the SRAM pins show
+    at_valid = edge_valid[at % HISTORY];
+    at_sof = edge_sof[at % HISTORY];
+    at_cap_read = read_at(at, CAP_X_MACRO);
+    at_pilot_read = macro_enable[PILOT_MACRO][at % HISTORY] === 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      at_bank_write[bank] = written_at(at, BANK0_MACRO + bank);
+      at_bank_read[bank] = read_at(at, BANK0_MACRO + bank);
     end
-    reset_now = !rst_n_history[3];
+    at_strip_start = !strip_open && read_at(at + 1, CAP_X_MACRO);
+    at_sweep_start = read_at(at + 1, BANK0_MACRO) && !read_at(at, BANK0_MACRO);
+    at_reserve = read_at(at + 2, BANK0_MACRO) && !read_at(at + 1, BANK0_MACRO);
+    at_pass_done = pass_end_at(at);
+    at_hold = at == hold_edge;
 
     if (cycle == 1) find_gates();
     if (!sized && lanes > 0) begin
@@ -270,7 +431,7 @@ module cde_clock_check (
     end
 
     // Before the reset synchroniser holds, every gate may pulse or go unknown
-    if ($isunknown(reset_now)) begin
+    if (at < 4 || $isunknown(reset_now)) begin
       foreach (pulsed[gate]) count(gate, -1);
 
     end else begin
@@ -278,11 +439,11 @@ module cde_clock_check (
       // no gate goes unknown once the reset has acted
       if (settled)
         foreach (pulsed[gate])
-          if (unknown[gate] != counted_unknown[gate])
+          if (edge_unknown[at % HISTORY][gate])
             fail($sformatf("%s went unknown in core cycle %0d", name_of(gate), cycle));
 
       // take a new sweep run at the CD reservation, before the lanes and the result are counted
-      if (!reset_now && at_reserve === 1'b1) begin
+      if (!reset_now && at_reserve) begin
         reservations++;
         if (reservations % 2 == 1) sweep_run = strip_run;
       end
@@ -329,15 +490,15 @@ module cde_clock_check (
                                 strip_start_cycle, strip_length));
         strip_open = 1'b0;
       end else begin
-        known(at_strip_start, "the strip's start");
-        known(at_strip_done, "the strip's done");
-        if (at_strip_start && !strip_open) begin
+        if (at_strip_start) begin
           strip_open = 1'b1;
           strip_run = capture_run;
           strip_start_cycle = cycle;
           strip_length = 0;
           last_cap_read = 0;
           last_pilot_read = 0;
+          strip_writes = 0;
+          strip_close_edge = 0;
           cap_reads[strip_run] = 0;
           pilot_reads[strip_run] = 0;
           for (int bank = 0; bank < 4; bank++) bank_writes[strip_run * 4 + bank] = 0;
@@ -364,8 +525,6 @@ module cde_clock_check (
         next_dgd = 1'b0;
         pass_left = 0;
       end else begin
-        known(at_sweep_start, "the peak search's sweep start");
-        known(at_pass_done, "the peak search's pass end");
         expected = 1'b0;
         rule = "outside a sweep start and the windows of its passes";
         if (at_sweep_start) begin
@@ -398,6 +557,7 @@ module cde_clock_check (
         end
         judge(PEAK, expected, rule, sweep_run);
         if (expected) sweep_pulses++;
+        if (sweep_closing && sweep_dgd) hold_edge = cycle + HOLD_DELAY;
         if (sweep_closing) begin
           if (sweep_pulses != 1 + PASS_EDGES * passes(sweep_dgd) + 1)
             fail($sformatf("%s pulsed %0d times in the %s sweep from core cycle %0d", name_of(PEAK), sweep_pulses,
@@ -409,12 +569,10 @@ module cde_clock_check (
       end
 
       // Result queue: reservations, sweep ends and the records hold, each a single edge
+      at_peak_done = sweep_closing;
       if (reset_now) begin
         judge(RESULT, 1'b1, "while the core reset acts", -1);
       end else begin
-        known(at_reserve, "the result queue's reservation");
-        known(at_peak_done, "the result queue's sweep end");
-        known(at_hold, "the result queue's records hold");
         expected = at_reserve | at_peak_done | at_hold;
         judge(RESULT, expected, expected ? "at a reservation, sweep end or records hold"
                                          : "outside a reservation, sweep end or records hold", sweep_run);
@@ -430,6 +588,7 @@ module cde_clock_check (
                            name_of(RESULT), run_count(sweep_run, RESULT), sweep_run, reserves[sweep_run],
                            sweep_ends[sweep_run], holds[sweep_run]));
           run_held[sweep_run] = 1'b1;
+          if (pending_runs > 0) pending_runs--;
           first_open = sweep_run + 1;
           if (!run_cut.exists(sweep_run)) runs_checked++;
           cde_tb.note($sformatf("clocks: run %0d records held, %0d result queue pulses", sweep_run,
@@ -448,9 +607,23 @@ module cde_clock_check (
         judge(CAPTURE, expected, expected ? $sformatf("while capture is armed from core cycle %0d", armed_cycle)
                                           : "while capture is not armed", capture_run);
 
+        // Check the SRAM pins
+        for (int macro = 0; macro < MACROS; macro++) begin
+          known(macro_enable[macro][at % HISTORY], $sformatf("%s's enable", macro_name_of(macro)));
+          if (macro_enable[macro][at % HISTORY] === 1'b1) begin
+            known(macro_write[macro][at % HISTORY], $sformatf("%s's write enable", macro_name_of(macro)));
+            if (^macro_address[macro][at % HISTORY] === 1'bx)
+              fail($sformatf("%s's address is unknown in core cycle %0d", macro_name_of(macro), cycle));
+          end
+        end
+
         // Capture memories: the writes of the stored beats and the strip's reads, on both together
-        known(at_cap_read, "the capture memories' read enable");
         cap_write = write_next;
+        if (written_at(at, CAP_X_MACRO) != cap_write || written_at(at, CAP_Y_MACRO) != cap_write)
+          fail($sformatf("the capture memories were %s in core cycle %0d, %s", cap_write ? "not written" : "written",
+                         cycle, cap_write ? "two edges after the pins took a stored beat" : "without a stored beat"));
+        if (read_at(at, CAP_Y_MACRO) != at_cap_read)
+          fail($sformatf("the capture memories differ in their reads in core cycle %0d", cycle));
         expected = cap_write | at_cap_read;
         rule = cap_write ? $sformatf("at the write of a beat of run %0d", write_run)
              : at_cap_read ? "at a strip read" : "with neither a write nor a read";
@@ -463,11 +636,11 @@ module cde_clock_check (
               fail($sformatf("the capture memories were read in core cycles %0d and %0d", last_cap_read, cycle));
             last_cap_read = cycle;
             cap_reads[strip_run]++;
+            if (address_at(at, CAP_X_MACRO) === 8'(LAST_ADDRESS)) chain_arm_edge = cycle + ARM_DELAY;
           end
         end
 
         // Pilot memory: the strip's reads
-        known(at_pilot_read, "the pilot memory's read enable");
         judge(PILOT, at_pilot_read, at_pilot_read ? "at a strip read" : "without a read", strip_run);
         if (at_pilot_read) begin
           if (!strip_open) fail($sformatf("the pilot memory was read in core cycle %0d, outside a strip window", cycle));
@@ -481,8 +654,6 @@ module cde_clock_check (
 
         // Banks: the strip's writes and the sweeps' reads, every bank read on the same edges
         for (int bank = 0; bank < 4; bank++) begin
-          known(at_bank_write[bank], $sformatf("bank %0d's write enable", bank));
-          known(at_bank_read[bank], $sformatf("bank %0d's read enable", bank));
           expected = at_bank_write[bank] | at_bank_read[bank];
           judge(BANK0 + bank, expected, at_bank_write[bank] ? "at a strip write" : at_bank_read[bank] ? "at a sweep read"
                                         : "with neither a write nor a read", at_bank_write[bank] ? strip_run : sweep_run);
@@ -490,7 +661,11 @@ module cde_clock_check (
             fail($sformatf("bank %0d and bank 0 differ in their reads in core cycle %0d", bank, cycle));
           if (at_bank_write[bank]) begin
             if (!strip_open) fail($sformatf("bank %0d was written in core cycle %0d, outside a strip window", bank, cycle));
-            else bank_writes[strip_run * 4 + bank]++;
+            else begin
+              bank_writes[strip_run * 4 + bank]++;
+              strip_writes++;
+              if (strip_writes == 4 * BANK_WRITES) strip_close_edge = cycle + 1;
+            end
           end
         end
         // The lanes start pulsing on the edge before the first bank address launches, two before its read.
@@ -514,8 +689,8 @@ module cde_clock_check (
         end
       end
 
-      // Close the strip window on the edge that clears done
-      if (!reset_now && strip_open && at_strip_done === 1'b1 && cde_tb.dut.u_strip.done === 1'b0) begin
+      // Close the strip window on the edge after its last bank write, which clears done
+      if (!reset_now && strip_open && cycle == strip_close_edge) begin
         if (strip_length != STRIP_EDGES)
           fail($sformatf("%s window from core cycle %0d closed after %0d edges", name_of(STRIP), strip_start_cycle,
                          strip_length));
@@ -542,8 +717,9 @@ module cde_clock_check (
         bit frame_start;
         bit store;
         bit last;
-        known(at_arm, "the capture's arm strobe");
         armed = capture_state == CAPTURE_WAITING || capture_state == CAPTURE_FILLING;
+        at_arm = settled && capture_state == CAPTURE_IDLE && pulsed_at(at + 1, CAPTURE) && !reset_at(at + 1) &&
+                 (cycle == chain_arm_edge || (cycle >= quiet_edge && pending_runs == 0 && !strip_open));
         frame_start = !at_arm && beat_valid && beat_sof && armed;
         store = frame_start || (!at_arm && beat_valid && capture_state == CAPTURE_FILLING);
         last = !at_arm && beat_valid && !beat_sof && capture_state == CAPTURE_FILLING && beat_count == LAST_BEAT;
@@ -551,6 +727,7 @@ module cde_clock_check (
           capture_state = CAPTURE_WAITING;
           capture_run = runs;
           runs++;
+          pending_runs++;
           stored[capture_run] = 0;
           armed_cycle = cycle + 1;
         end else if (frame_start) begin
@@ -578,29 +755,15 @@ module cde_clock_check (
         strip_open = 1'b0;
         read_burst = 0;
         reservations = 0;
+        chain_arm_edge = 0;
+        strip_close_edge = 0;
+        hold_edge = 0;
+        pending_runs = 0;
+        quiet_edge = cycle + QUIET_EDGES;
         settled = 1'b1;
       end
     end
-    counted_unknown = unknown;
-
-    // Sample what the next edge takes
-    at_valid = spec_valid;
-    at_sof = spec_sof;
-    at_arm = cde_tb.dut.u_capture.arm;
-    at_strip_start = cde_tb.dut.u_strip.start;
-    at_strip_done = cde_tb.dut.u_strip.done;
-    at_sweep_start = cde_tb.dut.u_peak.sweep_start;
-    at_pass_done = cde_tb.dut.u_peak.pass_done;
-    at_peak_done = cde_tb.dut.u_result.peak_done;
-    at_reserve = cde_tb.dut.u_result.queue_reserve;
-    at_hold = cde_tb.dut.u_result.records_hold;
-    at_cap_read = cde_tb.dut.u_cap_x.read_enable;
-    at_pilot_read = cde_tb.dut.u_pilot.read_enable;
-    at_bank_write = {cde_tb.dut.u_bank3.write_enable, cde_tb.dut.u_bank2.write_enable,
-                     cde_tb.dut.u_bank1.write_enable, cde_tb.dut.u_bank0.write_enable};
-    at_bank_read = {cde_tb.dut.u_bank3.read_enable, cde_tb.dut.u_bank2.read_enable,
-                    cde_tb.dut.u_bank1.read_enable, cde_tb.dut.u_bank0.read_enable};
-  end
+  endfunction
 
   // Print the pulses of every gate per run, on start-up and reset edges, and in total
   final begin
@@ -630,6 +793,9 @@ endmodule
 
 bind ICGx1_ASAP7_75t_R cde_clock_tap u_clock_tap (.GCLK(GCLK));
 bind ICGx8DC_ASAP7_75t_R cde_clock_tap u_clock_tap (.GCLK(GCLK));
+bind fakeram_256x128 cde_macro_tap u_macro_tap (.enable(ce_in), .write(we_in), .address(addr_in));
+bind fakeram_256x64 cde_macro_tap u_macro_tap (.enable(ce_in), .write(we_in), .address(addr_in));
+bind fakeregfile_64x64 cde_macro_tap u_macro_tap (.enable(ren_in), .write(1'b0), .address({2'b00, raddr_in}));
 bind cde_tb cde_clock_check u_clock_check (
   .clk        (clk),
   .rst_n      (rst_n_in),

@@ -87,11 +87,14 @@ No item is pending in `signoff/pending`.
   sequencer and result queue, with their other inputs free, from a start of zeros. The strip's
   late-bin mutant is set aside by the sign-off command as touching only unused values.
 - Mutant 11 (a lane-group clock-gate enable held high) is caught only by the clock check, an
-  extra bench that runs on the RTL and the mutated RTL, since gate names do not survive in the
-  netlists. The main bench alone catches 29 of 30. The same holds for the stuck-open mutants of
-  the capture stage, SRAM, strip, peak-search and result-queue gates (`make gate-mutants`). The
-  clock check places most gate windows by the units' own strobes, so a strobe that moves takes
-  its window along, and only the window lengths and counts catch it (`tb/README.rst`).
+  extra bench that runs on the RTL and on the flattened mutated netlist, since gate names do not
+  survive in the other netlists. The main bench alone catches 29 of 30. The same holds for the
+  stuck-open mutants of the capture stage, SRAM, strip, peak-search and result-queue gates (`make
+  gate-mutants`). The clock check reads only the gate cells, the SRAM macros' pins and the ports,
+  and places the gate windows at fixed distances from the SRAM accesses. A strobe that moves
+  together with those accesses takes its window along, and only the window lengths and counts
+  catch it. The first capture arm of a start and the records hold are not fully observable
+  (`tb/README.rst`).
 - The first global-route pass ends one track over, on M2 at lane 5's west register column. The
   route after the routed repair, from which detailed routing starts, ends with none.
 - Power is 73.6 mW at TT on the workload against the 65 mW that the grid was first sized for,
