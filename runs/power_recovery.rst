@@ -176,7 +176,7 @@ Measured
 The gates went in as planned (commit 80118f2 for the RTL, cc5734b for the clock tree), and the
 first layout built from them closed every check of sign-off except the power goal's pending row,
 which had nothing left to hold, and the record of the old power figure. The 1.0 column comes from
-the release's own sign-off, the 1.1 column from the whole sign-off run ``so_11b`` with
+the release's own sign-off, the 1.1 column from the whole sign-off run ``so_11c`` with
 ``--record`` on that layout (``runs/signoff_03.rst``), and ``make power-breakdown``'s script on
 each run's ``power/instances.tsv``. The clock tree rows come from ``make clock-report`` on each
 layout's final database, with the SS and FF parasitics, one corner a session.
@@ -244,6 +244,31 @@ rose rather than fell. The port registers spread more, and the port-register ske
 to 17.6 ps (worst at ``u_capture.beat_data[104]``) against the limit of 50 ps. The cause of the
 wider spread was not looked into.
 
+Mutants on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check ran on the gated RTL in the first sign-off of the change (run
+``so_11a``), which was started once the first layout had been built. The check reads only the
+RTL and the benches, so the layout had no part in it. With the clock check then in use, it
+caught 30 of 30 over all modules and 19 of 20 in control. With the clock check that reads only
+the gate cells, the SRAM pins and the ports (run ``so_mut2``, ``--only mutants``), the counts by
+the main bench alone, as a release counts them, are:
+
+======== ========== ================== =================== ============
+Draw     Caught     By the main bench  Release bar         Survivors
+======== ========== ================== =================== ============
+all      30 of 30   29 of 30 (96.7%)   26 of 30 (85%)      5
+control  19 of 20   19 of 20 (95.0%)   14 of 20 (70%)      105
+======== ========== ================== =================== ============
+
+Mutant 5 inverts bit 4 of ``u_cap_x``'s address at the macro's ``addr_in``. The write and the
+read of the capture memory pass through the same pin, so the mutant only moves each word to
+another place in the memory and reads it back from there, and no output can differ. The clock
+check catches it, because it compares the capture writes with the beats at the pins. This was
+argued, not proven. Mutant 105 holds bit 1 of the reservation sum at 0 (104 in release 1.0), and
+``make proof`` proves that it changes no output of the sequencer and result queue. The locked
+bench cannot take a better test for either, and neither can change an output.
+
 Attempts
 ~~~~~~~~
 
@@ -253,6 +278,10 @@ One layout attempt was made, and it closed. What failed on the way:
   front end has no model. It now takes the gate as held open (``tests/mutants/
   cde_clock_gate_open.sv``), which the rule that each gated register changes only on edges that
   its enable passes allows. That rule is checked by the clock check and the bench, not proven.
+* The first whole sign-off with ``--record`` (run ``so_11b``) failed its mutants check, because the
+  clock check named registers inside the units (``cde_tb.dut.u_strip.done`` and others), and the
+  check builds the extra bench on a flattened netlist in which only cells keep their names. The
+  clock check now derives each window from the gate cells, the SRAM pins and the ports.
 * The clock check found the capture memories' rule of 512 edges a run too narrow: a frame that
   restarts adds a write for each beat stored before the restart (612 in run 0 of ``stall``). The
   specification now says so. The RTL did not change.

@@ -29,3 +29,8 @@ fence_members,a10c7cc,final,30.5,0.0,10.0,,0,9611.8
 fence_members,a10c7cc,signoff_partial,31.6,0.0,9.4,,0,9611.8
 fence_members,a10c7cc,signoff,31.6,0.0,9.4,,0,9611.8
 release_1_0,5d88175,signoff,31.6,0.0,9.4,,0,9611.8
+power_gates,cc5734b,cts,27.2,0.0,10.0,,,9565.0
+power_gates,cc5734b,route,31.0,0.0,8.5,1,0,9668.3
+power_gates,cc5734b,final,31.0,0.0,10.1,,0,9745.2
+power_gates,cc5734b,signoff,37.4,0.0,9.5,1,0,9745.2
+signoff_03,34b3673,signoff,37.4,0.0,9.5,1,0,9745.2

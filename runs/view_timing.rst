@@ -112,7 +112,7 @@ shared clock path removed, and it extracts the layout afresh (reference arrival 
 Its port slacks on the same layout therefore differ from the ones above, lower at most ``clk``
 inputs and higher at the outputs, mostly because the reference register's derated arrival is not
 the mean. The worst of them, from ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of
-the whole sign-off run ``so_11b`` on the same layout:
+the whole sign-off run ``so_11c`` on the same layout (``runs/signoff_03.rst``):
 
 =============== ======== ======== ======== ========
 Ports (ps)      SS setup SS hold  FF setup FF hold
