@@ -265,7 +265,9 @@ Mutant 5 inverts bit 4 of ``u_cap_x``'s address at the macro's ``addr_in``. The 
 read of the capture memory pass through the same pin, so the mutant only moves each word to
 another place in the memory and reads it back from there, and no output can differ. The clock
 check catches it, because it compares the capture writes with the beats at the pins. This was
-argued, not proven. Mutant 105 holds bit 1 of the reservation sum at 0 (104 in release 1.0), and
+argued, not proven. The release run (``runs/release_1_1.rst``) sets it aside by rule, as a
+mutant that changes only the order of words, draws another that the main bench catches, and so
+counts 30 of 30 over all modules. Mutant 105 holds bit 1 of the reservation sum at 0 (104 in release 1.0), and
 ``make proof`` proves that it changes no output of the sequencer and result queue. The locked
 bench cannot take a better test for either, and neither can change an output.
 

@@ -34,3 +34,4 @@ power_gates,cc5734b,route,31.0,0.0,8.5,1,0,9668.3
 power_gates,cc5734b,final,31.0,0.0,10.1,,0,9745.2
 power_gates,cc5734b,signoff,37.4,0.0,9.5,1,0,9745.2
 signoff_03,34b3673,signoff,37.4,0.0,9.5,1,0,9745.2
+release_1_1,f09cbb3,signoff,37.4,0.0,9.5,1,0,9745.2

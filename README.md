@@ -27,8 +27,12 @@ covers every edge on which their registers change. The specification's "Clock ga
 lists every gate, and `runs/power_recovery.rst` has the analysis, the measured figures before and
 after, and the clock tree.
 
-The whole sign-off of the gated layout ended **SIGNOFF PASS** with the power goal in
-(`runs/signoff_03.rst`), and its figures against every target are in the Status table below.
+Release 1.1 is commit f09cbb3 (tag `v1.1`). A clean checkout of it rebuilt everything with
+`make signoff`, which ended **SIGNOFF PASS** (30 checks passed, frozen, antenna, levels and faults
+not applicable), with every recorded figure equal to `runs/signoff.csv` and every own check
+passing, and `signoff run --release` passed on the same build (`runs/release_1_1.rst`). Its
+figures against every target are those of the Status table below, which that run reproduced
+exactly.
 
 | Figure (TT, workload, sign-off) | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -80,9 +84,10 @@ goals of the limits in. The figures are in `runs/signoff.csv`, and the run in `r
 Other sign-off figures of the same run: clock power 4.1 mW, port-register skew 17.6 ps on `clk`
 at SS (limit 50), clock slew 39.0 ps at TT (limit 60), wire length 527,082 um, coverage lines
 99.7% and branches 98.8%, mutants 30 of 30 over all modules and 19 of 20 in control. By the main
-bench alone, as a release counts them, 29 of 30 and 19 of 20: mutant 5 (a capture memory address
-bit, which only moves words within the memory) and mutant 105 (proved to change no output by `make
-proof`) survive (`runs/power_recovery.rst`).
+bench alone, 29 of 30 and 19 of 20: mutant 5 (a capture memory address bit, which only moves
+words within the memory) is caught only by the clock check, and mutant 105 survives (proved to
+change no output by `make proof`). The release run sets mutant 5 aside by rule and counts 30 of
+30 and 19 of 20 (`runs/power_recovery.rst`, `runs/release_1_1.rst`).
 
 The project's own checks (`make checks`) on the same layout: scan shift through all nine chains,
 no control output unknown after reset in a four-state simulation, SLVT share and slice sites, all
