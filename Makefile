@@ -210,7 +210,7 @@ slvt_ratio slice_sites:
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
 # for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
 BAD := $(CURDIR)/build/checks/bad
-BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue clocks
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks
 bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
 bad_line_floorplan_pins := ^FAIL north pins spec_valid
 bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
@@ -225,6 +225,8 @@ bad_run_slice_sites := python3 signoff/checks/slice_sites.py $(BAD)/final_slice_
 bad_line_slice_sites := ^slice_sites: FAIL \([0-9]+ of [0-9]+ registers
 bad_run_prove_queue := tests/mutants/prove_queue.sh tests/mutants/cde_result_room1.patch
 bad_line_prove_queue := ^prove_queue: FAIL \(rule PASS, equal outputs FAIL\)
+bad_run_prove_gate_open := tests/mutants/prove_gate_open.sh result tests/mutants/cde_result_enable_short.patch
+bad_line_prove_gate_open := ^prove_gate_open: FAIL \(cde_result with
 bad_run_clocks := python3 tb/clocks.py --cells $(SIM_CELLS) --work build/checks/bad/clocks \
     --patch tests/mutants/cde_peak_gate_open.patch
 bad_line_clocks := ^clocks: FAIL \([0-9] of [0-9] runs failed
@@ -257,6 +259,7 @@ gate-mutants:
 # Proof that mutant 104 of the control draw changes no output of the block
 .PHONY: proof
 proof:
+	tests/mutants/prove_gate_open.sh result
 	tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
 
 # Clock enable shares of the workload run, from a probe bound into the RTL beside the bench

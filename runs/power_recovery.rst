@@ -278,8 +278,12 @@ One layout attempt was made, and it closed. What failed on the way:
 
 * The result-queue proof (``make proof``) stopped at elaboration on the new gate, for which its
   front end has no model. It now takes the gate as held open (``tests/mutants/
-  cde_clock_gate_open.sv``), which the rule that each gated register changes only on edges that
-  its enable passes allows. That rule is checked by the clock check and the bench, not proven.
+  cde_clock_gate_open.sv``), and ``tests/mutants/prove_gate_open.sh`` proves that the queue with a
+  latch-and-AND model of its gate gives the same outputs as with the gate held open, from a start
+  of zeros with every input and the clock free. It fails on an enable without the records hold.
+  The same proof was not closed for the strip (the front end stopped on its delay line) or the
+  peak search (not finished within the time given), whose gates rest on the clock check and the
+  bench.
 * The first whole sign-off with ``--record`` (run ``so_11b``) failed its mutants check, because the
   clock check named registers inside the units (``cde_tb.dut.u_strip.done`` and others), and the
   check builds the extra bench on a flattened netlist in which only cells keep their names. The
