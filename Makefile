@@ -260,6 +260,7 @@ gate-mutants:
 .PHONY: proof
 proof:
 	tests/mutants/prove_gate_open.sh result
+	tests/mutants/prove_gate_open.sh peak
 	tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
 
 # Clock enable shares of the workload run, from a probe bound into the RTL beside the bench

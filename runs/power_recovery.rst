@@ -281,9 +281,12 @@ One layout attempt was made, and it closed. What failed on the way:
   cde_clock_gate_open.sv``), and ``tests/mutants/prove_gate_open.sh`` proves that the queue with a
   latch-and-AND model of its gate gives the same outputs as with the gate held open, from a start
   of zeros with every input and the clock free. It fails on an enable without the records hold.
-  The same proof was not closed for the strip (the front end stopped on its delay line) or the
-  peak search (not finished within the time given), whose gates rest on the clock check and the
-  bench.
+  The same proof closes for the peak search by PDR in about two minutes. For the strip, a
+  bounded search finds its outputs different within a few cycles, as expected, since
+  ``bank_data`` and ``bank_address`` take a new lag code later under the gate (the specification
+  states the exception). With those two outputs shown only on edges that write a bank, PDR did not
+  close within 300 s and a bounded search found no difference in 19 frames, so the strip's gate
+  rests on the clock check and the bench.
 * The first whole sign-off with ``--record`` (run ``so_11b``) failed its mutants check, because the
   clock check named registers inside the units (``cde_tb.dut.u_strip.done`` and others), and the
   check builds the extra bench on a flattened netlist in which only cells keep their names. The

@@ -125,8 +125,9 @@ No item is pending in `signoff/pending`.
   with their other inputs free, from a start of zeros. Since release 1.1 that proof takes the
   result queue's clock gate as held open, and a second proof in `make proof` shows that the queue
   with a latch-and-AND model of its gate gives the same outputs as with the gate held open. The
-  same is not proven for the strip and the peak search, whose gates rest on the clock check and
-  the bench.
+  same proof covers the peak search. The strip's gate is not proven, since its bank data and
+  address outputs can differ between runs while no bank is written, and it rests on the clock
+  check and the bench.
 - The stuck-open mutants of the clock gates (`make gate-mutants`) and mutant 11 (a lane-group
   enable held high) are caught only by the clock check, an extra bench that runs on the RTL and on
   the flattened mutated netlist, since a gate held open changes no output. The main bench alone
@@ -176,7 +177,7 @@ their versions and which tool runs each step.
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make equiv` | Equivalence of the stitched netlist with the RTL |
 | `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
-| `make proof` | The proofs that the result queue's clock gate and result-queue mutant 105 change no output |
+| `make proof` | The proofs that the result queue's and peak search's clock gates and result-queue mutant 105 change no output |
 | `make clock-report` | Clock tree cells, insertion delay at the SRAMs and port registers, and the slack at the SRAM inputs, at SS and FF |
 | `make power-shares` | The share of the workload's cycles on which each gated unit and SRAM is enabled, from the RTL |
 | `make power-breakdown` | Power by class and unit from a sign-off folder (`RELEASE_SIGNOFF`, by default this build's), with the savings that the enable shares give |
