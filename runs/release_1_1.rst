@@ -52,5 +52,7 @@ every own check fail on its bad input, the clock check included. On the tree of 
 RTL, ``make sim`` passed all 12 bench runs in the simulator from random start states (seeds 3, 7,
 11, 29 and 101) with no assertion failing.
 
-Release 1.0 was not rebuilt in this session. Its commit and its record (``runs/release_1_0.rst``)
-are unchanged.
+Release 1.0 stays buildable from its commit. A clean clone of 5d88175 ran ``make final views
+handoff`` in under two minutes, and its final netlist equals the one of release 1.0's own clean
+run byte for byte, and the abstract and models that it wrote equal the ones committed there. Its
+whole sign-off was not run again.
