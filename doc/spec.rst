@@ -316,9 +316,10 @@ Gate                                Enable                           Test      E
 Every register gate also passes every edge of a core reset, except the capture staging gate,
 whose register has no reset. The macro gates are named by their wrapper (``u_cap_x.u_clock_gate``
 and so on). On the workload (three runs, 61,362 cycles), the gates pass the edges below, counted
-on the RTL by the clock check of the testbench. The counts include 148 edges of the first
-core reset for the register gates, and 4 start-up edges for the SRAM gates, while the
-registers behind their enables are still unknown.
+on the RTL by the clock check of the testbench in the four-state simulator. The counts include
+the 148 edges of the first core reset for the gates that pass a core reset, and 4 start-up edges
+for the capture staging and SRAM gates, while the registers behind their enables are still
+unknown.
 
 =================================== ============ ===========
 Gate                                Edges        Share
