@@ -166,7 +166,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the mutant proof, the clock check and its gate mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 5 minutes |
+| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the gate-open and mutant proofs, the clock check and its gate mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 7 minutes (429 s on commit cd38803) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes |
