@@ -32,7 +32,9 @@ Release 1.1 is commit f09cbb3 (tag `v1.1`). A clean checkout of it rebuilt every
 not applicable), with every recorded figure equal to `runs/signoff.csv` and every own check
 passing, and `signoff run --release` passed on the same build (`runs/release_1_1.rst`). Its
 figures against every target are those of the Status table below, which that run reproduced
-exactly.
+exactly. Commits after f09cbb3 add the gate-open proofs to `make proof` and CI and change
+records and documents only, so the design, the layout and the sign-off's inputs are those of the
+release.
 
 | Figure (TT, workload, sign-off) | Release 1.0 | Release 1.1 |
 |---|---|---|
