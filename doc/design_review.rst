@@ -168,8 +168,10 @@ come from the review of the power recovery of release 1.1, made before its RTL w
        mutants could take the release's mutant bars below their limits.
      - Every gate is a power measure only, and the clock check covers every gate with exact
        counts. Sign-off's mutants check runs on the gated RTL before layout.
-     - sign-off mutants on the gated RTL (30 of 30 and 19 of 20 by the main bench alone) and
-       ``make gate-mutants`` (each stuck-open gate caught by the clock check)
+     - sign-off mutants on the gated RTL (30 of 30 and 19 of 20, and the same at the release,
+       where only the main bench counts), ``make gate-mutants`` (each stuck-open gate caught by
+       the clock check) and ``make proof`` (the result queue's and peak search's gates change no
+       output)
    * - P4
      - serious
      - Separate lane-group enables save about 0.15 mW but break the rule that all groups

@@ -251,8 +251,8 @@ Sign-off's mutants check ran on the gated RTL in the first sign-off of the chang
 ``so_11a``), which was started once the first layout had been built. The check reads only the
 RTL and the benches, so the layout had no part in it. With the clock check then in use, it
 caught 30 of 30 over all modules and 19 of 20 in control. With the clock check that reads only
-the gate cells, the SRAM pins and the ports (run ``so_mut2``, ``--only mutants``), the counts by
-the main bench alone, as a release counts them, are:
+the gate cells, the SRAM pins and the ports, the whole run ``so_11c`` (``runs/signoff_03.rst``)
+gives the same, and these counts by the main bench alone:
 
 ======== ========== ================== =================== ============
 Draw     Caught     By the main bench  Release bar         Survivors
