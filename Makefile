@@ -285,3 +285,33 @@ power-breakdown: power-shares
 picture: doc/layout.png
 doc/layout.png: $(FLOW_BUILD)/final/$(DESIGN).png
 	cp $< $@
+
+# Functional ECO of release 1.2
+# The release's RTL, model and case generator stay as they are. The patches in eco/ apply to a copy
+# of them under build/eco/src, which the ECO's sign-off configuration and cases read.
+ECO := $(CURDIR)/build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL) model/cde_model.py model/test_model.py tests/gen_cases.py
+ECO_RTL := $(addprefix $(ECO)/src/,$(RTL))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO)/src/applied
+eco-synth: $(ECO)/synth/$(DESIGN).v
+
+$(ECO)/src.sha: FORCE
+	@$(call hash,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO)/src/applied: $(ECO)/src.sha
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src && cp --parents $(ECO_SOURCES) $(ECO)/src
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO)/src < $$patch || exit 1; done
+	cp $< $@
+
+$(ECO_RTL): $(ECO)/src/applied
+	@test -f $@
+
+# Synthesize the patched RTL with the release's settings, as the reference for equivalence
+$(ECO)/synth/inputs.sha: FORCE | $(ECO)/src/applied
+	@$(call hash,$(ECO)/src/applied tools/synth.tcl flow/config.mk $(SDC))
+
+$(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
+	time $(SYNTHESIS) $(@D) $(SDC_FILE) $(ECO_RTL) 2>&1 | tee $(@D)/synth.log
