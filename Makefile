@@ -315,3 +315,77 @@ $(ECO)/synth/inputs.sha: FORCE | $(ECO)/src/applied
 
 $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
 	time $(SYNTHESIS) $(@D) $(SDC_FILE) $(ECO_RTL) 2>&1 | tee $(@D)/synth.log
+
+# ECO layout on release 1.1's routed database before fill, each stage from the database of the one
+# before
+ECO_FLOW := $(ECO)/flow
+ECO_ENV := FLOW_BUILD=$(ECO_FLOW) ECO_START=$(call odb,eco) ECO_CHAINS=$(FLOW_BUILD)/scan_stitch/chains.tsv
+
+define eco_stage
+$(ECO_FLOW)/$(1)/inputs.sha: FORCE | $(2)
+	@$$(call hash,flow/eco1_$(1).tcl flow/setup.tcl flow/config.mk $(SDC) $(2))
+
+$(ECO_FLOW)/$(1)/$(DESIGN).odb: $(ECO_FLOW)/$(1)/inputs.sha | $(2)
+	time env $(ECO_ENV) $(LAYOUT) $(FLOW_DIR)/eco1_$(1).tcl 2>&1 | tee $(ECO_FLOW)/$(1)/$(1).log
+endef
+
+eco_odb = $(ECO_FLOW)/$(1)/$(DESIGN).odb
+$(eval $(call eco_stage,logic,$(call odb,eco) $(FLOW_BUILD)/scan_stitch/chains.tsv))
+$(eval $(call eco_stage,route,$(call eco_odb,logic)))
+
+.PHONY: eco-logic eco-route
+eco-logic: $(call eco_odb,logic)
+eco-route: $(call eco_odb,route)
+$(eval $(call eco_stage,repair,$(call eco_odb,route)))
+.PHONY: eco-repair
+eco-repair: $(call eco_odb,repair)
+$(eval $(call eco_stage,final,$(call eco_odb,repair)))
+
+ECO_FINAL_FILES := $(addprefix $(ECO_FLOW)/final/$(DESIGN),.def .v _slow.spef _fast.spef)
+$(ECO_FINAL_FILES): $(call eco_odb,final)
+	@test -f $@
+
+$(ECO_FLOW)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(call eco_odb,final)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(@D)
+
+$(ECO_FLOW)/final/$(DESIGN).gds: $(ECO_FLOW)/final/$(DESIGN).def $(ECO_FLOW)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
+# Hand-off views of release 1.2, written from the ECO's final database as for release 1.1
+ECO_VIEWS := $(ECO_FLOW)/views
+ECO_VIEW_COPIES := $(addprefix $(ECO_VIEWS)/$(DESIGN),.gds .v _slow.spef _fast.spef)
+ECO_VIEW_MODELS := $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib
+ECO_VIEW_SDCS := $(ECO_VIEWS)/$(DESIGN)_func.sdc $(ECO_VIEWS)/$(DESIGN)_shift.sdc
+eco_header = Clevedon-CDE release 1.2 $(1), written by make eco-views from the final layout of the ECO. Do not edit.
+eco_handoff_header = Clevedon-CDE release 1.2 $(1), written by make eco-views from the final layout of the ECO and copied into views/eco1/ by make eco-handoff. Do not edit.
+
+$(ECO_VIEW_COPIES): $(ECO_VIEWS)/%: $(ECO_FLOW)/final/%
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_VIEWS)/inputs.sha: FORCE | $(call eco_odb,final)
+	@$(call hash,flow/views.tcl flow/abstract.tcl flow/view_sdc.tcl flow/setup.tcl flow/config.mk $(SDC) $(call eco_odb,final))
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/inputs.sha | $(call eco_odb,final)
+	$(call view_write,FLOW_BUILD=$(ECO_FLOW),abstract.tcl,$(ECO_VIEWS)/abstract.log)
+	$(call view_stamp,# $(call eco_handoff_header,abstract))
+
+$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_VIEWS)/inputs.sha $(VIEWS)/sdc/cde_func.sdc $(VIEWS)/sdc/cde_common.sdc | $(ECO_FINAL_FILES)
+	$(call view_write,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc,views.tcl,$(ECO_VIEWS)/$*.log)
+	$(call view_stamp,/* $(call eco_handoff_header,timing model at the $* corner) */)
+
+$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/inputs.sha | $(ECO_FINAL_FILES)
+	$(call view_write,FLOW_BUILD=$(ECO_FLOW) VIEW_MODE=$* VIEW_SDC=constraints/cde_$*.sdc,view_sdc.tcl,$(ECO_VIEWS)/$*.log)
+	$(call view_stamp,# $(call eco_header,constraints of the $* mode))
+
+ECO_HANDOFF := $(addprefix views/eco1/$(DESIGN),.lef _slow.lib _fast.lib)
+$(ECO_HANDOFF): views/eco1/%: $(ECO_VIEWS)/%
+	mkdir -p $(@D) && cp $< $@
+
+.PHONY: eco-final eco-views eco-handoff eco
+eco-final: $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_FINAL_FILES)
+eco-views: $(ECO_VIEW_COPIES) $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_MODELS) $(ECO_VIEW_SDCS)
+eco-handoff: $(ECO_HANDOFF)
+eco: eco-synth eco-final eco-views
