@@ -9,7 +9,7 @@ gds = "build/eco/flow/final/cde.gds"
 
 # Frozen against release 1.1's routed database before fill
 [frozen]
-start = "build/flow/eco/cde.odb"
+start = "build/flow/eco/cde.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_peak.equal*"]
 reason = "the peak search's new register equal is a new sink of the peak search's gated clock"
@@ -152,3 +152,21 @@ scheme = "qualified"
 from = ["u_result.held_records"]
 to = ["u_ring.records"]
 reason = "the records are held in the core from the done request until the acknowledge, and the ring copies them on the synchronised rising request"
+
+# ECO targets, from the ECO's plan: 71 new cells (70 gates and the register equal) and 169 nets whose
+# pins change (the ECO run record gives the count)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 142
+
+[[goal]]
+figure = "nets_rerouted"
+max = 338
