@@ -6,8 +6,8 @@ dispersion (CD) and differential group delay (DGD) from its pilots, and returns 
 hypothesis of each sweep with its two neighbours. You control it over a daisy-chained
 register ring on its own clock, and you read its results either as 64-bit records on the
 result port or from the ring. This page gives everything that you can see at the ports and
-in the ring registers. The data path and its arithmetic are in the specification
-(*Clevedon-CDE specification*).
+in the ring registers, for release 1.2. The data path and its arithmetic are in the
+specification (*Clevedon-CDE specification*).
 
 Ports
 -----
@@ -119,7 +119,8 @@ Bits        Field    Best record (PART = 0)
 61:58       RUN      run number within the start, 0 to 15
 57:49       INDEX    hypothesis h of the best, 0 to 511 (CD) or 0 to 63 (DGD)
 48:29       SLOPE    the best hypothesis's phase slope s_h, 20 bits
-28          --       0
+28          EQUAL    1 when a hypothesis of the sweep other than the best and its
+                     right neighbour has exactly the best's magnitude. 0 in release 1.1
 27:0        MAG      magnitude of the best
 =========== ======== ===============================================================
 
@@ -133,6 +134,16 @@ Bits        Field    Neighbours record (PART = 1)
 55:28       LEFT     magnitude of hypothesis INDEX-1, 0 when INDEX is 0
 27:0        RIGHT    magnitude of hypothesis INDEX+1, 0 when INDEX is the last of the sweep
 =========== ======== ===============================================================
+
+EQUAL tells you that the sweep has no single peak. The hypotheses that count are 0 to 511 in
+the CD sweep and 0 to 63 in the DGD sweep, so those that the last pass computes beyond the
+sweep never set it. A flat frame, in which every magnitude is 0, gives EQUAL 1, and so does a
+CD step that aliases (s_cd_step = 2^12 gives hypotheses h and h+256 the same slope). A best
+equal only to its right neighbour is a single peak midway between two hypotheses. The
+neighbours record shows it as RIGHT = MAG, and EQUAL stays 0.
+
+A block of release 1.1 returns 0 in bit 28 of every best record. The ring register REVISION
+tells the releases apart (see `Ring registers`_).
 
 The result queue holds four records. A sweep starts only when two entries are free,
 counting the entries already reserved by a sweep in progress, and it reserves them at its
@@ -209,8 +220,11 @@ Address   Name            Access Default Contents
 0x12      ERROR           W1C    0x0000  [0] REFUSED, a config write was refused.
                                          [1] START_IGNORED, a start came while busy or pending.
                                          [2] ABORT, a start ended without its last run
+0x14      REVISION        RO     0x0001  [3:0] design revision, 1 for release 1.2
 0x20+4r+w RECORD          RO     0x0000  word w (w=0 least significant) of record r of the
-                                         last completed run (r as in `Result records`_)
+                                         last completed run (r as in `Result records`_).
+                                         Bit 12 of 0x21 and 0x29 is EQUAL of the CD and DGD
+                                         best records
 ========= =============== ====== ======= ===================================================
 
 Unused bits read 0 and are ignored on write. Fields wider than a register are written as
@@ -221,6 +235,11 @@ The pilot memory holds 64 words of 16 bins each. Bin 16w+i uses bits 4i+3:4i of 
 bits 4i+1:4i are the X code and bits 4i+3:4i+2 the Y code. Write the four PILOT_DATA
 registers, PILOT_DATA3 last. The memory cannot be read back over the ring, but the staging
 registers can.
+
+REVISION and EQUAL are new in release 1.2. A block of release 1.1 reads 0 at 0x14, as at
+every unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first,
+and take EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in
+both releases.
 
 Start
 -----
