@@ -11,7 +11,8 @@ them, and reports the best hypothesis of each sweep with both neighbours.
 The block is one flat hard macro on ASAP7, timed at 1.0 GHz at the SS corner (0.63 V,
 100 C), with about 50,000 standard cells and seven SRAM macros. Its ports, ring registers
 and records are given in *Clevedon-CDE interface*. Every result is bit-exact against the
-reference model in ``model/``.
+reference model in ``model/``. This specification describes release 1.2, which adds an
+equal-peak flag and a revision register to release 1.1 (see `ECO of release 1.2`_).
 
 Numbers
 -------
@@ -148,12 +149,35 @@ as a 28-bit unsigned value. It keeps the first strictly greatest magnitude over 
 its index and its slope s_h, and the magnitudes of the hypotheses on either side, which are
 0 past either end of the sweep.
 
+The register ``equal`` gives the best record's EQUAL. It clears whenever a hypothesis is taken
+as the new best. It sets when a hypothesis within the sweep that is not taken, and is not the
+one just after a taken one (``right_pending`` low), has a magnitude equal to the best's.
+Index 0 is always taken and the best is the first strictly greatest, so every hypothesis equal
+to the final best comes after it, and ``equal`` is exact at the sweep's end. The discarded
+hypotheses (512 in the CD sweep, 64 to 71 in the DGD sweep) never set it. A best equal only to
+its right neighbour is a single peak midway between two hypotheses, which the neighbours record
+shows as RIGHT = MAG, so it does not set EQUAL.
+
 Records
 ~~~~~~~
 
 At the end of each sweep the result unit forms the sweep's best record and neighbours
 record (*Clevedon-CDE interface*, result records) and writes them to the result queue. The
-four records of a run are also held for the ring.
+four records of a run are also held for the ring, and the ring's copy of them carries EQUAL as
+the port does.
+
+EQUAL and the ring register REVISION are new in release 1.2, and a block of release 1.1 reads
+0 in both. Firmware therefore reads REVISION first to know whether EQUAL means anything:
+
+====================================== ======================== ============================
+Where                                  Release 1.2              Release 1.1
+====================================== ======================== ============================
+best record, bit 28 (``res_data[28]``) EQUAL                    0
+ring RECORD 0x21 and 0x29, bit 12      EQUAL of the CD and DGD  0
+                                       best records
+ring 0x14 REVISION, bits 3:0           1                        0, as every unlisted address
+ring 0x01 PARAM                        LANES                    LANES
+====================================== ======================== ============================
 
 Pipeline
 ~~~~~~~~
@@ -257,7 +281,8 @@ Each reset is synchronised in its own domain and released synchronously, and eve
 that needs a reset takes it synchronously, since the kit's scan flops have no asynchronous
 reset. The core synchroniser has three stages and the ring's two. What a reset of one domain
 alone does is given in the interface. The registers held for the ring, the busy and final
-synchronisers in the ring and the data-path registers have no reset.
+synchronisers in the ring and the data-path registers have no reset. Neither has the peak
+search's ``equal``, since hypothesis 0 of every sweep clears it.
 
 Test
 ----
@@ -346,6 +371,8 @@ would take it on the next edge. Under the gate they take it at the start edge, e
 before a bank write first uses them, and their values in between reach no macro write. The
 peak search shifts the hold chain for nine edges and its magnitude stages are four deep, so
 ``hold_shift`` and the last stage's valid cover the pass, and ``done`` its clearing edge.
+``equal`` changes only on an edge with the last stage's valid, so release 1.2 leaves the peak
+search's enable and edges as they are.
 
 Clocks and timing budgets
 -------------------------
@@ -482,3 +509,59 @@ each SRAM's clock pin charged at every edge and the strip, the peak search and t
 clocked through long idle stretches. It adds the SRAM and unit clock gates of `Clock gates`_
 and changes nothing else, as the bench's unchanged results and cycle counts show (recorded in
 ``runs/power_recovery.rst``).
+
+The ECO of release 1.2 leaves ``rtl/`` as frozen and holds its change as patches outside it
+(see `ECO of release 1.2`_).
+
+ECO of release 1.2
+------------------
+
+Release 1.2 adds EQUAL and REVISION to release 1.1 as an ECO on release 1.1's routed
+database, since release 1.1 is the signed-off design. Its reason is the dispersion
+compensator's setup, which must tell a sweep without a single peak (a flat frame, or a CD step
+that aliases) from a real estimate.
+
+``rtl/``, the flow scripts and the configuration of release 1.1 are unchanged, so ``make``
+still rebuilds release 1.1. ``eco/`` holds the change as patches. ``make eco-src`` copies the
+RTL, the model and the case generator to ``build/eco/src`` and applies the patches to the
+copy. ``make eco-synth`` synthesizes the patched RTL with the release's settings. That netlist
+is the reference for equivalence only, and no layout is built from it.
+
+The ECO layout script starts from release 1.1's routed database before fill. It adds the new
+cells without moving an existing one, placing each in free sites beside its driver and loads,
+and connects ``equal`` to the peak search's leaf clock net. It splices ``equal`` into the
+``clk`` chain that passes nearest it, between that chain's nearest member and the next, and
+writes its own record of the chains. It routes only the touched nets, repairs setup and hold
+on every endpoint whose logic cone changed (the ``res_ready`` paths into the head register
+among them), fills, and writes the GDS and the views. (figures: see the ECO run record)
+
+Synthesis of release 1.1 kept the flops of bit 28 in the run records, the held records and
+the ring's copy of the records, although the best records load 0 there. The run records have
+no reset, so bit 28 is not constant before their first load, and the held records and the
+ring's copy take it from them. The ECO therefore adds one flop, ``equal``, and elsewhere
+changes next-state logic only:
+
+============ ==================================================================================
+Unit         Change
+============ ==================================================================================
+peak search  the flop ``equal`` on the peak search's gated clock, with a 28-bit compare of each
+             magnitude with the best's
+result unit  bit 28 of the four queue entries, of the head register (free clock, reached by
+             ``res_ready``) and of run records 0 and 2
+ring node    bit 0 of the output register ``ring_out_data``, which returns REVISION at 0x14
+============ ==================================================================================
+
+The held records and the ring's copy already pass bit 28 on unchanged, under the held records'
+existing crossing. No port, pin, macro, clock gate or lane changes. Synthesis counted 13,052
+registers for release 1.1 and 13,053 for the patched RTL, and ``u_peak.equal`` is the only new
+register name (``make synth`` and ``make eco-synth`` at commit ed270d5). Cells added and nets
+touched in the layout: (figures: see the ECO run record)
+
+The ECO is signed off with ``signoff/cde_eco1.toml``. It includes the same locked limits and
+points at the patched RTL, the ECO's netlist and the ECO's layout. Its frozen table compares
+the layout with release 1.1's routed database before fill and keeps the ports, pins, pin order,
+outline, placement and clock tree, with ``equal`` as the one new clock sink that it excepts.
+The locked bench runs unchanged, on cases that the patched model writes under names of their
+own, since the records of release 1.1's ``ties`` and ``lastbins`` change. The locked bench
+does not read 0x14, so the REVISION read has a bench of its own, outside the release count.
+(figures: see the ECO sign-off)
