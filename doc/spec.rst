@@ -532,8 +532,9 @@ cells without moving an existing one, placing each in free sites beside its driv
 and connects ``equal`` to the peak search's leaf clock net. It splices ``equal`` into the
 ``clk`` chain that passes nearest it, between that chain's nearest member and the next, and
 writes its own record of the chains. It routes only the touched nets, repairs setup and hold
-on every endpoint whose logic cone changed (the ``res_ready`` paths into the head register
-among them), fills, and writes the GDS and the views. (figures: see the ECO run record)
+on every endpoint whose logic cone changed, fills, and writes the GDS and the views. The
+``res_ready`` paths into the head register are among those endpoints, so the ``res_ready``
+budget is checked at SS and FF after the ECO. (figures: see the ECO run record)
 
 Synthesis of release 1.1 kept the flops of bit 28 in the run records, the held records and
 the ring's copy of the records, although the best records load 0 there. The run records have
@@ -564,4 +565,6 @@ outline, placement and clock tree, with ``equal`` as the one new clock sink that
 The locked bench runs unchanged, on cases that the patched model writes under names of their
 own, since the records of release 1.1's ``ties`` and ``lastbins`` change. The locked bench
 does not read 0x14, so the REVISION read has a bench of its own, outside the release count.
-(figures: see the ECO sign-off)
+``make signoff`` rebuilds release 1.1, applies the ECO, and runs sign-off and the project's own
+checks (scan shift with each release's chain record, four-state reset, SLVT share, slice sites,
+floorplan) on both. (figures: see the ECO sign-off)
