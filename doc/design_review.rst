@@ -7,6 +7,8 @@ has a failing case, the fix that the specification now carries, and the test or 
 covers it. A run named here that has not been made yet is marked *planned*. Rows M1 and M2
 come from mutants that survived every bench run in sign-off's mutants check. Rows P1 to P7
 come from the review of the power recovery of release 1.1, made before its RTL was written.
+Rows E1 to E4 come from the review of the ECO of release 1.2, made before its patches were
+written, and row E5 from release 1.1's netlist, read before the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,59 @@ come from the review of the power recovery of release 1.1, made before its RTL w
        50 ps of setup slack at SS, and are port registers.
      - They stay on the free clock, outside the result queue's gate.
      - sign-off port-register skew (17.6 ps at SS, limit 50) and setup at SS (+37.4 ps)
+   * - E1
+     - serious
+     - REVISION in PARAM bits 7:4 would make PARAM read 0x0019. The locked bench fails a run
+       whose PARAM bits 15:4 are not 0, so every bench run, the clock check, the gate-level
+       simulation, the mutants check's clean pass and the locked power run would fail on the
+       ECO, and firmware that reads PARAM as the lane count would see 25.
+     - REVISION is a read-only register of its own at 0x14, which release 1.1 reads as 0. The
+       locked bench runs unchanged on the ECO, with cases that the patched model writes under
+       names of their own, since the records of ``ties`` and ``lastbins`` change.
+     - *planned*: the locked bench on the patched RTL and the ECO netlist with the ECO's cases,
+       and a bench of its own for the REVISION read, outside the release count (ECO run record)
+   * - E2
+     - serious
+     - The change list carried bit 28 to the ring alone, through the run and held records. The
+       next-state logic of the queue entries and the head register never saw it, so on a flat frame RECORD 0x21
+       read EQUAL 1 while ``res_data[28]`` stayed 0, and equivalence failed at the head
+       register. That logic is reached by ``res_ready``, with about 50 ps of setup slack at SS.
+     - Bit 28 of the queue entries and the head register is on the change list, the head
+       register on the free clock. Setup and hold are repaired on every endpoint whose logic
+       cone changed, and the ``res_ready`` budget is checked at SS and FF after the ECO.
+     - *planned*: ECO sign-off ``equiv``, setup and hold slack and port budgets, and the bench's
+       flat-frame case on the ECO netlist (ECO sign-off)
+   * - E3
+     - serious
+     - Both ends of every ``clk`` chain lie at the west edge beside the scan pins, so a new flop
+       joined at the nearest end of a chain would sit about 200 um from its chain neighbours and
+       load an old flop with a long wire that no repair sees. Ring flops could land on a ``clk``
+       chain, and ``make signoff`` shifts release 1.1's chains only.
+     - A new ``clk`` flop is spliced into the chain that passes nearest it, between that chain's
+       nearest member and the next, and a ring flop into chain 8. The ECO writes its own chain
+       record, and ``make signoff`` runs the project's own checks on the ECO's netlist, RTL and
+       layout as well. After E5 no ring flop is added.
+     - *planned*: scan shift through all nine chains of the ECO netlist with its chain record,
+       and ECO sign-off slack in shift mode (ECO run record)
+   * - E4
+     - serious
+     - In ``ties`` the CD best (hypothesis 7) equals its right neighbour (8), a single peak
+       midway between two hypotheses, yet the flag would read 1 and the compensator would
+       discard a good estimate. The CD best of ``lastbins`` has the same pair.
+     - EQUAL ignores the hypothesis just after a taken one (``right_pending`` high). RIGHT = MAG
+       in the neighbours record already shows that tie.
+     - *planned*: the bench on the ECO's copy of the CD half of ``ties`` (EQUAL 0) and a flat
+       frame (EQUAL 1, set from hypothesis 2 on) (ECO run record)
+   * - E5
+     - minor
+     - The plan took bit 28 of the run and held records as constant 0, removed by synthesis, so
+       the ECO would add about four flops in the result unit and two in the ring's copy of the
+       records besides ``equal``. Release 1.1's netlist has all of them: the run records have no
+       reset, so bit 28 is not constant before their first load, and the held records and the
+       ring's copy take it from them. An ECO after the plan would have duplicated them, and the
+       frozen check would have excepted six clock sinks too many.
+     - The ECO adds ``equal`` alone, and changes the next-state logic of bit 28 of the queue
+       entries, the head register and run records 0 and 2, and of bit 0 of the ring's output
+       register. The frozen check's clock-tree exception names ``u_peak.equal`` only.
+     - ``make synth`` and ``make eco-synth`` at commit ed270d5: 13,052 and 13,053 registers,
+       ``u_peak.equal`` the only new name. *planned*: the frozen check (ECO sign-off)
