@@ -9,6 +9,10 @@ in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
 Measured figures name the layout that they come from, here the layout of release 1.1 (commit
 cc5734b, with the SRAM and unit clock gates), and are renewed for each layout that is handed off.
+Release 1.2 is an ECO on that layout. It adds the equal-peak flag and the REVISION register (see
+`Equal peaks and the revision`_) with one new flop, and its sign-off holds the outline, pins, pin
+order, placement and clock tree to those of release 1.1. Its own figures will replace the ones
+on this page (figures: see the ECO run record).
 
 Abstract
 --------
@@ -96,6 +100,8 @@ VSS   1.75%          1.25% (8.8 mV at 0.7 V)
 
 The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too.
 
+Power and drop of release 1.2 on the same workload: (figures: see the ECO sign-off)
+
 Clocks
 ------
 
@@ -130,6 +136,9 @@ The SRAM clock pins are inside the block and need nothing from you. Each is driv
 gate, fed beside a leaf buffer, and sees the clock 309 to 315 ps after the edge at the driver at
 SS and 175 to 185 ps at FF (``make clock-report``), about 15 ps and 8 ps after the registers'
 mean.
+
+Release 1.2 keeps this tree and adds ``equal`` as one sink of the peak search's gated branch.
+Its insertion delays and port skew: (figures: see the ECO run record)
 
 The budgets assume no skew between your registers and the block's mean. The block's own port
 registers lie within 17.6 ps of that mean at SS on ``clk`` (sign-off's port skew in the whole
@@ -184,6 +193,9 @@ Ports           SS latest   SS earliest  FF latest   FF earliest
 ``res_*``       538.0       382.1        299.8       214.3
 ``ring_out_*``  359.3       198.5        201.4       109.2
 =============== =========== ============ =========== ============
+
+Release 1.2 changes the logic from ``res_ready`` into bit 28 of the head register, and its
+repair may move the figures of every port. Its models' figures: (figures: see the ECO run record)
 
 The hold figures are large because the block's registers are clocked some 280 ps after its
 pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
@@ -250,6 +262,10 @@ Chain   Clock    Flops        Output against input
 8       ring_clk 487          inverted
 ======= ======== ============ ===========================
 
+Release 1.2 splices ``equal`` into the ``clk`` chain that passes nearest it, so that chain has
+one flop more and its output against input turns the other way. The ECO's chain record names
+the chain (figures: see the ECO run record).
+
 The scan flops have only a QN output, so a chain of an odd number of flops inverts. To shift, hold
 ``scan_en`` at 1 and run both clocks at 100 MHz. Present each ``scan_in`` bit before the
 rising edge and read ``scan_out`` after it: the first bit that you shift in appears at
@@ -258,12 +274,32 @@ clock gate is open while ``scan_en`` is 1. The SRAM clock gates follow their chi
 against the chain's own clock. The SRAMs are not in the chains. Hold ``scan_en`` at 0 in
 functional mode.
 
+Equal peaks and the revision
+----------------------------
+
+Read register REVISION (0x14) of each instance once after the ring reset, as you read ID. A
+block of release 1.2 reads 1. A block of release 1.1 reads 0 there, as at every unlisted
+address, and gives 0 in the EQUAL bit of every best record, so the bit means nothing on it.
+PARAM (0x01) reads the lane count alone in both releases.
+
+EQUAL is bit 28 of each best record. On the result port it is ``res_data[28]`` of the first and
+third record of a run (CD best, DGD best). Over the ring it is bit 12 of RECORD words 0x21 (CD)
+and 0x29 (DGD). EQUAL 1 means that some hypothesis of the sweep other than the best and its
+right neighbour had exactly the best's magnitude, so the sweep has no single peak and INDEX is
+only the first of them. A flat frame (no light, or a muted FFT) gives it, and so does
+a CD step that aliases (s_cd_step = 2^12 makes hypotheses h and h+256 equal). Such a sweep
+should not be taken as an estimate. A best equal only to its right neighbour gives EQUAL 0 and
+RIGHT = MAG in the neighbours record, which is a single peak midway between the two
+hypotheses. The exact rule is in *Clevedon-CDE specification*, section Peak search.
+
 Views
 -----
 
 ``make views`` writes every view to ``build/flow/views/`` from the final layout, and ``make
 handoff`` copies the abstract and the timing models into ``views/``, where sign-off checks that
-they equal the ones just built.
+they equal the ones just built. The views of release 1.2 are built from the ECO's layout in
+``build/eco/flow/views/``, and its abstract and timing models are kept in ``views/eco1/``, which
+the ECO's sign-off holds equal to them (views: see the ECO sign-off).
 
 ======================= ==================== ===================================================
 View                    File                 Contents
