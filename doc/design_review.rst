@@ -213,9 +213,10 @@ written, and row E5 from release 1.1's netlist, read before the ECO's layout.
    * - E2
      - serious
      - The change list carried bit 28 to the ring alone, through the run and held records. The
-       next-state logic of the queue entries and the head register never saw it, so on a flat frame RECORD 0x21
-       read EQUAL 1 while ``res_data[28]`` stayed 0, and equivalence failed at the head
-       register. That logic is reached by ``res_ready``, with about 50 ps of setup slack at SS.
+       next-state logic of the queue entries and the head register never saw it, so on a flat
+       frame RECORD 0x21 read EQUAL 1 while ``res_data[28]`` stayed 0, and equivalence failed
+       at the head register. That logic is reached by ``res_ready``, with about 50 ps of setup
+       slack at SS.
      - Bit 28 of the queue entries and the head register is on the change list, the head
        register on the free clock. Setup and hold are repaired on every endpoint whose logic
        cone changed, and the ``res_ready`` budget is checked at SS and FF after the ECO.
