@@ -185,6 +185,19 @@ clock-report: | $(FINAL_FILES)
 	    $(LAYOUT) $(FLOW_DIR)/clock_report.tcl > $(FLOW_BUILD)/clock_report_$$corner.log 2>&1 || exit 1; \
 	    grep -E '^(clock tree|insertion|macro inputs)' $(FLOW_BUILD)/clock_report_$$corner.log; done
 
+# Clock arrival of every port register at SS against the mean of all registers of its clock, with
+# the gate and depth ahead of each, and the clock paths of the earliest and latest. CLOCK_LAYOUT picks
+# the layout as for clock-report, and PORT_SKEW_SPEF other parasitics, such as sign-off's own. The
+# database is not rebuilt, so a missing one fails.
+PORT_SKEW_SPEF ?= $(CLOCK_LAYOUT)_slow.spef
+PORT_SKEW_LOG ?= $(FLOW_BUILD)/port_skew_slow.log
+.PHONY: port-skew
+port-skew:
+	mkdir -p $(dir $(PORT_SKEW_LOG))
+	CLOCK_CORNER=slow CLOCK_DB=$(CLOCK_LAYOUT).odb CLOCK_SPEF=$(PORT_SKEW_SPEF) \
+	    $(LAYOUT) $(FLOW_DIR)/port_skew.tcl > $(PORT_SKEW_LOG) 2>&1
+	grep -E '^(clock|path|  )' $(PORT_SKEW_LOG)
+
 # Whole sign-off run, then the checks that it does not make
 # Both always run, and the target fails if either does.
 signoff: final views check

@@ -181,6 +181,7 @@ their versions and which tool runs each step.
 | `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
 | `make proof` | The proofs that the result queue's and peak search's clock gates and result-queue mutant 105 change no output |
 | `make clock-report` | Clock tree cells, insertion delay at the SRAMs and port registers, and the slack at the SRAM inputs, at SS and FF |
+| `make port-skew` | Each port register's clock arrival at SS against the mean of all registers, with the gate, depth and clock path behind it (`CLOCK_LAYOUT`, `PORT_SKEW_SPEF`, `CLOCK_DETACH` for a what-if) |
 | `make power-shares` | The share of the workload's cycles on which each gated unit and SRAM is enabled, from the RTL |
 | `make power-breakdown` | Power by class and unit from a sign-off folder (`RELEASE_SIGNOFF`, by default this build's), with the savings that the enable shares give |
 | `make clocks` | The clock check of every clock gate on the RTL, with the runs of its sign-off bench |
