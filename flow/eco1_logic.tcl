@@ -31,7 +31,7 @@ proc register {name} {
 proc qn {name} { [[register $name] findITerm QN] getNet }
 proc d_net {name} { [[register $name] findITerm D] getNet }
 
-# Add a cell, its inputs on the given nets and its output on a new net of its own name
+# Add a cell, its inputs on the given nets and its output on a new net named after it
 set added {}
 proc cell {master name inputs {output Y}} {
     set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_L] $name]
@@ -41,7 +41,7 @@ proc cell {master name inputs {output Y}} {
         if {$iterm eq "NULL" || $net eq "NULL" || $net eq ""} { error "$name/$pin has no pin or net" }
         $iterm connect $net
     }
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     [$inst findITerm $output] connect $net
     lappend ::added $inst
     return $net
