@@ -402,3 +402,39 @@ eco-final: $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_FINAL_FILES)
 eco-views: $(ECO_VIEW_COPIES) $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_MODELS) $(ECO_VIEW_SDCS)
 eco-handoff: $(ECO_HANDOFF)
 eco: eco-synth eco-final eco-views
+
+# The project's own checks on the ECO: scan shift with the ECO's chain record, the four-state reset
+# check on the patched RTL, SLVT share and slice sites on the ECO's final layout, and the floorplan
+# check with release 1.1's floorplan and the ECO's final layout as the placed design
+ECO_CHECKS := eco-scan_shift eco-x_after_reset eco-slvt_ratio eco-slice_sites eco-floorplan
+ECO_CHECK_ENV := CHECK_WORK=$(ECO)/checks SIMULATION="$(CHECK_SIMULATION)"
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-checks:
+	@failed=""; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; echo "all ECO checks passed"
+
+eco-scan_shift: | $(ECO_FINAL_FILES)
+	$(ECO_CHECK_ENV) python3 signoff/checks/scan_shift.py $(ECO_FLOW)/final/$(DESIGN).v --chains $(ECO_FLOW)/logic/chains.tsv
+
+eco-x_after_reset: | $(ECO)/src/applied
+	$(ECO_CHECK_ENV) python3 signoff/checks/x_after_reset.py $(addprefix --source ,$(ECO_RTL))
+
+eco-slvt_ratio eco-slice_sites: eco-%: | $(ECO_FINAL_FILES)
+	python3 signoff/checks/$*.py $(ECO_FLOW)/final/$(DESIGN).def
+
+eco-floorplan: | $(ECO_FINAL_FILES)
+	rm -rf $(ECO)/floorplan && mkdir -p $(ECO)/floorplan/scan_stitch
+	ln -s $(FLOW_BUILD)/pdn $(FLOW_BUILD)/slice $(ECO)/floorplan/
+	ln -s $(ECO_FLOW)/final/$(DESIGN).def $(ECO)/floorplan/scan_stitch/$(DESIGN).def
+	python3 flow/check_floorplan.py $(ECO)/floorplan
+
+# Picture of the ECO's region with the new cells marked, for the README
+.PHONY: eco-picture
+eco-picture: doc/eco1_region.png
+$(ECO)/picture/eco1_region.png: $(ECO_FLOW)/final/$(DESIGN).def flow/eco1_image.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/eco1_image.tcl
+doc/eco1_region.png: $(ECO)/picture/eco1_region.png
+	cp $< $@

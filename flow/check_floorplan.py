@@ -100,24 +100,33 @@ def macro_boxes(components, masters):
 
 
 def trace_chain(chain, nets, components, masters):
-    """Follow scan_in[chain] through SI and QN pins to scan_out[chain]; return the flops in order."""
+    """Follow scan_in[chain] through SI and QN pins, buffers and inverters, to scan_out[chain]; return the flops in order."""
     pin_nets = {}
     for net, ends in nets.items():
         for end in ends:
             pin_nets[end] = net
+
+    def reached(net):
+        """Give the pins that a net reaches through buffers and inverters, which repair adds after placement."""
+        pins = []
+        for inst, pin in nets.get(net, []):
+            if pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV")):
+                pins += reached(pin_nets.get((inst, "Y")))
+            else:
+                pins.append((inst, pin))
+        return pins
+
     order = []
     net = pin_nets.get(("PIN", f"scan_in[{chain}]"))
     while net is not None and len(order) <= len(components):
-        loads = [inst for inst, pin in nets[net] if pin == "SI"]
+        pins = reached(net)
+        if order and ("PIN", f"scan_out[{chain}]") in pins:
+            return order, True
+        loads = [inst for inst, pin in pins if pin == "SI"]
         if len(loads) != 1:
             break
         order.append(loads[0])
         net = pin_nets.get((loads[0], "QN"))
-        buffers = [inst for inst, pin in nets.get(net, []) if pin == "A" and
-                   components.get(inst, ("",))[0].startswith("BUF")]
-        for buffer in buffers:
-            if ("PIN", f"scan_out[{chain}]") in nets.get(pin_nets.get((buffer, "Y")), []):
-                return order, True
     return order, False
 
 

@@ -217,7 +217,8 @@ puts "eco: equal clocked by [[[$nearest findITerm CLK] getNet] getName], beside 
 
 # Splice the equal register into the clk chain that passes nearest it
 # It goes between that chain's nearest member and the next, takes the member's scan enable, and
-# drives the next member's SI. The stitch record gains the register at its place.
+# drives the next member's SI. Only the shortest clk chains are taken, so that the eight stay within
+# one flop of each other. The stitch record gains the register at its place.
 set chains {}
 set record [open $::env(ECO_CHAINS)]
 while {[gets $record line] >= 0} {
@@ -226,16 +227,25 @@ while {[gets $record line] >= 0} {
     dict lappend chains $chain [list $name $clock]
 }
 close $record
+set shortest ""
+dict for {chain members} $chains {
+    if {[lindex $members 0 1] ne "clk"} continue
+    if {$shortest eq "" || [llength $members] < $shortest} { set shortest [llength $members] }
+}
 set best ""
+set nearest_any ""
 dict for {chain members} $chains {
     for {set position 0} {$position < [llength $members] - 1} {incr position} {
         lassign [lindex $members $position] name clock
         if {$clock ne "clk"} continue
         set member [$block findInst $name]
         set gap [distance $member $equal_x $equal_y]
+        if {$nearest_any eq "" || $gap < [lindex $nearest_any 0]} { set nearest_any [list $gap $chain] }
+        if {[llength $members] > $shortest} continue
         if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $chain $position] }
     }
 }
+puts [format "eco: nearest clk chain %d passes %.1f um away" [lindex $nearest_any 1] [ord::dbu_to_microns [lindex $nearest_any 0]]]
 lassign $best gap chain position
 set member [$block findInst [lindex [dict get $chains $chain] $position 0]]
 set next [$block findInst [lindex [dict get $chains $chain] [expr {$position + 1}] 0]]
