@@ -198,11 +198,14 @@ port-skew:
 	    $(LAYOUT) $(FLOW_DIR)/port_skew.tcl > $(PORT_SKEW_LOG) 2>&1
 	grep -E '^(clock|path|  )' $(PORT_SKEW_LOG)
 
-# Whole sign-off run, then the checks that it does not make
-# Both always run, and the target fails if either does.
-signoff: final views check
+# Whole sign-off runs of release 1.1 and of the ECO on its database (release 1.2), each followed by
+# the checks that it does not make
+# All four always run, one sign-off at a time, and the target fails if any does.
+signoff: final views check eco
 	@status=0; signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory checks || status=1; \
+	    signoff run signoff/cde_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 
 # Checks of the targets that sign-off does not measure, on the latest outputs of the flow
 CHECKS := scan_shift x_after_reset slvt_ratio slice_sites
