@@ -441,3 +441,12 @@ $(ECO)/picture/eco1_region.png: $(ECO_FLOW)/final/$(DESIGN).def flow/eco1_image.
 	    openroad -gui -exit -no_init flow/eco1_image.tcl
 doc/eco1_region.png: $(ECO)/picture/eco1_region.png
 	cp $< $@
+
+# Setup and hold from res_ready on release 1.1's layout and on the ECO's, at SS and FF
+.PHONY: eco-port-budget
+eco-port-budget: | $(FINAL_FILES) $(ECO_FINAL_FILES)
+	for release in 1.1 1.2; do for corner in slow fast; do \
+	    layout=$$([ $$release = 1.1 ] && echo $(FLOW_BUILD) || echo $(ECO_FLOW)); \
+	    PORT_CORNER=$$corner PORT_DB=$$layout/final/$(DESIGN).odb PORT_SPEF=$$layout/final/$(DESIGN)_$$corner.spef \
+	    $(LAYOUT) $(FLOW_DIR)/port_budget.tcl > $(ECO)/port_budget_$${release}_$$corner.log 2>&1 || exit 1; \
+	    echo "release $$release: $$(grep '^res_ready' $(ECO)/port_budget_$${release}_$$corner.log | tr '\n' ' ')"; done; done

@@ -27,7 +27,7 @@ while {[gets $touched name] >= 0} {
 }
 close $touched
 puts "eco: [llength $nets] nets to route"
-global_route -end_incremental -congestion_report_file $build/logic/congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $build/logic/congestion.rpt
 
 # Route in detail
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
