@@ -450,3 +450,12 @@ eco-port-budget: | $(FINAL_FILES) $(ECO_FINAL_FILES)
 	    PORT_CORNER=$$corner PORT_DB=$$layout/final/$(DESIGN).odb PORT_SPEF=$$layout/final/$(DESIGN)_$$corner.spef \
 	    $(LAYOUT) $(FLOW_DIR)/port_budget.tcl > $(ECO)/port_budget_$${release}_$$corner.log 2>&1 || exit 1; \
 	    echo "release $$release: $$(grep '^res_ready' $(ECO)/port_budget_$${release}_$$corner.log | tr '\n' ' ')"; done; done
+
+# Port timing of release 1.2's models beside its layout's own, at each corner, as make view-timing
+.PHONY: eco-view-timing
+eco-view-timing: | $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_MODELS) $(ECO_FINAL_FILES)
+	mkdir -p $(ECO_FLOW)/view_timing
+	for corner in slow fast; do for side in layout model; do \
+	    $(call view_write,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$$corner VIEW_SIDE=$$side,view_timing.tcl,$(ECO_FLOW)/view_timing/$${side}_$$corner.log) || exit 1; \
+	done; done
+	cat $(addprefix $(ECO_FLOW)/view_timing/,insertion_slow.rst insertion_fast.rst ports_slow.rst ports_fast.rst)

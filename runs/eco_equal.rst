@@ -1,0 +1,130 @@
+ECO of release 1.2: equal-peak flag and REVISION register
+==========================================================
+
+The ECO adds EQUAL (best record bit 28) and the read-only ring register REVISION (0x14, reads 1)
+to release 1.1's routed database before fill (``build/flow/eco/cde.odb``, the database that the
+release's fill stage starts from). ``make eco-final eco-views`` runs the four stages of
+``flow/eco1_*.tcl``, each saving its database under ``build/eco/flow``: ``logic`` (the new
+cells, their places, the clock and the scan splice), ``route`` (the touched nets), ``repair``
+(hold padding) and ``final`` (fill, netlist, parasitics). The patched RTL comes from
+``eco/rtl.patch`` (``make eco-src``), and its synthesis with the release's settings
+(``make eco-synth``) is the reference of the equivalence checks only.
+
+Plan
+----
+
+The plan was drawn from release 1.1's final netlist before any layout work. Synthesis of
+release 1.1 had kept the flops of bit 28 in the run records, the held records and the ring's
+record copy, whose next state loads 0 but which have no reset, so the held records and the ring
+copy pass bit 28 on already, and the ring's read multiplexer already returns ``records[0][28]``
+and ``records[2][28]`` at RECORD 0x21 and 0x29 bit 12. The ECO therefore needs one new flop and
+changes five kinds of next state:
+
+===================================== ======================================================= =====
+Where                                 Logic                                                   Cells
+===================================== ======================================================= =====
+``u_peak.equal`` (new flop)           28 XOR, OR tree, in-range and right-pending terms,      46
+                                      cleared by ``take`` (found as the select of every
+                                      ``best_*`` load), on the peak search's gated clock
+``u_result.entry_data`` bit 28, x4    old next state OR (``peak_done`` and write pointer = k  10
+                                      and EQUAL), since the best record loaded 0 there
+``u_result.run_records`` bit 28, x2   old next state OR (load and EQUAL)                      5
+``u_result.head_data[28]``            old next state OR EQUAL when the best record loads:     4
+                                      head empty, or the last record leaves on ``res_ready``
+                                      (AO211, ``res_ready`` at its last input)
+``u_ring.ring_out_data[0]``           old next state OR the payload of a read of 0x14         6
+===================================== ======================================================= =====
+
+That is 71 cells (70 gates and the flop) and 169 nets whose pins change, the goals of
+``signoff/cde_eco1.toml`` being at most twice each (142 cells, 338 nets), with no cell moved or
+removed. Each OR into an old next state is exact because the old logic gives 0 in exactly the
+cases where the new term can be 1, which ``equiv`` and the equivalence tool's own proof confirm.
+
+Layout
+------
+
+``flow/eco1_logic.tcl`` finds every register by its RTL name and ``take`` by structure (the AO32
+that feeds each ``best_*`` register has ``take`` on B2 behind buffers; the script stops if
+``best_slope``, ``best_index`` and ``best_magnitude`` do not share it). Each new cell starts at the
+mean place of its drivers and loads and the legalizer, with every start cell locked, moves only
+the new cells (14 of them more than one row, the farthest, ``eco1_result_entry_0``, by 10.6 um,
+since the entries' column is full). ``equal`` takes the leaf clock net of the nearest peak-search
+register (``clknet_leaf_14__013630_``) and the scan enable of its chain neighbour. The stage log::
+
+    eco: take is _051486_
+    eco: equal clocked by clknet_leaf_14__013630_, beside u_peak.best_slope\[6\]$_DFFE_PP_
+    eco: nearest clk chain 4 passes 1.7 um away
+    eco: equal spliced into chain 5 after u_result.held_records\[182\]$_DFFE_PP_ (2.5 um away)
+    eco: 71 cells added, 0 start cells moved or removed, 169 nets touched
+
+The route stage takes the wires off the 169 nets and routes them incrementally. Detailed routing
+ended with 0 violations. Before hold repair, timing was +31.1 ps setup at SS and +2.4 ps hold at
+FF, at ``head_data[28]`` from ``res_ready``. The repair stage pads each endpoint below the flow's
+10 ps hold margin at FF with a BUFx2 ahead of its pin, without resizing or moving a start cell::
+
+    eco: u_result.head_data[28]$_DFFE_PP_/D padded with 1 buffers, hold slack 12.2 ps
+    eco: u_peak.equal$_DFFE_PP_/SI padded with 1 buffers, hold slack 16.7 ps
+    eco: u_peak.slope[16]$_DFFE_PP_/SI padded with 1 buffers, hold slack 21.4 ps
+    eco: u_result.run_records[35]$_DFFE_PP_/SI padded with 1 buffers, hold slack 23.4 ps
+
+``slope[16]`` and ``run_records[35]`` are not in a changed cone. Their scan paths lost hold margin
+because their capture leaves gained the new sink or their launch nets gained loads.
+
+Results
+-------
+
+Figures from ``signoff run signoff/cde_eco1.toml --only`` with every layout check (run
+``eco-layout`` at commit f06506f, whose layout the later commits rebuild unchanged), against
+release 1.1's whole run ``so_11c`` (``runs/signoff_03.rst``):
+
+================================== ======================== ========================
+Figure                             Release 1.1 (so_11c)     Release 1.2 (eco-layout)
+================================== ======================== ========================
+Cells added / removed / resized    \-                       75 / 0 / 0
+Cells moved                        \-                       0
+Nets rerouted                      \-                       177
+Setup slack, SS (ps)               +37.4                    +37.4
+Hold slack, FF, func and shift     +9.5                     +9.8
+``res_ready`` setup at SS (ps)     +81.7                    +43.7 (at ``head_data[28]``)
+``res_ready`` hold at FF (ps)      +22.4                    +12.5 (at ``head_data[28]``)
+Port-register skew, clk, SS (ps)   17.6                     17.5
+Clock slew, TT (ps)                39.0                     39.0
+Global route overflow              1 (release route)        0 (incremental, 169 nets)
+DRC violations                     0                        0
+Power, TT, workload (mW)           59.28                    59.28
+Static drop VDD / VSS (%)          1.51 / 1.75              1.51 / 1.75
+Cell area (um2)                    9,745.2                  9,755.1
+Wire length (um)                   527,082                  528,674
+================================== ======================== ========================
+
+The ``res_ready`` rows come from ``make eco-port-budget`` (the layout tool on each release's final
+database and SPEF, one corner a session). The frozen check passed its 7 items: ports, pins, pin
+order, outline, placement and clock tree unchanged, with ``u_peak.equal`` the one excepted clock
+sink. Nets rerouted (177) are the plan's 169, the four hold buffers' new nets, the scan net of
+``slope[16]`` that its buffer split, and three nets beside the new wires that detailed routing
+moved (``_021793_``, ``net2144``, ``net4051``), as a comparison of the two DEFs' wiring shows. Power did not move to the second decimal, since the workload
+never sets EQUAL and the new logic toggles with the magnitudes only.
+
+The incremental global route reports no overflow, but it loaded only the 169 nets into an empty
+grid (0.18% of the tracks in use), so it says nothing of congestion. Detailed routing, which sees
+every wire, is the judge here.
+
+Attempts that failed
+--------------------
+
+- Hold repair by the router's own ``repair_timing -hold`` with every start cell marked
+  ``dont_touch`` found 2 endpoints, inserted 89 buffers, and stopped with ODB-0370 on a pin of a
+  start cell. The targeted padding above replaced it.
+- The frozen table's start as the router's ``.odb``: sign-off's reader is older (schema 0.139 >
+  0.129). The start is the DEF that the release's ECO stage writes beside it.
+- New nets named like their cells: sign-off's netlist reader refused a cell and a net of one
+  name. Nets are now named ``<cell>_out``.
+- Splicing into the nearest chain (4, 1.7 um) made the eight ``clk`` chains 1,570 to 1,572 long.
+  ``equal`` now joins the nearest of the shortest chains (5, 2.5 um), and they stay within one.
+- The floorplan check stopped its chain trace at the first buffer or inverter that repair had
+  placed on a chain, so it could read only the stitched placement. It now follows buffers and
+  inverters. On release 1.1's stitched and final DEFs it finds the same nine complete chains, and
+  on the ECO's final DEF with ``equal``'s SI cut it fails (chain 5 stops after 724 flops).
+
+Not checked here: the ECO's cases, mutants and coverage, which the whole run and the test notes
+cover, and a second seed of the DRC deck's windows (63 of 312 windows ran).
