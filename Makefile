@@ -315,3 +315,13 @@ $(ECO)/synth/inputs.sha: FORCE | $(ECO)/src/applied
 
 $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
 	time $(SYNTHESIS) $(@D) $(SDC_FILE) $(ECO_RTL) 2>&1 | tee $(@D)/synth.log
+
+# ECO cases and the REVISION bench
+# The patched generator runs from the repository root and writes the ECO's cases beside release
+# 1.1's, which it compares with the patched model but never rewrites.
+.PHONY: eco-model eco-cases
+eco-model: $(ECO)/src/applied
+	python3 -m pytest -q $(ECO)/src/model
+
+eco-cases: eco-model
+	python3 $(ECO)/src/tests/gen_cases.py

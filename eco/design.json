@@ -56,10 +56,10 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=cases +case=lag2 +case2=lag16",
-      "+test=cases +case=saturate +case2=ties",
-      "+test=cases +case=lastbins +case2=cddgd",
-      "+test=cases +case=bounds +gaps=30 +ready=random",
-      "+test=cases +case=lanes",
+      "+test=cases +case=saturate +case2=ties_eq",
+      "+test=cases +case=lastbins_eq +case2=cddgd",
+      "+test=cases +case=bounds +gaps=30 +ready=random +case2=peaks_eq",
+      "+test=cases +case=lanes +case2=alias_eq",
       "+test=stall +case=bounds",
       "+test=busy +case=workload",
       "+test=core_reset +case=bounds",
