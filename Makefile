@@ -319,9 +319,28 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
 # ECO cases and the REVISION bench
 # The patched generator runs from the repository root and writes the ECO's cases beside release
 # 1.1's, which it compares with the patched model but never rewrites.
-.PHONY: eco-model eco-cases
+.PHONY: eco-model eco-cases revision
 eco-model: $(ECO)/src/applied
 	python3 -m pytest -q $(ECO)/src/model
 
 eco-cases: eco-model
 	python3 $(ECO)/src/tests/gen_cases.py
+
+# REVISION read on the patched RTL, or on the gate netlist that REVISION_NETLIST names
+# REVISION_RTL='$(RTL)' reads release 1.1's RTL instead, which must fail. The netlist's LVT and SLVT
+# cells are mapped onto the kit's RVT models, which have the same functions.
+REVISION := $(CURDIR)/build/revision
+REVISION_RTL ?= $(ECO_RTL)
+REVISION_BENCH := $(wildcard tb/macros/*.sv) tb/cde_revision_tb.sv
+REVISION_MODELS = $(sort $(wildcard $(dir $(SIM_CELLS))asap7sc7p5t_*_RVT_TT_*.v))
+
+revision: $(if $(REVISION_NETLIST),,$(ECO)/src/applied)
+	mkdir -p $(REVISION) && rm -f $(REVISION)/revision.log
+ifeq ($(REVISION_NETLIST),)
+	$(CHECK_SIMULATION) cde_revision_tb $(SIM_CELLS) $(REVISION_RTL) $(REVISION_BENCH) 2>&1 | tee $(REVISION)/revision.log
+else
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(REVISION_NETLIST) > $(REVISION)/netlist.v
+	$(CHECK_SIMULATION) cde_revision_tb $(REVISION_MODELS) $(REVISION)/netlist.v $(REVISION_BENCH) 2>&1 \
+	    | tee $(REVISION)/revision.log
+endif
+	@tail -n 1 $(REVISION)/revision.log | grep -qx 'BENCH PASS'

@@ -38,6 +38,13 @@ plusargs = [
     "+test=core_reset +case=bounds"
 ]
 
+# REVISION read
+# The locked bench never reads 0x14, so this bench reads ID, PARAM and REVISION. An extra bench counts
+# for coverage and mutants but not at a release, so the read stands outside the release count.
+[[extra_bench]]
+top = "cde_revision_tb"
+files = ["tb/cde_revision_tb.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cde_func.sdc"]
