@@ -60,7 +60,7 @@
       "+test=cases +case=lastbins_eq +case2=cddgd",
       "+test=cases +case=bounds +gaps=30 +ready=random +case2=peaks_eq",
       "+test=cases +case=lanes +case2=alias_eq",
-      "+test=stall +case=bounds",
+      "+test=stall +case=peaks_eq",
       "+test=busy +case=workload",
       "+test=core_reset +case=bounds",
       "+test=ring_reset +case=workload",
