@@ -487,3 +487,8 @@ eco-view-timing: | $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_MODELS) $(ECO_FINAL_FIL
 	    $(call view_write,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$$corner VIEW_SIDE=$$side,view_timing.tcl,$(ECO_FLOW)/view_timing/$${side}_$$corner.log) || exit 1; \
 	done; done
 	cat $(addprefix $(ECO_FLOW)/view_timing/,insertion_slow.rst insertion_fast.rst ports_slow.rst ports_fast.rst)
+
+# Clock check on the patched RTL, whose gate pulse counts must equal release 1.1's
+.PHONY: eco-clocks
+eco-clocks:
+	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work $(ECO)/clocks --patch eco/rtl.patch
