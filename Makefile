@@ -73,7 +73,7 @@ $(eval $(call stage,final,$(call odb,eco)))
 
 # A stage writes these beside its database. Each rule has a recipe, so that make reads the file's
 # time again after the stage has run and remakes what depends on it.
-$(FLOW_BUILD)/scan_stitch/$(DESIGN).def $(FLOW_BUILD)/scan_stitch/$(DESIGN).v: $(call odb,scan_stitch)
+$(FLOW_BUILD)/scan_stitch/$(DESIGN).def $(FLOW_BUILD)/scan_stitch/$(DESIGN).v $(FLOW_BUILD)/scan_stitch/chains.tsv: $(call odb,scan_stitch)
 	@test -f $@
 FINAL_FILES := $(addprefix $(FLOW_BUILD)/final/$(DESIGN),.def .v _slow.spef _fast.spef)
 $(FINAL_FILES): $(call odb,final)
