@@ -31,6 +31,45 @@ proc register {name} {
 proc qn {name} { [[register $name] findITerm QN] getNet }
 proc d_net {name} { [[register $name] findITerm D] getNet }
 
+# Find a copy of a net, behind buffers or pairs of inverters, to take an ECO gate's input from
+# A reset or done flop drives only its first, small buffers, which carry it to every unit. One more
+# load there slows every path through them, so a new gate takes the copy with the most loads (the
+# strongest driver) among those driven within 20 um of a register beside it, else the nearest.
+proc distance {inst x y} {
+    lassign [$inst getLocation] other_x other_y
+    expr {abs($other_x - $x) + abs($other_y - $y)}
+}
+proc tap {net near} {
+    lassign [[register $near] getLocation] x y
+    set reach [expr {round(20 / [ord::dbu_to_microns 1])}]
+    set copies {}
+    set front [list $net 0]
+    while {[llength $front]} {
+        set next {}
+        foreach {copy inverted} $front {
+            if {!$inverted} {
+                lappend copies [list $copy [llength [$copy getITerms]] [distance [[$copy getFirstOutput] getInst] $x $y]]
+            }
+            foreach iterm [$copy getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} { lappend next [[$inst findITerm Y] getNet] $inverted }
+                if {[string match INV* $master]} { lappend next [[$inst findITerm Y] getNet] [expr {!$inverted}] }
+            }
+        }
+        set front $next
+    }
+    set best [lindex [lsort -integer -index 2 $copies] 0]
+    foreach copy $copies {
+        if {[lindex $copy 2] > $reach} continue
+        if {[lindex $copy 1] > [lindex $best 1] || [lindex $best 2] > $reach} { set best $copy }
+    }
+    lassign $best copy loads gap
+    puts "eco: [$net getName] taken from [$copy getName] ([expr {$loads - 1}] loads, [format %.1f [ord::dbu_to_microns $gap]] um from $near)"
+    return $copy
+}
+
 # Add a cell, its inputs on the given nets and its output on a new net named after it
 set added {}
 proc cell {master name inputs {output Y}} {
@@ -112,7 +151,7 @@ set keep_or_set [cell NOR2x1 eco1_peak_keep_or_set [list A $equal_q B $equal_set
 # The entry loaded 0 there in release 1.1, so EQUAL is ORed into its old next state.
 set pointer1 [cell INVx1 eco1_result_pointer1 [list A [qn u_result.write_pointer\[1\]]]]
 set pointer0 [cell INVx1 eco1_result_pointer0 [list A [qn u_result.write_pointer\[0\]]]]
-set done_n [qn u_peak.done]
+set done_n [tap [qn u_peak.done] u_result.write_pointer\[0\]]
 foreach entry {0 1 2 3} {
     set bit [expr {64 * $entry + 28}]
     set high [expr {$entry & 2 ? [qn u_result.write_pointer\[1\]] : $pointer1}]
@@ -138,7 +177,7 @@ set ready_buffer [[lindex [[[$block findBTerm res_ready] getNet] getITerms] 0] g
 if {![string match BUF* [[$ready_buffer getMaster] getName]]} { error "res_ready has no input buffer" }
 set ready [[$ready_buffer findITerm Y] getNet]
 set last_equal [cell NOR3x1 eco1_result_last_equal \
-    [list A $equal_n B [qn u_rst_sync.stage\[2\]] C [qn u_result.filled\[0\]]]]
+    [list A $equal_n B [tap [qn u_rst_sync.stage\[2\]] u_result.filled\[0\]] C [qn u_result.filled\[0\]]]]
 set last [cell AND3x1 eco1_result_last \
     [list A $last_equal B [qn u_result.filled\[2\]] C [qn u_result.filled\[1\]]]]
 set empty [cell AND2x2 eco1_result_empty [list A $equal_q B [qn u_result.head_valid]]]
@@ -155,7 +194,7 @@ set read_high [cell AND4x1 eco1_ring_read_high \
 set read_low [cell AND4x1 eco1_ring_read_low \
     [list A [qn u_ring.access_address\[5\]] B [qn u_ring.access_address\[3\]] C [qn u_ring.access_address\[1\]] D [qn u_ring.access_address\[0\]]]]
 set read_set [cell NOR3x1 eco1_ring_read_set \
-    [list A [qn u_ring.access_address\[4\]] B [qn u_ring.access_address\[2\]] C [qn u_ring.u_rst_sync.stage\[1\]]]]
+    [list A [qn u_ring.access_address\[4\]] B [qn u_ring.access_address\[2\]] C [tap [qn u_ring.u_rst_sync.stage\[1\]] u_ring.access_address\[4\]]]]
 set revision [cell AND4x1 eco1_ring_revision [list A $passing B $read_high C $read_low D $read_set]]
 redrive u_ring.ring_out_data\[0\] [cell OR2x2 eco1_ring_out0 [list A $revision B [d_net u_ring.ring_out_data\[0\]]]]
 
@@ -203,10 +242,6 @@ check_placement
 
 # Put the equal register on the peak search's clock, at the leaf of its nearest register
 lassign [$equal getLocation] equal_x equal_y
-proc distance {inst x y} {
-    lassign [$inst getLocation] other_x other_y
-    expr {abs($other_x - $x) + abs($other_y - $y)}
-}
 set nearest ""
 dict for {name inst} $registers {
     if {![string match u_peak.* $name] || $inst eq $equal} continue
