@@ -8,7 +8,8 @@ covers it. A run named here that has not been made yet is marked *planned*. Rows
 come from mutants that survived every bench run in sign-off's mutants check. Rows P1 to P7
 come from the review of the power recovery of release 1.1, made before its RTL was written.
 Rows E1 to E4 come from the review of the ECO of release 1.2, made before its patches were
-written, and row E5 from release 1.1's netlist, read before the ECO's layout.
+written, row E5 from release 1.1's netlist, read before the ECO's layout, and row E6 from
+changed copies of the patched RTL run through the ECO's bench.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +209,10 @@ written, and row E5 from release 1.1's netlist, read before the ECO's layout.
      - REVISION is a read-only register of its own at 0x14, which release 1.1 reads as 0. The
        locked bench runs unchanged on the ECO, with cases that the patched model writes under
        names of their own, since the records of ``ties`` and ``lastbins`` change.
-     - *planned*: the locked bench on the patched RTL and the ECO netlist with the ECO's cases,
-       and a bench of its own for the REVISION read, outside the release count (ECO run record)
+     - ECO sign-off ``bench`` and ``gatesim`` (run ``eco1_b``): the locked bench's 12 runs on the
+       patched RTL, the patched RTL's synthesis and the ECO's final netlist with the ECO's cases;
+       ``make revision`` on the patched RTL and the final netlist (REVISION 0001), an extra bench
+       outside the release count (``runs/eco_cases.rst``)
    * - E2
      - serious
      - The change list carried bit 28 to the ring alone, through the run and held records. The
@@ -220,8 +223,10 @@ written, and row E5 from release 1.1's netlist, read before the ECO's layout.
      - Bit 28 of the queue entries and the head register is on the change list, the head
        register on the free clock. Setup and hold are repaired on every endpoint whose logic
        cone changed, and the ``res_ready`` budget is checked at SS and FF after the ECO.
-     - *planned*: ECO sign-off ``equiv``, setup and hold slack and port budgets, and the bench's
-       flat-frame case on the ECO netlist (ECO sign-off)
+     - ECO sign-off ``equiv``, ``rtl``, ``slack`` and ``constrained`` (run ``eco1_b``);
+       ``make eco-port-budget``: ``res_ready`` setup +43.7 ps at SS, hold +12.1 ps at FF; the
+       flat frame of ``peaks_eq`` in the ``stall`` run, which leaves an EQUAL 1 record in a queue
+       entry, on the RTL and the netlists (``runs/eco_equal.rst``, ``runs/eco_cases.rst``)
    * - E3
      - serious
      - Both ends of every ``clk`` chain lie at the west edge beside the scan pins, so a new flop
@@ -232,8 +237,9 @@ written, and row E5 from release 1.1's netlist, read before the ECO's layout.
        nearest member and the next, and a ring flop into chain 8. The ECO writes its own chain
        record, and ``make signoff`` runs the project's own checks on the ECO's netlist, RTL and
        layout as well. After E5 no ring flop is added.
-     - *planned*: scan shift through all nine chains of the ECO netlist with its chain record,
-       and ECO sign-off slack in shift mode (ECO run record)
+     - ``make eco-checks``: scan shift through all nine chains of the ECO netlist with its chain
+       record (``equal`` in chain 5, 4.1 um from its neighbour, chains 1,570 to 1,571 flops);
+       ECO sign-off slack in shift mode (run ``eco1_b``, ``runs/eco_equal.rst``)
    * - E4
      - serious
      - In ``ties`` the CD best (hypothesis 7) equals its right neighbour (8), a single peak
@@ -241,8 +247,9 @@ written, and row E5 from release 1.1's netlist, read before the ECO's layout.
        discard a good estimate. The CD best of ``lastbins`` has the same pair.
      - EQUAL ignores the hypothesis just after a taken one (``right_pending`` high). RIGHT = MAG
        in the neighbours record already shows that tie.
-     - *planned*: the bench on the ECO's copy of the CD half of ``ties`` (EQUAL 0) and a flat
-       frame (EQUAL 1, set from hypothesis 2 on) (ECO run record)
+     - the ECO bench on ``ties_eq`` (CD EQUAL 0, DGD EQUAL 1), ``peaks_eq`` run 1 (a best equal
+       only to its right neighbour, EQUAL 0) and run 0 (flat frame, EQUAL 1), on the RTL and the
+       netlists (``runs/eco_cases.rst``)
    * - E5
      - minor
      - The plan took bit 28 of the run and held records as constant 0, removed by synthesis, so
@@ -255,4 +262,13 @@ written, and row E5 from release 1.1's netlist, read before the ECO's layout.
        entries, the head register and run records 0 and 2, and of bit 0 of the ring's output
        register. The frozen check's clock-tree exception names ``u_peak.equal`` only.
      - ``make synth`` and ``make eco-synth`` at commit ed270d5: 13,052 and 13,053 registers,
-       ``u_peak.equal`` the only new name. *planned*: the frozen check (ECO sign-off)
+       ``u_peak.equal`` the only new name. ECO sign-off ``frozen`` (run ``eco1_b``): clock tree
+       unchanged but for the one excepted sink, 74 cells added, none moved or removed
+   * - E6
+     - serious
+     - A copy of the patched RTL that drops EQUAL from the queue entries alone passed all 12 runs.
+       A best record waits in an entry only when ``res_ready`` is held low over a sweep's end,
+       which only ``stall`` does, and on ``bounds`` every record has EQUAL 0.
+     - The ECO's ``stall`` run uses ``peaks_eq``, whose flat frame leaves a DGD best record with
+       EQUAL 1 in an entry.
+     - the changed copies of ``runs/eco_cases.rst``: that copy now fails ``stall``

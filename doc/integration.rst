@@ -12,7 +12,8 @@ cc5734b, with the SRAM and unit clock gates), and are renewed for each layout th
 Release 1.2 is an ECO on that layout. It adds the equal-peak flag and the REVISION register (see
 `Equal peaks and the revision`_) with one new flop, and its sign-off holds the outline, pins, pin
 order, placement and clock tree to those of release 1.1. Its own figures will replace the ones
-on this page (figures: see the ECO run record).
+on this page where they differ, from its whole sign-off run ``eco1_b`` (recorded in
+``runs/eco_equal.rst``).
 
 Abstract
 --------
@@ -100,7 +101,8 @@ VSS   1.75%          1.25% (8.8 mV at 0.7 V)
 
 The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too.
 
-Power and drop of release 1.2 on the same workload: (figures: see the ECO sign-off)
+Release 1.2 draws the same 59.3 mW on the same workload, with the same drop (VDD 1.51%, VSS
+1.75%, run ``eco1_b``), since the workload never sets EQUAL.
 
 Clocks
 ------
@@ -138,7 +140,8 @@ SS and 175 to 185 ps at FF (``make clock-report``), about 15 ps and 8 ps after t
 mean.
 
 Release 1.2 keeps this tree and adds ``equal`` as one sink of the peak search's gated branch.
-Its insertion delays and port skew: (figures: see the ECO run record)
+Its insertion delays equal release 1.1's within 0.1 ps (``make eco-view-timing``), and its
+port registers lie within 17.6 ps of the mean at SS (run ``eco1_b``).
 
 The budgets assume no skew between your registers and the block's mean. The block's own port
 registers lie within 17.6 ps of that mean at SS on ``clk`` (sign-off's port skew in the whole
@@ -195,7 +198,20 @@ Ports           SS latest   SS earliest  FF latest   FF earliest
 =============== =========== ============ =========== ============
 
 Release 1.2 changes the logic from ``res_ready`` into bit 28 of the head register, and its
-repair may move the figures of every port. Its models' figures: (figures: see the ECO run record)
+hold padding sits in front of that bit. Its models (``make eco-view-timing``) give these
+figures where they differ from release 1.1's by more than 1 ps:
+
+=============== ================ ================ ================ ================
+Ports           SS               SS               FF               FF
+=============== ================ ================ ================ ================
+``res_ready``   setup 103.7      hold 230.8       setup 56.4       hold 138.2
+``ring_out_*``  latest 356.8     earliest 198.5   latest 196.0     earliest 109.2
+=============== ================ ================ ================ ================
+
+The ``res_ready`` setup figure grows by 36.0 ps at SS, so your side must deliver ``res_ready``
+that much earlier. The block keeps 43.7 ps of setup slack from the pin at SS within the 500 ps
+budget (``make eco-port-budget``). The ``spec_*``, ``ring_in_*`` and ``res_*`` figures move by
+less than 1 ps.
 
 The hold figures are large because the block's registers are clocked some 280 ps after its
 pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
@@ -262,9 +278,9 @@ Chain   Clock    Flops        Output against input
 8       ring_clk 487          inverted
 ======= ======== ============ ===========================
 
-Release 1.2 splices ``equal`` into the ``clk`` chain that passes nearest it, so that chain has
-one flop more and its output against input turns the other way. The ECO's chain record names
-the chain (figures: see the ECO run record).
+Release 1.2 splices ``equal`` into chain 5, the nearest of the shortest chains, which then has
+1,571 flops and inverts. The ECO's chain record (``build/eco/flow/logic/chains.tsv``) gives
+every chain's order.
 
 The scan flops have only a QN output, so a chain of an odd number of flops inverts. To shift, hold
 ``scan_en`` at 1 and run both clocks at 100 MHz. Present each ``scan_in`` bit before the
@@ -299,7 +315,7 @@ Views
 handoff`` copies the abstract and the timing models into ``views/``, where sign-off checks that
 they equal the ones just built. The views of release 1.2 are built from the ECO's layout in
 ``build/eco/flow/views/``, and its abstract and timing models are kept in ``views/eco1/``, which
-the ECO's sign-off holds equal to them (views: see the ECO sign-off).
+the ECO's sign-off holds equal to them (run ``eco1_b``).
 
 ======================= ==================== ===================================================
 View                    File                 Contents

@@ -530,11 +530,14 @@ is the reference for equivalence only, and no layout is built from it.
 The ECO layout script starts from release 1.1's routed database before fill. It adds the new
 cells without moving an existing one, placing each in free sites beside its driver and loads,
 and connects ``equal`` to the peak search's leaf clock net. It splices ``equal`` into the
-``clk`` chain that passes nearest it, between that chain's nearest member and the next, and
-writes its own record of the chains. It routes only the touched nets, repairs setup and hold
+nearest of the shortest ``clk`` chains, between that chain's nearest member and the next, so
+that the eight chains stay within one flop of each other, and writes its own record of the
+chains. It routes only the touched nets, repairs setup and hold
 on every endpoint whose logic cone changed, fills, and writes the GDS and the views. The
 ``res_ready`` paths into the head register are among those endpoints, so the ``res_ready``
-budget is checked at SS and FF after the ECO. (figures: see the ECO run record)
+budget is checked at SS and FF after the ECO: 43.7 ps of setup at SS and 12.5 ps of hold at
+FF, both at ``head_data[28]``, against 81.7 and 22.4 ps in release 1.1 (``make
+eco-port-budget``, recorded in ``runs/eco_equal.rst``).
 
 Synthesis of release 1.1 kept the flops of bit 28 in the run records, the held records and
 the ring's copy of the records, although the best records load 0 there. The run records have
@@ -556,7 +559,8 @@ The held records and the ring's copy already pass bit 28 on unchanged, under the
 existing crossing. No port, pin, macro, clock gate or lane changes. Synthesis counted 13,052
 registers for release 1.1 and 13,053 for the patched RTL, and ``u_peak.equal`` is the only new
 register name (``make synth`` and ``make eco-synth`` at commit ed270d5). Cells added and nets
-touched in the layout: (figures: see the ECO run record)
+touched in the layout: 71 cells planned and added by the logic stage, and 4 hold buffers
+after it, with 169 nets whose pins change (``runs/eco_equal.rst``).
 
 The ECO is signed off with ``signoff/cde_eco1.toml``. It includes the same locked limits and
 points at the patched RTL, the ECO's netlist and the ECO's layout. Its frozen table compares
@@ -567,4 +571,6 @@ own, since the records of release 1.1's ``ties`` and ``lastbins`` change. The lo
 does not read 0x14, so the REVISION read has a bench of its own, outside the release count.
 ``make signoff`` rebuilds release 1.1, applies the ECO, and runs sign-off and the project's own
 checks (scan shift with each release's chain record, four-state reset, SLVT share, slice sites,
-floorplan) on both. (figures: see the ECO sign-off)
+floorplan) on both. The ECO's whole sign-off run ``eco1_b`` ended SIGNOFF PASS, with the frozen
+check and the ECO's goals (``runs/eco_equal.rst``), and the release's clean build is recorded in
+``runs/release_1_2.rst``.

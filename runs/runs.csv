@@ -35,3 +35,9 @@ power_gates,cc5734b,final,31.0,0.0,10.1,,0,9745.2
 power_gates,cc5734b,signoff,37.4,0.0,9.5,1,0,9745.2
 signoff_03,34b3673,signoff,37.4,0.0,9.5,1,0,9745.2
 release_1_1,f09cbb3,signoff,37.4,0.0,9.5,1,0,9745.2
+eco1_first,f06506f,eco_route,31.1,0.0,2.4,0,0,9754.8
+eco1_first,f06506f,eco_final,31.1,0.0,10.2,,0,9755.1
+eco1_a,f06506f,signoff,37.4,0.0,9.8,0,0,9755.1
+eco1_tap,8b4496e,eco_route,31.0,0.0,2.4,0,0,9754.8
+eco1_tap,8b4496e,eco_final,31.0,0.0,10.2,,0,9755.0
+eco1_b,8b4496e,signoff,37.4,0.0,9.8,0,0,9755.0

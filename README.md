@@ -17,6 +17,76 @@ white diamonds and the wiring left out: capture memories and banks on the west h
 (red) and result queue (dark green) at the east edge under the result pins. The picture is made
 by `make final` and copied by `make picture`.
 
+## Release 1.2
+
+Release 1.2 adds the equal-peak flag and a revision register, so that the dispersion
+compensator's setup can tell a sweep without a single peak (a flat frame, or a CD step that
+aliases hypotheses) from a real estimate. Bit 28 of each best record is now EQUAL: 1 when another
+hypothesis of the sweep within its range (0 to 511 for CD, 0 to 63 for DGD), other than the best's
+right neighbour, has exactly the best's magnitude.
+The ring's copy carries it in bit 12 of RECORD 0x21 and 0x29. The read-only register REVISION at
+0x14 reads 1, where release 1.1 reads 0, so firmware knows whether EQUAL means anything. PARAM
+still reads the lane count alone. The interface and the specification describe release 1.2 and
+say what a release 1.1 block reads.
+
+The change is a functional ECO on release 1.1's routed database before fill, as the
+specification's "ECO of release 1.2" section describes. `rtl/`, the flow scripts and
+`signoff/cde.toml` are unchanged, so `make` still rebuilds release 1.1. `eco/` holds the change
+as patches to a copy of the RTL, the model and the case generator (`make eco-src`), the patched
+RTL is synthesized with the release's settings as the equivalence reference only, and
+`flow/eco1_*.tcl` adds 71 cells (one flip-flop, `u_peak.equal`) to the database by query, routes
+the touched nets, pads three endpoints for hold, fills and writes the views (`make eco-final
+eco-views`). `signoff/cde_eco1.toml` signs it off with the same locked limits, the patched RTL,
+the ECO's cases and a `[frozen]` table against the start database.
+
+![ECO region](doc/eco1_region.png)
+
+The east edge of the block with the ECO's cells ringed: the peak search's compare and `equal`
+(green, bottom right), the result queue's bit-28 logic (yellow), and the hold buffers (magenta).
+The six ring cells lie by the pilot memory, outside the picture (`make eco-picture`).
+
+The frozen check keeps ports, pins, pin order, outline, placement and clock tree, with
+`u_peak.equal` the one new clock sink:
+
+| Frozen figure | Plan | Goal | Measured |
+|---|---|---|---|
+| Cells added | 71 | at most 142 | 74 (71 and 3 hold buffers) |
+| Cells removed, resized, moved | 0 | 0 | 0, 0, 0 |
+| Nets rerouted | 169 | at most 338 | 175 (3 hold-buffer nets and 3 neighbours that detailed routing moved) |
+
+The whole run `signoff run signoff/cde_eco1.toml --record` on the ECO's layout (run `eco1_b`,
+layout built at commit 8b4496e) ended **SIGNOFF PASS** (30 checks passed; antenna, levels, faults
+and record not applicable), with these figures against every target:
+
+| Target (hand-off sheet) | Required | Release 1.1 (so_11c) | Release 1.2 (eco1_b) |
+|---|---|---|---|
+| Core clock at SS with OCV | 1.0 ns | setup +37.4 ps SS, hold +9.5 ps FF | setup +37.4 ps SS, hold +9.8 ps FF, both modes |
+| `res_ready` budget (0.5 ns) | met at SS and FF | setup +81.7 ps SS, hold +22.4 ps FF | setup +43.7 ps SS, hold +12.1 ps FF (`make eco-port-budget`) |
+| Cells | about 50,000 (ceiling 100,000) | 51,726 after synthesis | 51,801 in the patched RTL's synthesis, 74 added to the layout |
+| Outline | near 2:1, long edge north, 53% at start | 238.68 x 120.15 um, 1.99:1 | unchanged (frozen) |
+| Static IR drop per rail | at most 3% | VDD 1.51%, VSS 1.75% | VDD 1.51%, VSS 1.75% (estimate) |
+| SLVT share | at most 35% | 8.5% | 8.5% |
+| Slice registers | within 1 um of site | 7,622 of 7,622 | 7,622 of 7,622 |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
+| Global routing | no overflow | 1 track over (see weaknesses) | no overflow on the 169 rerouted nets; detailed routing clean |
+| CD / DGD sweep overhead | at most 116 cycles | 41 / 67 | 41 / 67 |
+| Bit-exact records | match the model | every run on RTL and netlists | every run on RTL and netlists, with the ECO's cases |
+| Power (TT, workload) | at most 65 mW | 59.3 mW | 59.3 mW (estimate) |
+
+Other figures of run `eco1_b`: port-register skew 17.6 ps on `clk` at SS, clock slew 39.0 ps at
+TT, DRC 0, wire length 528,654 um, coverage lines 99.7% and branches 98.8%, mutants 30 of 30 and
+19 of 20, by the main bench alone 29 of 30 and 19 of 20 (mutants 5 and 105, as in release 1.1).
+The project's own checks on the ECO (`make eco-checks`: scan shift through all nine chains with
+the ECO's chain record, four-state reset on the patched RTL, SLVT share, slice sites, floorplan)
+pass, the equivalence tool proves the ECO's netlist equal to the patched RTL (`make eco-equiv`),
+the REVISION bench reads 1 on the RTL and the final netlist and 0 on release 1.1 (`make
+revision`), and the clock check gives release 1.1's pulse counts (`make eco-clocks`). The
+REVISION bench is an extra bench, outside the release count. The workload's records do not
+change, so the locked power run passes on the ECO.
+
+`runs/eco_equal.rst` gives the plan, the layout, the figures before and after and the attempts
+that failed, and `runs/eco_cases.rst` the cases, the REVISION bench, mutants and coverage.
+
 ## Release 1.1
 
 Release 1.1 adds clock gates that bring the power on the sustained workload from 73.6 mW to
@@ -63,7 +133,8 @@ place, feed, clock and time the block, with each figure from the layout of relea
 
 ## Status
 
-The figures below come from the whole sign-off run `signoff run signoff/cde.toml --record` on the
+Release 1.2 is signed off with the figures of its section above. The figures below are those of
+release 1.1, on whose layout the ECO was made. They come from the whole sign-off run `signoff run signoff/cde.toml --record` on the
 layout that `make final views handoff` built at commit cc5734b (the layout of release 1.1),
 which ended **SIGNOFF PASS** (29 checks passed, 5 not applicable), with the outline and power
 goals of the limits in. The figures are in `runs/signoff.csv`, and the run in `runs/signoff_03.rst`.
@@ -111,8 +182,11 @@ changes no output. The bench's 12 runs pass on the RTL in the simulator from ran
   (`make gate-mutants`).
 - Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), clock trees, routing, fill and an
   ECO stage.
+- Release 1.2's ECO: EQUAL and REVISION added to release 1.1's routed database by a script, with
+  the frozen check, the ECO's own goals and every sign-off check passing (`runs/eco_equal.rst`),
+  cases from the patched model and a REVISION bench (`runs/eco_cases.rst`).
 - Hand-off views (`make views`): the abstract and the SS and FF timing models are committed in
-  `views/` and held equal to the build by sign-off. The integration notes give the integrator
+  `views/` and held equal to the build by sign-off. Release 1.2's are in `views/eco1/`. The integration notes give the integrator
   the abstract, power, clocks, port timing, resets, ring, scan and views.
 
 ### Open
@@ -144,12 +218,31 @@ No item is pending in `signoff/pending`.
   (20.5, 107.2) um on the ring node's logic beside the pilot memory. Detailed routing ends with no
   violation. In release 1.0 the repaired route had none.
 - Power and drop are estimates, since the SRAMs have typical-only Liberty and the hand-off sheet's
-  figures. The port-register skew rose from 10.1 to 17.6 ps with the gated tree, and the cause of
-  the wider spread was not looked into.
+  figures.
+- The port-register skew rose from 10.1 ps in release 1.0 to 17.6 ps with the gated tree. The
+  seven SRAM clock gates are hung on the tree's branch nets after the tree is built, which the
+  tree builder never sees, and two branches over the capture stage carry five of them, so its beat
+  registers arrive 15 to 18 ps late (`runs/port_skew.rst`, `make port-skew`). It is within the
+  50 ps limit and was left in the frozen layout.
 - The slow and fast SPEF come from one extraction, since the platform has one set of RC rules, so
   the fast corner is not timed with minimum wire RC.
 - The ring inputs keep 12.0 ps of hold at FF with the constraints' BUFx2 driver, and about 5 ps
   with an ideal one (*Clevedon-CDE integration notes*, Port timing).
+
+- Release 1.2's ECO logic is written for release 1.1's netlist. The script finds registers by
+  name and `take` by structure, and stops if that structure is not found, so another netlist
+  needs the script read again. It halves the `res_ready` setup slack at SS (81.7 to 43.7 ps),
+  now at `head_data[28]`.
+- The ECO's incremental global route loads only the rerouted nets, so its zero overflow says
+  nothing of congestion. Detailed routing, which sees every wire, ended with no violation. Two
+  runs of the ECO give the same placement and wiring, but the order of the fence groups' members
+  in the DEF differs.
+- `equal` joins chain 5, the nearest of the shortest chains (4.1 um), rather than chain 4 (1.7 um),
+  so that the clk chains stay within one flop of each other.
+- The ECO's bench runs `stall` on `peaks_eq` in place of `bounds`, so that a best record with
+  EQUAL 1 waits in a queue entry; release 1.1's stall run on `bounds` is not repeated on the ECO.
+  The REVISION read is in an extra bench, which counts for mutants and coverage but not at a
+  release.
 
 ## RTL freeze
 
@@ -174,7 +267,14 @@ their versions and which tool runs each step.
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes |
 | `make handoff` | Copies the LEF and the two Liberty models into `views/`, which sign-off compares with the built ones |
 | `make view-timing` | Times each Liberty model in a wrapper beside the layout's own port timing, outside CI |
-| `make signoff` | Everything above from a clean checkout, then the sign-off command and the project's checks |
+| `make signoff` | Everything above from a clean checkout, then the sign-off command and the project's checks, on release 1.1 and then on the ECO (release 1.2) |
+| `make eco-src`, `make eco-synth` | Applies `eco/*.patch` to a copy of the RTL, model and case generator in `build/eco/src`, and synthesizes the patched RTL as the equivalence reference |
+| `make eco-final`, `make eco-views` | The ECO's layout stages on release 1.1's database before fill (`flow/eco1_*.tcl`), and release 1.2's views |
+| `make eco-handoff` | Copies release 1.2's LEF and models into `views/eco1/`, which the ECO's sign-off compares with the built ones |
+| `make eco-checks` | The project's own checks on the ECO's netlist, chain record, patched RTL and layout |
+| `make eco-cases` | The patched model's tests and the ECO's cases in `tests/cases/*_eq` |
+| `make revision` | The REVISION bench on the patched RTL, or on `REVISION_NETLIST` |
+| `make eco-equiv`, `make eco-clocks`, `make eco-port-budget`, `make eco-view-timing`, `make eco-picture` | The equivalence tool's proof of the ECO netlist, the clock check on the patched RTL, `res_ready` timing of both releases, the ports of release 1.2's models, and the picture of the ECO's cells |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make equiv` | Equivalence of the stitched netlist with the RTL |
