@@ -41,3 +41,4 @@ eco1_a,f06506f,signoff,37.4,0.0,9.8,0,0,9755.1
 eco1_tap,8b4496e,eco_route,31.0,0.0,2.4,0,0,9754.8
 eco1_tap,8b4496e,eco_final,31.0,0.0,10.2,,0,9755.0
 eco1_b,8b4496e,signoff,37.4,0.0,9.8,0,0,9755.0
+release_1_2,1a9a9e4,signoff,37.4,0.0,9.8,0,0,9755.0

@@ -87,6 +87,14 @@ change, so the locked power run passes on the ECO.
 `runs/eco_equal.rst` gives the plan, the layout, the figures before and after and the attempts
 that failed, and `runs/eco_cases.rst` the cases, the REVISION bench, mutants and coverage.
 
+Release 1.2 is commit 1a9a9e4 (tag `v1.2`). A clean checkout of it ran `make signoff`, which
+rebuilt release 1.1, applied the ECO and ended **SIGNOFF PASS** on both configurations (30 and
+31 checks passed, both records equal to `runs/signoff.csv`) with every own check passing, and
+`signoff run signoff/cde_eco1.toml --release` passed on the same build (`runs/release_1_2.rst`).
+The figures above come from run `eco1_b`, which that run reproduced exactly. Commits after
+1a9a9e4 change records and documents only. No item is pending, and the weaknesses under Status
+stand. Releases 1.0 and 1.1 stay buildable from their commits.
+
 ## Release 1.1
 
 Release 1.1 adds clock gates that bring the power on the sustained workload from 73.6 mW to
@@ -261,7 +269,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the gate-open and mutant proofs, the clock check and its gate mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 7 minutes (429 s on commit cd38803) |
+| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the gate-open and mutant proofs, the clock check and its gate mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, the ECO's patches, cases, bench and REVISION read, in about 7 minutes (412 s on commit 1a9a9e4) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes |
