@@ -492,3 +492,11 @@ eco-view-timing: | $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_MODELS) $(ECO_FINAL_FIL
 .PHONY: eco-clocks
 eco-clocks:
 	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work $(ECO)/clocks --patch eco/rtl.patch
+
+# The gate-open proofs of the result queue and peak search, and the proof of result-queue mutant
+# 105, on the patched RTL, where the peak search's gate must also cover every edge of equal
+.PHONY: eco-proof
+eco-proof: $(ECO)/src/applied
+	RTL_DIR=$(ECO)/src/rtl PROOF_WORK=$(ECO)/proofs tests/mutants/prove_gate_open.sh result
+	RTL_DIR=$(ECO)/src/rtl PROOF_WORK=$(ECO)/proofs tests/mutants/prove_gate_open.sh peak
+	RTL_DIR=$(ECO)/src/rtl PROOF_WORK=$(ECO)/proofs tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch

@@ -145,6 +145,13 @@ job gives NOT-EQUIVALENT at ``ring_out_data[0]``. ``make revision`` on the final
 REVISION 0001. ``make eco-clocks`` gives each of the 14 gates release 1.1's pulse counts in all five
 runs.
 
+``make eco-proof`` runs the gate-open proofs and the result-queue proof of ``make proof`` on the
+patched RTL (the scripts take ``RTL_DIR``): the peak search's gate changes no output with
+``equal`` in it, so its enable covers every edge on which ``equal`` changes, the result queue's
+gate changes no output, and mutant 105 changes no output of the sequencer and result queue (2.5
+minutes). A copy of the patched peak search that sets ``equal`` without ``valid_stage[4]`` fails
+the gate-open proof at frame 1.
+
 Attempts that failed
 --------------------
 

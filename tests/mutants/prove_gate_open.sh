@@ -5,8 +5,9 @@ cd "$(dirname "$0")/../.."
 
 unit=${1:?name a unit, such as result}
 patch_file=${2:-}
-work=build/mutants/gate_open_$unit${patch_file:+_$(basename "$patch_file" .patch)}
-source_file=rtl/cde_$unit.sv
+rtl_dir=${RTL_DIR:-rtl}
+work=${PROOF_WORK:-build/mutants}/gate_open_$unit${patch_file:+_$(basename "$patch_file" .patch)}
+source_file=$rtl_dir/cde_$unit.sv
 export TMPDIR=/tmp
 
 # Take the unit's source, patched if asked
@@ -21,9 +22,9 @@ fi
 # Build the miter of the unit with its gate as a latch and an AND, against the unit with its gate
 # held open, with the clock turned into an input so that both phases are seen
 cat > "$work/prove.ys" <<YS
-read_slang rtl/cde_pkg.sv tests/mutants/cde_clock_gate_latch.sv $work/cde_$unit.sv --top cde_$unit
+read_slang $rtl_dir/cde_pkg.sv tests/mutants/cde_clock_gate_latch.sv $work/cde_$unit.sv --top cde_$unit
 hierarchy -top cde_$unit; proc; flatten; rename cde_$unit gated; design -stash gated
-read_slang rtl/cde_pkg.sv tests/mutants/cde_clock_gate_open.sv $work/cde_$unit.sv --top cde_$unit
+read_slang $rtl_dir/cde_pkg.sv tests/mutants/cde_clock_gate_open.sv $work/cde_$unit.sv --top cde_$unit
 hierarchy -top cde_$unit; proc; flatten; rename cde_$unit open; design -stash open
 design -copy-from gated -as gated gated
 design -copy-from open -as open open

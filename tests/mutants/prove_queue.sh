@@ -4,21 +4,22 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 patch_file=${1:-tests/mutants/cde_result_104.patch}
-work=build/mutants/$(basename "$patch_file" .patch)
-rtl="rtl/cde_pkg.sv rtl/cde_sync.sv rtl/cde_seq.sv tests/mutants/cde_clock_gate_open.sv"
+rtl_dir=${RTL_DIR:-rtl}
+work=${PROOF_WORK:-build/mutants}/$(basename "$patch_file" .patch)
+rtl="$rtl_dir/cde_pkg.sv $rtl_dir/cde_sync.sv $rtl_dir/cde_seq.sv tests/mutants/cde_clock_gate_open.sv"
 wrapper=tests/mutants/cde_queue_control.sv
 export TMPDIR=/tmp
 
 # Apply the patch to a copy of the result queue
 rm -rf "$work" && mkdir -p "$work"
-patch -s -o - rtl/cde_result.sv "$patch_file" > "$work/cde_result.sv"
+patch -s -o - "$rtl_dir/cde_result.sv" "$patch_file" > "$work/cde_result.sv"
 echo "== $patch_file applied to a copy in $work"
 
 # Write the rule on the original and the miter of both designs as AIGER, from a start of zeros
 lower="opt -fast -nosdff -nodffe; memory_map; opt -nosdff -nodffe; async2sync; dffunmap; techmap
 opt -fast -nosdff -nodffe; dffunmap; setundef -undriven -zero; setundef -init -zero; aigmap; opt_clean"
 cat > "$work/prove.ys" <<EOF
-read_slang $rtl rtl/cde_result.sv $wrapper --top cde_queue_control
+read_slang $rtl $rtl_dir/cde_result.sv $wrapper --top cde_queue_control
 hierarchy -top cde_queue_control; proc; flatten; chformal -lower
 rename cde_queue_control gold; design -stash gold
 read_slang $rtl $work/cde_result.sv $wrapper --top cde_queue_control

@@ -80,7 +80,9 @@ The project's own checks on the ECO (`make eco-checks`: scan shift through all n
 the ECO's chain record, four-state reset on the patched RTL, SLVT share, slice sites, floorplan)
 pass, the equivalence tool proves the ECO's netlist equal to the patched RTL (`make eco-equiv`),
 the REVISION bench reads 1 on the RTL and the final netlist and 0 on release 1.1 (`make
-revision`), and the clock check gives release 1.1's pulse counts (`make eco-clocks`). The
+revision`), the clock check gives release 1.1's pulse counts (`make eco-clocks`), and the
+gate-open proofs show that the peak search's gate covers every edge of `equal` (`make
+eco-proof`). The
 REVISION bench is an extra bench, outside the release count. The workload's records do not
 change, so the locked power run passes on the ECO.
 
@@ -282,6 +284,7 @@ their versions and which tool runs each step.
 | `make eco-checks` | The project's own checks on the ECO's netlist, chain record, patched RTL and layout |
 | `make eco-cases` | The patched model's tests and the ECO's cases in `tests/cases/*_eq` |
 | `make revision` | The REVISION bench on the patched RTL, or on `REVISION_NETLIST` |
+| `make eco-proof` | The gate-open proofs of the result queue and peak search and the proof of mutant 105, on the patched RTL |
 | `make eco-equiv`, `make eco-clocks`, `make eco-port-budget`, `make eco-view-timing`, `make eco-picture` | The equivalence tool's proof of the ECO netlist, the clock check on the patched RTL, `res_ready` timing of both releases, the ports of release 1.2's models, and the picture of the ECO's cells |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
