@@ -82,8 +82,7 @@ pass, the equivalence tool proves the ECO's netlist equal to the patched RTL (`m
 the REVISION bench reads 1 on the RTL and the final netlist and 0 on release 1.1 (`make
 revision`), the clock check gives release 1.1's pulse counts (`make eco-clocks`), and the
 gate-open proofs show that the peak search's gate covers every edge of `equal` (`make
-eco-proof`). The
-REVISION bench is an extra bench, outside the release count. The workload's records do not
+eco-proof`). The REVISION bench is an extra bench, outside the release count. The workload's records do not
 change, so the locked power run passes on the ECO.
 
 `runs/eco_equal.rst` gives the plan, the layout, the figures before and after and the attempts
@@ -94,7 +93,8 @@ rebuilt release 1.1, applied the ECO and ended **SIGNOFF PASS** on both configur
 31 checks passed, both records equal to `runs/signoff.csv`) with every own check passing, and
 `signoff run signoff/cde_eco1.toml --release` passed on the same build (`runs/release_1_2.rst`).
 The figures above come from run `eco1_b`, which that run reproduced exactly. Commits after
-1a9a9e4 change records and documents only. No item is pending, and the weaknesses under Status
+1a9a9e4 add the ECO's proofs to `make eco-proof` and CI and change records and documents, so the
+design, the layout and the sign-off's inputs are those of the release. No item is pending, and the weaknesses under Status
 stand. Releases 1.0 and 1.1 stay buildable from their commits.
 
 ## Release 1.1
