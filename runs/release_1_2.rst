@@ -61,6 +61,8 @@ folder, in 412 s (13 steps), the ECO's steps included::
     === done (412 s)
     13 passed, 0 failed
 
+On commit cd28bb4, which adds the ECO's proofs to CI, ``.ci/run`` passed in a third clean clone in
+543 s (14 steps).
 On the same build, ``make eco-equiv`` (the equivalence tool's own proof of the ECO's final
 netlist against the patched RTL) gave EQUIVALENT, ``make revision`` on the final netlist read
 REVISION 0001 and ended BENCH PASS, and ``make eco-clocks`` passed its five runs.

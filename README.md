@@ -271,7 +271,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the gate-open and mutant proofs, the clock check and its gate mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, the ECO's patches, cases, bench and REVISION read, in about 7 minutes (412 s on commit 1a9a9e4) |
+| `.ci/run` | The test command: model tests, generated cases, sign-off of design, bench, coverage and mutants, the gate-open and mutant proofs, the clock check and its gate mutants, the flow through placement, the floorplan check, equivalence and an early sign-off, the ECO's patches, cases, bench, REVISION read and proofs, in about 9 minutes (543 s on commit cd28bb4; 412 s on 1a9a9e4 without the ECO's proofs) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes |
