@@ -58,9 +58,9 @@
       "+test=cases +case=lag2 +case2=lag16",
       "+test=cases +case=saturate +case2=ties",
       "+test=cases +case=lastbins +case2=cddgd",
-      "+test=cases +case=bounds +gaps=30 +ready=random",
-      "+test=cases +case=lanes",
-      "+test=stall +case=bounds",
+      "+test=cases +case=bounds +gaps=30 +ready=random +case2=peaks",
+      "+test=cases +case=lanes +case2=alias",
+      "+test=stall +case=peaks",
       "+test=busy +case=workload",
       "+test=core_reset +case=bounds",
       "+test=ring_reset +case=workload",

@@ -272,13 +272,23 @@ def magnitude(acc_i, acc_q):
     return np.maximum(a, b) + rne(np.minimum(a, b), 1)
 
 
-def peak(mags):
-    """Index of the first strictly greatest magnitude and both neighbours."""
+def peak(mags, count=None):
+    """Index of the first strictly greatest magnitude, both neighbours and the EQUAL flag.
+
+    Only the first count magnitudes are in range. Any after them belong to discarded hypotheses
+    of the last pass, which take no part in the search.
+    """
     mags = np.asarray(mags, dtype=np.int64)
-    index = int(np.argmax(mags))
-    left = int(mags[index - 1]) if index > 0 else 0
-    right = int(mags[index + 1]) if index < len(mags) - 1 else 0
-    return index, left, right
+    count = len(mags) if count is None else count
+    in_range = mags[:count]
+    index = int(np.argmax(in_range))
+    left = int(in_range[index - 1]) if index > 0 else 0
+    right = int(in_range[index + 1]) if index < count - 1 else 0
+
+    # any hypothesis but the best and its right neighbour with exactly the best's magnitude
+    same = set(np.flatnonzero(in_range == in_range[index]).tolist())
+    equal = int(bool(same - {index, index + 1}))
+    return index, left, right, equal
 
 
 def cd_slopes(cfg):
@@ -301,6 +311,7 @@ class Sweep:
     index: int
     left: int
     right: int
+    equal: int
 
     @property
     def slope(self):
@@ -315,15 +326,15 @@ def sweep(kind, term, slopes):
     acc_i, acc_q = accumulate(term, slopes)
     mags = magnitude(acc_i, acc_q)
     assert int(mags.max()) < (1 << MAG_BITS)
-    index, left, right = peak(mags)
-    return Sweep(kind, np.asarray(slopes), acc_i, acc_q, mags, index, left, right)
+    index, left, right, equal = peak(mags)
+    return Sweep(kind, np.asarray(slopes), acc_i, acc_q, mags, index, left, right, equal)
 
 
 # Records
 
-def best_record(kind, run_number, index, slope, mag):
+def best_record(kind, run_number, index, slope, mag, equal=0):
     return ((kind & 1) << 63 | (run_number & 15) << 58 | (index & 0x1FF) << 49
-            | (slope & SLOPE_MASK) << 29 | (mag & ((1 << MAG_BITS) - 1)))
+            | (slope & SLOPE_MASK) << 29 | (equal & 1) << 28 | (mag & ((1 << MAG_BITS) - 1)))
 
 
 def neighbours_record(kind, run_number, left, right):
@@ -333,7 +344,8 @@ def neighbours_record(kind, run_number, left, right):
 
 
 def sweep_records(result, run_number):
-    return [best_record(result.kind, run_number, result.index, result.slope, result.mag),
+    return [best_record(result.kind, run_number, result.index, result.slope, result.mag,
+                        result.equal),
             neighbours_record(result.kind, run_number, result.left, result.right)]
 
 
@@ -341,7 +353,7 @@ def decode_record(word):
     fields = {"sweep": word >> 63 & 1, "part": word >> 62 & 1, "run": word >> 58 & 15}
     if fields["part"] == 0:
         fields.update(index=word >> 49 & 0x1FF, slope=word >> 29 & SLOPE_MASK,
-                      mag=word & ((1 << MAG_BITS) - 1))
+                      equal=word >> 28 & 1, mag=word & ((1 << MAG_BITS) - 1))
     else:
         fields.update(left=word >> 28 & ((1 << MAG_BITS) - 1), right=word & ((1 << MAG_BITS) - 1))
     return fields
@@ -352,7 +364,7 @@ def format_record(word):
     name = "DGD" if fields["sweep"] else "CD "
     if fields["part"] == 0:
         return (f"{word:016x}  {name} best  run {fields['run']:2d}  index {fields['index']:3d}"
-                f"  slope 0x{fields['slope']:05x}  mag {fields['mag']}")
+                f"  slope 0x{fields['slope']:05x}  mag {fields['mag']}  equal {fields['equal']}")
     return (f"{word:016x}  {name} neigh run {fields['run']:2d}  left {fields['left']}"
             f"  right {fields['right']}")
 

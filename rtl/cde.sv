@@ -80,6 +80,7 @@ module cde
   logic [27:0]                      best_magnitude;
   logic [27:0]                      left_magnitude;
   logic [27:0]                      right_magnitude;
+  logic                             best_equal;
 
   logic                             queue_room;
   logic [3:0][63:0]                 held_records;
@@ -272,7 +273,8 @@ module cde
     .best_slope      (best_slope),
     .best_magnitude  (best_magnitude),
     .left_magnitude  (left_magnitude),
-    .right_magnitude (right_magnitude)
+    .right_magnitude (right_magnitude),
+    .best_equal      (best_equal)
   );
 
   // Queue the records
@@ -290,6 +292,7 @@ module cde
     .best_magnitude  (best_magnitude),
     .left_magnitude  (left_magnitude),
     .right_magnitude (right_magnitude),
+    .best_equal      (best_equal),
     .records_hold    (records_hold),
     .res_valid       (res_valid),
     .res_data        (res_data),

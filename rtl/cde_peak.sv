@@ -18,7 +18,8 @@ module cde_peak
   output logic [SLOPE_W-1:0] best_slope,
   output logic [ACC_W-1:0] best_magnitude,
   output logic [ACC_W-1:0] left_magnitude,
-  output logic [ACC_W-1:0] right_magnitude
+  output logic [ACC_W-1:0] right_magnitude,
+  output logic best_equal
 );
 
   localparam int COUNT_W = $clog2(LANES + 1);
@@ -141,6 +142,20 @@ module cde_peak
       right_magnitude <= magnitude;
     end
   end
+
+  // Note a later hypothesis in range with exactly the best's magnitude
+  // The best is the first strictly greatest, so every such hypothesis comes after it. The one just
+  // after a taken hypothesis is its right neighbour, which RIGHT already shows, so it is skipped.
+  logic equal;
+
+  always_ff @(posedge peak_clk) begin
+    if (take)
+      equal <= 1'b0;
+    else if (valid_stage[4] && in_range && !right_pending && magnitude == best_magnitude)
+      equal <= 1'b1;
+  end
+
+  assign best_equal = equal;
 
   always_ff @(posedge peak_clk) begin
     if (rst || sweep_start)

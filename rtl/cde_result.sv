@@ -16,6 +16,7 @@ module cde_result
   input  logic [ACC_W-1:0]         best_magnitude,
   input  logic [ACC_W-1:0]         left_magnitude,
   input  logic [ACC_W-1:0]         right_magnitude,
+  input  logic                     best_equal,
   input  logic                     records_hold,
   output logic                     res_valid,
   output logic [RECORD_W-1:0]      res_data,
@@ -41,7 +42,7 @@ module cde_result
   logic                           queue_clk;
 
   // Form the two records of a sweep
-  assign best_record = {sweep_dgd, 1'b0, run_number, best_index, best_slope, 1'b0, best_magnitude};
+  assign best_record = {sweep_dgd, 1'b0, run_number, best_index, best_slope, best_equal, best_magnitude};
   assign neighbours_record = {sweep_dgd, 1'b1, run_number, 2'b00, left_magnitude, right_magnitude};
 
   // Clock the entries, the reservations and the held records only when a sweep reserves or ends, or

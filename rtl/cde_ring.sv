@@ -47,7 +47,9 @@ module cde_ring
   localparam logic [7:0] ADDRESS_PILOT_DATA3 = 8'h10;
   localparam logic [7:0] ADDRESS_STATUS = 8'h11;
   localparam logic [7:0] ADDRESS_ERROR = 8'h12;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h14;
   localparam logic [15:0] IDENTIFIER = 16'hCDE1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   logic             rst;
   logic             busy_sync;
@@ -222,6 +224,7 @@ module cde_ring
       ADDRESS_PILOT_DATA3: read_value = pilot_data3;
       ADDRESS_STATUS: read_value = {copies, 5'h00, records_valid, busy_sync, pending};
       ADDRESS_ERROR: read_value = {13'h0000, error_abort, error_start_ignored, error_refused};
+      ADDRESS_REVISION: read_value = {12'h000, REVISION};
       default: begin
         if (access_address[7:4] == 4'h2) begin
           read_value = records[access_address[3:2]][16*access_address[1:0] +: 16];
