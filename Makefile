@@ -124,7 +124,7 @@ VIEWS := $(FLOW_BUILD)/views
 VIEW_THREADS := 4
 VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN),.gds .v _slow.spef _fast.spef)
 VIEW_MODELS := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-VIEW_SDCS := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+VIEW_SDCS := $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc $(VIEWS)/$(DESIGN)_1100_$(mode).sdc)
 views: $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS)
 
 view_header = Clevedon-CDE $(1), written by make views from the final layout. Do not edit.
@@ -150,10 +150,15 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha $(VIEWS)/sdc/cde_func.sdc $(VIEWS)
 	$(call view_write,VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc,views.tcl,$(VIEWS)/$*.log)
 	$(call view_stamp,/* $(call handoff_header,timing model at the $* corner) */)
 
-# The constraints of each mode are written as sign-off reads them, port drivers included.
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/inputs.sha | $(FINAL_FILES)
-	$(call view_write,VIEW_MODE=$* VIEW_SDC=constraints/cde_$*.sdc,view_sdc.tcl,$(VIEWS)/$*.log)
-	$(call view_stamp,# $(call view_header,constraints of the $* mode))
+# The constraints of each mode and grade are written as sign-off reads them, port drivers included:
+# cde_MODE.sdc at 1.0 GHz and cde_1100_MODE.sdc at 1.1 GHz.
+define view_sdc
+$(VIEWS)/$(1)_$(2).sdc: $(VIEWS)/inputs.sha | $(FINAL_FILES)
+	$$(call view_write,CLK_PERIOD=$(3) VIEW_NAME=$(1)_$(2) VIEW_MODE=$(2) VIEW_SDC=constraints/cde_$(2).sdc,view_sdc.tcl,$(VIEWS)/$(1)_$(2).log)
+	$$(call view_stamp,# $$(call view_header,constraints of the $(2) mode of the $(4) grade))
+endef
+$(foreach mode,func shift,$(eval $(call view_sdc,$(DESIGN),$(mode),1000,1.0 GHz)))
+$(foreach mode,func shift,$(eval $(call view_sdc,$(DESIGN)_1100,$(mode),909,1.1 GHz)))
 
 # Committed copies of the abstract and the models, which sign-off compares with those just built
 HANDOFF := $(addprefix views/$(DESIGN),.lef _slow.lib _fast.lib)
@@ -198,14 +203,13 @@ port-skew:
 	    $(LAYOUT) $(FLOW_DIR)/port_skew.tcl > $(PORT_SKEW_LOG) 2>&1
 	grep -E '^(clock|path|  )' $(PORT_SKEW_LOG)
 
-# Whole sign-off runs of release 1.1 and of the ECO on its database (release 1.2), each followed by
-# the checks that it does not make
-# All four always run, one sign-off at a time, and the target fails if any does.
-signoff: final views check eco
-	@status=0; signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory checks || status=1; \
-	    signoff run signoff/cde_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+# Whole sign-off runs of both speed grades on the one layout, followed by the checks that sign-off
+# does not make
+# All three always run, one sign-off at a time, and the target fails if any does.
+signoff: final views check
+	@status=0; signoff run signoff/cde_1100.toml $(SIGNOFF_ARGS) || status=1; \
+	    signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Checks of the targets that sign-off does not measure, on the latest outputs of the flow
 CHECKS := scan_shift x_after_reset slvt_ratio slice_sites
@@ -302,55 +306,16 @@ picture: doc/layout.png
 doc/layout.png: $(FLOW_BUILD)/final/$(DESIGN).png
 	cp $< $@
 
-# Functional ECO of release 1.2
-# The release's RTL, model and case generator stay as they are. The patches in eco/ apply to a copy
-# of them under build/eco/src, which the ECO's sign-off configuration and cases read.
-ECO := $(CURDIR)/build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(RTL) model/cde_model.py model/test_model.py tests/gen_cases.py
-ECO_RTL := $(addprefix $(ECO)/src/,$(RTL))
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO)/src/applied
-eco-synth: $(ECO)/synth/$(DESIGN).v
-
-$(ECO)/src.sha: FORCE
-	@$(call hash,$(ECO_SOURCES) $(ECO_PATCHES))
-
-$(ECO)/src/applied: $(ECO)/src.sha
-	rm -rf $(ECO)/src && mkdir -p $(ECO)/src && cp --parents $(ECO_SOURCES) $(ECO)/src
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO)/src < $$patch || exit 1; done
-	cp $< $@
-
-$(ECO_RTL): $(ECO)/src/applied
-	@test -f $@
-
-# Synthesize the patched RTL with the release's settings, as the reference for equivalence
-$(ECO)/synth/inputs.sha: FORCE | $(ECO)/src/applied
-	@$(call hash,$(ECO)/src/applied tools/synth.tcl flow/config.mk $(SDC))
-
-$(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
-	time $(SYNTHESIS) $(@D) $(SDC_FILE) $(ECO_RTL) 2>&1 | tee $(@D)/synth.log
-
-# ECO cases and the REVISION bench
-# The patched generator runs from the repository root and writes the ECO's cases beside release
-# 1.1's, which it compares with the patched model but never rewrites.
-.PHONY: eco-model eco-cases revision
-eco-model: $(ECO)/src/applied
-	python3 -m pytest -q $(ECO)/src/model
-
-eco-cases: eco-model
-	python3 $(ECO)/src/tests/gen_cases.py
-
-# REVISION read on the patched RTL, or on the gate netlist that REVISION_NETLIST names
-# REVISION_RTL='$(RTL)' reads release 1.1's RTL instead, which must fail. The netlist's LVT and SLVT
+# REVISION read on the RTL, or on the gate netlist that REVISION_NETLIST names
+# REVISION_RTL can name an older release's RTL instead, which must fail. The netlist's LVT and SLVT
 # cells are mapped onto the kit's RVT models, which have the same functions.
+.PHONY: revision
 REVISION := $(CURDIR)/build/revision
-REVISION_RTL ?= $(ECO_RTL)
+REVISION_RTL ?= $(RTL)
 REVISION_BENCH := $(wildcard tb/macros/*.sv) tb/cde_revision_tb.sv
 REVISION_MODELS = $(sort $(wildcard $(dir $(SIM_CELLS))asap7sc7p5t_*_RVT_TT_*.v))
 
-revision: $(if $(REVISION_NETLIST),,$(ECO)/src/applied)
+revision:
 	mkdir -p $(REVISION) && rm -f $(REVISION)/revision.log
 ifeq ($(REVISION_NETLIST),)
 	$(CHECK_SIMULATION) cde_revision_tb $(SIM_CELLS) $(REVISION_RTL) $(REVISION_BENCH) 2>&1 | tee $(REVISION)/revision.log
@@ -360,143 +325,10 @@ else
 	    | tee $(REVISION)/revision.log
 endif
 	@tail -n 1 $(REVISION)/revision.log | grep -qx 'BENCH PASS'
-# ECO layout on release 1.1's routed database before fill, each stage from the database of the one
-# before
-ECO_FLOW := $(ECO)/flow
-ECO_ENV := FLOW_BUILD=$(ECO_FLOW) ECO_START=$(call odb,eco) ECO_CHAINS=$(FLOW_BUILD)/scan_stitch/chains.tsv
 
-define eco_stage
-$(ECO_FLOW)/$(1)/inputs.sha: FORCE | $(2)
-	@$$(call hash,flow/eco1_$(1).tcl flow/setup.tcl flow/config.mk $(SDC) $(2))
-
-$(ECO_FLOW)/$(1)/$(DESIGN).odb: $(ECO_FLOW)/$(1)/inputs.sha | $(2)
-	time env $(ECO_ENV) $(LAYOUT) $(FLOW_DIR)/eco1_$(1).tcl 2>&1 | tee $(ECO_FLOW)/$(1)/$(1).log
-endef
-
-eco_odb = $(ECO_FLOW)/$(1)/$(DESIGN).odb
-$(eval $(call eco_stage,logic,$(call odb,eco) $(FLOW_BUILD)/scan_stitch/chains.tsv))
-$(eval $(call eco_stage,route,$(call eco_odb,logic)))
-
-.PHONY: eco-logic eco-route
-eco-logic: $(call eco_odb,logic)
-eco-route: $(call eco_odb,route)
-$(eval $(call eco_stage,repair,$(call eco_odb,route)))
-.PHONY: eco-repair
-eco-repair: $(call eco_odb,repair)
-$(eval $(call eco_stage,final,$(call eco_odb,repair)))
-
-ECO_FINAL_FILES := $(addprefix $(ECO_FLOW)/final/$(DESIGN),.def .v _slow.spef _fast.spef)
-$(ECO_FINAL_FILES): $(call eco_odb,final)
-	@test -f $@
-
-$(ECO_FLOW)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(call eco_odb,final)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(GDS_LEFS) --reference-dir $(@D)
-
-$(ECO_FLOW)/final/$(DESIGN).gds: $(ECO_FLOW)/final/$(DESIGN).def $(ECO_FLOW)/final/klayout.lyt
-	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
-
-# Hand-off views of release 1.2, written from the ECO's final database as for release 1.1
-ECO_VIEWS := $(ECO_FLOW)/views
-ECO_VIEW_COPIES := $(addprefix $(ECO_VIEWS)/$(DESIGN),.gds .v _slow.spef _fast.spef)
-ECO_VIEW_MODELS := $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib
-ECO_VIEW_SDCS := $(ECO_VIEWS)/$(DESIGN)_func.sdc $(ECO_VIEWS)/$(DESIGN)_shift.sdc
-eco_header = Clevedon-CDE release 1.2 $(1), written by make eco-views from the final layout of the ECO. Do not edit.
-eco_handoff_header = Clevedon-CDE release 1.2 $(1), written by make eco-views from the final layout of the ECO and copied into views/eco1/ by make eco-handoff. Do not edit.
-
-$(ECO_VIEW_COPIES): $(ECO_VIEWS)/%: $(ECO_FLOW)/final/%
-	mkdir -p $(@D) && cp $< $@
-
-$(ECO_VIEWS)/inputs.sha: FORCE | $(call eco_odb,final)
-	@$(call hash,flow/views.tcl flow/abstract.tcl flow/view_sdc.tcl flow/setup.tcl flow/config.mk $(SDC) $(call eco_odb,final))
-
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/inputs.sha | $(call eco_odb,final)
-	$(call view_write,FLOW_BUILD=$(ECO_FLOW),abstract.tcl,$(ECO_VIEWS)/abstract.log)
-	$(call view_stamp,# $(call eco_handoff_header,abstract))
-
-$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_VIEWS)/inputs.sha $(VIEWS)/sdc/cde_func.sdc $(VIEWS)/sdc/cde_common.sdc | $(ECO_FINAL_FILES)
-	$(call view_write,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc,views.tcl,$(ECO_VIEWS)/$*.log)
-	$(call view_stamp,/* $(call eco_handoff_header,timing model at the $* corner) */)
-
-$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/inputs.sha | $(ECO_FINAL_FILES)
-	$(call view_write,FLOW_BUILD=$(ECO_FLOW) VIEW_MODE=$* VIEW_SDC=constraints/cde_$*.sdc,view_sdc.tcl,$(ECO_VIEWS)/$*.log)
-	$(call view_stamp,# $(call eco_header,constraints of the $* mode))
-
-ECO_HANDOFF := $(addprefix views/eco1/$(DESIGN),.lef _slow.lib _fast.lib)
-$(ECO_HANDOFF): views/eco1/%: $(ECO_VIEWS)/%
-	mkdir -p $(@D) && cp $< $@
-
-.PHONY: eco-final eco-views eco-handoff eco
-eco-final: $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_FINAL_FILES)
-eco-views: $(ECO_VIEW_COPIES) $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_MODELS) $(ECO_VIEW_SDCS)
-eco-handoff: $(ECO_HANDOFF)
-eco: eco-synth eco-final eco-views
-
-# The project's own checks on the ECO: scan shift with the ECO's chain record, the four-state reset
-# check on the patched RTL, SLVT share and slice sites on the ECO's final layout, and the floorplan
-# check with release 1.1's floorplan and the ECO's final layout as the placed design
-ECO_CHECKS := eco-scan_shift eco-x_after_reset eco-slvt_ratio eco-slice_sites eco-floorplan
-ECO_CHECK_ENV := CHECK_WORK=$(ECO)/checks SIMULATION="$(CHECK_SIMULATION)"
-.PHONY: eco-checks $(ECO_CHECKS)
-
-eco-checks:
-	@failed=""; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	    if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; echo "all ECO checks passed"
-
-eco-scan_shift: | $(ECO_FINAL_FILES)
-	$(ECO_CHECK_ENV) python3 signoff/checks/scan_shift.py $(ECO_FLOW)/final/$(DESIGN).v --chains $(ECO_FLOW)/logic/chains.tsv
-
-eco-x_after_reset: | $(ECO)/src/applied
-	$(ECO_CHECK_ENV) python3 signoff/checks/x_after_reset.py $(addprefix --source ,$(ECO_RTL))
-
-eco-slvt_ratio eco-slice_sites: eco-%: | $(ECO_FINAL_FILES)
-	python3 signoff/checks/$*.py $(ECO_FLOW)/final/$(DESIGN).def
-
-eco-floorplan: | $(ECO_FINAL_FILES)
-	rm -rf $(ECO)/floorplan && mkdir -p $(ECO)/floorplan/scan_stitch
-	ln -s $(FLOW_BUILD)/pdn $(FLOW_BUILD)/slice $(ECO)/floorplan/
-	ln -s $(ECO_FLOW)/final/$(DESIGN).def $(ECO)/floorplan/scan_stitch/$(DESIGN).def
-	python3 flow/check_floorplan.py $(ECO)/floorplan
-
-# Picture of the ECO's region with the new cells marked, for the README
-.PHONY: eco-picture
-eco-picture: doc/eco1_region.png
-$(ECO)/picture/eco1_region.png: $(ECO_FLOW)/final/$(DESIGN).def flow/eco1_image.tcl
-	mkdir -p $(@D)
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -exit -no_init flow/eco1_image.tcl
-doc/eco1_region.png: $(ECO)/picture/eco1_region.png
-	cp $< $@
-
-# Setup and hold from res_ready on release 1.1's layout and on the ECO's, at SS and FF
-.PHONY: eco-port-budget
-eco-port-budget: | $(FINAL_FILES) $(ECO_FINAL_FILES)
-	for release in 1.1 1.2; do for corner in slow fast; do \
-	    layout=$$([ $$release = 1.1 ] && echo $(FLOW_BUILD) || echo $(ECO_FLOW)); \
-	    PORT_CORNER=$$corner PORT_DB=$$layout/final/$(DESIGN).odb PORT_SPEF=$$layout/final/$(DESIGN)_$$corner.spef \
-	    $(LAYOUT) $(FLOW_DIR)/port_budget.tcl > $(ECO)/port_budget_$${release}_$$corner.log 2>&1 || exit 1; \
-	    echo "release $$release: $$(grep '^res_ready' $(ECO)/port_budget_$${release}_$$corner.log | tr '\n' ' ')"; done; done
-
-# Port timing of release 1.2's models beside its layout's own, at each corner, as make view-timing
-.PHONY: eco-view-timing
-eco-view-timing: | $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_MODELS) $(ECO_FINAL_FILES)
-	mkdir -p $(ECO_FLOW)/view_timing
-	for corner in slow fast; do for side in layout model; do \
-	    $(call view_write,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$$corner VIEW_SIDE=$$side,view_timing.tcl,$(ECO_FLOW)/view_timing/$${side}_$$corner.log) || exit 1; \
-	done; done
-	cat $(addprefix $(ECO_FLOW)/view_timing/,insertion_slow.rst insertion_fast.rst ports_slow.rst ports_fast.rst)
-
-# Clock check on the patched RTL, whose gate pulse counts must equal release 1.1's
-.PHONY: eco-clocks
-eco-clocks:
-	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work $(ECO)/clocks --patch eco/rtl.patch
-
-# The gate-open proofs of the result queue and peak search, and the proof of result-queue mutant
-# 105, on the patched RTL, where the peak search's gate must also cover every edge of equal
-.PHONY: eco-proof
-eco-proof: $(ECO)/src/applied
-	RTL_DIR=$(ECO)/src/rtl PROOF_WORK=$(ECO)/proofs tests/mutants/prove_gate_open.sh result
-	RTL_DIR=$(ECO)/src/rtl PROOF_WORK=$(ECO)/proofs tests/mutants/prove_gate_open.sh peak
-	RTL_DIR=$(ECO)/src/rtl PROOF_WORK=$(ECO)/proofs tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
+# Setup endpoints of a stage by class, at the slow corner, as CLASS_STAGE names it (default: cts)
+CLASS_STAGE ?= cts
+.PHONY: slack-classes
+slack-classes:
+	CLASS_STAGE=$(CLASS_STAGE) $(LAYOUT) $(FLOW_DIR)/slack_classes.tcl > $(FLOW_BUILD)/classes_$(CLASS_STAGE).log 2>&1
+	sed -n '/^setup endpoints/,$$p' $(FLOW_BUILD)/classes_$(CLASS_STAGE).log

@@ -40,13 +40,14 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_valid ring_out_sop
 # Crossings between clk and ring_clk
 # Every crossing ends in a synchroniser or in a shadow register that is loaded only after a synchronised
 # request, so no hold relation exists. The setup bound of one core period keeps the bits of a word together.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set core_period [get_property [get_clocks clk] period]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Resets
 # rst_n and ring_rst_n are asynchronous and enter 3-stage and 2-stage synchronisers, so they have no hold
 # relation. One core period bounds the wire to the first stage.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -2,7 +2,8 @@
 set_units -time ps -capacitance fF
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# The core period comes from the grade: 1000 ps at 1.0 GHz, 909 ps at 1.1 GHz.
+create_clock -name clk -period $::env(CLK_PERIOD) [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

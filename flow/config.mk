@@ -60,3 +60,8 @@ export ROUTING_ADJUSTMENT = M2-M3 0.25 M4-M7 0.15
 
 # Fill, in each threshold flavour that the rows hold
 export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Core clock
+# One layout serves both speed grades, so it is closed at the 1.1 GHz grade's 909 ps. The 1.0 GHz
+# grade is the same layout signed off with its own constraints.
+export CLK_PERIOD = 909

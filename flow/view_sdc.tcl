@@ -10,6 +10,6 @@ read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 
 # Write the constraints
-set constraints $build/views/$::env(DESIGN)_$::env(VIEW_MODE).sdc
+set constraints $build/views/$::env(VIEW_NAME).sdc
 write_sdc -no_timestamp $constraints
 puts "wrote $constraints"

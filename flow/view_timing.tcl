@@ -37,7 +37,7 @@ if {$side eq "layout"} {
     link_design $::env(DESIGN)_wrapper
 
     # Give the wrapper the clocks, drivers and loads of the block's own constraints
-    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name clk -period $::env(CLK_PERIOD) [get_ports clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     set_clock_uncertainty -setup 30 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]
