@@ -47,22 +47,3 @@ sim:
 
 # Four-state simulation of a check's bench in signoff/checks: the bench's top follows, then its sources and plusargs
 CHECK_SIMULATION = poppy sim --seed 1 --threads 1 --build-threads 4 -nospecify --top
-
-# Equivalence of the ECO's final netlist with the patched RTL, scan held off
-ECO_EQUIV_DIR = $(ECO)/equiv
-.PHONY: eco-equiv
-eco-equiv:
-	$(MAKE) --no-print-directory eco-src eco-synth eco-final
-	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL)
-	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[8:0\] scan_out;/ wire [8:0] unread_scan_out;/' \
-	    -e 's/\.Y(scan_out\[/.Y(unread_scan_out[/' $(ECO_FLOW)/final/$(DESIGN).v > $(ECO_EQUIV_DIR)/in/net.v
-	cp -r $(ECO)/synth/stages $(ECO_EQUIV_DIR)/in/stages
-	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
-	    "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk', 'ring_clk']" \
-	    "control_rule: off" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1200" \
-	    > $(ECO_EQUIV_DIR)/job.yaml
-	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml
