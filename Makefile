@@ -211,6 +211,11 @@ signoff: final views check
 	    signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
+# The 1.1 GHz grade's design file, which differs from design.json only in the core period
+.PHONY: grades
+grades:
+	python3 signoff/checks/grades.py
+
 # Checks of the targets that sign-off does not measure, on the latest outputs of the flow
 CHECKS := scan_shift x_after_reset slvt_ratio slice_sites
 .PHONY: checks $(CHECKS)
@@ -230,7 +235,7 @@ slvt_ratio slice_sites:
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
 # for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
 BAD := $(CURDIR)/build/checks/bad
-BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks grades
 bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
 bad_line_floorplan_pins := ^FAIL north pins spec_valid
 bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
@@ -250,6 +255,8 @@ bad_line_prove_gate_open := ^prove_gate_open: FAIL \(cde_result with
 bad_run_clocks := python3 tb/clocks.py --cells $(SIM_CELLS) --work build/checks/bad/clocks \
     --patch tests/mutants/cde_peak_gate_open.patch
 bad_line_clocks := ^clocks: FAIL \([0-9] of [0-9] runs failed
+bad_run_grades := python3 signoff/checks/grades.py design.json $(BAD)/design_1100.json
+bad_line_grades := ^grades: FAIL \(keys that differ besides the core period: bench
 
 .PHONY: checks-bad
 checks-bad:

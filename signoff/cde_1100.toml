@@ -1,6 +1,6 @@
 # Clevedon-CDE, 1.1 GHz grade
 include = ["signoff/cde_1100.limits.toml", "signoff/cde_block.toml"]
-design = "design.json"
+design = "design_1100.json"
 
 # Core period in ps, which the functional constraints read
 [[mode]]

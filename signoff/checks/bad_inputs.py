@@ -2,6 +2,7 @@
 # Bad inputs for the checks
 
 import argparse
+import json
 import math
 import re
 import sys
@@ -182,6 +183,13 @@ def macro_flipped(floorplan, target):
     print(f"  {FLIPPED_MACRO} turned from {match.group(2)} to {flipped}")
 
 
+def run_dropped(design, target):
+    """Drop the last bench run from the 1.1 GHz grade's design file."""
+    content = json.loads(need(design).read_text())
+    content["bench"]["plusargs"].pop()
+    target.write_text(json.dumps(content, indent=2) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a bad input for each check from the flow's latest outputs.")
     parser.add_argument("folder", nargs="?", default=WORK / "bad", help="folder for the bad inputs")
@@ -206,6 +214,10 @@ def main():
     ring = ROOT / "rtl" / "cde_ring.sv"
     print(f"x_after_reset: {folder / 'rtl' / ring.name} from {ring}")
     ring_unreset(ring, fresh(folder / "rtl" / ring.name))
+
+    grade = ROOT / "design_1100.json"
+    print(f"grades: {folder / grade.name} from {grade}")
+    run_dropped(grade, fresh(folder / grade.name))
 
     floorplan = need(FLOW_BUILD / "pdn" / f"{DESIGN}.def")
     placed = need(FLOW_BUILD / "scan_stitch" / f"{DESIGN}.def")
