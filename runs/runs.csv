@@ -42,3 +42,6 @@ eco1_tap,8b4496e,eco_route,31.0,0.0,2.4,0,0,9754.8
 eco1_tap,8b4496e,eco_final,31.0,0.0,10.2,,0,9755.0
 eco1_b,8b4496e,signoff,37.4,0.0,9.8,0,0,9755.0
 release_1_2,1a9a9e4,signoff,37.4,0.0,9.8,0,0,9755.0
+merged_909,ebf152a,cts,22.5,0.0,10.0,,,9629.2
+merged_909,ebf152a,final,16.3,0.0,10.0,1,0,9853.2
+merged_909,ebf152a,signoff,19.0,0.0,9.5,,,9853.2
