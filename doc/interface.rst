@@ -6,7 +6,7 @@ dispersion (CD) and differential group delay (DGD) from its pilots, and returns 
 hypothesis of each sweep with its two neighbours. You control it over a daisy-chained
 register ring on its own clock, and you read its results either as 64-bit records on the
 result port or from the ring. This page gives everything that you can see at the ports and
-in the ring registers, for release 1.2. The data path and its arithmetic are in the
+in the ring registers, for release 2.0. The data path and its arithmetic are in the
 specification (*Clevedon-CDE specification*).
 
 Ports
@@ -17,7 +17,7 @@ All ports are synchronous to the clock in the table, sampled and launched on its
 ============================== ===== ===== ======== ===========================================
 Port                           Dir   Width Clock    Description
 ============================== ===== ===== ======== ===========================================
-``clk``                        in    1              core clock, 1.0 GHz
+``clk``                        in    1              core clock, 1.0 GHz or 1.1 GHz by grade
 ``rst_n``                      in    1              core reset, active low, asynchronous
 ``spec_valid``                 in    1     clk      one beat of four bins per polarization
 ``spec_sof``                   in    1     clk      first beat of a frame (bins 0 to 3)
@@ -47,6 +47,10 @@ is no back pressure on the spectra or on the ring.
 
 In functional mode ``scan_en`` must be held low. Scan shift is described in the
 specification.
+
+Release 2.0 comes in two speed grades, one layout signed off with ``clk`` at 1.0 GHz and at
+1.1 GHz. Ports, records, registers and cycle counts are the same in both, and the port budgets of
+each grade are given in *Clevedon-CDE integration notes*.
 
 Resets
 ------
@@ -220,7 +224,7 @@ Address   Name            Access Default Contents
 0x12      ERROR           W1C    0x0000  [0] REFUSED, a config write was refused.
                                          [1] START_IGNORED, a start came while busy or pending.
                                          [2] ABORT, a start ended without its last run
-0x14      REVISION        RO     0x0001  [3:0] design revision, 1 for release 1.2
+0x14      REVISION        RO     0x0002  [3:0] design revision, 2 for release 2.0
 0x20+4r+w RECORD          RO     0x0000  word w (w=0 least significant) of record r of the
                                          last completed run (r as in `Result records`_).
                                          Bit 12 of 0x21 and 0x29 is EQUAL of the CD and DGD
@@ -236,10 +240,11 @@ bits 4i+1:4i are the X code and bits 4i+3:4i+2 the Y code. Write the four PILOT_
 registers, PILOT_DATA3 last. The memory cannot be read back over the ring, but the staging
 registers can.
 
-REVISION and EQUAL are new in release 1.2. A block of release 1.1 reads 0 at 0x14, as at
-every unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first,
-and take EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in
-both releases.
+REVISION and EQUAL are new in release 1.2. REVISION reads 2 in release 2.0 and 1 in release
+1.2, whose function release 2.0 keeps. A block of release 1.1 reads 0 at 0x14, as at every
+unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first, and take
+EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in every
+release.
 
 Start
 -----
