@@ -29,6 +29,22 @@ plusargs = [
     "+test=core_reset +case=bounds"
 ]
 
+# Ready patterns on the result port
+# This copy of the bench drives res_ready in five patterns against the records of a case, and a checker
+# bound into the result unit counts its records and reservations and checks the room at every
+# reservation. On the flattened netlist of a mutant the checker finds no result unit, and only the
+# port is judged.
+[[extra_bench]]
+top = "cde_tb"
+files = ["tb/cde_tb.sv", "tb/cde_ready.sv"]
+plusargs = [
+    "+test=cases +case=bounds +pattern=full",
+    "+test=cases +case=peaks +pattern=single",
+    "+test=cases +case=workload +pattern=toggle",
+    "+test=cases +case=bounds +gaps=30 +pattern=steady",
+    "+test=cases +case=lanes +pattern=random"
+]
+
 # REVISION read
 # The locked bench never reads 0x14, so this bench reads ID, PARAM and REVISION. An extra bench counts
 # for coverage and mutants but not at a release, so the read stands outside the release count.
