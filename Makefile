@@ -267,6 +267,14 @@ checks-bad:
 clocks:
 	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS)
 
+# Ready patterns on the result port on the RTL, one run for each entry of their sign-off bench
+# READY_PATCH runs them on a copy of the RTL with that patch applied, and READY_BENCH=1 runs the main
+# bench on that copy first.
+.PHONY: ready
+ready:
+	SIMULATION="$(CHECK_SIMULATION)" python3 tb/ready.py --cells $(SIM_CELLS) \
+	    $(if $(READY_PATCH),--work build/ready/patched --patch $(READY_PATCH)) $(if $(READY_BENCH),--bench)
+
 # Stuck-open clock gate mutants, each of which the clock check must catch and name
 # GATE_BENCH=1 also runs the main bench on each, which must pass, since a gate held open changes
 # nothing but power.
