@@ -55,10 +55,10 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     bench = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/macros").glob("*.sv"))
     main_bench = bench + design["bench"]["files"]
-    signoff = tomllib.loads((ROOT / "signoff/cde.toml").read_text())
+    signoff = tomllib.loads((ROOT / "signoff/cde_block.toml").read_text())
     entries = [entry for entry in signoff.get("extra_bench", []) if CHECK_FILE in entry["files"]]
     if len(entries) != 1:
-        sys.exit(f"signoff/cde.toml lists {len(entries)} extra benches with {CHECK_FILE}, expected 1")
+        sys.exit(f"signoff/cde_block.toml lists {len(entries)} extra benches with {CHECK_FILE}, expected 1")
     clock_bench = bench + entries[0]["files"]
     runs = entries[0]["plusargs"]
     work = ROOT / args.work
