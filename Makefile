@@ -230,7 +230,8 @@ slvt_ratio slice_sites:
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
 # for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
 BAD := $(CURDIR)/build/checks/bad
-BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks \
+    ready
 bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
 bad_line_floorplan_pins := ^FAIL north pins spec_valid
 bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
@@ -250,6 +251,9 @@ bad_line_prove_gate_open := ^prove_gate_open: FAIL \(cde_result with
 bad_run_clocks := python3 tb/clocks.py --cells $(SIM_CELLS) --work build/checks/bad/clocks \
     --patch tests/mutants/cde_peak_gate_open.patch
 bad_line_clocks := ^clocks: FAIL \([0-9] of [0-9] runs failed
+bad_run_ready := python3 tb/ready.py --cells $(SIM_CELLS) --work build/checks/bad/ready \
+    --patch tests/mutants/cde_result_write_take.patch
+bad_line_ready := ^ready: FAIL \([0-9] of [0-9] runs failed
 
 .PHONY: checks-bad
 checks-bad:

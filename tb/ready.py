@@ -8,6 +8,7 @@ import shlex
 import shutil
 import subprocess
 import sys
+import time
 import tomllib
 from pathlib import Path
 
@@ -87,10 +88,12 @@ def main():
     # Run every pattern; on the RTL the checker inside the result unit must have judged each run
     failed = []
     for index, plusargs in enumerate(runs):
+        start = time.monotonic()
         passed, failure, lines = simulate(command, rtl, args.cells, ready_bench, plusargs, work / f"run{index}.log")
+        seconds = time.monotonic() - start
         if passed and not any(UNIT_LINE in line for line in lines):
             passed, failure = False, "the result unit's checker did not report"
-        print(f"== {plusargs}: {'pass' if passed else 'FAIL'} {failure}", flush=True)
+        print(f"== {plusargs}: {'pass' if passed else 'FAIL'} in {seconds:.1f} s {failure}", flush=True)
         for line in lines:
             if "ready: " in line and "reservation at" not in line:
                 print("   " + line.split("ready: ", 1)[1])
