@@ -235,7 +235,8 @@ slvt_ratio slice_sites:
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
 # for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
 BAD := $(CURDIR)/build/checks/bad
-BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks grades
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks \
+    ready grades
 bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
 bad_line_floorplan_pins := ^FAIL north pins spec_valid
 bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
@@ -257,6 +258,9 @@ bad_run_clocks := python3 tb/clocks.py --cells $(SIM_CELLS) --work build/checks/
 bad_line_clocks := ^clocks: FAIL \([0-9] of [0-9] runs failed
 bad_run_grades := python3 signoff/checks/grades.py design.json $(BAD)/design_1100.json
 bad_line_grades := ^grades: FAIL \(keys that differ besides the core period: bench
+bad_run_ready := python3 tb/ready.py --cells $(SIM_CELLS) --work build/checks/bad/ready \
+    --patch tests/mutants/cde_result_write_take.patch
+bad_line_ready := ^ready: FAIL \([0-9] of [0-9] runs failed
 
 .PHONY: checks-bad
 checks-bad:
@@ -273,6 +277,14 @@ checks-bad:
 .PHONY: clocks
 clocks:
 	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS)
+
+# Ready patterns on the result port on the RTL, one run for each entry of their sign-off bench
+# READY_PATCH runs them on a copy of the RTL with that patch applied, and READY_BENCH=1 runs the main
+# bench on that copy first.
+.PHONY: ready
+ready:
+	SIMULATION="$(CHECK_SIMULATION)" python3 tb/ready.py --cells $(SIM_CELLS) \
+	    $(if $(READY_PATCH),--work build/ready/patched --patch $(READY_PATCH)) $(if $(READY_BENCH),--bench)
 
 # Stuck-open clock gate mutants, each of which the clock check must catch and name
 # GATE_BENCH=1 also runs the main bench on each, which must pass, since a gate held open changes
