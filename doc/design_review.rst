@@ -9,7 +9,10 @@ come from mutants that survived every bench run in sign-off's mutants check. Row
 come from the review of the power recovery of release 1.1, made before its RTL was written.
 Rows E1 to E4 come from the review of the ECO of release 1.2, made before its patches were
 written, row E5 from release 1.1's netlist, read before the ECO's layout, and row E6 from
-changed copies of the patched RTL run through the ECO's bench.
+changed copies of the patched RTL run through the ECO's bench. Since release 2.0 the ECO's cases
+are ordinary cases (``ties_eq`` and ``lastbins_eq`` are ``ties`` and ``lastbins``, ``peaks_eq``
+is ``peaks`` and ``alias_eq`` is ``alias``). Rows G1 to G3 come from the review of the 1.1 GHz
+speed grade of release 2.0, made before its RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +275,34 @@ changed copies of the patched RTL run through the ECO's bench.
      - The ECO's ``stall`` run uses ``peaks_eq``, whose flat frame leaves a DGD best record with
        EQUAL 1 in an entry.
      - the changed copies of ``runs/eco_cases.rst``: that copy now fails ``stall``
+   * - G1
+     - serious
+     - One layout must meet 65 mW at 1.0 GHz and 71.5 mW at 1.1 GHz. With 59.3 mW measured at
+       release 1.2, about 5.7 mW is left for every timing change. Two lane stages cut at the
+       products (272 bits) and at the sums (144 bits) would add 3,744 flops, about 7.6 mW, and
+       take the block to about 66.9 mW at 1.0 GHz before SLVT leakage and hold buffers.
+     - The new stages together add at most about 2,000 flops, cut where the words are
+       narrowest. Power at 909 ps is measured before the first RTL change and after each. The
+       1.0 GHz limit is the binding one.
+     - power check of both configurations before the first change (65.39 and 60.03 mW,
+       ``runs/speed_grade.rst``), after each change, and at the release
+   * - G2
+     - minor
+     - The lane's ``hold`` and ``slope_next`` registers take the accumulator's adder output
+       through the hold-shift select, and neither planned stage is on that path, while the add
+       with clear must stay single-cycle. A phase-index stage inside the twelve cycles would also
+       leave no spare cycle for B0.
+     - ``hold`` loads from the accumulator register in the cycle after the pass's last update,
+       ``slope_next`` adds a precomputed LANES times step, and the phase index is computed a
+       cycle earlier from its own counter, outside the twelve cycles.
+     - placed and routed slack by class at 909 ps (``make slack-classes``,
+       ``runs/speed_grade.rst``), and the bench's sweep overheads of at most 116 cycles
+   * - G3
+     - minor
+     - The constraints bounded the ``clk`` and ``ring_clk`` crossings and the asynchronous
+       resets with a fixed 1,000 ps, described as one core period. At 909 ps that is 1.1
+       periods, and no sign-off check sees it.
+     - Every bound stated as one core period is derived from the ``clk`` period of the mode
+       (``constraints/cde_common.sdc``).
+     - sign-off's constraints as read at 1.1 GHz show 909 ps bounds in the functional mode and
+       10 ns in shift (``runs/speed_grade.rst``)
