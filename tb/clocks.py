@@ -30,6 +30,15 @@ def simulate(command, rtl, cells, bench, plusargs, log_path):
     return passed, failures[0] if failures else ""
 
 
+def extra_benches(path):
+    """Give the extra benches of a sign-off file and of every file that it includes."""
+    config = tomllib.loads((ROOT / path).read_text())
+    benches = list(config.get("extra_bench", []))
+    for included in config.get("include", []):
+        benches += extra_benches(included)
+    return benches
+
+
 def patched(patch, files, copy):
     """Apply a patch to a copy of rtl/; give the copy's sources, or nothing when it does not apply."""
     shutil.rmtree(copy, ignore_errors=True)
@@ -55,10 +64,9 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     bench = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/macros").glob("*.sv"))
     main_bench = bench + design["bench"]["files"]
-    signoff = tomllib.loads((ROOT / "signoff/cde.toml").read_text())
-    entries = [entry for entry in signoff.get("extra_bench", []) if CHECK_FILE in entry["files"]]
+    entries = [entry for entry in extra_benches("signoff/cde.toml") if CHECK_FILE in entry["files"]]
     if len(entries) != 1:
-        sys.exit(f"signoff/cde.toml lists {len(entries)} extra benches with {CHECK_FILE}, expected 1")
+        sys.exit(f"signoff/cde.toml and its includes list {len(entries)} extra benches with {CHECK_FILE}, expected 1")
     clock_bench = bench + entries[0]["files"]
     runs = entries[0]["plusargs"]
     work = ROOT / args.work
