@@ -70,6 +70,8 @@ module cde
   logic [GROUPS-1:0]                term_valid;
   logic [GROUPS-1:0]                term_first;
   logic [GROUPS-1:0]                term_last;
+  logic [GROUPS-1:0]                ahead_valid;
+  logic [GROUPS-1:0]                ahead_first;
   logic [LANES:0][HOLD_W-1:0]       hold_chain;
   logic [LANES-1:0]                 lane_pass_done;
 
@@ -229,7 +231,9 @@ module cde
     .broadcast   (broadcast),
     .term_valid  (term_valid),
     .term_first  (term_first),
-    .term_last   (term_last)
+    .term_last   (term_last),
+    .ahead_valid (ahead_valid),
+    .ahead_first (ahead_first)
   );
 
   // Test one hypothesis per lane
@@ -247,6 +251,8 @@ module cde
       .term_valid  (term_valid[lane / 4]),
       .term_first  (term_first[lane / 4]),
       .term_last   (term_last[lane / 4]),
+      .ahead_valid (ahead_valid[lane / 4]),
+      .ahead_first (ahead_first[lane / 4]),
       .sweep_base  (sweep_base),
       .sweep_step  (sweep_step),
       .hold_in     (hold_chain[lane + 1]),

@@ -16,7 +16,9 @@ module cde_bcast
   output logic [GROUPS-1:0][BCAST_W-1:0] broadcast,
   output logic [GROUPS-1:0] term_valid,
   output logic [GROUPS-1:0] term_first,
-  output logic [GROUPS-1:0] term_last
+  output logic [GROUPS-1:0] term_last,
+  output logic [GROUPS-1:0] ahead_valid,
+  output logic [GROUPS-1:0] ahead_first
 );
 
   localparam int BANKS = 4;
@@ -122,6 +124,8 @@ module cde_bcast
     logic valid_b1;
     logic first_b1;
     logic last_b1;
+    logic valid_ahead;
+    logic first_ahead;
 
     // Keep the lane clocks running during reset so that the lanes' tokens clear
     cde_clock_gate u_clock_gate (
@@ -139,16 +143,24 @@ module cde_bcast
         valid_b1 <= 1'b0;
         first_b1 <= 1'b0;
         last_b1 <= 1'b0;
+        valid_ahead <= 1'b0;
+        first_ahead <= 1'b0;
       end else begin
         valid_b1 <= valid_edge[4];
         first_b1 <= first_edge[4];
         last_b1 <= last_edge[4];
+        valid_ahead <= valid_edge[1];
+        first_ahead <= first_edge[1];
       end
     end
 
     assign term_valid[group] = valid_b1;
     assign term_first[group] = first_b1;
     assign term_last[group] = last_b1;
+
+    // Give the lanes each term's tokens three edges before B1, for their phase counters
+    assign ahead_valid[group] = valid_ahead;
+    assign ahead_first[group] = first_ahead;
 
     // Rebuild the products into the broadcast fields
     for (genvar k = 0; k < COMPONENTS; k++) begin : g_component
@@ -171,6 +183,11 @@ module cde_bcast
       !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
       {term_valid[group], term_first[group], term_last[group]} ==
       $past({bank_read, bank_read && read_first, bank_read && read_last}, 5));
+
+    // Check that the lanes' tokens lead B1's by three edges
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      !$past(rst, 1) && !$past(rst, 2) |->
+      {ahead_valid[group], ahead_first[group]} == $past({bank_read, bank_read && read_first}, 2));
 `endif
   end
 

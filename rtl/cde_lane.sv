@@ -12,6 +12,8 @@ module cde_lane
   input  logic term_valid,
   input  logic term_first,
   input  logic term_last,
+  input  logic ahead_valid,
+  input  logic ahead_first,
   input  logic [SLOPE_W-1:0] sweep_base,
   input  logic [SLOPE_W-1:0] sweep_step,
   input  logic [HOLD_W-1:0] hold_in,
@@ -29,13 +31,6 @@ module cde_lane
   localparam int PAIR_W = BIN_W + 1;
   localparam int SUM_W = BIN_W + 2;
 
-  // Round a phase to the nearest sixteenth of a turn, ties to even
-  function automatic logic [3:0] phase_angle(input logic [SLOPE_W-1:0] phase_value);
-    logic round_up;
-    round_up = phase_value[15] && (phase_value[14:0] != '0 || phase_value[16]);
-    return phase_value[19:16] + 4'(round_up);
-  endfunction
-
   // Pick the product for a constant index (4 gives 0), negated on request
   function automatic logic [PRODUCT_W-1:0] pick(input logic [GROUP_W-1:0] products, input logic [2:0] index,
                                                 input logic negate);
@@ -49,21 +44,18 @@ module cde_lane
   logic [SLOPE_W-1:0] slope_next;
 
   always_ff @(posedge lane_clk) begin
-    if (!term_valid)
+    if (!ahead_valid)
       slope_next <= sweep_base + SLOPE_W'(LANE) * sweep_step;
-    else if (term_first)
+    else if (ahead_first)
       slope_next <= slope_next + SLOPE_W'(LANES) * sweep_step;
   end
 
-  // Track the slope and the phase of bin 4a for the term at B1
-  logic restart;
+  // Count the slope and the phase of bin 4a for the term three edges before B1
   logic [SLOPE_W-1:0] slope;
   logic [SLOPE_W-1:0] phase;
 
-  assign restart = !term_valid || term_last;
-
   always_ff @(posedge lane_clk) begin
-    if (restart) begin
+    if (!ahead_valid || ahead_first) begin
       slope <= slope_next;
       phase <= '0;
     end else begin
@@ -71,21 +63,25 @@ module cde_lane
     end
   end
 
-  // Predict the angles of the next term's bins, so that they meet it at B1
-  logic [BINS-1:0][3:0] angle;
-  logic [BINS-1:0][3:0] angle_next;
+  // Add each bin's offset and keep the bits that the rounding reads
+  logic [BINS-1:0][5:0] phase_bin;
 
-  always_comb begin
+  always_ff @(posedge lane_clk) begin
     for (int bin = 0; bin < BINS; bin++) begin
-      if (restart)
-        angle_next[bin] = phase_angle(SLOPE_W'(bin) * slope_next);
-      else
-        angle_next[bin] = phase_angle(phase + SLOPE_W'(BINS + bin) * slope);
+      logic [SLOPE_W-1:0] bin_phase;
+      bin_phase = phase + SLOPE_W'(bin) * slope;
+      phase_bin[bin] <= {bin_phase[19:15], bin_phase[14:0] != '0};
     end
   end
 
-  always_ff @(posedge lane_clk)
-    angle <= angle_next;
+  // Round each bin's phase to the nearest sixteenth of a turn, ties to even, so that the angles meet
+  // their term at B1
+  logic [BINS-1:0][3:0] angle;
+
+  always_ff @(posedge lane_clk) begin
+    for (int bin = 0; bin < BINS; bin++)
+      angle[bin] <= phase_bin[bin][5:2] + 4'(phase_bin[bin][1] && (phase_bin[bin][0] || phase_bin[bin][2]));
+  end
 
   // Decode each angle into constant indexes and signs
   logic [BINS-1:0][2:0] cos_index;
@@ -204,8 +200,9 @@ module cde_lane
     !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |->
     {first_edge[9], pass_done} == $past({term_valid && term_first, term_valid && term_last}, 4));
 
-  // Check that a pass's terms arrive without a gap, which the angle prediction relies on
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) term_valid && !term_last |=> term_valid);
+  // Check that a pass's terms arrive without a gap, which the phase counter relies on
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    ahead_valid && !ahead_first |-> $past(ahead_valid));
 `endif
 
 endmodule
