@@ -60,6 +60,7 @@ module cde
   logic                             sweep_dgd;
   logic [19:0]                      sweep_base;
   logic [19:0]                      sweep_step;
+  logic [19:0]                      sweep_stride;
   logic                             lane_enable;
   logic                             queue_reserve;
   logic [3:0]                       run_number;
@@ -255,6 +256,7 @@ module cde
       .ahead_first (ahead_first[lane / 4]),
       .sweep_base  (sweep_base),
       .sweep_step  (sweep_step),
+      .sweep_stride(sweep_stride),
       .hold_in     (hold_chain[lane + 1]),
       .hold_shift  (hold_shift),
       .hold_out    (hold_chain[lane]),
@@ -338,6 +340,7 @@ module cde
     .sweep_dgd         (sweep_dgd),
     .sweep_base        (sweep_base),
     .sweep_step        (sweep_step),
+    .sweep_stride      (sweep_stride),
     .lane_enable       (lane_enable),
     .queue_reserve     (queue_reserve),
     .run_number        (run_number),
@@ -386,17 +389,18 @@ module cde
   end
 
   // Check the sweep pipeline
-  // The bank address register launches at edge 0 and the accumulators load at edge 10, so a token
-  // sampled with the read is sampled at the accumulator nine cycles later. A core reset clears the
-  // tokens in flight, and since it lasts at least four cycles, the samples 4 and 8 cycles back see it.
+  // The bank address register launches at edge 0, the accumulators load at edge 10 and the hold
+  // registers at edge 11, so a token sampled with the read is sampled at the accumulator nine cycles
+  // later and at the hold load ten. A core reset clears the tokens in flight, and since it lasts at
+  // least four cycles, the samples 4 and 8 cycles back see it.
   first_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $past(read_first, 9) && !$past(rst, 4) && !$past(rst, 8) |-> u_lane_gen[0].u_lane.first_edge[9]);
   first_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     u_lane_gen[0].u_lane.first_edge[9] |-> $past(read_first, 9));
   last_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    $past(read_last, 9) && !$past(rst, 4) && !$past(rst, 8) |-> lane_pass_done[0]);
+    $past(read_last, 10) && !$past(rst, 4) && !$past(rst, 8) |-> lane_pass_done[0]);
   last_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    lane_pass_done[0] |-> $past(read_last, 9));
+    lane_pass_done[0] |-> $past(read_last, 10));
   lanes_together: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     lane_pass_done == {LANES{lane_pass_done[0]}});
 `endif

@@ -16,6 +16,7 @@ module cde_lane
   input  logic ahead_first,
   input  logic [SLOPE_W-1:0] sweep_base,
   input  logic [SLOPE_W-1:0] sweep_step,
+  input  logic [SLOPE_W-1:0] sweep_stride,
   input  logic [HOLD_W-1:0] hold_in,
   input  logic hold_shift,
   output logic [HOLD_W-1:0] hold_out,
@@ -39,23 +40,28 @@ module cde_lane
     return negate ? -value : value;
   endfunction
 
-  // Load the first pass's slope while no term is in flight, and step it at each pass start. Loading
-  // from the sweep inputs, rather than at sweep_start, works even while the lane clock is gated.
+  // Load the first pass's slope while no term is in flight, and step it by LANES times the step at each
+  // pass start. Loading from the sweep inputs, rather than at sweep_start, works even while the lane
+  // clock is gated.
+  // While no term is in flight, slope holds LANE times the step, so that the load adds two operands.
+  // The lane clock runs at least four edges before a sweep's first term, so both loads settle.
   logic [SLOPE_W-1:0] slope_next;
-
-  always_ff @(posedge lane_clk) begin
-    if (!ahead_valid)
-      slope_next <= sweep_base + SLOPE_W'(LANE) * sweep_step;
-    else if (ahead_first)
-      slope_next <= slope_next + SLOPE_W'(LANES) * sweep_step;
-  end
-
-  // Count the slope and the phase of bin 4a for the term three edges before B1
   logic [SLOPE_W-1:0] slope;
   logic [SLOPE_W-1:0] phase;
 
   always_ff @(posedge lane_clk) begin
-    if (!ahead_valid || ahead_first) begin
+    if (!ahead_valid)
+      slope_next <= sweep_base + slope;
+    else if (ahead_first)
+      slope_next <= slope_next + sweep_stride;
+  end
+
+  // Count the slope and the phase of bin 4a for the term three edges before B1
+  always_ff @(posedge lane_clk) begin
+    if (!ahead_valid) begin
+      slope <= SLOPE_W'(LANE) * sweep_step;
+      phase <= '0;
+    end else if (ahead_first) begin
       slope <= slope_next;
       phase <= '0;
     end else begin
@@ -139,9 +145,9 @@ module cde_lane
     im_sum <= SUM_W'(im_pair[0]) + SUM_W'(im_pair[1]);
   end
 
-  // Carry the pass tokens alongside the data (edges 6 to 9)
+  // Carry the pass tokens alongside the data (edges 6 to 9), and the last one to the hold load
   logic [9:6] first_edge;
-  logic [9:6] last_edge;
+  logic [10:6] last_edge;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -149,7 +155,7 @@ module cde_lane
       last_edge <= '0;
     end else begin
       first_edge <= {first_edge[8:6], term_valid && term_first};
-      last_edge <= {last_edge[8:6], term_valid && term_last};
+      last_edge <= {last_edge[9:6], term_valid && term_last};
     end
   end
 
@@ -171,18 +177,19 @@ module cde_lane
     acc_q <= total_q;
   end
 
-  // Hold the pass result at its last update, and shift it towards the peak search
+  // Hold the pass result from the accumulator in the edge after its last update, and shift it towards
+  // the peak search
   logic [HOLD_W-1:0] hold;
 
   always_ff @(posedge clk) begin
-    if (last_edge[9])
-      hold <= {total_q, total_i};
+    if (last_edge[10])
+      hold <= {acc_q, acc_i};
     else if (hold_shift)
       hold <= hold_in;
   end
 
   assign hold_out = hold;
-  assign pass_done = last_edge[9];
+  assign pass_done = last_edge[10];
 
 `ifndef SYNTHESIS
   // Hold the checks off until the reset has been high on three edges in a row
@@ -195,10 +202,14 @@ module cde_lane
     if (&reset_history) reset_seen <= 1'b1;
   end
 
-  // Check that B1 tokens reach the accumulator four cycles later, unless a reset cut it short
+  // Check that B1 tokens reach the accumulator four cycles later and the hold load five, unless a reset
+  // cut them short
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |->
-    {first_edge[9], pass_done} == $past({term_valid && term_first, term_valid && term_last}, 4));
+    first_edge[9] == $past(term_valid && term_first, 4));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
+    pass_done == $past(term_valid && term_last, 5));
 
   // Check that a pass's terms arrive without a gap, which the phase counter relies on
   assert property (@(posedge clk) disable iff (rst || !reset_seen)

@@ -33,6 +33,7 @@ module cde_seq
   output logic        sweep_dgd,
   output logic [19:0] sweep_base,
   output logic [19:0] sweep_step,
+  output logic [19:0] sweep_stride,
   output logic        lane_enable,
   output logic        queue_reserve,
   output logic [3:0]  run_number,
@@ -41,7 +42,7 @@ module cde_seq
 
   localparam int QUIET_CYCLES = 64;
   localparam int BUSY_TAIL = 32;
-  localparam int LANE_TAIL = 14;
+  localparam int LANE_TAIL = 15;
   localparam int PASS_W = $clog2(CD_PASSES + 1);
   localparam logic [PASS_W-1:0] CD_LAST_PASS = PASS_W'(CD_PASSES - 1);
   localparam logic [PASS_W-1:0] DGD_LAST_PASS = PASS_W'(DGD_PASSES - 1);
@@ -236,6 +237,7 @@ module cde_seq
             sweep_state <= SWEEP_ENABLE;
             queue_reserve <= 1'b1;
             sweep_step <= sweep_dgd ? dgd_step : cd_step;
+            sweep_stride <= 20'(LANES) * (sweep_dgd ? dgd_step : cd_step);
           end
         end
         SWEEP_ENABLE: begin
