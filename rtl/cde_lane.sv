@@ -104,7 +104,7 @@ module cde_lane
     end
   end
 
-  // Select and negate the four terms of Re and Im per bin (edge 6)
+  // Select and negate the four terms of Re and Im per bin (edge 7)
   logic [BINS-1:0][PRODUCT_W-1:0] re_cos;
   logic [BINS-1:0][PRODUCT_W-1:0] re_sin;
   logic [BINS-1:0][PRODUCT_W-1:0] im_cos;
@@ -119,7 +119,7 @@ module cde_lane
     end
   end
 
-  // Add Re and Im per bin (edge 7)
+  // Add Re and Im per bin (edge 8)
   logic signed [BIN_W-1:0] re_bin [BINS];
   logic signed [BIN_W-1:0] im_bin [BINS];
 
@@ -130,7 +130,7 @@ module cde_lane
     end
   end
 
-  // Sum pairs of bins (edge 8), then all four (edge 9)
+  // Sum pairs of bins (edge 9), then all four (edge 10)
   logic signed [PAIR_W-1:0] re_pair [2];
   logic signed [PAIR_W-1:0] im_pair [2];
   logic signed [SUM_W-1:0] re_sum;
@@ -145,21 +145,21 @@ module cde_lane
     im_sum <= SUM_W'(im_pair[0]) + SUM_W'(im_pair[1]);
   end
 
-  // Carry the pass tokens alongside the data (edges 6 to 9), and the last one to the hold load
-  logic [9:6] first_edge;
-  logic [10:6] last_edge;
+  // Carry the pass tokens alongside the data (edges 7 to 10), and the last one to the hold load
+  logic [10:7] first_edge;
+  logic [11:7] last_edge;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       first_edge <= '0;
       last_edge <= '0;
     end else begin
-      first_edge <= {first_edge[8:6], term_valid && term_first};
-      last_edge <= {last_edge[9:6], term_valid && term_last};
+      first_edge <= {first_edge[9:7], term_valid && term_first};
+      last_edge <= {last_edge[10:7], term_valid && term_last};
     end
   end
 
-  // Accumulate, loading the first term of a pass (edge 10)
+  // Accumulate, loading the first term of a pass (edge 11)
   logic signed [ACC_W-1:0] acc_i;
   logic signed [ACC_W-1:0] acc_q;
   logic signed [ACC_W-1:0] start_i;
@@ -167,8 +167,8 @@ module cde_lane
   logic signed [ACC_W-1:0] total_i;
   logic signed [ACC_W-1:0] total_q;
 
-  assign start_i = first_edge[9] ? '0 : acc_i;
-  assign start_q = first_edge[9] ? '0 : acc_q;
+  assign start_i = first_edge[10] ? '0 : acc_i;
+  assign start_q = first_edge[10] ? '0 : acc_q;
   assign total_i = start_i + ACC_W'(re_sum);
   assign total_q = start_q + ACC_W'(im_sum);
 
@@ -182,14 +182,14 @@ module cde_lane
   logic [HOLD_W-1:0] hold;
 
   always_ff @(posedge clk) begin
-    if (last_edge[10])
+    if (last_edge[11])
       hold <= {acc_q, acc_i};
     else if (hold_shift)
       hold <= hold_in;
   end
 
   assign hold_out = hold;
-  assign pass_done = last_edge[10];
+  assign pass_done = last_edge[11];
 
 `ifndef SYNTHESIS
   // Hold the checks off until the reset has been high on three edges in a row
@@ -206,7 +206,7 @@ module cde_lane
   // cut them short
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |->
-    first_edge[9] == $past(term_valid && term_first, 4));
+    first_edge[10] == $past(term_valid && term_first, 4));
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
     pass_done == $past(term_valid && term_last, 5));

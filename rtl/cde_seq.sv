@@ -42,7 +42,8 @@ module cde_seq
 
   localparam int QUIET_CYCLES = 64;
   localparam int BUSY_TAIL = 32;
-  localparam int LANE_TAIL = 15;
+  localparam int LANE_TAIL = 16;
+  localparam int LANE_COUNT_W = $clog2(LANE_TAIL + 1);
   localparam int PASS_W = $clog2(CD_PASSES + 1);
   localparam logic [PASS_W-1:0] CD_LAST_PASS = PASS_W'(CD_PASSES - 1);
   localparam logic [PASS_W-1:0] DGD_LAST_PASS = PASS_W'(DGD_PASSES - 1);
@@ -86,7 +87,7 @@ module cde_seq
   logic [7:0]        read_address;
   logic [PASS_W-1:0] pass_count;
   logic              last_read;
-  logic [3:0]        lane_count;
+  logic [LANE_COUNT_W-1:0] lane_count;
   logic [4:0]        end_count;
 
   // Synchronise the ring levels
@@ -339,17 +340,17 @@ module cde_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_enable <= 1'b0;
-      lane_count <= 4'd0;
+      lane_count <= '0;
     end else if ((sweep_state == SWEEP_ROOM) & queue_room) begin
       lane_enable <= 1'b1;
-      lane_count <= 4'd0;
+      lane_count <= '0;
     end else if (last_read) begin
-      lane_count <= 4'(LANE_TAIL);
-    end else if (lane_count == 4'd1) begin
+      lane_count <= LANE_COUNT_W'(LANE_TAIL);
+    end else if (lane_count == LANE_COUNT_W'(1)) begin
       lane_enable <= 1'b0;
-      lane_count <= 4'd0;
-    end else if (lane_count != 4'd0) begin
-      lane_count <= lane_count - 4'd1;
+      lane_count <= '0;
+    end else if (lane_count != '0) begin
+      lane_count <= lane_count - 1'b1;
     end
   end
 
