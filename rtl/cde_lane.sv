@@ -27,17 +27,16 @@ module cde_lane
   localparam int CONSTANTS = 4;
   localparam int GROUP_W = CONSTANTS * PRODUCT_W;
 
-  // Re and Im of one bin stay within 17 bits, because cos + sin never exceeds 1.42
+  // Each broadcast product is a 16-bit value widened to 17 bits, so the lane keeps 16 of them. Re and Im
+  // of one bin stay within 17 bits, because cos + sin never exceeds 1.42.
+  localparam int PICK_W = PRODUCT_W - 1;
   localparam int BIN_W = PRODUCT_W;
   localparam int PAIR_W = BIN_W + 1;
   localparam int SUM_W = BIN_W + 2;
 
-  // Pick the product for a constant index (4 gives 0), negated on request
-  function automatic logic [PRODUCT_W-1:0] pick(input logic [GROUP_W-1:0] products, input logic [2:0] index,
-                                                input logic negate);
-    logic [PRODUCT_W-1:0] value;
-    value = index[2] ? '0 : products[index[1:0]*PRODUCT_W +: PRODUCT_W];
-    return negate ? -value : value;
+  // Pick the product for a constant index (4 gives 0)
+  function automatic logic [PICK_W-1:0] pick(input logic [GROUP_W-1:0] products, input logic [2:0] index);
+    return index[2] ? '0 : products[index[1:0]*PRODUCT_W +: PICK_W];
   endfunction
 
   // Load the first pass's slope while no term is in flight, and step it by LANES times the step at each
@@ -90,47 +89,65 @@ module cde_lane
   end
 
   // Decode each angle into constant indexes and signs
+  // With quarter q, Re is the sum of the cos and sin products when q is even and their difference when
+  // q is odd, and Im the other way round. Quarters 1 and 2 then negate both, so the lane adds first and
+  // negates a cycle later, and no product is negated on its own.
   logic [BINS-1:0][2:0] cos_index;
   logic [BINS-1:0][2:0] sin_index;
-  logic [BINS-1:0] cos_negative;
-  logic [BINS-1:0] sin_negative;
+  logic [BINS-1:0] odd_quarter;
 
   always_comb begin
     for (int bin = 0; bin < BINS; bin++) begin
-      cos_index[bin] = angle[bin][2] ? 3'd4 - 3'(angle[bin][1:0]) : 3'(angle[bin][1:0]);
-      sin_index[bin] = angle[bin][2] ? 3'(angle[bin][1:0]) : 3'd4 - 3'(angle[bin][1:0]);
-      cos_negative[bin] = angle[bin][3] ^ angle[bin][2];
-      sin_negative[bin] = angle[bin][3];
+      odd_quarter[bin] = angle[bin][2];
+      cos_index[bin] = odd_quarter[bin] ? 3'd4 - 3'(angle[bin][1:0]) : 3'(angle[bin][1:0]);
+      sin_index[bin] = odd_quarter[bin] ? 3'(angle[bin][1:0]) : 3'd4 - 3'(angle[bin][1:0]);
     end
   end
 
-  // Select and negate the four terms of Re and Im per bin (edge 7)
-  logic [BINS-1:0][PRODUCT_W-1:0] re_cos;
-  logic [BINS-1:0][PRODUCT_W-1:0] re_sin;
-  logic [BINS-1:0][PRODUCT_W-1:0] im_cos;
-  logic [BINS-1:0][PRODUCT_W-1:0] im_sin;
+  // Select the four products of Re and Im per bin, inverting the one to be subtracted (edge 7)
+  logic [PICK_W-1:0] re_cos [BINS];
+  logic [PICK_W-1:0] re_sin [BINS];
+  logic [PICK_W-1:0] im_cos [BINS];
+  logic [PICK_W-1:0] im_sin [BINS];
+  logic [BINS-1:0] subtract;
+  logic [BINS-1:0] negate;
 
   always_ff @(posedge lane_clk) begin
     for (int bin = 0; bin < BINS; bin++) begin
-      re_cos[bin] <= pick(broadcast[2*bin*GROUP_W +: GROUP_W], cos_index[bin], cos_negative[bin]);
-      re_sin[bin] <= pick(broadcast[(2*bin + 1)*GROUP_W +: GROUP_W], sin_index[bin], sin_negative[bin]);
-      im_cos[bin] <= pick(broadcast[(2*bin + 1)*GROUP_W +: GROUP_W], cos_index[bin], cos_negative[bin]);
-      im_sin[bin] <= pick(broadcast[2*bin*GROUP_W +: GROUP_W], sin_index[bin], !sin_negative[bin]);
+      re_cos[bin] <= pick(broadcast[2*bin*GROUP_W +: GROUP_W], cos_index[bin]);
+      re_sin[bin] <= pick(broadcast[(2*bin + 1)*GROUP_W +: GROUP_W], sin_index[bin]) ^ {PICK_W{odd_quarter[bin]}};
+      im_cos[bin] <= pick(broadcast[(2*bin + 1)*GROUP_W +: GROUP_W], cos_index[bin]);
+      im_sin[bin] <= pick(broadcast[2*bin*GROUP_W +: GROUP_W], sin_index[bin]) ^ {PICK_W{!odd_quarter[bin]}};
+      subtract[bin] <= odd_quarter[bin];
+      negate[bin] <= angle[bin][3] ^ angle[bin][2];
     end
   end
 
-  // Add Re and Im per bin (edge 8)
+  // Add or subtract the products of each bin (edge 8)
+  logic [BIN_W-1:0] re_part [BINS];
+  logic [BIN_W-1:0] im_part [BINS];
+  logic [BINS-1:0] negate_part;
+
+  always_ff @(posedge lane_clk) begin
+    for (int bin = 0; bin < BINS; bin++) begin
+      re_part[bin] <= BIN_W'($signed(re_cos[bin])) + BIN_W'($signed(re_sin[bin])) + BIN_W'(subtract[bin]);
+      im_part[bin] <= BIN_W'($signed(im_cos[bin])) + BIN_W'($signed(im_sin[bin])) + BIN_W'(!subtract[bin]);
+    end
+    negate_part <= negate;
+  end
+
+  // Negate Re and Im of the bins in quarters 1 and 2 (edge 9)
   logic signed [BIN_W-1:0] re_bin [BINS];
   logic signed [BIN_W-1:0] im_bin [BINS];
 
   always_ff @(posedge lane_clk) begin
     for (int bin = 0; bin < BINS; bin++) begin
-      re_bin[bin] <= $signed(re_cos[bin]) + $signed(re_sin[bin]);
-      im_bin[bin] <= $signed(im_cos[bin]) + $signed(im_sin[bin]);
+      re_bin[bin] <= negate_part[bin] ? -re_part[bin] : re_part[bin];
+      im_bin[bin] <= negate_part[bin] ? -im_part[bin] : im_part[bin];
     end
   end
 
-  // Sum pairs of bins (edge 9), then all four (edge 10)
+  // Sum pairs of bins (edge 10), then all four (edge 11)
   logic signed [PAIR_W-1:0] re_pair [2];
   logic signed [PAIR_W-1:0] im_pair [2];
   logic signed [SUM_W-1:0] re_sum;
@@ -145,21 +162,21 @@ module cde_lane
     im_sum <= SUM_W'(im_pair[0]) + SUM_W'(im_pair[1]);
   end
 
-  // Carry the pass tokens alongside the data (edges 7 to 10), and the last one to the hold load
-  logic [10:7] first_edge;
-  logic [11:7] last_edge;
+  // Carry the pass tokens alongside the data (edges 7 to 11), and the last one to the hold load
+  logic [11:7] first_edge;
+  logic [12:7] last_edge;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       first_edge <= '0;
       last_edge <= '0;
     end else begin
-      first_edge <= {first_edge[9:7], term_valid && term_first};
-      last_edge <= {last_edge[10:7], term_valid && term_last};
+      first_edge <= {first_edge[10:7], term_valid && term_first};
+      last_edge <= {last_edge[11:7], term_valid && term_last};
     end
   end
 
-  // Accumulate, loading the first term of a pass (edge 11)
+  // Accumulate, loading the first term of a pass (edge 12)
   logic signed [ACC_W-1:0] acc_i;
   logic signed [ACC_W-1:0] acc_q;
   logic signed [ACC_W-1:0] start_i;
@@ -167,8 +184,8 @@ module cde_lane
   logic signed [ACC_W-1:0] total_i;
   logic signed [ACC_W-1:0] total_q;
 
-  assign start_i = first_edge[10] ? '0 : acc_i;
-  assign start_q = first_edge[10] ? '0 : acc_q;
+  assign start_i = first_edge[11] ? '0 : acc_i;
+  assign start_q = first_edge[11] ? '0 : acc_q;
   assign total_i = start_i + ACC_W'(re_sum);
   assign total_q = start_q + ACC_W'(im_sum);
 
@@ -182,14 +199,14 @@ module cde_lane
   logic [HOLD_W-1:0] hold;
 
   always_ff @(posedge clk) begin
-    if (last_edge[11])
+    if (last_edge[12])
       hold <= {acc_q, acc_i};
     else if (hold_shift)
       hold <= hold_in;
   end
 
   assign hold_out = hold;
-  assign pass_done = last_edge[11];
+  assign pass_done = last_edge[12];
 
 `ifndef SYNTHESIS
   // Hold the checks off until the reset has been high on three edges in a row
@@ -202,14 +219,14 @@ module cde_lane
     if (&reset_history) reset_seen <= 1'b1;
   end
 
-  // Check that B1 tokens reach the accumulator four cycles later and the hold load five, unless a reset
+  // Check that B1 tokens reach the accumulator five cycles later and the hold load six, unless a reset
   // cut them short
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |->
-    first_edge[10] == $past(term_valid && term_first, 4));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
-    pass_done == $past(term_valid && term_last, 5));
+    first_edge[11] == $past(term_valid && term_first, 5));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) &&
+    !$past(rst, 6) |-> pass_done == $past(term_valid && term_last, 6));
 
   // Check that a pass's terms arrive without a gap, which the phase counter relies on
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
