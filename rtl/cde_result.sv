@@ -32,11 +32,18 @@ module cde_result
   logic [1:0]                     write_pointer;
   logic [1:0]                     read_pointer;
   logic [2:0]                     filled;
-  logic [2:0]                     remaining;
   logic [2:0]                     reserved;
   logic                           head_valid;
   logic [RECORD_W-1:0]            head_data;
-  logic                           take;
+  logic [RECORD_W-1:0]            next_data;
+  logic [2:0]                     filled_kept;
+  logic [2:0]                     filled_taken;
+  logic [1:0]                     read_pointer_kept;
+  logic [1:0]                     read_pointer_taken;
+  logic [RECORD_W-1:0]            head_kept;
+  logic [RECORD_W-1:0]            head_taken;
+  logic [RECORD_W-1:0]            next_kept;
+  logic [RECORD_W-1:0]            next_taken;
   logic [3:0][RECORD_W-1:0]       run_records;
   logic                           queue_enable;
   logic                           queue_clk;
@@ -47,8 +54,8 @@ module cde_result
 
   // Clock the entries, the reservations and the held records only when a sweep reserves or ends, or
   // when the ring's records are taken
-  // The count, the read pointer and the port register stay on the free clock, because res_ready
-  // reaches them. A gate held open changes nothing but power.
+  // The count, the read pointer, the port register and the record behind it stay on the free clock,
+  // because res_ready reaches them. A gate held open changes nothing but power.
   assign queue_enable = rst | peak_done | queue_reserve | records_hold;
 
   cde_clock_gate u_clock_gate (
@@ -58,24 +65,8 @@ module cde_result
     .gated_clk   (queue_clk)
   );
 
-  // Count the queued records, the one on the port included
-  // res_ready reaches only the head register's enable and the pointers, since its budget leaves
-  // less than half a cycle.
-  assign take = res_valid & res_ready;
-  assign remaining = filled - {2'b00, take};
+  // Find room for a sweep's two records among the queued and reserved ones
   assign queue_room = ({1'b0, filled} + {1'b0, reserved}) <= 4'(DEPTH - 2);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      filled <= 3'd0;
-      read_pointer <= 2'd0;
-    end else begin
-      filled <= remaining + {peak_done, 1'b0};
-      if (take) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-    end
-  end
 
   // Append the sweep's records
   always_ff @(posedge queue_clk) begin
@@ -93,21 +84,37 @@ module cde_result
     end
   end
 
-  // Load the port register with the next record, or with a new record when the queue was empty
-  always_ff @(posedge clk) begin
+  // Prepare every register that res_ready reaches for a record kept and for a record taken
+  // res_ready only selects between the two, since its budget leaves less than half a cycle. The count
+  // includes the record on the port, and next_data holds the one behind it, so that a steady ready
+  // takes a record every cycle. During a reset both choices are the same.
+  always_comb begin
+    filled_kept = filled + {peak_done, 1'b0};
+    filled_taken = filled_kept - {2'b00, head_valid};
+    read_pointer_kept = read_pointer;
+    read_pointer_taken = read_pointer + {1'b0, head_valid};
+    head_kept = (filled != 3'd0) ? head_data : best_record;
+    head_taken = (filled >= 3'd2) ? next_data : best_record;
+    next_kept = (filled >= 3'd2) ? next_data : (filled == 3'd1) ? best_record : neighbours_record;
+    next_taken = (filled >= 3'd3) ? entry_data[read_pointer + 2'd2]
+               : (filled == 3'd2) ? best_record : neighbours_record;
     if (rst) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= (remaining != 3'd0) | peak_done;
+      filled_kept = '0;
+      filled_taken = '0;
+      read_pointer_kept = '0;
+      read_pointer_taken = '0;
+      head_taken = head_kept;
+      next_taken = next_kept;
     end
   end
 
+  // Let res_ready choose
   always_ff @(posedge clk) begin
-    if (take & (remaining != 3'd0)) begin
-      head_data <= entry_data[read_pointer + 2'd1];
-    end else if (!head_valid | take) begin
-      head_data <= best_record;
-    end
+    filled <= res_ready ? filled_taken : filled_kept;
+    read_pointer <= res_ready ? read_pointer_taken : read_pointer_kept;
+    head_valid <= res_ready ? (filled_taken != 3'd0) : (filled_kept != 3'd0);
+    head_data <= res_ready ? head_taken : head_kept;
+    next_data <= res_ready ? next_taken : next_kept;
   end
 
   // Offer nothing while in reset
