@@ -101,6 +101,14 @@ the unit forms P(t, i) = RNE(t * c_i / 2^7), a 17-bit value. P(t, 4) is 0. The 3
 (544 bits) are held in the broadcast register B0 and repeated once per group of four lanes
 in B1, from which the lanes select.
 
+The unit forms 118t, 91t and 49t as 128t - 10t, 96t - 5t and 48t + t, after it has formed 3t
+and 5t, and adds the rounding half step to each. Each of these adds is split at the rounding
+point over two cycles. The low seven bits of a sum give only a carry into bit 7 and the tie
+(all seven bits 0), so the first cycle keeps the carry, the tie and the operand bits above
+bit 6, 53 bits a component, and the second adds the high bits and clears the last one on a
+tie. B0 keeps 61 bits a component, since the products by 118 and 91 carry the term's sign and
+the product by 49 fits in 15 bits.
+
 Lanes
 ~~~~~
 
@@ -127,10 +135,23 @@ q     t cos theta            t sin theta
 ===== ====================== ======================
 
 For each bin it forms T e^(-j theta), that is Re = I cos + Q sin and Im = Q cos - I sin, in
-18 bits. It sums the four bins of the address (20 bits) and accumulates I and Q in 28 bits
-over the 256 addresses of the pass. The accumulator is a single-cycle add with clear: the
-first term of a pass loads it. The sum cannot overflow, since 256 * 4 * 1.42 * 32768 is
-below 2^27.
+17 bits, since cos + sin never exceeds 1.42. It sums the four bins of the address (19 bits)
+and accumulates I and Q in 28 bits over the 256 addresses of the pass. The accumulator is a
+single-cycle add with clear: the first term of a pass loads it. The sum cannot overflow,
+since 256 * 4 * 1.42 * 32768 is below 2^27.
+
+No product is negated on its own. Re is the sum of its two products in quarters 0 and 2 and
+their difference in quarters 1 and 3, Im the other way round, and quarters 1 and 2 negate
+both. The lane selects the products and inverts the one to be subtracted, adds them with a
+carry in, and negates the bin in the next cycle. Every broadcast product is a 16-bit value
+widened to 17 bits, so the lane keeps 16 bits of each.
+
+Each lane counts the phase of bin 4a from its own slope, with the pass tokens three cycles
+ahead of B1. It adds the offsets of the four bins in the next cycle and rounds them in the
+one after, beside B1, so the phase index takes no cycle of the sweep pipeline. The slope of
+the first pass is loaded in two steps while no term is in flight. The lane's slope register
+first takes LANE times the step, and ``slope_next`` then adds it to the sweep's base. Each pass
+start adds LANES times the step, a register of the sequencer, to ``slope_next``.
 
 A CD sweep has ceil(512 / LANES) passes and a DGD sweep ceil(64 / LANES). Hypotheses of the
 last pass at or beyond 512 (CD) or 64 (DGD) are computed and discarded.
@@ -138,10 +159,9 @@ last pass at or beyond 512 (CD) or 64 (DGD) are computed and discarded.
 Peak search
 ~~~~~~~~~~~
 
-At the last update of a pass every lane copies its adder output, the accumulator plus the
-term of address 255, into its hold register. The hold registers form a shift chain into the
-peak unit, lane 0 first, so the peak unit receives the hypotheses in order. For each
-hypothesis it forms
+In the cycle after the last update of a pass every lane copies its accumulator into its hold
+register. The hold registers form a shift chain into the peak unit, lane 0 first, so the peak
+unit receives the hypotheses in order. For each hypothesis it forms
 
     mag = max(abs(A_I), abs(A_Q)) + RNE(min(abs(A_I), abs(A_Q)) / 2)
 
@@ -166,6 +186,31 @@ record (*Clevedon-CDE interface*, result records) and writes them to the result 
 four records of a run are also held for the ring, and the ring's copy of them carries EQUAL as
 the port does.
 
+The queue has four entries, written in pairs on the gated clock. The record on the port sits
+in the head register and the one behind it in a register beside the head, so the next
+record is prepared a cycle ahead. ``res_ready`` has less than half a cycle, so every register
+that it loads is given its next value for a record taken and for a record kept, and
+``res_ready`` selects between the two through one 2:1 select. These registers are on the free
+clock:
+
+================ ================================================================================
+Register         Contents
+================ ================================================================================
+``filled``       records queued, the one on the port included
+``read_pointer`` entry of the record on the port
+``head_valid``   a record is on the port (``res_valid`` outside reset)
+``head_data``    the record on the port (``res_data``)
+``next_data``    the record behind it, valid while ``filled`` is 2 or more
+================ ================================================================================
+
+On a take the record behind the head moves into it, and ``next_data`` takes the entry after
+it or the first new record of a sweep. A consumer that keeps ``res_ready`` high therefore takes
+one record a cycle. A sweep's records join behind the queued ones, and reach the port in the
+cycle after the sweep ends when the queue was empty. With the reservation rule of `Run
+sequence`_ the queue never overflows, and under that rule ``res_valid``, ``res_data``,
+``queue_room`` and the held records are the same on every cycle as with the head register
+alone of release 1.2.
+
 EQUAL and the ring register REVISION are new in release 1.2, and a block of release 1.1 reads
 0 in both. Firmware therefore reads REVISION first to know whether EQUAL means anything:
 
@@ -182,23 +227,29 @@ ring 0x01 PARAM                        LANES                    LANES
 Pipeline
 ~~~~~~~~
 
-The sweep pipeline from the bank address register to the accumulator update is ten
-cycles, two under the limit of twelve. Every stage is registered.
+The sweep pipeline from the bank address register to the accumulator update is twelve
+cycles, the limit. Every stage is registered.
 
-====== =======================================================
+====== ===================================================================
 Edge   Stage
-====== =======================================================
+====== ===================================================================
 0      bank address register launches
 1      the SRAM captures the address, data valid about 240 ps later
 2      term select, the selected bank data registered
 3      first adders of the constant products (3t and 5t)
-4      product rounding into B0
-5      B1, one copy per group of four lanes
-6      lane select and negate
-7      Re and Im per bin
-8, 9   four-bin adder tree
-10     accumulator update
-====== =======================================================
+4      carry and tie of the low seven bits of each product
+5      high bits of each product, rounded into B0
+6      B1, one copy per group of four lanes, and the lanes' phase indexes
+7      lane select, the subtracted product inverted
+8      sum or difference of each bin's products
+9      Re and Im per bin, negated in quarters 1 and 2
+10, 11 four-bin adder tree
+12     accumulator update
+====== ===================================================================
+
+The phase indexes are rounded beside B1 from the lanes' own counters, which run three
+cycles ahead (see `Lanes`_). The hold registers load from the accumulators at edge 13, one
+cycle after a pass's last update.
 
 Passes follow each other without a gap: the first address of pass p+1 is read in the cycle
 after the last address of pass p.
@@ -208,7 +259,7 @@ Sizing
 
 LANES is 9. The hand-off sheet plans 8 lanes and accepts 6 to 10, chosen at trial synthesis
 to come nearest 50,000 cells. At the SS corner the block synthesized to 47,633 cells at 8
-lanes and 51,675 at 9, so 9 was chosen. A lane holds about 3,200 cells and 720 flops.
+lanes and 51,675 at 9, so 9 was chosen. A lane now holds about 3,000 cells and 873 flops.
 
 The specification plans a ceiling of 100,000 cells, twice the estimate, because synthesis
 settings alone can move the count by half. Sign-off's size check allows 150,000 from it. The
@@ -247,7 +298,9 @@ the done request. With the last run of the start it also raises the final level.
 A sweep's overhead is its cycle count less 256 per pass, counted from its first bank
 address to its second record entering the queue. The specification's limit is 116 cycles
 for each sweep, so that a CD sweep at eight lanes takes at most 64 * 256 + 116 = 16,500
-cycles.
+cycles. The testbench bounds the overheads from the ports at 44 cycles for the CD sweep and
+73 for the DGD sweep on the workload (14,636 cycles for 57 passes and 2,121 for 8). Its DGD
+figure also carries the CD sweep's latency behind its last bank read.
 
 Crossings
 ~~~~~~~~~
@@ -312,13 +365,13 @@ ignores an edge without chip enable, so a gate held open changes no output. A re
 enable covers every edge on which one of its registers changes, the edges that clear its own
 registered strobes included, and every edge of a core reset, since the resets are synchronous.
 The port registers and every register that ``res_ready`` reaches (``filled``,
-``read_pointer``, ``head_valid`` and the head data of the result queue) stay on the free
-clock. A run below is one frame captured, stripped and swept (CD, then DGD).
+``read_pointer``, ``head_valid``, ``head_data`` and ``next_data`` of the result queue) stay on
+the free clock. A run below is one frame captured, stripped and swept (CD, then DGD).
 
 =================================== ================================ ========= =====================================
 Gate                                Enable                           Test      Edges passed
 =================================== ================================ ========= =====================================
-``u_bcast.g_group[g].u_clock_gate`` ``lane_enable``, or core reset   scan_en   256 a pass and 15 more a sweep, all
+``u_bcast.g_group[g].u_clock_gate`` ``lane_enable``, or core reset   scan_en   256 a pass and 18 more a sweep, all
                                                                                three groups together
 ``u_capture.u_stage_gate``          capture armed                    scan_en   from the edge after the arm strobe to
                                                                                the one that stages the last beat
@@ -340,7 +393,7 @@ Gate                                Enable                           Test      E
 
 Every register gate also passes every edge of a core reset, except the capture staging gate,
 whose register has no reset. The macro gates are named by their wrapper (``u_cap_x.u_clock_gate``
-and so on). On the workload (three runs, 61,362 cycles), the gates pass the edges below, counted
+and so on). On the workload (three runs, 61,372 cycles), the gates pass the edges below, counted
 on the RTL by the clock check of the testbench in the four-state simulator. The counts include
 the 148 edges of the first core reset for the gates that pass a core reset, and 4 start-up edges
 for the capture staging and SRAM gates, while the registers behind their enables are still
@@ -349,8 +402,8 @@ unknown.
 =================================== ============ ===========
 Gate                                Edges        Share
 =================================== ============ ===========
-lane groups, each                   50,158       81.7%
-capture staging                     30,106       49.1%
+lane groups, each                   50,176       81.8%
+capture staging                     30,112       49.1%
 ``u_cap_x``, ``u_cap_y``, each      1,540        2.5%
 ``u_pilot`` read                    196          0.3%
 ``u_bank0`` to ``u_bank3``, each    50,692       82.6%
@@ -361,8 +414,11 @@ capture staging                     30,106       49.1%
 
 The lane groups share one enable, so a group without a hypothesis in the last pass is clocked
 through it as well. The lane clocks pulse from the edge before a sweep's first bank address
-launches to edge 14 of its last address, four edges after the last hold load. The hold
-registers stay on the free clock, so the readout chain shifts during any pass.
+launches to edge 17 of its last address, four edges after the last hold load. The hold
+registers stay on the free clock, so the readout chain shifts during any pass. Each cycle from
+a sweep's last bank address to its last hold load adds one lane edge to the sweep. On the
+workload it also adds one edge to the capture staging of runs 1 and 2, which stays armed
+until the testbench sends the next frame after the run's first record.
 
 The strip's reads take 1,024 edges and its pipeline is seven deep, so the read strobe and the
 bank write strobes together cover its working edges, and ``done`` adds its clearing edge. One
