@@ -60,6 +60,7 @@ module cde
   logic                             sweep_dgd;
   logic [19:0]                      sweep_base;
   logic [19:0]                      sweep_step;
+  logic [19:0]                      sweep_stride;
   logic                             lane_enable;
   logic                             queue_reserve;
   logic [3:0]                       run_number;
@@ -70,6 +71,8 @@ module cde
   logic [GROUPS-1:0]                term_valid;
   logic [GROUPS-1:0]                term_first;
   logic [GROUPS-1:0]                term_last;
+  logic [GROUPS-1:0]                ahead_valid;
+  logic [GROUPS-1:0]                ahead_first;
   logic [LANES:0][HOLD_W-1:0]       hold_chain;
   logic [LANES-1:0]                 lane_pass_done;
 
@@ -229,7 +232,9 @@ module cde
     .broadcast   (broadcast),
     .term_valid  (term_valid),
     .term_first  (term_first),
-    .term_last   (term_last)
+    .term_last   (term_last),
+    .ahead_valid (ahead_valid),
+    .ahead_first (ahead_first)
   );
 
   // Test one hypothesis per lane
@@ -247,8 +252,11 @@ module cde
       .term_valid  (term_valid[lane / 4]),
       .term_first  (term_first[lane / 4]),
       .term_last   (term_last[lane / 4]),
+      .ahead_valid (ahead_valid[lane / 4]),
+      .ahead_first (ahead_first[lane / 4]),
       .sweep_base  (sweep_base),
       .sweep_step  (sweep_step),
+      .sweep_stride(sweep_stride),
       .hold_in     (hold_chain[lane + 1]),
       .hold_shift  (hold_shift),
       .hold_out    (hold_chain[lane]),
@@ -332,6 +340,7 @@ module cde
     .sweep_dgd         (sweep_dgd),
     .sweep_base        (sweep_base),
     .sweep_step        (sweep_step),
+    .sweep_stride      (sweep_stride),
     .lane_enable       (lane_enable),
     .queue_reserve     (queue_reserve),
     .run_number        (run_number),
@@ -380,17 +389,19 @@ module cde
   end
 
   // Check the sweep pipeline
-  // The bank address register launches at edge 0 and the accumulators load at edge 10, so a token
-  // sampled with the read is sampled at the accumulator nine cycles later. A core reset clears the
-  // tokens in flight, and since it lasts at least four cycles, the samples 4 and 8 cycles back see it.
+  // The bank address register launches at edge 0, the accumulators load at edge 12 and the hold
+  // registers at edge 13, so a token sampled with the read is sampled at the accumulator eleven cycles
+  // later and at the hold load twelve. A core reset clears the tokens in flight, and since it lasts at
+  // least four cycles, the samples 4, 8 and 12 cycles back see it.
   first_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    $past(read_first, 9) && !$past(rst, 4) && !$past(rst, 8) |-> u_lane_gen[0].u_lane.first_edge[9]);
+    $past(read_first, 11) && !$past(rst, 4) && !$past(rst, 8) && !$past(rst, 12) |->
+    u_lane_gen[0].u_lane.first_edge[11]);
   first_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    u_lane_gen[0].u_lane.first_edge[9] |-> $past(read_first, 9));
+    u_lane_gen[0].u_lane.first_edge[11] |-> $past(read_first, 11));
   last_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    $past(read_last, 9) && !$past(rst, 4) && !$past(rst, 8) |-> lane_pass_done[0]);
+    $past(read_last, 12) && !$past(rst, 4) && !$past(rst, 8) && !$past(rst, 12) |-> lane_pass_done[0]);
   last_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    lane_pass_done[0] |-> $past(read_last, 9));
+    lane_pass_done[0] |-> $past(read_last, 12));
   lanes_together: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     lane_pass_done == {LANES{lane_pass_done[0]}});
 `endif
