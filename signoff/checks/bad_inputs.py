@@ -15,6 +15,8 @@ SLICE_MOVE_UM = 2.0
 CROSSED_CHAINS = (0, 1)
 SWAPPED_PINS = ("spec_data[100]", "spec_data[101]")
 FLIPPED_MACRO = "u_bank1.u_macro"
+MOVED_PIN = "spec_data[100]"
+PIN_MOVE_UM = 0.384
 RING_RESET = ("    if (rst) begin\n      flit_valid <= 1'b0;\n", "    if (rst) begin\n")
 
 
@@ -182,6 +184,20 @@ def macro_flipped(floorplan, target):
     print(f"  {FLIPPED_MACRO} turned from {match.group(2)} to {flipped}")
 
 
+def pin_moved(abstract, target):
+    # Move one pin of the abstract a pin pitch east
+    text = abstract.read_text()
+    match = re.search(r"\n  PIN " + re.escape(MOVED_PIN) + r"\n.*?\n  END ", text, re.S)
+    rect = match and re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(0))
+    if not rect:
+        sys.exit(f"bad_inputs: no pin {MOVED_PIN} in {abstract}")
+    x_low, y_low, x_high, y_high = (float(value) for value in rect.groups())
+    moved = f"RECT  {x_low + PIN_MOVE_UM:g} {y_low:g} {x_high + PIN_MOVE_UM:g} {y_high:g} ;"
+    start = match.start(0) + rect.start(0)
+    target.write_text(text[:start] + moved + text[start + len(rect.group(0)):])
+    print(f"  {MOVED_PIN} moved {PIN_MOVE_UM} um east")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a bad input for each check from the flow's latest outputs.")
     parser.add_argument("folder", nargs="?", default=WORK / "bad", help="folder for the bad inputs")
@@ -216,6 +232,10 @@ def main():
     print(f"check_floorplan: {folder / 'flow_macro'} from {floorplan}")
     link_inputs(folder / "flow_macro", (placed, sites))
     macro_flipped(floorplan, folder / "flow_macro")
+
+    abstract = need(FLOW_BUILD / "views" / f"{DESIGN}.lef")
+    print(f"abstract: {folder / 'cde_pin_moved.lef'} from {abstract}")
+    pin_moved(abstract, fresh(folder / "cde_pin_moved.lef"))
     return 0
 
 
