@@ -32,25 +32,23 @@ foreach inst [$block getInsts] {
 }
 puts "took [expr {[llength $macro_clocks] / 2}] SRAM clock pins off the clock nets"
 
-# Take the SRAM clock gates off the clock nets too, and put each beside its macro's clock pin
-# A gate stands where a macro's own leaf buffer would, and is hung on the tree in the same way once
-# the tree is built, so that the macro keeps a leaf buffer's latency and edge rate.
+# Put each SRAM clock gate beside its macro's clock pin, and take the pin off the gate's output
+# The gate stays on its clock net, so that the tree builder balances it with the registers and sees its
+# input load. The macro pin goes back on the gate's output once the tree is built.
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
     set macro_pin ""
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    foreach iterm [$gated_net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
     }
     if {$macro_pin eq ""} continue
-    set clock [$inst findITerm CLK]
-    set port [[lindex [[$clock getNet] getBTerms] 0] getName]
-    $clock disconnect
     lassign [$macro_pin getAvgXY] ok pin_x pin_y
     $inst setLocation $pin_x $pin_y
     $inst setPlacementStatus PLACED
-    lappend macro_clocks $clock $port
-    dict set macro_gates $inst 1
+    $macro_pin disconnect
+    dict set macro_gates $inst [list $macro_pin $gated_net]
     puts [format "%s beside %s/%s" [$inst getName] [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName]]
 }
 
@@ -85,6 +83,12 @@ estimate_parasitics -placement
 # Build the trees of clk and ring_clk
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
+# Put the gated SRAM clock pins back on their gates
+dict for {inst found} $macro_gates {
+    lassign $found macro_pin gated_net
+    $macro_pin connect $gated_net
+}
+
 # Find the port that clocks a net through the tree's buffers, or nothing behind a clock gate
 proc clock_source {net} {
     while {$net ne "NULL"} {
@@ -111,16 +115,12 @@ foreach inst [$block getInsts] {
     if {$source ne ""} { dict set leaves $net [list $source [$driver getInst]] }
 }
 
-# Hang each SRAM clock pin and SRAM clock gate on the register tree
-# A macro's clock pin loads a leaf as much as its 30 registers do, so each pin without a gate gets a
-# buffer of its own, fed from the same net as the nearest leaf buffer of its clock and of that
-# buffer's size. A gate takes that buffer's place.
+# Hang each ungated SRAM clock pin on the register tree
+# A macro's clock pin loads a leaf as much as its 30 registers do, so it gets a buffer of its own, fed
+# from the same net as the nearest leaf buffer of its clock and of that buffer's size.
 set count 0
 foreach {iterm port} $macro_clocks {
     lassign [$iterm getAvgXY] ok pin_x pin_y
-    if {[dict exists $macro_gates [$iterm getInst]]} {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-    }
     set best ""
     dict for {net found} $leaves {
         lassign $found source driver
@@ -133,12 +133,6 @@ foreach {iterm port} $macro_clocks {
         }
     }
     if {$best eq ""} { error "no leaf buffer of $port for [[$iterm getInst] getName]" }
-    if {[dict exists $macro_gates [$iterm getInst]]} {
-        $iterm connect [[$best findITerm A] getNet]
-        puts [format "%s fed beside %s %.1f um away" [[$iterm getInst] getName] [$best getName] \
-            [ord::dbu_to_microns $best_distance]]
-        continue
-    }
     set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$count]
     set net [odb::dbNet_create $block macro_clock_net_$count]
     $net setSigType CLOCK
