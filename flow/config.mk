@@ -47,7 +47,10 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_
 # Clock tree
 export MIN_CLOCK_ROUTING_LAYER = M4
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_MAX_SKEW = 30
+# The skew limit also holds the tree builder's reserve for what legalizing and routing add, about 45 ps
+# on this block. At 30 ps that reserve alone passed the limit, and three placements of one netlist gave
+# trees of 386 to 703 buffers. At 55 ps the builder keeps the tree balanced, with 379 to 443 buffers.
+export CTS_MAX_SKEW = 55
 export CTS_MAX_SLEW = 50
 
 # Repair
