@@ -149,6 +149,39 @@ proc u_order {insts} {
     return [lmap point [concat $lower $upper] { lindex $point 0 }]
 }
 
+# Find the clock gate ahead of a pin, or nothing on the free tree
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} break
+        set net [$iterm getNet]
+    }
+    return ""
+}
+
+# Order a band gate by gate, each gate's flops along a U, and the gates from west to east
+# Registers behind different clock gates sit on branches of the tree that part near its root, and a
+# shift from one to the other needs hold buffers at the fast corner, so a chain changes gate only
+# where its band does.
+proc gate_order {insts} {
+    set groups {}
+    foreach inst $insts { dict lappend groups [clock_gate [$inst findITerm CLK]] $inst }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum_x 0
+        foreach inst $members { incr sum_x [lindex [$inst getLocation] 0] }
+        lappend keyed [list [expr {$sum_x / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 $keyed] { lappend order {*}[u_order [lindex $group 1]] }
+    return $order
+}
+
 # Cut the clk flops into balanced bands from south to north, and the ring flops into one chain
 set by_height [lsort -integer -index 1 [lmap inst [dict get $flops clk] { list $inst [lindex [$inst getLocation] 1] }]]
 set clk_flops [lmap point $by_height { lindex $point 0 }]
@@ -157,9 +190,9 @@ set chains {}
 for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * [llength $clk_flops] / $count}]
     set last [expr {($chain + 1) * [llength $clk_flops] / $count - 1}]
-    lappend chains [u_order [lrange $clk_flops $first $last]]
+    lappend chains [gate_order [lrange $clk_flops $first $last]]
 }
-lappend chains [u_order [dict get $flops ring_clk]]
+lappend chains [gate_order [dict get $flops ring_clk]]
 
 # Stitch each chain from scan_in to scan_out
 file mkdir $build/scan_stitch
