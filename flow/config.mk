@@ -60,6 +60,10 @@ export HOLD_MARGIN = 10
 # M2 and M3 keep a quarter of their tracks for reaching the cells' pins. Above them 15% is enough:
 # over the pilot memory the detailed router has cleared M6 gcells that carried 7 routes on 8 or 9 tracks.
 export ROUTING_ADJUSTMENT = M2-M3 0.25 M4-M7 0.15
+# The router holds back only 10% of M6, the one horizontal layer over the pilot memory, where the ring's
+# record nets cross to the core. At 15% the first route ended one or two tracks over at the memory's west
+# edge; at 10% it ends with none, and detailed routing stays clean. The placer keeps 15%.
+export ROUTE_ADJUSTMENT = M6 0.10
 
 # Fill, in each threshold flavour that the rows hold
 export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

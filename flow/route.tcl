@@ -11,8 +11,10 @@ estimate_parasitics -placement
 follow_tree
 
 # Route globally with the capacity that the detailed router needs held back
-adjust_routing_layers
+adjust_routing_layers $::env(ROUTE_ADJUSTMENT)
 file mkdir $build/route
+# A route without congestion writes no report, so the last run's reports are removed first.
+file delete $build/route/congestion.rpt $build/route/congestion_repaired.rpt
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
 
 # Repair what the routes' wires break

@@ -89,8 +89,11 @@ proc report_cell_area {} {
 }
 
 # Hold back the share of each layer's tracks that global routing leaves to the detailed router
-proc adjust_routing_layers {} {
-    foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) { set_global_routing_layer_adjustment $layers $adjustment }
+# A stage's own shares follow the common ones and replace them on their layers.
+proc adjust_routing_layers {{stage_adjustment {}}} {
+    foreach {layers adjustment} [concat $::env(ROUTING_ADJUSTMENT) $stage_adjustment] {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
 }
 
 # Find the group whose region a macro pin touches
