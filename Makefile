@@ -234,8 +234,7 @@ abstract:
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
 # for a catch. The runs keep their logs in build/checks/bad, apart from those of make checks.
 BAD := $(CURDIR)/build/checks/bad
-BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites abstract prove_queue \
-    prove_gate_open clocks
+BAD_CHECKS := floorplan_pins floorplan_macro scan_shift x_after_reset slvt_ratio slice_sites prove_queue prove_gate_open clocks
 bad_run_floorplan_pins := python3 flow/check_floorplan.py $(BAD)/flow_pins
 bad_line_floorplan_pins := ^FAIL north pins spec_valid
 bad_run_floorplan_macro := python3 flow/check_floorplan.py $(BAD)/flow_macro
@@ -248,6 +247,7 @@ bad_run_slvt_ratio := python3 signoff/checks/slvt_ratio.py $(BAD)/final_slvt.def
 bad_line_slvt_ratio := ^slvt_ratio: FAIL \(SLVT
 bad_run_slice_sites := python3 signoff/checks/slice_sites.py $(BAD)/final_slice_moved.def
 bad_line_slice_sites := ^slice_sites: FAIL \([0-9]+ of [0-9]+ registers
+BAD_CHECKS += abstract
 bad_run_abstract := python3 flow/check_abstract.py $(BAD)/cde_pin_moved.lef
 bad_line_abstract := ^abstract: FAIL \(1 difference from
 bad_run_prove_queue := tests/mutants/prove_queue.sh tests/mutants/cde_result_room1.patch

@@ -150,6 +150,20 @@ def ring_unreset(source, target):
     print("  flit_valid left out of the reset branch")
 
 
+def pin_moved(abstract, target):
+    # Move one pin of the abstract a pin pitch east
+    text = abstract.read_text()
+    match = re.search(r"\n  PIN " + re.escape(MOVED_PIN) + r"\n.*?\n  END ", text, re.S)
+    rect = match and re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(0))
+    if not rect:
+        sys.exit(f"bad_inputs: no pin {MOVED_PIN} in {abstract}")
+    x_low, y_low, x_high, y_high = (float(value) for value in rect.groups())
+    moved = f"RECT  {x_low + PIN_MOVE_UM:g} {y_low:g} {x_high + PIN_MOVE_UM:g} {y_high:g} ;"
+    start = match.start(0) + rect.start(0)
+    target.write_text(text[:start] + moved + text[start + len(rect.group(0)):])
+    print(f"  {MOVED_PIN} moved {PIN_MOVE_UM} um east")
+
+
 def link_inputs(target, sources):
     """Link the unchanged inputs of the floorplan check into a build folder of its own."""
     for source in sources:
@@ -182,20 +196,6 @@ def macro_flipped(floorplan, target):
     text = text[:match.start(2)] + flipped + text[match.end(2):]
     fresh(target / floorplan.parent.name / floorplan.name).write_text(text)
     print(f"  {FLIPPED_MACRO} turned from {match.group(2)} to {flipped}")
-
-
-def pin_moved(abstract, target):
-    # Move one pin of the abstract a pin pitch east
-    text = abstract.read_text()
-    match = re.search(r"\n  PIN " + re.escape(MOVED_PIN) + r"\n.*?\n  END ", text, re.S)
-    rect = match and re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(0))
-    if not rect:
-        sys.exit(f"bad_inputs: no pin {MOVED_PIN} in {abstract}")
-    x_low, y_low, x_high, y_high = (float(value) for value in rect.groups())
-    moved = f"RECT  {x_low + PIN_MOVE_UM:g} {y_low:g} {x_high + PIN_MOVE_UM:g} {y_high:g} ;"
-    start = match.start(0) + rect.start(0)
-    target.write_text(text[:start] + moved + text[start + len(rect.group(0)):])
-    print(f"  {MOVED_PIN} moved {PIN_MOVE_UM} um east")
 
 
 def main():
