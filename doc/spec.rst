@@ -289,9 +289,11 @@ Test
 
 The block has full scan with the kit's SDFH scan flops, which have only a QN output, so the
 chains invert between some stages. Chains 0 to 7 hold the ``clk`` flops, are balanced, and
-are stitched by location after global placement. Chain 8 holds the ``ring_clk`` flops. No
-chain ends on the first stage of a synchroniser. In shift mode ``scan_en`` is 1 and both
-clocks run at 100 MHz. The SRAMs are not tested by scan.
+are stitched after global placement, each in its own band of the die. Within a band the flops
+are stitched gate by gate and each gate's flops by location, so that few shift paths cross from
+one branch of the clock tree to another. Chain 8 holds the ``ring_clk`` flops. No chain ends on
+the first stage of a synchroniser. In shift mode ``scan_en`` is 1 and both clocks run at
+100 MHz. The SRAMs are not tested by scan.
 
 Every flop shifts in shift mode, because each register clock gate takes ``scan_en`` as its
 test enable. The SRAM clock gates take a test enable tied low, since the macros are not
@@ -304,8 +306,8 @@ Every clock gate is the kit's latch-based ICG cell behind ``cde_clock_gate``. A 
 drives registers is an ICGx1, and the root of a branch of the tree placed at its registers'
 centroid. A gate that drives an SRAM clock pin (about 25 fF) is an ICGx8DC, which gives that
 pin about the delay and edge rate of a leaf buffer (49 ps and 50 ps at SS). It stands beside
-the pin and is fed where a leaf buffer of its clock would be, so the macro keeps the latency of
-the registers near it.
+the pin and is a sink of the clock tree, which balances its input with the registers' clock
+pins, so the macro is clocked one gate delay after the registers.
 
 Every gate is a power measure only. Each gated unit keeps its own hold logic and each macro
 ignores an edge without chip enable, so a gate held open changes no output. A register gate's
