@@ -217,7 +217,7 @@ grades:
 	python3 signoff/checks/grades.py
 
 # Checks of the targets that sign-off does not measure, on the latest outputs of the flow
-CHECKS := scan_shift x_after_reset slvt_ratio slice_sites
+CHECKS := scan_shift x_after_reset slvt_ratio slice_sites abstract
 .PHONY: checks $(CHECKS)
 
 checks:
@@ -230,6 +230,10 @@ scan_shift x_after_reset:
 
 slvt_ratio slice_sites:
 	python3 signoff/checks/$@.py $(CHECK_ARGS)
+
+# The abstract of make views against release 1.2's, which holds the block's slot
+abstract:
+	python3 flow/check_abstract.py $(CHECK_ARGS)
 
 # Every own check on a bad input made from the latest outputs, which it must fail
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
@@ -249,6 +253,9 @@ bad_run_slvt_ratio := python3 signoff/checks/slvt_ratio.py $(BAD)/final_slvt.def
 bad_line_slvt_ratio := ^slvt_ratio: FAIL \(SLVT
 bad_run_slice_sites := python3 signoff/checks/slice_sites.py $(BAD)/final_slice_moved.def
 bad_line_slice_sites := ^slice_sites: FAIL \([0-9]+ of [0-9]+ registers
+BAD_CHECKS += abstract
+bad_run_abstract := python3 flow/check_abstract.py $(BAD)/cde_pin_moved.lef
+bad_line_abstract := ^abstract: FAIL \(1 difference from
 bad_run_prove_queue := tests/mutants/prove_queue.sh tests/mutants/cde_result_room1.patch
 bad_line_prove_queue := ^prove_queue: FAIL \(rule PASS, equal outputs FAIL\)
 bad_run_prove_gate_open := tests/mutants/prove_gate_open.sh result tests/mutants/cde_result_enable_short.patch
