@@ -166,8 +166,8 @@ proc clock_gate {iterm} {
 
 # Order a band gate by gate, each gate's flops along a U, and the gates from west to east
 # Registers behind different clock gates sit on branches of the tree that part near its root, and a
-# shift from one to the other needs hold buffers at the fast corner, so a chain changes gate only
-# where its band does.
+# shift from one to the other needs hold buffers at the fast corner, so each band takes its gates one
+# after another.
 proc gate_order {insts} {
     set groups {}
     foreach inst $insts { dict lappend groups [clock_gate [$inst findITerm CLK]] $inst }
