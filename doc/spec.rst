@@ -8,11 +8,12 @@ frame of X and Y spectra from the receive FFT, strips the known QPSK pilots, for
 products between bins L apart, sweeps 512 CD hypotheses and then 64 DGD hypotheses over
 them, and reports the best hypothesis of each sweep with both neighbours.
 
-The block is one flat hard macro on ASAP7, timed at 1.0 GHz at the SS corner (0.63 V,
-100 C), with about 50,000 standard cells and seven SRAM macros. Its ports, ring registers
-and records are given in *Clevedon-CDE interface*. Every result is bit-exact against the
-reference model in ``model/``. This specification describes release 1.2, which adds an
-equal-peak flag and a revision register to release 1.1 (see `ECO of release 1.2`_).
+The block is one flat hard macro on ASAP7, timed at the SS corner (0.63 V, 100 C) in two speed
+grades on one layout, 1.0 GHz and 1.1 GHz, with about 50,000 standard cells and seven SRAM
+macros. Its ports, ring registers and records are given in *Clevedon-CDE interface*. Every
+result is bit-exact against the reference model in ``model/``. This specification describes
+release 2.0, which keeps the function of release 1.2 and closes the 1.1 GHz grade (see
+`Release 2.0`_).
 
 Numbers
 -------
@@ -214,15 +215,17 @@ alone of release 1.2.
 EQUAL and the ring register REVISION are new in release 1.2, and a block of release 1.1 reads
 0 in both. Firmware therefore reads REVISION first to know whether EQUAL means anything:
 
-====================================== ======================== ============================
-Where                                  Release 1.2              Release 1.1
-====================================== ======================== ============================
-best record, bit 28 (``res_data[28]``) EQUAL                    0
-ring RECORD 0x21 and 0x29, bit 12      EQUAL of the CD and DGD  0
-                                       best records
-ring 0x14 REVISION, bits 3:0           1                        0, as every unlisted address
-ring 0x01 PARAM                        LANES                    LANES
-====================================== ======================== ============================
+====================================== ================= ================= ====================
+Where                                  Release 2.0       Release 1.2       Release 1.1
+====================================== ================= ================= ====================
+best record, bit 28 (``res_data[28]``) EQUAL             EQUAL             0
+ring RECORD 0x21 and 0x29, bit 12      EQUAL of the CD   EQUAL of the CD   0
+                                       and DGD best      and DGD best
+                                       records           records
+ring 0x14 REVISION, bits 3:0           2                 1                 0, as every
+                                                                           unlisted address
+ring 0x01 PARAM                        LANES             LANES             LANES
+====================================== ================= ================= ====================
 
 Pipeline
 ~~~~~~~~
@@ -263,7 +266,8 @@ lanes and 51,675 at 9, so 9 was chosen. A lane now holds about 3,000 cells and 8
 
 The specification plans a ceiling of 100,000 cells, twice the estimate, because synthesis
 settings alone can move the count by half. Sign-off's size check allows 150,000 from it. The
-estimate of about 50,000 is held by the measured count after synthesis.
+estimate of about 50,000 is held by the measured count after synthesis. Release 2.0
+synthesizes to 51,460 cells with 15,002 registers.
 
 ========================= =========== ===========================================
 Figure                    LANES = 9   Derivation
@@ -435,34 +439,48 @@ search's enable and edges as they are.
 Clocks and timing budgets
 -------------------------
 
-====================== ========== ========== ===============================================
-Clock                  Mode       Period     Notes
-====================== ========== ========== ===============================================
-``clk``                func       1.0 ns     SS, 0.63 V, 100 C, with 5% OCV
-``clk``                shift      10 ns      scan shift
-``ring_clk``           both       10 ns      asynchronous to ``clk``
-====================== ========== ========== ===============================================
+====================== ========== ============ =============================================
+Clock                  Mode       Period       Notes
+====================== ========== ============ =============================================
+``clk``                func       1.0 ns       1.0 GHz grade, SS, 0.63 V, 100 C, with 5% OCV
+``clk``                func       0.909 ns     1.1 GHz grade, the same corner and OCV
+``clk``                shift      10 ns        scan shift
+``ring_clk``           both       10 ns        asynchronous to ``clk``
+====================== ========== ============ =============================================
+
+One layout serves both grades, so it is closed at 909 ps and signed off at both periods. The
+functional constraints take the ``clk`` period from the grade (``CLK_PERIOD`` in ps, set by
+each sign-off configuration and by the flow), and every bound given below as one core period
+is derived from it.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks, and hold is met at the
 FF corner too. The SRAM views are typical only, so arcs through them carry a 10% derate.
 
-============================== ===============================================================
-Path                           Budget at 1 ns
-============================== ===============================================================
-flop to flop                   about 800 ps of logic and wire after clock to Q, setup,
-                               uncertainty and the 5% derate
-SRAM read to flop              218 ps clock to Q plus 10% derate leaves about 650 ps
-``spec_*`` pin to input flop   1000 - 450 - 30 = 520 ps
-output flop to ``res_*`` pin   1000 - 500 - 30 = 470 ps, less clock to Q
-``res_ready`` to flops         500 ps input delay, as the record's budget
-ring ports                     40% of 10 ns in and out
-============================== ===============================================================
+============================== ============================= =============================
+Path                           Budget at 1.0 GHz             Budget at 1.1 GHz
+============================== ============================= =============================
+flop to flop                   about 800 ps of logic and     about 710 ps
+                               wire after clock to Q,
+                               setup, uncertainty and the
+                               5% derate
+SRAM read to flop              about 650 ps after 218 ps     about 560 ps
+                               clock to Q and 10% derate
+``spec_*`` pin to input flop   1000 - 450 - 30 = 520 ps      909 - 450 - 30 = 429 ps
+output flop to ``res_*`` pin   1000 - 500 - 30 = 470 ps,     909 - 500 - 30 = 379 ps,
+                               less clock to Q               less clock to Q
+``res_ready`` to flops         470 ps                        379 ps
+ring ports                     40% of 10 ns in and out       the same
+============================== ============================= =============================
+
+The neighbours' port delays are the same in both grades, so the block takes the whole 91 ps
+by which the 1.1 GHz period is shorter on its port paths.
 
 Port budgets count from the mean clock arrival at the registers. Every port register is on
 the free clock, so they share one balanced branch of the tree.
 
-The crossings of `Crossings`_ are bounded by maximum delays of one destination period and
-cut for hold. The asynchronous resets enter their synchronisers only.
+The crossings of `Crossings`_ are bounded by maximum delays of one core period of the mode
+(1,000 or 909 ps in the functional mode, 10 ns in shift) and cut for hold. The asynchronous
+resets enter their synchronisers only, under the same bound.
 
 Floorplan
 ---------
@@ -568,67 +586,56 @@ clocked through long idle stretches. It adds the SRAM and unit clock gates of `C
 and changes nothing else, as the bench's unchanged results and cycle counts show (recorded in
 ``runs/power_recovery.rst``).
 
-The ECO of release 1.2 leaves ``rtl/`` as frozen and holds its change as patches outside it
-(see `ECO of release 1.2`_).
+Release 1.2 added EQUAL and REVISION as a functional ECO on release 1.1's routed database,
+with its change held as patches outside ``rtl/`` (commit 1a9a9e4). Release 2.0 takes those
+patches into ``rtl/``, the model and the case generator, and its third change, for the 1.1 GHz
+grade, is described in `Release 2.0`_.
 
-ECO of release 1.2
-------------------
+Release 2.0
+-----------
 
-Release 1.2 adds EQUAL and REVISION to release 1.1 as an ECO on release 1.1's routed
-database, since release 1.1 is the signed-off design. Its reason is the dispersion
-compensator's setup, which must tell a sweep without a single peak (a flat frame, or a CD step
-that aliases) from a real estimate.
+Release 2.0 closes the block at 909 ps in release 1.2's slot: the same outline, pins and pin
+order, macros and their placement, power grid and lanes, with release 1.2's function. One layout
+is signed off at both grades, with ``signoff/cde_1100.toml`` (the 1.1 GHz limits) and
+``signoff/cde.toml`` (the 1.0 GHz limits). Both include ``signoff/cde_block.toml``, which names
+the one RTL, netlist and layout. The 1.1 GHz grade has a design file of its own
+(``design_1100.json``), since sign-off runs the bench at the first clock's period of the design
+file, and the power workload must run at the grade's period. ``make grades`` holds it equal to
+``design.json`` but for that period.
 
-``rtl/``, the flow scripts and the configuration of release 1.1 are unchanged, so ``make``
-still rebuilds release 1.1. ``eco/`` holds the change as patches. ``make eco-src`` copies the
-RTL, the model and the case generator to ``build/eco/src`` and applies the patches to the
-copy. ``make eco-synth`` synthesizes the patched RTL with the release's settings. That netlist
-is the reference for equivalence only, and no layout is built from it.
+The source change merges release 1.2. EQUAL and REVISION are part of ``rtl/``, REVISION reads
+2, and the ECO's cases are ordinary cases (``ties`` and ``lastbins`` carry their release 1.2
+records, and ``peaks`` and ``alias`` are new). The ECO's scripts and configuration left the
+repository, release 1.2 stays buildable from its commit, and its abstract stays in
+``views/release_1_2/cde.lef`` as the reference of the slot, which ``make abstract`` holds the new
+abstract to.
 
-The ECO layout script starts from release 1.1's routed database before fill. It adds the new
-cells without moving an existing one, placing each in free sites beside its driver and loads,
-and connects ``equal`` to the peak search's leaf clock net. It splices ``equal`` into the
-nearest of the shortest ``clk`` chains, between that chain's nearest member and the next, so
-that the eight chains stay within one flop of each other, and writes its own record of the
-chains. It routes only the touched nets, repairs setup and hold
-on every endpoint whose logic cone changed, fills, and writes the GDS and the views. The
-``res_ready`` paths into the head register are among those endpoints, so the ``res_ready``
-budget is checked at SS and FF after the ECO: 43.7 ps of setup at SS and 12.5 ps of hold at
-FF, both at ``head_data[28]``, against 81.7 and 22.4 ps in release 1.1 (``make
-eco-port-budget``, recorded in ``runs/eco_equal.rst``).
+Measured before any RTL change, the merged design met 909 ps through the flow's timing repair,
+with 19 ps of setup slack at sign-off, while the endpoints within 91 ps of failing fell in the
+classes that the plan named: the lanes' phase index, Re/Im and products, ``hold`` and
+``slope_next``, the broadcast's B0, the strip's narrowing and ``res_ready`` into the head
+register (``runs/speed_grade.rst``). The RTL changes follow those classes, each with its timing
+report in ``runs/speed_grade.rst``:
 
-Synthesis of release 1.1 kept the flops of bit 28 in the run records, the held records and
-the ring's copy of the records, although the best records load 0 there. The run records have
-no reset, so bit 28 is not constant before their first load, and the held records and the
-ring's copy take it from them. The ECO therefore adds one flop, ``equal``, and elsewhere
-changes next-state logic only:
+================================ =================================================== ========
+Change                           Where                                               Flops
+================================ =================================================== ========
+phase index a cycle ahead        each lane's phase counter runs three edges ahead       +222
+                                 of B1, so its rounding takes no pipeline cycle
+``hold`` and ``slope_next``      ``hold`` loads from the accumulator register a         +29
+                                 cycle after the pass's last update, and
+                                 ``slope_next`` adds a stride register of LANES
+                                 times the step
+B0                               the constant products' add split at the rounding       +428
+                                 point (53 bits a component, against B0's 61)
+Re and Im                        each bin's sum of products registered (136 bits a    +1,206
+                                 lane) before the quarter negation
+result queue                     the record behind the head prepared a cycle ahead,     +64
+                                 ``res_ready`` through one 2:1 select
+================================ =================================================== ========
 
-============ ==================================================================================
-Unit         Change
-============ ==================================================================================
-peak search  the flop ``equal`` on the peak search's gated clock, with a 28-bit compare of each
-             magnitude with the best's
-result unit  bit 28 of the four queue entries, of the head register (free clock, reached by
-             ``res_ready``) and of run records 0 and 2
-ring node    bit 0 of the output register ``ring_out_data``, which returns REVISION at 0x14
-============ ==================================================================================
-
-The held records and the ring's copy already pass bit 28 on unchanged, under the held records'
-existing crossing. No port, pin, macro, clock gate or lane changes. Synthesis counted 13,052
-registers for release 1.1 and 13,053 for the patched RTL, and ``u_peak.equal`` is the only new
-register name (``make synth`` and ``make eco-synth`` at commit ed270d5). Cells added and nets
-touched in the layout: 71 cells planned and added by the logic stage, and 4 hold buffers
-after it, with 169 nets whose pins change (``runs/eco_equal.rst``).
-
-The ECO is signed off with ``signoff/cde_eco1.toml``. It includes the same locked limits and
-points at the patched RTL, the ECO's netlist and the ECO's layout. Its frozen table compares
-the layout with release 1.1's routed database before fill and keeps the ports, pins, pin order,
-outline, placement and clock tree, with ``equal`` as the one new clock sink that it excepts.
-The locked bench runs unchanged, on cases that the patched model writes under names of their
-own, since the records of release 1.1's ``ties`` and ``lastbins`` change. The locked bench
-does not read 0x14, so the REVISION read has a bench of its own, outside the release count.
-``make signoff`` rebuilds release 1.1, applies the ECO, and runs sign-off and the project's own
-checks (scan shift with each release's chain record, four-state reset, SLVT share, slice sites,
-floorplan) on both. The ECO's whole sign-off run ``eco1_b`` ended SIGNOFF PASS, with the frozen
-check and the ECO's goals (``runs/eco_equal.rst``), and the release's clean build is recorded in
-``runs/release_1_2.rst``.
+The new registers add 1,949 flops (15,002 in all), the sweep pipeline is twelve cycles, and the
+bench's sweep overheads are 44 and 73 cycles. The layout keeps release 1.1's floorplan, pins
+and grid. The SRAM clock gates are sinks of the clock tree while it is built, the scan chains are
+stitched gate by gate within each band, and global routing holds back 10% of M6, where the
+ring's nets cross the pilot memory.
