@@ -7,13 +7,13 @@ channel, each with its north edge against its channel's FFT. This page gives wha
 place them, feed them, clock them and time them at the top. The function, ports and registers are
 in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
-Measured figures name the layout that they come from, here the layout of release 1.1 (commit
-cc5734b, with the SRAM and unit clock gates), and are renewed for each layout that is handed off.
-Release 1.2 is an ECO on that layout. It adds the equal-peak flag and the REVISION register (see
-`Equal peaks and the revision`_) with one new flop, and its sign-off holds the outline, pins, pin
-order, placement and clock tree to those of release 1.1. Its own figures will replace the ones
-on this page where they differ, from its whole sign-off run ``eco1_b`` (recorded in
-``runs/eco_equal.rst``).
+Measured figures name the layout that they come from, here the layout of release 2.0, and are
+renewed for each layout that is handed off. Release 2.0 comes in two speed grades, 1.0 GHz and
+1.1 GHz, which are the same GDS signed off with each grade's constraints. It fits release 1.2's
+slot unchanged: its abstract equals release 1.1's byte for byte and release 1.2's
+(``views/release_1_2/cde.lef``) but for the header line, so the outline, every pin (name, layer
+and shape), the obstructions and the power pins are the same, and ``make abstract`` checks it. It
+keeps release 1.2's function and reads 2 in REVISION (see `Equal peaks and the revision`_).
 
 Abstract
 --------
@@ -84,35 +84,45 @@ bumps fall on these positions. In
 MX the rows lie at y = 45.15 and 95.15 um from the placed origin, and in MY the columns lie at
 238.68 um less the x above.
 
-With ideal supplies at those points, the drop on the sign-off workload at TT (59.3 mW, of which
-29.2 mW in the SRAMs) is 1.51% on VDD (10.6 mV) and 1.75% on VSS (12.2 mV), both worst at
-``u_bank3`` (102.44, 22.27 um), in the whole sign-off run recorded in ``runs/signoff_03.rst``.
-Release 1.0, without the clock gates, drew 73.6 mW and dropped 2.24% and 2.61%. The specification's
+With ideal supplies at those points, sign-off measured on the workload at TT:
+
+======== ========= ======== ========================= ===========================
+Grade    Power     Limit    Drop VDD                  Drop VSS
+======== ========= ======== ========================= ===========================
+1.1 GHz  68.69 mW  71.5 mW  1.78% (12.4 mV)           1.97% (13.8 mV)
+1.0 GHz  63.06 mW  65 mW    1.63% (11.4 mV)           1.81% (12.7 mV)
+======== ========= ======== ========================= ===========================
+
+In both grades the worst VSS drop is at ``u_bank3`` (102.44, 21.89 um), and the worst VDD drop at
+a repair buffer in the channel beside it (91.88, 42.93 um). The SRAMs take 29.2 mW at 1.0 GHz and
+31.9 mW at 1.1 GHz, where the hand-off sheet's figures scale with the clock. The specification's
 limit is 3% per rail for the whole supply path, and the drops of the levels add. If you feed the
 block through your own grid instead of from bumps above its straps, the drop of your grid at the
-block's straps must stay within what is left:
+block's straps must stay within what is left at the grade that you run:
 
-===== ============== ======================
-Rail  Block's drop   Left for the chip
-===== ============== ======================
-VDD   1.51%          1.49% (10.4 mV at 0.7 V)
-VSS   1.75%          1.25% (8.8 mV at 0.7 V)
-===== ============== ======================
+======== ===== ============== ==========================
+Grade    Rail  Block's drop   Left for the chip
+======== ===== ============== ==========================
+1.1 GHz  VDD   1.78%          1.22% (8.6 mV at 0.7 V)
+1.1 GHz  VSS   1.97%          1.03% (7.2 mV at 0.7 V)
+1.0 GHz  VDD   1.63%          1.37% (9.6 mV at 0.7 V)
+1.0 GHz  VSS   1.81%          1.19% (8.3 mV at 0.7 V)
+======== ===== ============== ==========================
 
-The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too.
-
-Release 1.2 draws the same 59.3 mW on the same workload, with the same drop (VDD 1.51%, VSS
-1.75%, run ``eco1_b``), since the workload never sets EQUAL.
+The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too. Release 1.2
+drew 59.3 mW at 1.0 GHz and dropped 1.51% and 1.75%. Release 2.0 draws more for the 1,949
+registers that the 1.1 GHz grade added and its larger clock tree.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both run at
-100 MHz in scan shift. Each has its own tree inside the block, built from the pin.
+``clk`` runs at 1.0 GHz or 1.1 GHz by grade, and ``ring_clk`` at 100 MHz, asynchronous to each
+other. Both run at 100 MHz in scan shift. Each has its own tree inside the block, built from the
+pin. The tree and its insertion delays are the same in both grades, since they share the layout.
 
 The port budgets count from the mean clock arrival at the block's registers, so your registers on
 these ports must see the clock at that time. Treat the block's clock pins as sinks with the
-insertion delays below when you balance your trees. The figures (layout of release 1.1, ``make
+insertion delays below when you balance your trees. The figures (layout of release 2.0, ``make
 view-timing``) are measured on the final database with the SPEF of each corner, one corner to a
 session, from the input of the block's root clock buffer. Early and late include the 5% derates,
 and each register's mean lies midway between them.
@@ -121,52 +131,53 @@ and each register's mean lies midway between them.
 Clock    Corner Port registers: early, mean,     All registers, Pin to
                 late (ps)                        mean (ps)      root (ps)
 ======== ====== ================================ ============== ==========
-clk      SS     242.9, 279.9, 313.4              271.7          24.7
-clk      FF     141.5, 165.8, 187.4              158.9          12.9
-ring_clk SS     75.0, 85.7, 96.5                 85.4           26.8
-ring_clk FF     43.9, 49.5, 55.3                 49.1           14.2
+clk      SS     265.3, 289.3, 313.9              291.8          24.4
+clk      FF     158.8, 172.8, 187.5              171.4          12.8
+ring_clk SS     83.5, 95.4, 106.0                95.6           27.7
+ring_clk FF     47.0, 53.4, 59.4                 53.0           14.5
 ======== ====== ================================ ============== ==========
 
 *Pin to root* is the arrival at the root buffer when the pin is driven by the BUFx2 of the
 constraints through 4 fF, so from the clock edge at such a driver the registers' mean arrival
-is 296.4 ps at SS and 171.8 ps at FF on ``clk``, and 112.2 and 63.3 ps on ``ring_clk``. The
+is 316.2 ps at SS and 184.2 ps at FF on ``clk``, and 123.3 and 67.5 ps on ``ring_clk``. The
 timing models also carry the insertion delay, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables on both clock pins. The gated tree of release 1.1 is about 15 ps
-deeper at SS than that of release 1.0 (280.5 ps).
+``max_clock_tree_path`` tables on both clock pins. The tree of release 2.0 is about 20 ps deeper
+at SS than that of release 1.1 and 1.2 (296.4 ps), since the registers added for the 1.1 GHz
+grade make it larger (578 buffers and inverters and 14 clock gates, against 467).
 
 The SRAM clock pins are inside the block and need nothing from you. Each is driven by its clock
-gate, fed beside a leaf buffer, and sees the clock 309 to 315 ps after the edge at the driver at
-SS and 175 to 185 ps at FF (``make clock-report``), about 15 ps and 8 ps after the registers'
-mean.
-
-Release 1.2 keeps this tree and adds ``equal`` as one sink of the peak search's gated branch.
-Its insertion delays equal release 1.1's within 0.1 ps (``make eco-view-timing``), and its
-port registers lie within 17.6 ps of the mean at SS (run ``eco1_b``).
+gate, which stands beside the pin and is a sink of the tree, so the macro sees the clock 360 to
+370 ps after the edge at the driver at SS and 207 to 215 ps at FF (``make clock-report``), about
+45 to 55 ps and 23 to 31 ps after the registers' mean.
 
 The budgets assume no skew between your registers and the block's mean. The block's own port
-registers lie within 17.6 ps of that mean at SS on ``clk`` (sign-off's port skew in the whole
-sign-off run recorded in ``runs/signoff_03.rst``, limit 50 ps), and the 30 ps setup and 8 ps hold uncertainties must
-cover your tree's error against it.
+registers lie within 4.8 ps of that mean at SS on ``clk`` (sign-off's port skew, limit 45.5 ps at
+1.1 GHz and 50 ps at 1.0 GHz), against 17.6 ps in releases 1.1 and 1.2, and the 30 ps setup and
+8 ps hold uncertainties must cover your tree's error against it.
 
 Port timing
 -----------
 
-The block was closed to these budgets, each counted from the mean clock arrival at its registers:
+The block was closed to these budgets, each counted from the mean clock arrival at its registers.
+The neighbours' shares are the same in both grades, so the block's own share is 91 ps shorter at
+1.1 GHz:
 
-========================= ========================================== ==========================
-Ports                     Your share (input or output delay)         Block's share, after the
-                                                                     30 ps uncertainty
-========================= ========================================== ==========================
-``spec_*``                450 ps, at least 0 ps                      520 ps
-``res_ready``             500 ps, at least 0 ps                      470 ps
-``res_valid``,            500 ps, at least 0 ps                      470 ps, clock to output
-``res_data``                                                         included
-``ring_in_*``,            4000 ps (40% of the 10 ns ring period),    5970 ps
+========================= ========================================== ============= =============
+Ports                     Your share (input or output delay)         Block's share Block's share
+                                                                     at 1.0 GHz    at 1.1 GHz
+========================= ========================================== ============= =============
+``spec_*``                450 ps, at least 0 ps                      520 ps        429 ps
+``res_ready``             500 ps, at least 0 ps                      470 ps        379 ps
+``res_valid``,            500 ps, at least 0 ps                      470 ps, clock 379 ps, clock
+``res_data``                                                         to output     to output
+                                                                     included      included
+``ring_in_*``,            4000 ps (40% of the 10 ns ring period),    5970 ps       5970 ps
 ``ring_out_*``            at least 0 ps
-========================= ========================================== ==========================
+========================= ========================================== ============= =============
 
-Each input is driven by a ``BUFx2_ASAP7_75t_L`` and every port carries 4 fF, as the block's
-constraints set them. So that both sides meet 1 ns, you must:
+The block's shares are after the 30 ps setup uncertainty. Each input is driven by a
+``BUFx2_ASAP7_75t_L`` and every port carries 4 fF, as the block's constraints set them. So that
+both sides meet the grade's period, you must:
 
 * clock your registers on these ports at the block's mean arrival, as given in `Clocks`_;
 * bring the spectra to the buffer that drives each pin within 450 ps of that edge, and
@@ -175,48 +186,39 @@ constraints set them. So that both sides meet 1 ns, you must:
   setup and uncertainty included;
 * drive each input as a BUFx2 through 4 fF would, or count the difference into your share. A
   slower driver takes from the block's setup margin and a faster one from its hold margin, of
-  which the ring inputs keep only 12.0 ps at FF in sign-off, and 5.2 ps with an ideal driver.
+  which the ring inputs keep 17.9 ps at FF (``make view-timing``).
 
-At the pins the models give these figures, counted from the clock edge at the driver of ``clk``
-(layout of release 1.1, ``make view-timing``, run record *Port timing of the hand-off models*).
-An input's setup figure is how long before that edge the data must reach its driver, so a negative
-one allows data after the edge. Its hold figure is how long after the edge the data must stay.
+The constraints of each grade and mode are written by ``make views`` (see `Views`_). At the pins
+the models give these figures, counted from the clock edge at the driver of ``clk`` (layout of
+release 2.0, ``make view-timing``). The models hold the block's arcs, which are the same in both
+grades. An input's setup figure is how long before that edge the data must reach its driver, so a
+negative one allows data after the edge. Its hold figure is how long after the edge the data
+must stay.
 
 =============== ========== ========== ========== ==========
 Ports           SS setup   SS hold    FF setup   FF hold
 =============== ========== ========== ========== ==========
-``spec_*``      -47.4      207.4      -46.0      129.6
-``res_ready``   67.7       221.7      35.9       128.1
-``ring_in_*``   358.5      58.8       186.0      38.5
+``spec_*``      -110.3     224.6      -78.5      143.0
+``res_ready``   17.4       218.1      10.0       130.4
+``ring_in_*``   291.6      67.5       145.6      41.9
 =============== ========== ========== ========== ==========
 
 =============== =========== ============ =========== ============
 Ports           SS latest   SS earliest  FF latest   FF earliest
 =============== =========== ============ =========== ============
-``res_*``       538.0       382.1        299.8       214.3
-``ring_out_*``  359.3       198.5        201.4       109.2
+``res_*``       604.1       398.3        351.2       230.9
+``ring_out_*``  584.9       209.6        330.5       113.1
 =============== =========== ============ =========== ============
 
-Release 1.2 changes the logic from ``res_ready`` into bit 28 of the head register, and its
-hold padding sits in front of that bit. Its models (``make eco-view-timing``) give these
-figures where they differ from release 1.1's by more than 1 ps:
+At 1.1 GHz the block keeps 45.3 ps of setup slack from ``res_ready`` at SS within its 379 ps, and
+91.1 ps on the result outputs within theirs (``make view-timing``, the models within 0.7 ps of
+the layout). Against release 1.2 the ``res_ready`` setup figure is 86 ps smaller, since
+``res_ready`` now reaches each register through one 2:1 select, and the result outputs leave 66
+ps later at SS, with the deeper tree.
 
-=============== ================ ================ ================ ================
-Ports           SS               SS               FF               FF
-=============== ================ ================ ================ ================
-``res_ready``   setup 103.7      hold 230.8       setup 56.4       hold 138.2
-``ring_out_*``  latest 356.8     earliest 198.5   latest 196.0     earliest 109.2
-=============== ================ ================ ================ ================
-
-The ``res_ready`` setup figure grows by 36.0 ps at SS, so your side must deliver ``res_ready``
-that much earlier. The block keeps 43.7 ps of setup slack from the pin at SS within the 500 ps
-budget (``make eco-port-budget``). The ``spec_*``, ``ring_in_*`` and ``res_*`` figures move by
-less than 1 ps.
-
-The hold figures are large because the block's registers are clocked some 280 ps after its
+The hold figures are large because the block's registers are clocked some 316 ps after its
 pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
-arrival fails hold into the block by up to 230 ps at SS (``res_ready``, with the 8 ps
-uncertainty).
+arrival fails hold into the block by up to 225 ps at SS (``spec_*``, with the 8 ps uncertainty).
 
 Time the models with your usual 5% derate on cell delays. The models' setup and hold checks carry
 the block's derates already, and a delay derate does not touch them, while their clock-to-output
@@ -261,31 +263,28 @@ ring cycles after it arrives. A header's HOPS field counts the nodes still to pa
 address on the ring is the number of nodes between the node that sends the request and it. You
 can find each instance by reading register ``ID`` (0xCDE1) at each hop count.
 
-Scan has nine chains, stitched by location, which the stitching record of the layout of release
-1.1 gives as:
+Scan has nine chains. Each clk chain runs through one band of the block, and within its band
+the flops behind each clock gate are stitched together, so that a shift step changes gate only
+where the band does. The stitching record of the layout of release 2.0 gives:
 
 ======= ======== ============ ===========================
 Chain   Clock    Flops        Output against input
 ======= ======== ============ ===========================
-0       clk      1,570        same
-1       clk      1,571        inverted
-2       clk      1,570        same
-3       clk      1,571        inverted
-4       clk      1,571        inverted
-5       clk      1,570        same
-6       clk      1,571        inverted
-7       clk      1,571        inverted
+0       clk      1,814        same
+1       clk      1,814        same
+2       clk      1,815        inverted
+3       clk      1,814        same
+4       clk      1,814        same
+5       clk      1,815        inverted
+6       clk      1,814        same
+7       clk      1,815        inverted
 8       ring_clk 487          inverted
 ======= ======== ============ ===========================
-
-Release 1.2 splices ``equal`` into chain 5, the nearest of the shortest chains, which then has
-1,571 flops and inverts. The ECO's chain record (``build/eco/flow/logic/chains.tsv``) gives
-every chain's order.
 
 The scan flops have only a QN output, so a chain of an odd number of flops inverts. To shift, hold
 ``scan_en`` at 1 and run both clocks at 100 MHz. Present each ``scan_in`` bit before the
 rising edge and read ``scan_out`` after it: the first bit that you shift in appears at
-``scan_out`` after as many edges as the chain has flops, 1,571 for the longest. Every register
+``scan_out`` after as many edges as the chain has flops, 1,815 for the longest. Every register
 clock gate is open while ``scan_en`` is 1. The SRAM clock gates follow their chip enables. The scan ports are timed with 40% of the 10 ns period on your side,
 against the chain's own clock. The SRAMs are not in the chains. Hold ``scan_en`` at 0 in
 functional mode.
@@ -294,9 +293,10 @@ Equal peaks and the revision
 ----------------------------
 
 Read register REVISION (0x14) of each instance once after the ring reset, as you read ID. A
-block of release 1.2 reads 1. A block of release 1.1 reads 0 there, as at every unlisted
-address, and gives 0 in the EQUAL bit of every best record, so the bit means nothing on it.
-PARAM (0x01) reads the lane count alone in both releases.
+block of release 2.0 reads 2, and one of release 1.2 reads 1, with the same function. A block of
+release 1.1 reads 0 there, as at every unlisted address, and gives 0 in the EQUAL bit of every
+best record, so the bit means nothing on it. PARAM (0x01) reads the lane count alone in every
+release. REVISION does not tell the speed grades apart, which share one design.
 
 EQUAL is bit 28 of each best record. On the result port it is ``res_data[28]`` of the first and
 third record of a run (CD best, DGD best). Over the ring it is bit 12 of RECORD words 0x21 (CD)
@@ -313,9 +313,8 @@ Views
 
 ``make views`` writes every view to ``build/flow/views/`` from the final layout, and ``make
 handoff`` copies the abstract and the timing models into ``views/``, where sign-off checks that
-they equal the ones just built. The views of release 1.2 are built from the ECO's layout in
-``build/eco/flow/views/``, and its abstract and timing models are kept in ``views/eco1/``, which
-the ECO's sign-off holds equal to them (run ``eco1_b``).
+they equal the ones just built. Release 1.2's abstract stays in ``views/release_1_2/cde.lef`` as
+the reference of the slot.
 
 ======================= ==================== ===================================================
 View                    File                 Contents
@@ -331,7 +330,8 @@ Timing models           ``cde_slow.lib``,    one cell at SS (0.63 V, 100 C) and 
                         ``cde_fast.lib``     0 C), functional mode with ``scan_en`` held at 0,
                                              also in ``views/``
 Constraints             ``cde_func.sdc``,    the block's constraints in each mode as sign-off
-                        ``cde_shift.sdc``    reads them, written at SS
+                        ``cde_shift.sdc``,   reads them, written at SS: ``cde_*`` for the
+                        ``cde_1100_*.sdc``   1.0 GHz grade and ``cde_1100_*`` for the 1.1 GHz grade
 ======================= ==================== ===================================================
 
 Each timing model is written in a session with only its own corner and with constraints that

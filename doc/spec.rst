@@ -567,6 +567,12 @@ total                                                          29.24
 The pilot memory's write side runs on ``ring_clk`` at 100 MHz and is not gated. The drop at
 59.3 mW is 1.51% on VDD and 1.75% on VSS, worst at ``u_bank3``.
 
+Release 2.0 adds 1,949 registers and a larger clock tree for the 1.1 GHz grade. On its layout
+sign-off measured 63.06 mW at 1.0 GHz, against the limit of 65 mW, which binds, and 68.69 mW at
+1.1 GHz, against 71.5 mW. At 1.1 GHz the hand-off sheet's SRAM figures scale with the clock (4.4,
+2.75 and 1.1 mW), since the read energy per access is taken as unchanged. The drop is 1.63% on
+VDD and 1.81% on VSS at 1.0 GHz, and 1.78% and 1.97% at 1.1 GHz.
+
 RTL freeze
 ----------
 
@@ -639,3 +645,6 @@ bench's sweep overheads are 44 and 73 cycles. The layout keeps release 1.1's flo
 and grid. The SRAM clock gates are sinks of the clock tree while it is built, the scan chains are
 stitched gate by gate within each band, and global routing holds back 10% of M6, where the
 ring's nets cross the pilot memory.
+
+Sign-off passed at both grades on one layout: setup slack +21.7 ps at SS and hold slack +9.8 ps
+at FF at 1.1 GHz, and +112.7 ps and +9.8 ps at 1.0 GHz, with the figures of ``runs/signoff.csv``.

@@ -45,3 +45,17 @@ release_1_2,1a9a9e4,signoff,37.4,0.0,9.8,0,0,9755.0
 merged_909,ebf152a,cts,22.5,0.0,10.0,,,9629.2
 merged_909,ebf152a,final,16.3,0.0,10.0,1,0,9853.2
 merged_909,ebf152a,signoff,19.0,0.0,9.5,,,9853.2
+rtl_a,165df63,final,34.3,0.0,,,,9751
+rtl_b,096dbfc,final,21.1,0.0,,,,9806
+rtl_c,8f15b17,final,35.0,0.0,,,,9989
+rtl_d,f2cd649,final,17.4,0.0,,,,10365
+rtl_x,f2cd649,final,17.2,0.0,,,,9911
+rtl_e,0ceccb9,final,28.4,0.0,,,,10327
+sram_gates,b1b915a,final,30.0,0.0,10.2,1,0,9797.2
+chains_by_gate,a12dbef,final,27.5,0.0,10.0,2,0,9694.9
+m6_held,8f4fb51,final,29.1,0.0,10.1,0,0,9697.9
+m6_held,8f4fb51,signoff,37.3,,9.3,0,0,9697.9
+release_2_0_a,4e5c175,final,16.8,0.0,10.1,0,0,10139.0
+release_2_0_a,4e5c175,signoff,21.7,0.0,9.8,0,0,10235.7
+release_2_0_b,07fdc10,signoff,21.7,0.0,9.8,0,0,10235.7
+release_2_0_b_1000,07fdc10,signoff,112.7,0.0,9.8,0,0,10235.7
