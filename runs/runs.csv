@@ -59,3 +59,4 @@ release_2_0_a,4e5c175,final,16.8,0.0,10.1,0,0,10139.0
 release_2_0_a,4e5c175,signoff,21.7,0.0,9.8,0,0,10235.7
 release_2_0_b,07fdc10,signoff,21.7,0.0,9.8,0,0,10235.7
 release_2_0_b_1000,07fdc10,signoff,112.7,0.0,9.8,0,0,10235.7
+merged_909_1000,c779abf,signoff,110.0,0.0,9.5,,,

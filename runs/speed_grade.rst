@@ -198,3 +198,47 @@ A hold margin of 8 ps instead of 10 ps saved only about 70 buffers and would lea
 of hold slack at sign-off, so it was not taken. Skipping the tree stage's threshold
 swaps made the SLVT share, setup and hold buffers worse, and repairing only failing paths left
 setup at -45 ps.
+
+Before and after
+----------------
+
+"Before" is the merged design of the first section, on the flow of commit c779abf (run
+``merged_909``; the 1.0 GHz slack from ``--only slack`` and the drop from ``--only ir`` on that
+layout, rebuilt in a clean folder). "After" is release 2.0, from the whole sign-off runs
+``release_2_0_b`` (1.1 GHz) and ``release_2_0_b_1000`` (1.0 GHz) on the layout built at commit
+07fdc10, which a clean checkout of 4c2956a rebuilt byte for byte. Endpoint classes are the flow's
+(``make slack-classes``) at the final stage and at 909 ps.
+
+================================================ ======================== ========================
+Figure                                           Before                   After
+================================================ ======================== ========================
+Setup WNS / TNS at SS, 1.1 GHz (sign-off)        +19.0 / 0 ps             +21.7 / 0 ps
+Setup WNS / TNS at SS, 1.0 GHz (sign-off)        +110.0 / 0 ps            +112.7 / 0 ps
+Hold at FF (sign-off, both modes)                +9.5 ps                  +9.8 ps
+Endpoints within 91 ps at 909 ps (flow, final)   447                      546
+  phase index, slope and phase                   86 (+16.3)               27 (+16.8)
+  ``hold`` and ``slope_next``                    113 (+18.2)              0
+  Re/Im and products                             141 (+42.1)              191 (+33.0)
+  accumulator                                    6 (+79.1)                147 (+28.4)
+  B0 and broadcast                               24 (+49.3)               14 (+52.0)
+  strip                                          13 (+39.6)               51 (+20.4)
+  ``res_ready`` into head, result queue          64 (+17.9)               115 (+19.7)
+SLVT share                                       16.0%                    11.2%
+Cells after synthesis / in the layout            52,536 / 62,254          51,467 / 60,565
+Flops                                            13,053                   15,002
+Cell area (sign-off)                             9,853 um2 (flow)         10,236 um2
+Power at 1.1 GHz / 1.0 GHz                       65.39 / 60.03 mW         68.69 / 63.06 mW
+Drop VDD / VSS at 1.1 GHz                        1.75% / 1.91%            1.78% / 1.97%
+Drop VDD / VSS at 1.0 GHz                        1.61% / 1.75%            1.63% / 1.81%
+Port-register skew on ``clk`` at SS (sign-off)   20.1 ps                  4.8 ps
+Clock slew at TT (sign-off)                      37.0 ps                  37.6 ps
+First global route overflow                      1 track                  0
+DRC (router / sign-off deck)                     0 / not run              0 / pass
+================================================ ======================== ========================
+
+The release moved the near-critical endpoints from the plan's classes into the adders that each
+stage keeps (the accumulator, the Re/Im sums and the pair adds), which synthesis sizes just to
+meet the clock, and spent fewer SLVT cells doing it. The setup slack at 1.1 GHz rose by only 2.7
+ps, while the 1.0 GHz grade, which binds on power, has 1.94 mW left. The layout of release 2.0 is
+the picture at the top of the README (``doc/layout.png``): the SRAM clock gates now stand beside
+their macros' clock pins.
