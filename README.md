@@ -92,6 +92,16 @@ mutants (`make clocks gate-mutants`), the REVISION read (`make revision`, 2), th
 proof`) and the bench's runs from a random start state (`make sim SIM_ARGS=...`). `make
 checks-bad` sees each own check fail on a bad input.
 
+Release 2.0 is commit 4c2956a (tag `v2.0`, local). A clean checkout of it ran `make signoff`,
+which built the layout once, byte for byte the one of the figures above, and ended **SIGNOFF
+PASS** on both configurations (30 checks passed each, both records equal to `runs/signoff.csv`)
+with every own check passing, and `signoff run signoff/cde_1100.toml --release` passed on the
+same build (`runs/release_2_0.rst`). Commits after 4c2956a write the ready patterns' two mutants
+again for the new result queue, so that `make checks-bad` sees the ready patterns fail again, and
+change records and documents, so the design, the layout and the sign-off's inputs are those of
+the release. No item is pending, and the weaknesses under Status stand. Releases 1.0, 1.1 and 1.2
+stay buildable from their commits.
+
 ## Release 1.2
 
 Release 1.2 added the equal-peak flag (bit 28 of each best record) and the REVISION register
@@ -200,6 +210,9 @@ No item is pending in `signoff/pending`.
   figures (scaled with the clock at 1.1 GHz).
 - The slow and fast SPEF come from one extraction, since the platform has one set of RC rules, so
   the fast corner is not timed with minimum wire RC.
+- Sign-off's `rtl` check compares the final netlist with the RTL by proof for all but 54 of its
+  45,818 compare points (bits of the strip's sums), which rest on 20,000 random cycles. The
+  equivalence tool proves the stitched netlist equal to the RTL in full (`make equiv`).
 - Sign-off's DRC deck ran on 63 of the die's 312 windows, and 40,223 markers in 14 rules that
   stock blocks break too were not judged.
 
@@ -222,7 +235,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, sign-off of design, bench, coverage and mutants at 1.1 GHz, the proofs, the clock check and its gate mutants, the ready patterns, the REVISION read, the flow through placement, the floorplan check, equivalence and an early sign-off |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, sign-off of design, bench, coverage and mutants at 1.1 GHz, the proofs, the clock check and its gate mutants, the ready patterns, the REVISION read, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 9 minutes (534 s on commit d3e8814) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
