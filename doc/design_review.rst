@@ -155,10 +155,13 @@ speed grade of release 2.0, made before its RTL changes.
        so the macros would fail clock slew and be clocked about 60 ps late at FF, which takes
        the hold of their input pins below zero.
      - Each SRAM gate is an ICGx8DC, placed beside the macro's clock pin and fed where the
-       macro's leaf buffer was, so latency and edge rate stay as before.
+       macro's leaf buffer was, so latency and edge rate stay as before. Since release 2.0 the
+       gate is a sink of the clock tree while it is built, so the macro is clocked one gate
+       delay after the registers.
      - sign-off clock slew (39.0 ps at TT) and hold at FF (+9.5 ps), and ``make clock-report``
        on both layouts: SRAM clock latency and the slack at the SRAM inputs
-       (``runs/power_recovery.rst``)
+       (``runs/power_recovery.rst``). Release 2.0: clock slew 37.6 ps, hold +9.8 ps, SRAM
+       inputs keep at least 76 ps of hold at SS and 14.7 ps at FF (``make clock-report``)
    * - P2
      - serious
      - A unit enable that covers only the edges of work stops one edge early, so ``done`` of
