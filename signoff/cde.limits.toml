@@ -83,7 +83,12 @@ value = "die_width_um / die_height_um"
 min = 1.9
 max = 2.1
 
-# Power recovery: the planned 65 mW on the sustained workload, at TT
+# Release 1.2's 59.3 mW on the sustained workload at TT, with 0.7 mW for the 1.1 GHz grade's paths
 [[goal]]
 figure = "power_mw"
-max = 65
+max = 60.0
+
+# Cell area as sign-off counts it, taps and fillers included, 4% under release 2.0's 10,236 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 9800

@@ -85,7 +85,12 @@ value = "die_width_um / die_height_um"
 min = 1.9
 max = 2.1
 
-# Release 1.1's 65 mW at the same energy per cycle
+# The 1.0 GHz goal at the same energy per cycle
 [[goal]]
 figure = "power_mw"
-max = 71.5
+max = 66.0
+
+# Cell area as sign-off counts it, taps and fillers included, 4% under release 2.0's 10,236 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 9800
