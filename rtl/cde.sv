@@ -389,19 +389,18 @@ module cde
   end
 
   // Check the sweep pipeline
-  // The bank address register launches at edge 0, the accumulators load at edge 12 and the hold
-  // registers at edge 13, so a token sampled with the read is sampled at the accumulator eleven cycles
-  // later and at the hold load twelve. A core reset clears the tokens in flight, and since it lasts at
-  // least four cycles, the samples 4, 8 and 12 cycles back see it.
+  // The bank address register launches at edge 0, the accumulators load at edge 10 and the hold
+  // registers at edge 11, so a token sampled with the read is sampled at the accumulator nine cycles
+  // later and at the hold load ten. A core reset clears the tokens in flight, and since it lasts at
+  // least four cycles, the samples 4 and 8 cycles back see it.
   first_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    $past(read_first, 11) && !$past(rst, 4) && !$past(rst, 8) && !$past(rst, 12) |->
-    u_lane_gen[0].u_lane.first_edge[11]);
+    $past(read_first, 9) && !$past(rst, 4) && !$past(rst, 8) |-> u_lane_gen[0].u_lane.first_edge[9]);
   first_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    u_lane_gen[0].u_lane.first_edge[11] |-> $past(read_first, 11));
+    u_lane_gen[0].u_lane.first_edge[9] |-> $past(read_first, 9));
   last_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    $past(read_last, 12) && !$past(rst, 4) && !$past(rst, 8) && !$past(rst, 12) |-> lane_pass_done[0]);
+    $past(read_last, 10) && !$past(rst, 4) && !$past(rst, 8) |-> lane_pass_done[0]);
   last_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    lane_pass_done[0] |-> $past(read_last, 12));
+    lane_pass_done[0] |-> $past(read_last, 10));
   lanes_together: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     lane_pass_done == {LANES{lane_pass_done[0]}});
 `endif

@@ -25,15 +25,25 @@ module cde_bcast
   localparam int COMPONENTS = 2 * BANKS;
   localparam int CONSTANTS = 4;
   localparam int TERM_W = 16;
+  localparam int WIDE_W = TERM_W + 8;
   localparam int STORED_W = TERM_W + 3 * (TERM_W - 1);
   localparam int TRIPLE_W = TERM_W + 2;
   localparam int QUINTUPLE_W = TERM_W + 3;
-  localparam int HIGH_W = TERM_W - 1;
+
+  // Round a product of c/128 to nearest, ties to even. The product arrives with half an output step
+  // already added, so a tie shows as seven zero bits below the result.
+  function automatic logic [TERM_W-1:0] round_biased(input logic signed [WIDE_W-1:0] biased);
+    logic [TERM_W-1:0] rounded;
+    rounded = biased[TERM_W+6:7];
+    if (biased[6:0] == 7'd0)
+      rounded[0] = 1'b0;
+    return rounded;
+  endfunction
 
   // Carry the read tokens to the B0 stage
-  logic [5:1] valid_edge;
-  logic [5:1] first_edge;
-  logic [5:1] last_edge;
+  logic [4:1] valid_edge;
+  logic [4:1] first_edge;
+  logic [4:1] last_edge;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -41,9 +51,9 @@ module cde_bcast
       first_edge <= '0;
       last_edge <= '0;
     end else begin
-      valid_edge <= {valid_edge[4:1], bank_read};
-      first_edge <= {first_edge[4:1], bank_read && read_first};
-      last_edge <= {last_edge[4:1], bank_read && read_last};
+      valid_edge <= {valid_edge[3:1], bank_read};
+      first_edge <= {first_edge[3:1], bank_read && read_first};
+      last_edge <= {last_edge[3:1], bank_read && read_last};
     end
   end
 
@@ -68,57 +78,26 @@ module cde_bcast
     end
   end
 
-  // Split each product, 128t - 10t, 96t - 5t or 48t + t with the rounding half step, at the rounding
-  // point (edge 4). The low seven bits of each sum give only a carry and a tie, so the register keeps
-  // those and the operand bits above them: all of t, 3t from bit 2 and 5t from bit 6.
-  logic [COMPONENTS-1:0][TERM_W-1:0] term_high;
-  logic [COMPONENTS-1:0][TRIPLE_W-1:2] triple_high;
-  logic [COMPONENTS-1:0][QUINTUPLE_W-1:6] quintuple_high;
-  logic [COMPONENTS-1:0] carry118;
-  logic [COMPONENTS-1:0][1:0] carry91;
-  logic [COMPONENTS-1:0][1:0] carry49;
-  logic [COMPONENTS-1:0][2:0] tie;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < COMPONENTS; k++) begin
-      logic [7:0] low118;
-      logic [8:0] low91;
-      logic [8:0] low49;
-      low118 = {1'b0, ~quintuple[k][5:0], 1'b1} + 8'd65;
-      low91 = {2'b00, triple[k][1:0], 5'b00000} + {2'b00, ~quintuple[k][6:0]} + 9'd65;
-      low49 = {2'b00, triple[k][2:0], 4'b0000} + {2'b00, term_delay[k][6:0]} + 9'd64;
-      term_high[k] <= term_delay[k];
-      triple_high[k] <= triple[k][TRIPLE_W-1:2];
-      quintuple_high[k] <= quintuple[k][QUINTUPLE_W-1:6];
-      carry118[k] <= low118[7];
-      carry91[k] <= low91[8:7];
-      carry49[k] <= low49[8:7];
-      tie[k] <= {low49[6:0] == '0, low91[6:0] == '0, low118[6:0] == '0};
-    end
-  end
-
-  // Finish bits 21:7 of each product and round them, clearing the last bit on a tie (edge 5). The
-  // products by 118 and 91 always carry the term's sign and the product by 49 fits in 15 bits, so 61
-  // bits per component are stored.
+  // Finish each product as 128t - 10t, 96t - 5t or 48t + t, one add with the rounding half step
+  // (edge 4). The products by 118 and 91 always carry the term's sign and the product by 49 fits in
+  // 15 bits, so 61 bits per component are stored.
   logic [COMPONENTS-1:0][STORED_W-1:0] scaled;
 
   always_comb begin
     for (int k = 0; k < COMPONENTS; k++) begin
-      logic [HIGH_W-1:0] times118;
-      logic [HIGH_W-1:0] times91;
-      logic [HIGH_W-1:0] times49;
-      logic quintuple_sign;
-      logic term_sign;
-      quintuple_sign = quintuple_high[k][QUINTUPLE_W-1];
-      term_sign = term_high[k][TERM_W-1];
-      times118 = term_high[k][HIGH_W-1:0] + ~{{2{quintuple_sign}}, quintuple_high[k]} + HIGH_W'(carry118[k]);
-      times91 = triple_high[k][16:2] + ~{{3{quintuple_sign}}, quintuple_high[k][QUINTUPLE_W-1:7]}
-              + HIGH_W'(carry91[k]);
-      times49 = triple_high[k][17:3] + {{6{term_sign}}, term_high[k][TERM_W-1:7]} + HIGH_W'(carry49[k]);
-      times118[0] &= !tie[k][0];
-      times91[0] &= !tie[k][1];
-      times49[0] &= !tie[k][2];
-      scaled[k] = {times49, times91, times118, term_high[k]};
+      logic signed [WIDE_W-1:0] wide;
+      logic signed [WIDE_W-1:0] wide_triple;
+      logic signed [WIDE_W-1:0] wide_quintuple;
+      logic [TERM_W-1:0] times118;
+      logic [TERM_W-1:0] times91;
+      logic [TERM_W-1:0] times49;
+      wide = WIDE_W'($signed(term_delay[k]));
+      wide_triple = WIDE_W'($signed(triple[k]));
+      wide_quintuple = WIDE_W'($signed(quintuple[k]));
+      times118 = round_biased((wide <<< 7) - (wide_quintuple <<< 1) + WIDE_W'(64));
+      times91 = round_biased((wide_triple <<< 5) - wide_quintuple + WIDE_W'(64));
+      times49 = round_biased((wide_triple <<< 4) + wide + WIDE_W'(64));
+      scaled[k] = {times49[TERM_W-2:0], times91[TERM_W-2:0], times118[TERM_W-2:0], term_delay[k]};
     end
   end
 
@@ -133,13 +112,13 @@ module cde_bcast
     return {{2{times49[TERM_W-2]}}, times49, {2{sign}}, times91, {2{sign}}, times118, sign, stored[TERM_W-1:0]};
   endfunction
 
-  // Register B0 (edge 5)
+  // Register B0 (edge 4)
   logic [COMPONENTS-1:0][STORED_W-1:0] b0;
 
   always_ff @(posedge clk)
     b0 <= scaled;
 
-  // Gate and fill B1 of each group of four lanes (edge 6)
+  // Gate and fill B1 of each group of four lanes (edge 5)
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [COMPONENTS-1:0][STORED_W-1:0] b1;
     logic valid_b1;
@@ -167,11 +146,11 @@ module cde_bcast
         valid_ahead <= 1'b0;
         first_ahead <= 1'b0;
       end else begin
-        valid_b1 <= valid_edge[5];
-        first_b1 <= first_edge[5];
-        last_b1 <= last_edge[5];
-        valid_ahead <= valid_edge[2];
-        first_ahead <= first_edge[2];
+        valid_b1 <= valid_edge[4];
+        first_b1 <= first_edge[4];
+        last_b1 <= last_edge[4];
+        valid_ahead <= valid_edge[1];
+        first_ahead <= first_edge[1];
       end
     end
 
@@ -199,17 +178,16 @@ module cde_bcast
       if (&reset_history) reset_seen <= 1'b1;
     end
 
-    // Check the six-cycle token delay from the bank address register, unless a reset cut it short
+    // Check the five-cycle token delay from the bank address register, unless a reset cut it short
     assert property (@(posedge clk) disable iff (rst || !reset_seen)
-      !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) &&
-      !$past(rst, 6) |->
+      !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
       {term_valid[group], term_first[group], term_last[group]} ==
-      $past({bank_read, bank_read && read_first, bank_read && read_last}, 6));
+      $past({bank_read, bank_read && read_first, bank_read && read_last}, 5));
 
     // Check that the lanes' tokens lead B1's by three edges
     assert property (@(posedge clk) disable iff (rst || !reset_seen)
-      !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) |->
-      {ahead_valid[group], ahead_first[group]} == $past({bank_read, bank_read && read_first}, 3));
+      !$past(rst, 1) && !$past(rst, 2) |->
+      {ahead_valid[group], ahead_first[group]} == $past({bank_read, bank_read && read_first}, 2));
 `endif
   end
 

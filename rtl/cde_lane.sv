@@ -90,8 +90,8 @@ module cde_lane
 
   // Decode each angle into constant indexes and signs
   // With quarter q, Re is the sum of the cos and sin products when q is even and their difference when
-  // q is odd, and Im the other way round. Quarters 1 and 2 then negate both, so the lane adds first and
-  // negates a cycle later, and no product is negated on its own.
+  // q is odd, and Im the other way round. Quarters 1 and 2 then negate both, which the pair adds take
+  // in, so no product and no bin is negated on its own.
   logic [BINS-1:0][2:0] cos_index;
   logic [BINS-1:0][2:0] sin_index;
   logic [BINS-1:0] odd_quarter;
@@ -104,7 +104,7 @@ module cde_lane
     end
   end
 
-  // Select the four products of Re and Im per bin, inverting the one to be subtracted (edge 7)
+  // Select the four products of Re and Im per bin, inverting the one to be subtracted (edge 6)
   logic [PICK_W-1:0] re_cos [BINS];
   logic [PICK_W-1:0] re_sin [BINS];
   logic [PICK_W-1:0] im_cos [BINS];
@@ -123,31 +123,25 @@ module cde_lane
     end
   end
 
-  // Add or subtract the products of each bin (edge 8)
-  logic [BIN_W-1:0] re_part [BINS];
-  logic [BIN_W-1:0] im_part [BINS];
-  logic [BINS-1:0] negate_part;
+  // Add or subtract the products of each bin, with a carry in for the subtraction (edge 7)
+  logic [BIN_W-1:0] re_bin [BINS];
+  logic [BIN_W-1:0] im_bin [BINS];
+  logic [BINS-1:0] negate_bin;
 
   always_ff @(posedge lane_clk) begin
     for (int bin = 0; bin < BINS; bin++) begin
-      re_part[bin] <= BIN_W'($signed(re_cos[bin])) + BIN_W'($signed(re_sin[bin])) + BIN_W'(subtract[bin]);
-      im_part[bin] <= BIN_W'($signed(im_cos[bin])) + BIN_W'($signed(im_sin[bin])) + BIN_W'(!subtract[bin]);
+      re_bin[bin] <= BIN_W'($signed(re_cos[bin])) + BIN_W'($signed(re_sin[bin])) + BIN_W'(subtract[bin]);
+      im_bin[bin] <= BIN_W'($signed(im_cos[bin])) + BIN_W'($signed(im_sin[bin])) + BIN_W'(!subtract[bin]);
     end
-    negate_part <= negate;
+    negate_bin <= negate;
   end
 
-  // Negate Re and Im of the bins in quarters 1 and 2 (edge 9)
-  logic signed [BIN_W-1:0] re_bin [BINS];
-  logic signed [BIN_W-1:0] im_bin [BINS];
+  // Sign a bin for the pair adds: inverted for quarters 1 and 2, whose carry the pair add takes in
+  function automatic logic [PAIR_W-1:0] signed_bin(input logic [BIN_W-1:0] value, input logic invert);
+    return PAIR_W'($signed(value ^ {BIN_W{invert}}));
+  endfunction
 
-  always_ff @(posedge lane_clk) begin
-    for (int bin = 0; bin < BINS; bin++) begin
-      re_bin[bin] <= negate_part[bin] ? -re_part[bin] : re_part[bin];
-      im_bin[bin] <= negate_part[bin] ? -im_part[bin] : im_part[bin];
-    end
-  end
-
-  // Sum pairs of bins (edge 10), then all four (edge 11)
+  // Sum pairs of bins, negating those of quarters 1 and 2 (edge 8), then all four (edge 9)
   logic signed [PAIR_W-1:0] re_pair [2];
   logic signed [PAIR_W-1:0] im_pair [2];
   logic signed [SUM_W-1:0] re_sum;
@@ -155,28 +149,32 @@ module cde_lane
 
   always_ff @(posedge lane_clk) begin
     for (int pair = 0; pair < 2; pair++) begin
-      re_pair[pair] <= PAIR_W'(re_bin[2*pair]) + PAIR_W'(re_bin[2*pair + 1]);
-      im_pair[pair] <= PAIR_W'(im_bin[2*pair]) + PAIR_W'(im_bin[2*pair + 1]);
+      re_pair[pair] <= signed_bin(re_bin[2*pair], negate_bin[2*pair])
+                     + signed_bin(re_bin[2*pair + 1], negate_bin[2*pair + 1])
+                     + PAIR_W'(negate_bin[2*pair]) + PAIR_W'(negate_bin[2*pair + 1]);
+      im_pair[pair] <= signed_bin(im_bin[2*pair], negate_bin[2*pair])
+                     + signed_bin(im_bin[2*pair + 1], negate_bin[2*pair + 1])
+                     + PAIR_W'(negate_bin[2*pair]) + PAIR_W'(negate_bin[2*pair + 1]);
     end
     re_sum <= SUM_W'(re_pair[0]) + SUM_W'(re_pair[1]);
     im_sum <= SUM_W'(im_pair[0]) + SUM_W'(im_pair[1]);
   end
 
-  // Carry the pass tokens alongside the data (edges 7 to 11), and the last one to the hold load
-  logic [11:7] first_edge;
-  logic [12:7] last_edge;
+  // Carry the pass tokens alongside the data (edges 6 to 9), and the last one to the hold load
+  logic [9:6] first_edge;
+  logic [10:6] last_edge;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       first_edge <= '0;
       last_edge <= '0;
     end else begin
-      first_edge <= {first_edge[10:7], term_valid && term_first};
-      last_edge <= {last_edge[11:7], term_valid && term_last};
+      first_edge <= {first_edge[8:6], term_valid && term_first};
+      last_edge <= {last_edge[9:6], term_valid && term_last};
     end
   end
 
-  // Accumulate, loading the first term of a pass (edge 12)
+  // Accumulate, loading the first term of a pass (edge 10)
   logic signed [ACC_W-1:0] acc_i;
   logic signed [ACC_W-1:0] acc_q;
   logic signed [ACC_W-1:0] start_i;
@@ -184,8 +182,8 @@ module cde_lane
   logic signed [ACC_W-1:0] total_i;
   logic signed [ACC_W-1:0] total_q;
 
-  assign start_i = first_edge[11] ? '0 : acc_i;
-  assign start_q = first_edge[11] ? '0 : acc_q;
+  assign start_i = first_edge[9] ? '0 : acc_i;
+  assign start_q = first_edge[9] ? '0 : acc_q;
   assign total_i = start_i + ACC_W'(re_sum);
   assign total_q = start_q + ACC_W'(im_sum);
 
@@ -199,14 +197,14 @@ module cde_lane
   logic [HOLD_W-1:0] hold;
 
   always_ff @(posedge clk) begin
-    if (last_edge[12])
+    if (last_edge[10])
       hold <= {acc_q, acc_i};
     else if (hold_shift)
       hold <= hold_in;
   end
 
   assign hold_out = hold;
-  assign pass_done = last_edge[12];
+  assign pass_done = last_edge[10];
 
 `ifndef SYNTHESIS
   // Hold the checks off until the reset has been high on three edges in a row
@@ -219,14 +217,14 @@ module cde_lane
     if (&reset_history) reset_seen <= 1'b1;
   end
 
-  // Check that B1 tokens reach the accumulator five cycles later and the hold load six, unless a reset
+  // Check that B1 tokens reach the accumulator four cycles later and the hold load five, unless a reset
   // cut them short
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
-    first_edge[11] == $past(term_valid && term_first, 5));
+    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |->
+    first_edge[9] == $past(term_valid && term_first, 4));
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) &&
-    !$past(rst, 6) |-> pass_done == $past(term_valid && term_last, 6));
+    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) |->
+    pass_done == $past(term_valid && term_last, 5));
 
   // Check that a pass's terms arrive without a gap, which the phase counter relies on
   assert property (@(posedge clk) disable iff (rst || !reset_seen)

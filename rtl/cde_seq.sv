@@ -42,7 +42,7 @@ module cde_seq
 
   localparam int QUIET_CYCLES = 64;
   localparam int BUSY_TAIL = 32;
-  localparam int LANE_TAIL = 17;
+  localparam int LANE_TAIL = 15;
   localparam int LANE_COUNT_W = $clog2(LANE_TAIL + 1);
   localparam int PASS_W = $clog2(CD_PASSES + 1);
   localparam logic [PASS_W-1:0] CD_LAST_PASS = PASS_W'(CD_PASSES - 1);
