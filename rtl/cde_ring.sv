@@ -49,7 +49,7 @@ module cde_ring
   localparam logic [7:0] ADDRESS_ERROR = 8'h12;
   localparam logic [7:0] ADDRESS_REVISION = 8'h14;
   localparam logic [15:0] IDENTIFIER = 16'hCDE1;
-  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [3:0] REVISION = 4'd3;
 
   logic             rst;
   logic             busy_sync;
