@@ -217,7 +217,7 @@ grades:
 	python3 signoff/checks/grades.py
 
 # Checks of the targets that sign-off does not measure, on the latest outputs of the flow
-CHECKS := scan_shift x_after_reset slvt_ratio slice_sites abstract
+CHECKS := scan_shift x_after_reset slvt_ratio slice_sites abstract insertion
 .PHONY: checks $(CHECKS)
 
 checks:
@@ -234,6 +234,10 @@ slvt_ratio slice_sites:
 # The abstract of make views against release 1.2's, which holds the block's slot
 abstract:
 	python3 flow/check_abstract.py $(CHECK_ARGS)
+
+# The registers' mean clock arrival against release 2.0's, which a top level balances to
+insertion: $(if $(CHECK_ARGS),,clock-report)
+	python3 signoff/checks/insertion.py $(CHECK_ARGS)
 
 # Every own check on a bad input made from the latest outputs, which it must fail
 # A check counts only when it prints its own FAIL line, so that a crash or a missing tool is not taken
@@ -253,7 +257,9 @@ bad_run_slvt_ratio := python3 signoff/checks/slvt_ratio.py $(BAD)/final_slvt.def
 bad_line_slvt_ratio := ^slvt_ratio: FAIL \(SLVT
 bad_run_slice_sites := python3 signoff/checks/slice_sites.py $(BAD)/final_slice_moved.def
 bad_line_slice_sites := ^slice_sites: FAIL \([0-9]+ of [0-9]+ registers
-BAD_CHECKS += abstract
+BAD_CHECKS += abstract insertion
+bad_run_insertion := python3 signoff/checks/insertion.py $(BAD)/clock_report_late.log
+bad_line_insertion := ^insertion: FAIL \(3 of 4 means
 bad_run_abstract := python3 flow/check_abstract.py $(BAD)/cde_pin_moved.lef
 bad_line_abstract := ^abstract: FAIL \(1 difference from
 bad_run_prove_queue := tests/mutants/prove_queue.sh tests/mutants/cde_result_room1.patch

@@ -18,6 +18,7 @@ SWAPPED_PINS = ("spec_data[100]", "spec_data[101]")
 FLIPPED_MACRO = "u_bank1.u_macro"
 MOVED_PIN = "spec_data[100]"
 PIN_MOVE_UM = 0.384
+LATE_CLOCK_PS = 5.0
 RING_RESET = ("    if (rst) begin\n      flit_valid <= 1'b0;\n", "    if (rst) begin\n")
 
 
@@ -165,6 +166,18 @@ def pin_moved(abstract, target):
     print(f"  {MOVED_PIN} moved {PIN_MOVE_UM} um east")
 
 
+def clock_late(reports, target):
+    """Copy the clock reports with the mean arrival of all clk registers at SS made later than the
+    insertion check allows."""
+    with open(target, "w") as out:
+        for report in reports:
+            for line in open(report):
+                if line.startswith("insertion slow clk "):
+                    head, mean = re.match(r"(.*all registers\s+\d+, mean\s+)([-\d.]+)( ps)$", line.rstrip()).group(1, 2)
+                    line = f"{head}{float(mean) + LATE_CLOCK_PS:6.1f} ps\n"
+                out.write(line)
+
+
 def link_inputs(target, sources):
     """Link the unchanged inputs of the floorplan check into a build folder of its own."""
     for source in sources:
@@ -248,6 +261,10 @@ def main():
     abstract = need(FLOW_BUILD / "views" / f"{DESIGN}.lef")
     print(f"abstract: {folder / 'cde_pin_moved.lef'} from {abstract}")
     pin_moved(abstract, fresh(folder / "cde_pin_moved.lef"))
+
+    reports = [need(FLOW_BUILD / f"clock_report_{corner}.log") for corner in ("slow", "fast")]
+    print(f"insertion: {folder / 'clock_report_late.log'} from {reports[0]} and {reports[1]}")
+    clock_late(reports, fresh(folder / "clock_report_late.log"))
     return 0
 
 
