@@ -52,6 +52,11 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx
 # trees of 386 to 703 buffers. At 55 ps the builder keeps the tree balanced, with 379 to 443 buffers.
 export CTS_MAX_SKEW = 55
 export CTS_MAX_SLEW = 50
+# Mean arrival at the registers at SS and FF that the slot holds, in ps from the clock edge at the
+# constraints' driver (release 2.0's), and what routing and extraction take off the estimates after the
+# tree. The offsets are the mean of three layouts, within 1.2 ps of each.
+export CLOCK_INSERTION = clk 316.2 184.2 ring_clk 123.3 67.5
+export CLOCK_ROUTE_OFFSET = clk {15.9 10.2} ring_clk {6.2 3.4}
 
 # Repair
 export HOLD_MARGIN = 10

@@ -152,6 +152,144 @@ estimate_parasitics -placement
 
 # Time the tree
 follow_tree
+
+# Hold each clock's insertion delay to the slot's
+# A top level balances its trees to the registers' mean arrival, and the tree builder lands some 10 ps
+# either side of it from one netlist to the next. So the root buffer and the buffers under it are
+# resized, and delay buffers go ahead of the root, until the estimates of the mean at both corners are
+# nearest their targets. Routing and extraction take a steady amount off those estimates, which
+# CLOCK_ROUTE_OFFSET gives. A change at the root moves every register of the clock alike, so a sample
+# of them follows it.
+proc sample_means {pins} {
+    set means {}
+    foreach corner {slow fast} {
+        set total 0.0
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            regexp {\(\S+ \^\) r ([-\d.e]+):([-\d.e]+)} $text -> early late
+            set total [expr {$total + ($early + $late) / 2}]
+        }
+        lappend means [expr {$total / [llength $pins]}]
+    }
+    return $means
+}
+
+proc full_means {clock} {
+    set found [::clock_arrival::sinks $clock]
+    list [::clock_arrival::mean [dict get $found slow]] [::clock_arrival::mean [dict get $found fast]]
+}
+
+proc root_buffer {block clock} {
+    set inst [$block findInst clkbuf_0_$clock]
+    if {$inst eq "NULL"} { error "no root buffer clkbuf_0_$clock" }
+    return $inst
+}
+
+proc children {inst} {
+    set found {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst && [string match BUF* [[$load getMaster] getName]]} { lappend found $load }
+    }
+    return $found
+}
+
+proc add_root_delay {block clock master count} {
+    set port_net [$block findNet $clock]
+    lassign [[root_buffer $block $clock] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_root_delay_${clock}_$count]
+    set net [odb::dbNet_create $block clock_root_delay_net_${clock}_$count]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] { $iterm disconnect; $iterm connect $net }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc remove_root_delay {block clock buffer} {
+    set port_net [[$buffer findITerm A] getNet]
+    set net [[$buffer findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $port_net }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+proc worse {errors} { tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }] }
+
+set root_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+foreach {clock slow_target fast_target} $::env(CLOCK_INSERTION) {
+    lassign [dict get $::env(CLOCK_ROUTE_OFFSET) $clock] slow_offset fast_offset
+    set targets [list [expr {$slow_target + $slow_offset}] [expr {$fast_target + $fast_offset}]]
+    set pins [dict get [::clock_arrival::sinks $clock] slow]
+    set full [full_means $clock]
+    set sample {}
+    set step [expr {max(1, [dict size $pins] / 128)}]
+    set index 0
+    foreach pin [dict keys $pins] { if {[incr index] % $step == 0} { lappend sample $pin } }
+    set base [sample_means $sample]
+    set errors [lmap value $full target $targets { expr {$value - $target} }]
+    puts [format "insertion %-8s estimate %6.1f / %6.1f ps at SS / FF, target %6.1f / %6.1f ps, off %+5.1f / %+5.1f ps; %d of %d registers sampled" \
+        $clock {*}$full {*}$targets {*}$errors [llength $sample] [dict size $pins]]
+
+    # Take the best move while one brings the worse corner nearer
+    set count 0
+    while {[worse $errors] > 1.0 && $count < 4} {
+        set root [root_buffer $block $clock]
+        set moves {}
+        foreach size $root_sizes { lappend moves [list root $size] }
+        foreach size $root_sizes { lappend moves [list branch $size] }
+        foreach cell $delay_cells { lappend moves [list delay $cell] }
+        set best ""
+        foreach move $moves {
+            lassign $move kind master
+            set undo {}
+            switch $kind {
+                root {
+                    lappend undo $root [[$root getMaster] getName]
+                    $root swapMaster [[ord::get_db] findMaster $master]
+                }
+                branch {
+                    foreach child [children $root] {
+                        lappend undo $child [[$child getMaster] getName]
+                        $child swapMaster [[ord::get_db] findMaster $master]
+                    }
+                }
+                delay {
+                    set added [add_root_delay $block $clock $master $count]
+                    estimate_parasitics -placement
+                }
+            }
+            set trial [lmap now [sample_means $sample] was $base error $errors { expr {$now - $was + $error} }]
+            if {$best eq "" || [worse $trial] < [worse [lindex $best 0]]} { set best [list $trial $move] }
+            foreach {inst master} $undo { $inst swapMaster [[ord::get_db] findMaster $master] }
+            if {$kind eq "delay"} { remove_root_delay $block $clock $added; estimate_parasitics -placement }
+        }
+        if {[worse [lindex $best 0]] >= [worse $errors] - 0.5} break
+        lassign [lindex $best 1] kind master
+        switch $kind {
+            root { $root swapMaster [[ord::get_db] findMaster $master] }
+            branch { foreach child [children $root] { $child swapMaster [[ord::get_db] findMaster $master] } }
+            delay { set_dont_touch [get_cells [[add_root_delay $block $clock $master $count] getName]] }
+        }
+        estimate_parasitics -placement
+        set base [sample_means $sample]
+        set errors [lindex $best 0]
+        puts [format "insertion %-8s %s %s: off %+5.1f / %+5.1f ps" $clock $kind $master {*}$errors]
+        incr count
+    }
+    set full [full_means $clock]
+    puts [format "insertion %-8s estimate %6.1f / %6.1f ps, off the targets by %+5.1f / %+5.1f ps" $clock {*}$full \
+        {*}[lmap value $full target $targets { expr {$value - $target} }]]
+}
+fence_free_cells
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew
 report_clock_latency
 
