@@ -145,12 +145,15 @@ def main():
     for name in tree:
         if tree[name][2] == "buffer":
             owner[name] = "clock tree"
-    repair = re.compile(r"(hold|rebuffer|load_slew|split|wire)\d+$")
+    hold = re.compile(r"hold\d+$")
+    repair = re.compile(r"(rebuffer|load_slew|split|wire)\d+$")
     ports = re.compile(r"(input|output)\d+$")
     for name in netlist:
         if name in owner:
             continue
-        if repair.match(name):
+        if hold.match(name):
+            owner[name] = "hold buffers"
+        elif repair.match(name):
             owner[name] = "repair buffers"
         elif ports.match(name):
             owner[name] = "port buffers"
@@ -190,7 +193,7 @@ def main():
         unit = owner.get(name, "unattributed")
         if kind == "Other logic":
             column = "Named logic" if unit_of(name) else "Logic"
-            if not unit_of(name) and unit not in ("repair buffers", "port buffers", "unattributed"):
+            if not unit_of(name) and unit not in ("hold buffers", "repair buffers", "port buffers", "unattributed"):
                 attributed += row[4] * 1e3
         elif kind == "Clock tree":
             column = "Logic"
@@ -238,7 +241,7 @@ def main():
     print(rule)
     print(f"{'Unit':18} {'Flops':>7} {'Gates':>7} {'Logic':>7} {'Macro':>7} {'Sheet':>7} {'Total':>7}")
     print(rule)
-    order = sorted(units, key=lambda unit: (unit in ("clock tree", "repair buffers", "port buffers",
+    order = sorted(units, key=lambda unit: (unit in ("clock tree", "hold buffers", "repair buffers", "port buffers",
                                                        "unattributed"), unit))
     for unit in order:
         row = units[unit]
