@@ -248,6 +248,7 @@ module cde
       .clk         (clk),
       .lane_clk    (lane_clk[lane / 4]),
       .rst         (rst),
+      .scan_en     (scan_en),
       .broadcast   (broadcast[lane / 4]),
       .term_valid  (term_valid[lane / 4]),
       .term_first  (term_first[lane / 4]),

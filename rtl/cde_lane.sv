@@ -8,6 +8,7 @@ module cde_lane
   input  logic clk,
   input  logic lane_clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic [BCAST_W-1:0] broadcast,
   input  logic term_valid,
   input  logic term_first,
@@ -194,9 +195,19 @@ module cde_lane
 
   // Hold the pass result from the accumulator in the edge after its last update, and shift it towards
   // the peak search
+  // The register is clocked only on those edges, a few in each pass, and keeps its enable so that a
+  // gate held open changes nothing but power.
   logic [HOLD_W-1:0] hold;
+  logic hold_clk;
 
-  always_ff @(posedge clk) begin
+  cde_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (last_edge[10] | hold_shift),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (last_edge[10])
       hold <= {acc_q, acc_i};
     else if (hold_shift)
