@@ -59,7 +59,7 @@ package cde_clock_pkg;
     endcase
   endfunction
 
-  // Core edges kept of every tap, enough for the pass end twelve edges back and two ahead
+  // Core edges kept of every tap, enough for the pass end ten edges back and two ahead
   localparam int HISTORY = 16;
 
   int unsigned pulses [GATES] = '{default: 0};
@@ -164,7 +164,7 @@ module cde_clock_check (
 
   import cde_clock_pkg::*;
 
-  localparam int LANE_EXTRA = 18;
+  localparam int LANE_EXTRA = 16;
   localparam int STRIP_EDGES = 1033;
   localparam int PASS_EDGES = 14;
   localparam int RUN_RESULT_EDGES = 5;
@@ -179,7 +179,7 @@ module cde_clock_check (
 
   // Latencies from the SRAM pins to the strobes they stand for, in core edges
   localparam int LOOKAHEAD = 2;
-  localparam int PASS_END_DELAY = 12;
+  localparam int PASS_END_DELAY = 10;
   localparam int ARM_DELAY = 2;
   localparam int HOLD_DELAY = 2;
   localparam int QUIET_EDGES = 66;
@@ -388,7 +388,7 @@ module cde_clock_check (
     return macro_address[macro][at % HISTORY];
   endfunction
 
-  // A pass ends twelve edges after the banks read its last address
+  // A pass ends ten edges after the banks read its last address
   function automatic bit pass_end_at(input int at);
     if (at <= PASS_END_DELAY || !read_at(at - PASS_END_DELAY, BANK0_MACRO)) return 1'b0;
     if (address_at(at - PASS_END_DELAY, BANK0_MACRO) !== 8'(LAST_ADDRESS)) return 1'b0;
