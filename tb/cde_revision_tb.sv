@@ -8,7 +8,7 @@ module cde_revision_tb;
 
   localparam bit [15:0] ID_VALUE       = 16'hCDE1;
   localparam bit [15:0] PARAM_VALUE    = 16'h0009;
-  localparam bit [15:0] REVISION_VALUE = 16'h0002;
+  localparam bit [15:0] REVISION_VALUE = 16'h0003;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
