@@ -268,6 +268,10 @@ bad_line_grades := ^grades: FAIL \(keys that differ besides the core period: ben
 bad_run_ready := python3 tb/ready.py --cells $(SIM_CELLS) --work build/checks/bad/ready \
     --patch tests/mutants/cde_result_write_take.patch
 bad_line_ready := ^ready: FAIL \([0-9] of [0-9] runs failed
+BAD_CHECKS += revision
+bad_run_revision := $(MAKE) --no-print-directory revision REVISION=$(BAD)/revision \
+    REVISION_RTL="$(patsubst rtl/cde_ring.sv,$(BAD)/revision/cde_ring.sv,$(RTL))"
+bad_line_revision := ^BENCH FAIL REVISION reads [0-9a-f]{4}, expected
 
 .PHONY: checks-bad
 checks-bad:

@@ -19,6 +19,7 @@ FLIPPED_MACRO = "u_bank1.u_macro"
 MOVED_PIN = "spec_data[100]"
 PIN_MOVE_UM = 0.384
 RING_RESET = ("    if (rst) begin\n      flit_valid <= 1'b0;\n", "    if (rst) begin\n")
+REVISION = re.compile(r"(localparam logic \[3:0\] REVISION = 4'd)(\d+);")
 
 
 def need(path):
@@ -151,6 +152,17 @@ def ring_unreset(source, target):
     print("  flit_valid left out of the reset branch")
 
 
+def revision_back(source, target):
+    # Give REVISION the value of the release before
+    text = source.read_text()
+    matches = REVISION.findall(text)
+    if len(matches) != 1 or int(matches[0][1]) == 0:
+        sys.exit(f"bad_inputs: no REVISION value above 0 found in {source}")
+    value = int(matches[0][1])
+    target.write_text(REVISION.sub(lambda match: f"{match.group(1)}{value - 1};", text))
+    print(f"  REVISION {value} turned into {value - 1}")
+
+
 def pin_moved(abstract, target):
     # Move one pin of the abstract a pin pitch east
     text = abstract.read_text()
@@ -230,6 +242,9 @@ def main():
     ring = ROOT / "rtl" / "cde_ring.sv"
     print(f"x_after_reset: {folder / 'rtl' / ring.name} from {ring}")
     ring_unreset(ring, fresh(folder / "rtl" / ring.name))
+
+    print(f"revision: {folder / 'revision' / ring.name} from {ring}")
+    revision_back(ring, fresh(folder / "revision" / ring.name))
 
     grade = ROOT / "design_1100.json"
     print(f"grades: {folder / grade.name} from {grade}")
