@@ -12,7 +12,8 @@ The block is one flat hard macro on ASAP7, timed at the SS corner (0.63 V, 100 C
 grades on one layout, 1.0 GHz and 1.1 GHz, with about 50,000 standard cells and seven SRAM
 macros. Its ports, ring registers and records are given in *Clevedon-CDE interface*. Every
 result is bit-exact against the reference model in ``model/``. This specification describes
-release 2.0, which keeps the function of release 1.2 and closes the 1.1 GHz grade (see
+release 2.1, which gives the records of release 2.0 with a sweep pipeline of ten cycles (see
+`Release 2.1`_). Release 2.0 closed the 1.1 GHz grade with a pipeline of twelve (see
 `Release 2.0`_).
 
 Numbers
@@ -103,12 +104,9 @@ the unit forms P(t, i) = RNE(t * c_i / 2^7), a 17-bit value. P(t, 4) is 0. The 3
 in B1, from which the lanes select.
 
 The unit forms 118t, 91t and 49t as 128t - 10t, 96t - 5t and 48t + t, after it has formed 3t
-and 5t, and adds the rounding half step to each. Each of these adds is split at the rounding
-point over two cycles. The low seven bits of a sum give only a carry into bit 7 and the tie
-(all seven bits 0), so the first cycle keeps the carry, the tie and the operand bits above
-bit 6, 53 bits a component, and the second adds the high bits and clears the last one on a
-tie. B0 keeps 61 bits a component, since the products by 118 and 91 carry the term's sign and
-the product by 49 fits in 15 bits.
+and 5t, and adds the rounding half step to each in the same add, which B0 registers. B0 keeps
+61 bits a component, since the products by 118 and 91 carry the term's sign and the product by
+49 fits in 15 bits.
 
 Lanes
 ~~~~~
@@ -141,11 +139,12 @@ and accumulates I and Q in 28 bits over the 256 addresses of the pass. The accum
 single-cycle add with clear: the first term of a pass loads it. The sum cannot overflow,
 since 256 * 4 * 1.42 * 32768 is below 2^27.
 
-No product is negated on its own. Re is the sum of its two products in quarters 0 and 2 and
-their difference in quarters 1 and 3, Im the other way round, and quarters 1 and 2 negate
-both. The lane selects the products and inverts the one to be subtracted, adds them with a
-carry in, and negates the bin in the next cycle. Every broadcast product is a 16-bit value
-widened to 17 bits, so the lane keeps 16 bits of each.
+No product and no bin is negated on its own. Re is the sum of its two products in quarters 0
+and 2 and their difference in quarters 1 and 3, Im the other way round, and quarters 1 and 2
+negate both. The lane selects the products and inverts the one to be subtracted, then adds each
+bin's two products with a carry in for the subtraction. The next cycle adds the bins in pairs,
+inverting the bins of quarters 1 and 2 and taking their two carries in. Every broadcast product
+is a 16-bit value widened to 17 bits, so the lane keeps 16 bits of each.
 
 Each lane counts the phase of bin 4a from its own slope, with the pass tokens three cycles
 ahead of B1. It adds the offsets of the four bins in the next cycle and rounds them in the
@@ -213,45 +212,46 @@ sequence`_ the queue never overflows, and under that rule ``res_valid``, ``res_d
 alone of release 1.2.
 
 EQUAL and the ring register REVISION are new in release 1.2, and a block of release 1.1 reads
-0 in both. Firmware therefore reads REVISION first to know whether EQUAL means anything:
+0 in both. Firmware therefore reads REVISION first to know whether EQUAL means anything. Release
+2.1 gives the same records as release 2.0 in fewer cycles a sweep (see `Run sequence`_), and
+REVISION tells the two apart:
 
-====================================== ================= ================= ====================
-Where                                  Release 2.0       Release 1.2       Release 1.1
-====================================== ================= ================= ====================
-best record, bit 28 (``res_data[28]``) EQUAL             EQUAL             0
-ring RECORD 0x21 and 0x29, bit 12      EQUAL of the CD   EQUAL of the CD   0
-                                       and DGD best      and DGD best
-                                       records           records
-ring 0x14 REVISION, bits 3:0           2                 1                 0, as every
-                                                                           unlisted address
-ring 0x01 PARAM                        LANES             LANES             LANES
-====================================== ================= ================= ====================
+====================================== ================= ================= ================= ====================
+Where                                  Release 2.1       Release 2.0       Release 1.2       Release 1.1
+====================================== ================= ================= ================= ====================
+best record, bit 28 (``res_data[28]``) EQUAL             EQUAL             EQUAL             0
+ring RECORD 0x21 and 0x29, bit 12      EQUAL of the CD   EQUAL of the CD   EQUAL of the CD   0
+                                       and DGD best      and DGD best      and DGD best
+                                       records           records           records
+ring 0x14 REVISION, bits 3:0           3                 2                 1                 0, as every
+                                                                                             unlisted address
+ring 0x01 PARAM                        LANES             LANES             LANES             LANES
+====================================== ================= ================= ================= ====================
 
 Pipeline
 ~~~~~~~~
 
-The sweep pipeline from the bank address register to the accumulator update is twelve
-cycles, the limit. Every stage is registered.
+The sweep pipeline from the bank address register to the accumulator update is ten cycles,
+two under the limit of twelve. Every stage is registered.
 
-====== ===================================================================
+====== ========================================================================
 Edge   Stage
-====== ===================================================================
+====== ========================================================================
 0      bank address register launches
 1      the SRAM captures the address, data valid about 240 ps later
 2      term select, the selected bank data registered
 3      first adders of the constant products (3t and 5t)
-4      carry and tie of the low seven bits of each product
-5      high bits of each product, rounded into B0
-6      B1, one copy per group of four lanes, and the lanes' phase indexes
-7      lane select, the subtracted product inverted
-8      sum or difference of each bin's products
-9      Re and Im per bin, negated in quarters 1 and 2
-10, 11 four-bin adder tree
-12     accumulator update
-====== ===================================================================
+4      each product in one add with the rounding half step, into B0
+5      B1, one copy per group of four lanes, and the lanes' phase indexes
+6      lane select, the subtracted product inverted
+7      sum or difference of each bin's products, with a carry in
+8      bins added in pairs, those of quarters 1 and 2 inverted with a carry in
+9      sum of the four bins
+10     accumulator update
+====== ========================================================================
 
 The phase indexes are rounded beside B1 from the lanes' own counters, which run three
-cycles ahead (see `Lanes`_). The hold registers load from the accumulators at edge 13, one
+cycles ahead (see `Lanes`_). The hold registers load from the accumulators at edge 11, one
 cycle after a pass's last update.
 
 Passes follow each other without a gap: the first address of pass p+1 is read in the cycle
@@ -262,7 +262,8 @@ Sizing
 
 LANES is 9. The hand-off sheet plans 8 lanes and accepts 6 to 10, chosen at trial synthesis
 to come nearest 50,000 cells. At the SS corner the block synthesized to 47,633 cells at 8
-lanes and 51,675 at 9, so 9 was chosen. A lane now holds about 3,000 cells and 873 flops.
+lanes and 51,675 at 9, so 9 was chosen. In release 2.0 a lane held about 3,000 cells and
+873 flops.
 
 The specification plans a ceiling of 100,000 cells, twice the estimate, because synthesis
 settings alone can move the count by half. Sign-off's size check allows 150,000 from it. The
@@ -302,9 +303,10 @@ the done request. With the last run of the start it also raises the final level.
 A sweep's overhead is its cycle count less 256 per pass, counted from its first bank
 address to its second record entering the queue. The specification's limit is 116 cycles
 for each sweep, so that a CD sweep at eight lanes takes at most 64 * 256 + 116 = 16,500
-cycles. The testbench bounds the overheads from the ports at 44 cycles for the CD sweep and
-73 for the DGD sweep on the workload (14,636 cycles for 57 passes and 2,121 for 8). Its DGD
-figure also carries the CD sweep's latency behind its last bank read.
+cycles. The testbench bounds the overheads from the ports at 42 cycles for the CD sweep and
+69 for the DGD sweep on the workload (14,634 cycles for 57 passes and 2,117 for 8). Its DGD
+figure also carries the CD sweep's latency behind its last bank read. Release 2.0, with its
+twelve-cycle pipeline, measured 44 and 73 cycles (14,636 and 2,121).
 
 Crossings
 ~~~~~~~~~
@@ -377,7 +379,7 @@ the free clock. A run below is one frame captured, stripped and swept (CD, then 
 =================================== ================================ ========= =====================================
 Gate                                Enable                           Test      Edges passed
 =================================== ================================ ========= =====================================
-``u_bcast.g_group[g].u_clock_gate`` ``lane_enable``, or core reset   scan_en   256 a pass and 18 more a sweep, all
+``u_bcast.g_group[g].u_clock_gate`` ``lane_enable``, or core reset   scan_en   256 a pass and 16 more a sweep, all
                                                                                three groups together
 ``u_capture.u_stage_gate``          capture armed                    scan_en   from the edge after the arm strobe to
                                                                                the one that stages the last beat
@@ -408,8 +410,8 @@ unknown.
 =================================== ============ ===========
 Gate                                Edges        Share
 =================================== ============ ===========
-lane groups, each                   50,176       81.8%
-capture staging                     30,112       49.1%
+lane groups, each                   50,164       81.7%
+capture staging                     30,108       49.1%
 ``u_cap_x``, ``u_cap_y``, each      1,540        2.5%
 ``u_pilot`` read                    196          0.3%
 ``u_bank0`` to ``u_bank3``, each    50,692       82.6%
@@ -418,9 +420,12 @@ capture staging                     30,112       49.1%
 ``u_result``                        163          0.3%
 =================================== ============ ===========
 
+Release 2.0's twelve-cycle pipeline gave each lane group 50,176 edges and the capture staging
+30,112 on the same run, and the other gates the counts above.
+
 The lane groups share one enable, so a group without a hypothesis in the last pass is clocked
 through it as well. The lane clocks pulse from the edge before a sweep's first bank address
-launches to edge 17 of its last address, four edges after the last hold load. The hold
+launches to edge 15 of its last address, four edges after the last hold load. The hold
 registers stay on the free clock, so the readout chain shifts during any pass. Each cycle from
 a sweep's last bank address to its last hold load adds one lane edge to the sweep. On the
 workload it also adds one edge to the capture staging of runs 1 and 2, which stays armed
@@ -595,7 +600,8 @@ and changes nothing else, as the bench's unchanged results and cycle counts show
 Release 1.2 added EQUAL and REVISION as a functional ECO on release 1.1's routed database,
 with its change held as patches outside ``rtl/`` (commit 1a9a9e4). Release 2.0 takes those
 patches into ``rtl/``, the model and the case generator, and its third change, for the 1.1 GHz
-grade, is described in `Release 2.0`_.
+grade, is described in `Release 2.0`_. Release 2.1 takes back two of those pipeline registers,
+as `Release 2.1`_ describes.
 
 Release 2.0
 -----------
@@ -648,3 +654,33 @@ ring's nets cross the pilot memory.
 
 Sign-off passed at both grades on one layout: setup slack +21.7 ps at SS and hold slack +9.8 ps
 at FF at 1.1 GHz, and +112.7 ps and +9.8 ps at 1.0 GHz, with the figures of ``runs/signoff.csv``.
+
+Release 2.1
+-----------
+
+Release 2.1 gives the records of release 2.0 with a ten-cycle sweep pipeline. It takes back two
+of release 2.0's RTL changes, the split add of B0 and the registered Re/Im, and keeps the other
+three. In the speed-grade runs of release 2.0 the registered Re/Im cost 2.25 mW, and an
+eleven-cycle variant that kept the split B0 and folded the quarter negation into the pair adders
+gave 17.2 ps of setup slack at the final stage and 60.89 mW, so the twelfth cycle bought no
+measurable slack (``runs/speed_grade.rst``). Release 2.1 folds the negation in the same way and
+also forms each constant product in one add again:
+
+=============== ==============================================================================
+Change          Where
+=============== ==============================================================================
+B0              118t, 91t and 49t formed with the rounding half step in one add, registered
+                in B0 at edge 4 and copied into B1 at edge 5
+Re and Im       products selected and the subtracted one inverted at edge 6, each bin's pair
+                added with a carry in at edge 7, pairs of bins added at edge 8 with the bins of
+                quarters 1 and 2 inverted and their carries taken in, all four summed at edge 9
+accumulator     updated at edge 10, and ``hold`` loaded at edge 11
+lane clocks     pulsing through edge 15 of a sweep's last bank address (``LANE_TAIL`` of 15 in
+                ``cde_seq``, 17 in release 2.0)
+REVISION        reads 3
+=============== ==============================================================================
+
+On the workload the testbench bounds the sweep overheads at 42 and 69 cycles (44 and 73 in
+release 2.0), and each lane group's clock passes 16,672 edges a run (16,676). The other gates
+pass the edges of release 2.0. The cell, timing and power figures in this specification are
+release 2.0's.
