@@ -681,6 +681,7 @@ REVISION        reads 3
 =============== ==============================================================================
 
 On the workload the testbench bounds the sweep overheads at 42 and 69 cycles (44 and 73 in
-release 2.0), and each lane group's clock passes 16,672 edges a run (16,676). The other gates
-pass the edges of release 2.0. The cell, timing and power figures in this specification are
-release 2.0's.
+release 2.0), and each lane group's clock passes 16,672 edges a run (16,676 in release 2.0).
+The capture staging of runs 1 and 2 passes 14,889 edges (14,891), since it stays armed through
+the previous run's sweeps, and the other gates pass the edges of release 2.0. The cell, timing
+and power figures in this specification are release 2.0's.
