@@ -59,7 +59,7 @@ package cde_clock_pkg;
     endcase
   endfunction
 
-  // Core edges kept of every tap, enough for the pass end twelve edges back and two ahead
+  // Core edges kept of every tap, enough for the pass end ten edges back and two ahead
   localparam int HISTORY = 16;
 
   int unsigned pulses [GATES] = '{default: 0};
@@ -164,7 +164,7 @@ module cde_clock_check (
 
   import cde_clock_pkg::*;
 
-  localparam int LANE_EXTRA = 18;
+  localparam int LANE_EXTRA = 16;
   localparam int STRIP_EDGES = 1033;
   localparam int PASS_EDGES = 14;
   localparam int RUN_RESULT_EDGES = 5;
@@ -179,7 +179,7 @@ module cde_clock_check (
 
   // Latencies from the SRAM pins to the strobes they stand for, in core edges
   localparam int LOOKAHEAD = 2;
-  localparam int PASS_END_DELAY = 12;
+  localparam int PASS_END_DELAY = 10;
   localparam int ARM_DELAY = 2;
   localparam int HOLD_DELAY = 2;
   localparam int QUIET_EDGES = 66;
@@ -296,6 +296,11 @@ module cde_clock_check (
     return dgd ? "DGD" : "CD";
   endfunction
 
+  // Name the lane group gates in every failure of theirs, since make gate-mutants looks for a gate name
+  function automatic string lane_gates();
+    return $sformatf("lane groups %s to %s", name_of(0), name_of(groups - 1));
+  endfunction
+
   function automatic void fail(input string reason);
     cde_tb.fail({"clocks: ", reason});
   endfunction
@@ -388,7 +393,7 @@ module cde_clock_check (
     return macro_address[macro][at % HISTORY];
   endfunction
 
-  // A pass ends twelve edges after the banks read its last address
+  // A pass ends ten edges after the banks read its last address
   function automatic bit pass_end_at(input int at);
     if (at <= PASS_END_DELAY || !read_at(at - PASS_END_DELAY, BANK0_MACRO)) return 1'b0;
     if (address_at(at - PASS_END_DELAY, BANK0_MACRO) !== 8'(LAST_ADDRESS)) return 1'b0;
@@ -464,19 +469,22 @@ module cde_clock_check (
           lanes_pulsed += pulsed[group];
         end
         if (lanes_pulsed != 0 && lanes_pulsed != groups)
-          fail($sformatf("%0d of %0d lane groups pulsed in core cycle %0d", lanes_pulsed, groups, cycle));
+          fail($sformatf("%0d of the %s pulsed in core cycle %0d", lanes_pulsed, lane_gates(), cycle));
         if (lanes_pulsed != 0) begin
-          if (cd_passes == 0) fail($sformatf("lane groups pulsed in core cycle %0d, before the bench read PARAM", cycle));
+          if (cd_passes == 0)
+            fail($sformatf("%s pulsed in core cycle %0d, before the bench read PARAM", lane_gates(), cycle));
           if (lane_burst == 0) lane_start = cycle;
           lane_burst++;
           if (lane_burst > PASS_READS * passes(lane_dgd) + LANE_EXTRA)
-            fail($sformatf("lane groups still pulsing %0d edges after core cycle %0d, a %s sweep pulses them %0d times",
-                           lane_burst, lane_start, sweep_name(lane_dgd), PASS_READS * passes(lane_dgd) + LANE_EXTRA));
+            fail($sformatf("%s still pulsing %0d edges after core cycle %0d, a %s sweep pulses them %0d times",
+                           lane_gates(), lane_burst, lane_start, sweep_name(lane_dgd),
+                           PASS_READS * passes(lane_dgd) + LANE_EXTRA));
           for (int group = 0; group < groups; group++) count(group, sweep_run);
         end else if (lane_burst != 0) begin
           if (lane_burst != PASS_READS * passes(lane_dgd) + LANE_EXTRA)
-            fail($sformatf("lane groups pulsed %0d times from core cycle %0d, a %s sweep pulses them %0d times",
-                           lane_burst, lane_start, sweep_name(lane_dgd), PASS_READS * passes(lane_dgd) + LANE_EXTRA));
+            fail($sformatf("%s pulsed %0d times from core cycle %0d, a %s sweep pulses them %0d times",
+                           lane_gates(), lane_burst, lane_start, sweep_name(lane_dgd),
+                           PASS_READS * passes(lane_dgd) + LANE_EXTRA));
           lane_burst = 0;
           lane_dgd = !lane_dgd;
         end
@@ -674,8 +682,8 @@ module cde_clock_check (
             read_start = cycle;
             if (!sweep_active) fail($sformatf("the banks were read in core cycle %0d, outside a sweep", cycle));
             if (lane_burst == 0 || lane_start != cycle - 2)
-              fail($sformatf("the banks were first read in core cycle %0d, and the lane groups started pulsing in %0d",
-                             cycle, lane_burst == 0 ? 0 : lane_start));
+              fail($sformatf("the banks were first read in core cycle %0d, and the %s started pulsing in %0d",
+                             cycle, lane_gates(), lane_burst == 0 ? 0 : lane_start));
           end
           read_burst++;
           if (read_burst > PASS_READS * passes(sweep_dgd))
