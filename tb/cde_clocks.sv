@@ -4,8 +4,9 @@
 
 package cde_clock_pkg;
 
-  localparam int GATES = 15;
   localparam int MOST_GROUPS = 4;
+  localparam int MOST_LANES = 4 * MOST_GROUPS;
+  localparam int GATES = 15 + MOST_LANES;
 
   // Gate slots after the lane groups
   localparam int CAPTURE = 4;
@@ -16,6 +17,7 @@ package cde_clock_pkg;
   localparam int STRIP = 12;
   localparam int PEAK = 13;
   localparam int RESULT = 14;
+  localparam int LANE_HOLD = 15;
 
   // Instance path of each gate under the block
   function automatic string name_of(input int gate);
@@ -35,7 +37,8 @@ package cde_clock_pkg;
       STRIP: return "u_strip.u_clock_gate";
       PEAK: return "u_peak.u_clock_gate";
       RESULT: return "u_result.u_clock_gate";
-      default: return "";
+      default: return gate >= LANE_HOLD && gate < GATES ? $sformatf("u_lane_gen[%0d].u_lane.u_hold_gate", gate - LANE_HOLD)
+                                                        : "";
     endcase
   endfunction
 
@@ -167,6 +170,7 @@ module cde_clock_check (
   localparam int LANE_EXTRA = 16;
   localparam int STRIP_EDGES = 1033;
   localparam int PASS_EDGES = 14;
+  localparam int SHIFT_EDGES = 9;
   localparam int RUN_RESULT_EDGES = 5;
   localparam int CAP_READS = 256;
   localparam int CAP_READ_STEP = 4;
@@ -234,6 +238,7 @@ module cde_clock_check (
   int unsigned pulsed [GATES] = '{default: 0};
   bit settled = 1'b0;
   int groups = -1;
+  int hold_gates = 0;
   bit sized = 1'b0;
 
   // Counts per run, a run being one arm of capture, and on start-up and reset edges
@@ -279,6 +284,8 @@ module cde_clock_check (
   int pass_left = 0;
   int pass_cycle = 0;
   int sweep_pulses = 0;
+  int sweep_hold_pulses = 0;
+  int shift_left = 0;
   int read_burst = 0;
   int read_start = 0;
   int lane_burst = 0;
@@ -330,7 +337,7 @@ module cde_clock_check (
   // Find every gate on the first edge
   function automatic void find_gates();
     foreach (strays[i]) fail($sformatf("%s is not one of the clock gates or SRAM macros checked", strays[i]));
-    for (int gate = CAPTURE; gate < GATES; gate++) begin
+    for (int gate = CAPTURE; gate < LANE_HOLD; gate++) begin
       if (taps[gate] == 0) fail($sformatf("clock gate %s was not found", name_of(gate)));
       if (taps[gate] > 1) fail($sformatf("%0d clock gates are named %s", taps[gate], name_of(gate)));
     end
@@ -343,7 +350,13 @@ module cde_clock_check (
     for (int group = groups; group < MOST_GROUPS; group++)
       if (taps[group] != 0) fail($sformatf("clock gate %s found without the groups before it", name_of(group)));
     if (groups == 0) fail("no clock gate of a lane group was found");
-    cde_tb.note($sformatf("clocks: watching %0d gates, %0d of them lane groups", GATES - MOST_GROUPS + groups, groups));
+    hold_gates = 0;
+    while (hold_gates < MOST_LANES && taps[LANE_HOLD + hold_gates] == 1) hold_gates++;
+    for (int lane = hold_gates; lane < MOST_LANES; lane++)
+      if (taps[LANE_HOLD + lane] != 0)
+        fail($sformatf("clock gate %s found without the lanes before it, or twice", name_of(LANE_HOLD + lane)));
+    cde_tb.note($sformatf("clocks: watching %0d gates, %0d of them lane groups and %0d lane hold registers",
+                          LANE_HOLD - MOST_GROUPS + groups + hold_gates, groups, hold_gates));
   endfunction
 
   // Mark the runs that a core reset cut short
@@ -394,10 +407,12 @@ module cde_clock_check (
   endfunction
 
   // A pass ends ten edges after the banks read its last address
-  function automatic bit pass_end_at(input int at);
+  // A core reset on any of these edges clears the token. A reset on the pass end itself still lets
+  // the hold registers load there, so their rule asks with first_back 1.
+  function automatic bit pass_end_at(input int at, input int first_back = 0);
     if (at <= PASS_END_DELAY || !read_at(at - PASS_END_DELAY, BANK0_MACRO)) return 1'b0;
     if (address_at(at - PASS_END_DELAY, BANK0_MACRO) !== 8'(LAST_ADDRESS)) return 1'b0;
-    for (int back = 0; back <= PASS_END_DELAY; back++)
+    for (int back = first_back; back <= PASS_END_DELAY; back++)
       if (reset_at(at - back)) return 1'b0;
     return 1'b1;
   endfunction
@@ -433,6 +448,7 @@ module cde_clock_check (
     if (!sized && lanes > 0) begin
       sized = 1'b1;
       if (groups != (lanes + 3) / 4) fail($sformatf("%0d lane group gates found for %0d lanes", groups, lanes));
+      if (hold_gates != lanes) fail($sformatf("%0d lane hold register gates found for %0d lanes", hold_gates, lanes));
     end
 
     // Before the reset synchroniser holds, every gate may pulse or go unknown
@@ -546,6 +562,7 @@ module cde_clock_check (
           sweep_start_cycle = cycle;
           passes_seen = 0;
           sweep_pulses = 0;
+          sweep_hold_pulses = 0;
           expected = 1'b1;
           rule = "at a sweep start";
         end
@@ -570,10 +587,35 @@ module cde_clock_check (
           if (sweep_pulses != 1 + PASS_EDGES * passes(sweep_dgd) + 1)
             fail($sformatf("%s pulsed %0d times in the %s sweep from core cycle %0d", name_of(PEAK), sweep_pulses,
                            sweep_name(sweep_dgd), sweep_start_cycle));
-          cde_tb.note($sformatf("clocks: run %0d %s sweep from core cycle %0d, %0d passes, %0d peak search pulses",
-                                sweep_run, sweep_name(sweep_dgd), sweep_start_cycle, passes_seen, sweep_pulses));
+          if (sweep_hold_pulses != (1 + SHIFT_EDGES) * passes(sweep_dgd))
+            fail($sformatf("%s pulsed %0d times in the %s sweep from core cycle %0d", name_of(LANE_HOLD),
+                           sweep_hold_pulses, sweep_name(sweep_dgd), sweep_start_cycle));
+          cde_tb.note($sformatf("clocks: run %0d %s sweep from core cycle %0d, %0d passes, %0d peak search pulses, %0d hold pulses a lane",
+                                sweep_run, sweep_name(sweep_dgd), sweep_start_cycle, passes_seen, sweep_pulses,
+                                sweep_hold_pulses));
           sweep_active = 1'b0;
         end
+      end
+
+      // Lane hold registers: every lane loads on a pass end and shifts on the nine edges after it
+      // Their enable has no reset term, so a reset edge passes only a load or shift taken before it.
+      if (!settled) begin
+        for (int lane = 0; lane < hold_gates; lane++) count(LANE_HOLD + lane, -1);
+      end else begin
+        if (reset_now) begin
+          expected = shift_left > 0 || pass_end_at(at, 1);
+          rule = expected ? "on a reset edge that takes a hold load or shift" : "on a reset edge with no hold load or shift";
+          shift_left = 0;
+        end else begin
+          expected = at_pass_done || shift_left > 0;
+          rule = expected ? $sformatf("on the pass end in core cycle %0d or the nine shifts after it", pass_cycle)
+                          : "outside a pass end and the nine shifts after it";
+          if (at_pass_done) shift_left = SHIFT_EDGES;
+          else if (shift_left > 0) shift_left--;
+          if (sweep_active) sweep_hold_pulses += pulsed[LANE_HOLD];
+        end
+        for (int lane = 0; lane < hold_gates; lane++)
+          judge(LANE_HOLD + lane, expected, rule, reset_now ? -1 : sweep_run);
       end
 
       // Result queue: reservations, sweep ends and the records hold, each a single edge
@@ -786,6 +828,7 @@ module cde_clock_check (
       string line;
       int unsigned total;
       if (gate >= groups && gate < MOST_GROUPS) continue;
+      if (gate >= LANE_HOLD + hold_gates) continue;
       total = reset_counts[gate];
       line = "";
       for (int run = 0; run < runs; run++) begin

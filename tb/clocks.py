@@ -14,7 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 CHECK_FILE = "tb/cde_clocks.sv"
-GATE_NAME = re.compile(r"u_\w+(?:\.g_group\[\d\])?\.u_\w*gate")
+GATE_NAME = re.compile(r"u_\w+(?:\[\d+\])?(?:\.[gu]_\w+(?:\[\d+\])?)*?\.u_\w*gate")
 
 
 def simulate(command, rtl, cells, bench, plusargs, log_path):
