@@ -274,6 +274,9 @@ bad_line_grades := ^grades: FAIL \(keys that differ besides the core period: ben
 bad_run_ready := python3 tb/ready.py --cells $(SIM_CELLS) --work build/checks/bad/ready \
     --patch tests/mutants/cde_result_write_take.patch
 bad_line_ready := ^ready: FAIL \([0-9] of [0-9] runs failed
+BAD_CHECKS += prove_gate_open_lane
+bad_run_prove_gate_open_lane := tests/mutants/prove_gate_open.sh lane tests/mutants/cde_lane_hold_enable_short.patch
+bad_line_prove_gate_open_lane := ^prove_gate_open: FAIL \(cde_lane with
 BAD_CHECKS += revision
 bad_run_revision := $(MAKE) --no-print-directory revision REVISION=$(BAD)/revision \
     REVISION_RTL="$(patsubst rtl/cde_ring.sv,$(BAD)/revision/cde_ring.sv,$(RTL))"
@@ -312,11 +315,13 @@ gate-mutants:
 	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work build/mutants/gates \
 	    $(if $(GATE_BENCH),--bench) --mutants $(GATE_MUTANTS)
 
-# Proof that mutant 104 of the control draw changes no output of the block
+# Proofs that the result queue, peak search and lane hold gates held open change no output, and that
+# mutant 104 of the control draw changes no output of the block
 .PHONY: proof
 proof:
 	tests/mutants/prove_gate_open.sh result
 	tests/mutants/prove_gate_open.sh peak
+	tests/mutants/prove_gate_open.sh lane
 	tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
 
 # Clock enable shares of the workload run, from a probe bound into the RTL beside the bench
