@@ -397,14 +397,18 @@ Gate                                Enable                           Test      E
                                     ``done``, or core reset                    pass: 800 a CD and 114 a DGD sweep
 ``u_result.u_clock_gate``           sweep end, reservation or        scan_en   5 single edges a run (2 reservations,
                                     records hold, or core reset                2 sweep ends, 1 records hold)
+``u_lane_gen[k].u_lane``            pass end (``last_edge[10]``) or  scan_en   the pass end and the nine shifts
+``.u_hold_gate``                    hold shift (``hold_shift``)                after it, 10 a pass (570 a CD and
+                                                                               80 a DGD sweep), every lane at once
 =================================== ================================ ========= =====================================
 
-Every register gate also passes every edge of a core reset, except the capture staging gate,
-whose register has no reset. The macro gates are named by their wrapper (``u_cap_x.u_clock_gate``
+Every register gate also passes every edge of a core reset, except the capture staging gate and
+the nine hold gates, whose registers have no reset. A hold gate passes a reset edge only when a
+load or shift was due on it. The macro gates are named by their wrapper (``u_cap_x.u_clock_gate``
 and so on). On the workload (three runs, 61,372 cycles), the gates pass the edges below, counted
 on the RTL by the clock check of the testbench in the four-state simulator. The counts include
 the 148 edges of the first core reset for the gates that pass a core reset, and 4 start-up edges
-for the capture staging and SRAM gates, while the registers behind their enables are still
+for the capture staging, hold and SRAM gates, while the registers behind their enables are still
 unknown.
 
 =================================== ============ ===========
@@ -418,6 +422,7 @@ capture staging                     30,108       49.1%
 ``u_strip``                         3,247        5.3%
 ``u_peak``                          2,890        4.7%
 ``u_result``                        163          0.3%
+hold gates, each                    1,954        3.2%
 =================================== ============ ===========
 
 Release 2.0's twelve-cycle pipeline gave each lane group 50,176 edges and the capture staging
@@ -426,7 +431,8 @@ Release 2.0's twelve-cycle pipeline gave each lane group 50,176 edges and the ca
 The lane groups share one enable, so a group without a hypothesis in the last pass is clocked
 through it as well. The lane clocks pulse from the edge before a sweep's first bank address
 launches to edge 15 of its last address, four edges after the last hold load. The hold
-registers stay on the free clock, so the readout chain shifts during any pass. Each cycle from
+registers are clocked from ``clk`` through their own gates, not from the lane clocks, so the
+readout chain shifts whether or not the lane clocks run. Each cycle from
 a sweep's last bank address to its last hold load adds one lane edge to the sweep. On the
 workload it also adds one edge to the capture staging of runs 1 and 2, which stays armed
 until the testbench sends the next frame after the run's first record.
@@ -439,7 +445,9 @@ before a bank write first uses them, and their values in between reach no macro 
 peak search shifts the hold chain for nine edges and its magnitude stages are four deep, so
 ``hold_shift`` and the last stage's valid cover the pass, and ``done`` its clearing edge.
 ``equal`` changes only on an edge with the last stage's valid, so release 1.2 leaves the peak
-search's enable and edges as they are.
+search's enable and edges as they are. A hold register changes only on the pass end, when it
+loads from the accumulator, and on the nine edges of ``hold_shift`` after it, so its gate's
+enable is exactly these two strobes.
 
 Clocks and timing budgets
 -------------------------
@@ -677,11 +685,13 @@ Re and Im       products selected and the subtracted one inverted at edge 6, eac
 accumulator     updated at edge 10, and ``hold`` loaded at edge 11
 lane clocks     pulsing through edge 15 of a sweep's last bank address (``LANE_TAIL`` of 15 in
                 ``cde_seq``, 17 in release 2.0)
+hold registers  each lane's ``hold`` clocked through its own gate (``u_hold_gate``), 650 edges a
+                run, where release 2.0 clocked it on every edge
 REVISION        reads 3
 =============== ==============================================================================
 
 On the workload the testbench bounds the sweep overheads at 42 and 69 cycles (44 and 73 in
 release 2.0), and each lane group's clock passes 16,672 edges a run (16,676 in release 2.0).
 The capture staging of runs 1 and 2 passes 14,889 edges (14,891), since it stays armed through
-the previous run's sweeps, and the other gates pass the edges of release 2.0. The cell, timing
+the previous run's sweeps, and release 2.0's other gates pass the edges they passed there. The cell, timing
 and power figures in this specification are release 2.0's.

@@ -251,7 +251,7 @@ their versions and which tool runs each step.
 | `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
 | `make ready` | The result port's ready patterns in the simulator (`READY_PATCH` for a patched RTL) |
 | `make revision` | The REVISION bench on the RTL, or on `REVISION_NETLIST` |
-| `make proof` | The proofs that the result queue's and peak search's clock gates, result-queue mutant 103 change no output |
+| `make proof` | The proofs that the clock gates of the result queue, the peak search and the lane hold registers, held open, and result-queue mutant 103 change no output |
 | `make clock-report` | Clock tree cells, insertion delay at the SRAMs and port registers, and the slack at the SRAM inputs, at SS and FF |
 | `make port-skew` | Each port register's clock arrival at SS against the mean of all registers, with the gate, depth and clock path behind it |
 | `make power-shares`, `make power-breakdown` | The share of the workload's cycles on which each gated unit and SRAM is enabled, and power by class and unit from a sign-off folder (`RELEASE_SIGNOFF`) |
