@@ -12,7 +12,8 @@ written, row E5 from release 1.1's netlist, read before the ECO's layout, and ro
 changed copies of the patched RTL run through the ECO's bench. Since release 2.0 the ECO's cases
 are ordinary cases (``ties_eq`` and ``lastbins_eq`` are ``ties`` and ``lastbins``, ``peaks_eq``
 is ``peaks`` and ``alias_eq`` is ``alias``). Rows G1 to G3 come from the review of the 1.1 GHz
-speed grade of release 2.0, made before its RTL changes.
+speed grade of release 2.0, made before its RTL changes. Rows V1 to V5 come from the review of
+release 2.1's power recovery, made before its RTL and layout changes.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +310,49 @@ speed grade of release 2.0, made before its RTL changes.
        (``constraints/cde_common.sdc``).
      - sign-off's constraints as read at 1.1 GHz show 909 ps bounds in the functional mode and
        10 ns in shift (``runs/speed_grade.rst``)
+   * - V1
+     - serious
+     - The block's worst slack is set by classes that no candidate touches. By the block's WNS,
+       taking B0's split out of release 2.0's speed-grade runs cost 13.9 ps (+21.1 against
+       +35.0 ps), although B0's own class was better without it (21 endpoints, worst +56.0 ps,
+       against 58 at +43.6 ps), and keeping it left about 60.5 to 60.8 mW against 60.0 mW.
+     - Each stage is judged by its own class and the class it feeds at the final stage, over two
+       placements of each variant, against the spread of the unchanged classes (strip, result
+       queue) in the same runs. Within that spread the power and area goals decide.
+     - class table of two placements (densities 0.62 and 0.64) of release 2.0, release 2.0
+       without D, and without D and C (``runs/power_recovery_2_1.rst``)
+   * - V2
+     - serious
+     - With +21.7 ps at 1.1 GHz and 10 ps of noise allowed per stage, two removals of 9 ps each
+       would pass and leave +3.7 ps.
+     - Removals are judged one at a time on the layout that holds the earlier ones, each kept
+       only with at least +15 ps of setup at 1.1 GHz at sign-off, and the release layout meets
+       the same floor.
+     - sign-off setup at 1.1 GHz: +22.8 ps without D, +26.4 ps without D and C, and the release
+       layout's whole run (``runs/power_recovery_2_1.rst``)
+   * - V3
+     - serious
+     - The top balances its trees to the block's insertion delay within the 8 ps hold
+       uncertainty. Taking out about 1,600 registers shrinks the tree towards release 1.2's
+       296.4 ps from release 2.0's 316.2 ps, so a top balanced to release 2.0 would see the
+       result port change about 11 ps early at FF.
+     - Release 2.0 is the clock reference: the registers' mean arrival stays within 4 ps of 316.2
+       and 184.2 ps on ``clk`` and 123.3 and 67.5 ps on ``ring_clk``. The tree stage sizes each
+       root and its branches, or adds delay buffers ahead of the root, towards those figures.
+     - ``make insertion``, in ``make checks`` and seen to fail in ``make checks-bad``; the first
+       layout without C and D read 312.1/180.2 and 131.3/73.0 ps and failed it
+   * - V4
+     - minor
+     - The reverts are estimated at 59.77 mW one way and 60.07 mW the other, so they alone do not
+       reach 60.0 mW with a margin.
+     - At least 0.5 mW more comes from the reverted design's power breakdown.
+     - power breakdown before and after (``make power-breakdown``): the lanes' hold registers
+       clocked through their own gates saved 0.72 mW; sign-off power of both grades
+   * - V5
+     - minor
+     - The record's area figures were the flow's, while sign-off counts taps and fillers and read
+       96.7 um2 more on release 2.0's layout, so the layout-only design was about 9,795 um2
+       against the 9,800 um2 goal.
+     - Area is budgeted and judged by sign-off's cell area.
+     - sign-off cell area of each step (``runs/power_recovery_2_1.rst``) and of the release's
+       whole runs

@@ -6,7 +6,7 @@ dispersion (CD) and differential group delay (DGD) from its pilots, and returns 
 hypothesis of each sweep with its two neighbours. You control it over a daisy-chained
 register ring on its own clock, and you read its results either as 64-bit records on the
 result port or from the ring. This page gives everything that you can see at the ports and
-in the ring registers, for release 2.0. The data path and its arithmetic are in the
+in the ring registers, for release 2.1. The data path and its arithmetic are in the
 specification (*Clevedon-CDE specification*).
 
 Ports
@@ -48,8 +48,8 @@ is no back pressure on the spectra or on the ring.
 In functional mode ``scan_en`` must be held low. Scan shift is described in the
 specification.
 
-Release 2.0 comes in two speed grades, one layout signed off with ``clk`` at 1.0 GHz and at
-1.1 GHz. Ports, records, registers and cycle counts are the same in both, and the port budgets of
+Release 2.1, like release 2.0, comes in two speed grades, one layout signed off with ``clk`` at
+1.0 GHz and at 1.1 GHz. Ports, records, registers and cycle counts are the same in both, and the port budgets of
 each grade are given in *Clevedon-CDE integration notes*.
 
 Resets
@@ -224,7 +224,7 @@ Address   Name            Access Default Contents
 0x12      ERROR           W1C    0x0000  [0] REFUSED, a config write was refused.
                                          [1] START_IGNORED, a start came while busy or pending.
                                          [2] ABORT, a start ended without its last run
-0x14      REVISION        RO     0x0002  [3:0] design revision, 2 for release 2.0
+0x14      REVISION        RO     0x0003  [3:0] design revision, 3 for release 2.1
 0x20+4r+w RECORD          RO     0x0000  word w (w=0 least significant) of record r of the
                                          last completed run (r as in `Result records`_).
                                          Bit 12 of 0x21 and 0x29 is EQUAL of the CD and DGD
@@ -240,8 +240,10 @@ bits 4i+1:4i are the X code and bits 4i+3:4i+2 the Y code. Write the four PILOT_
 registers, PILOT_DATA3 last. The memory cannot be read back over the ring, but the staging
 registers can.
 
-REVISION and EQUAL are new in release 1.2. REVISION reads 2 in release 2.0 and 1 in release
-1.2, whose function release 2.0 keeps. A block of release 1.1 reads 0 at 0x14, as at every
+REVISION and EQUAL are new in release 1.2. REVISION reads 3 in release 2.1, 2 in release 2.0
+and 1 in release 1.2, which all have the same function at the ports. Release 2.1's CD and DGD sweeps
+take 2 and 4 cycles fewer than release 2.0's (overheads of 42 and 69 cycles against 44 and 73,
+in the specification's cycle tables). A block of release 1.1 reads 0 at 0x14, as at every
 unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first, and take
 EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in every
 release.
