@@ -60,3 +60,15 @@ release_2_0_a,4e5c175,signoff,21.7,0.0,9.8,0,0,10235.7
 release_2_0_b,07fdc10,signoff,21.7,0.0,9.8,0,0,10235.7
 release_2_0_b_1000,07fdc10,signoff,112.7,0.0,9.8,0,0,10235.7
 merged_909_1000,c779abf,signoff,110.0,0.0,9.5,,,
+release_2_0_density_64,7a7ee91,final,16.9,0.0,10.2,0,0,10186.7
+r21_no_d_a,34c168b,final,16.8,0.0,10.1,0,0,9812.1
+r21_no_d_a,34c168b,signoff,22.8,0.0,9.4,,,
+r21_no_d_b,34c168b,final,26.8,0.0,10.3,0,0,9792.8
+r21_no_cd_a,66ea3aa,final,17.0,0.0,10.3,0,0,9598.2
+r21_no_cd_a,66ea3aa,signoff,26.4,0.0,9.6,,,
+r21_no_cd_b,66ea3aa,final,20.5,0.0,10.1,0,0,9602.0
+r21_root_tuned,b7b17f7,final,37.4,0.0,10.1,0,0,9650.2
+r21_hold_gates,a33c84e,final,32.4,0.0,10.3,0,0,9627.6
+r21_hold_gates,a33c84e,signoff,34.1,0.0,10.0,,,9627.6
+release_2_1_a,a33c84e,signoff,34.1,0.0,10.0,0,0,9627.6
+release_2_1_a_1000,a33c84e,signoff,125.1,0.0,10.0,0,0,9627.6
