@@ -258,6 +258,13 @@ bad_run_abstract := python3 flow/check_abstract.py $(BAD)/cde_pin_moved.lef
 bad_line_abstract := ^abstract: FAIL \(1 difference from
 bad_run_prove_queue := tests/mutants/prove_queue.sh tests/mutants/cde_result_room1.patch
 bad_line_prove_queue := ^prove_queue: FAIL \(rule PASS, equal outputs FAIL\)
+BAD_CHECKS += prove_strip lag_check
+bad_run_prove_strip := tests/mutants/prove_strip.sh tests/mutants/cde_strip_keep_first.patch
+bad_line_prove_strip := ^prove_strip: FAIL \(equal outputs FAIL\)
+bad_lag_rtl := $(subst rtl/cde_seq.sv,$(BAD)/lag/cde_seq.sv,$(RTL))
+bad_run_lag_check := mkdir -p $(BAD)/lag && patch -s -o - rtl/cde_seq.sv tests/mutants/cde_seq_lag_start.patch \
+    > $(BAD)/lag/cde_seq.sv && $(MAKE) --no-print-directory lag-check LAG_RTL="$(bad_lag_rtl)" LAG_BUILD=$(BAD)/lag
+bad_line_lag_check := ^lag check: FAIL at
 bad_run_prove_gate_open := tests/mutants/prove_gate_open.sh result tests/mutants/cde_result_enable_short.patch
 bad_line_prove_gate_open := ^prove_gate_open: FAIL \(cde_result with
 bad_run_clocks := python3 tb/clocks.py --cells $(SIM_CELLS) --work build/checks/bad/clocks \
@@ -302,12 +309,34 @@ gate-mutants:
 	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work build/mutants/gates \
 	    $(if $(GATE_BENCH),--bench) --mutants $(GATE_MUTANTS)
 
-# Proof that mutant 104 of the control draw changes no output of the block
+# Proofs that mutants 104 and 110 of the control draw change no output of the block
 .PHONY: proof
 proof:
 	tests/mutants/prove_gate_open.sh result
 	tests/mutants/prove_gate_open.sh peak
 	tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
+	tests/mutants/prove_strip.sh tests/mutants/cde_strip_110.patch
+	$(MAKE) --no-print-directory lag-check
+
+# The strip proof's input protocol, checked in every run of the main bench: a new lag code finds the
+# strip idle. LAG_RTL can name another copy of the RTL. A run fails without the bench's pass line or
+# the check's count.
+LAG_BUILD := $(CURDIR)/build/lag_check
+LAG_RTL ?= $(RTL)
+.PHONY: lag-check
+lag-check:
+	mkdir -p $(LAG_BUILD)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(LAG_BUILD)/runs.txt
+	@failed=0; runs=0; while read -r args; do runs=$$((runs + 1)); log=$(LAG_BUILD)/run$$runs.log; \
+	    echo "== lag check run $$runs: $$args"; \
+	    $(CHECK_SIMULATION) $(BENCH_TOP) $(SIM_CELLS) $(LAG_RTL) $(BENCH) tests/mutants/cde_lag_check.sv $$args \
+	        > $$log 2>&1 || true; \
+	    grep '^lag check' $$log || true; \
+	    if grep -q 'BENCH PASS' $$log && grep -Eq '^lag check: [0-9]+ new lag codes, 0 with the strip busy' $$log; \
+	    then :; else failed=$$((failed + 1)); echo "run $$runs failed, see $$log"; fi; \
+	done < $(LAG_BUILD)/runs.txt; \
+	if [ $$runs = 0 ] || [ $$failed != 0 ]; then echo "lag check: FAIL ($$failed of $$runs runs failed)"; exit 1; fi; \
+	echo "lag check: PASS (a new lag code found the strip idle in all $$runs runs)"
 
 # Clock enable shares of the workload run, from a probe bound into the RTL beside the bench
 POWER_BUILD := $(CURDIR)/build/power
