@@ -193,7 +193,12 @@ No item is pending in `signoff/pending`.
 - Sign-off lists control mutants 103 (a bit of the result-queue reservation count, 104 in
   release 1.0) and 110 (the strip's `late_x_q` loading on every edge) as survivors, since its own
   prover gives up. `make proof` proves that 103 changes no output of the sequencer and result
-  queue, from a start of zeros with their other inputs free. Mutant 110 is not proven. The strip reads 1,024 bins in one run, and after a run the registers that feed `late_x_q` hold the last bin, so the extra loads give it the value that it holds. After a core reset in mid-run it can take another stale value, which enters the bin history only ahead of the frame's first bin, whose lag products are discarded.
+  queue, from a start of zeros with their other inputs free. It also proves that 110 changes no output
+  of the strip that the block reads, given that the lag code changes only while the strip is idle.
+  That rule is checked in the main bench's 12 runs (`make lag-check`), not proven: PDR did not
+  close it on the sequencer and the strip in 600 s. Between runs the mutant's `late_x_q` does take
+  other values, since the rounding stage keeps loading after the last bin, and they reach
+  `bank_data` on edges without a bank write (see "Strip mutant proof" in the test notes).
 - Mutant 6 of the all-module draw (a capture memory address bit inverted at every access, which
   only moves words within the memory), the stuck-open mutants of the clock gates and a lane-group
   enable held high are caught only by the clock check, an extra bench, since they change no
@@ -251,7 +256,8 @@ their versions and which tool runs each step.
 | `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
 | `make ready` | The result port's ready patterns in the simulator (`READY_PATCH` for a patched RTL) |
 | `make revision` | The REVISION bench on the RTL, or on `REVISION_NETLIST` |
-| `make proof` | The proofs that the result queue's and peak search's clock gates, result-queue mutant 103 change no output |
+| `make proof` | The proofs that the result queue's and peak search's clock gates, result-queue mutant 103 and strip mutant 110 change no output, and the lag check of the strip proof's input protocol |
+| `make lag-check` | Checks in every run of the main bench that a new lag code finds the strip idle |
 | `make clock-report` | Clock tree cells, insertion delay at the SRAMs and port registers, and the slack at the SRAM inputs, at SS and FF |
 | `make port-skew` | Each port register's clock arrival at SS against the mean of all registers, with the gate, depth and clock path behind it |
 | `make power-shares`, `make power-breakdown` | The share of the workload's cycles on which each gated unit and SRAM is enabled, and power by class and unit from a sign-off folder (`RELEASE_SIGNOFF`) |
