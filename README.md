@@ -196,7 +196,7 @@ No item is pending in `signoff/pending`.
   queue, from a start of zeros with their other inputs free. It also proves that 110 changes no output
   of the strip that the block reads, given that the lag code changes only while the strip is idle.
   That rule is checked in the main bench's 12 runs (`make lag-check`), not proven: PDR did not
-  close it on the sequencer and the strip in 600 s. Between runs the mutant's `late_x_q` does take
+  close it on the sequencer and the strip in 600 s. Between runs the mutant's `late_x_q` can take
   other values, since the rounding stage keeps loading after the last bin, and they reach
   `bank_data` on edges without a bank write (see "Strip mutant proof" in the test notes).
 - Mutant 6 of the all-module draw (a capture memory address bit inverted at every access, which
