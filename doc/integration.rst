@@ -7,13 +7,20 @@ channel, each with its north edge against its channel's FFT. This page gives wha
 place them, feed them, clock them and time them at the top. The function, ports and registers are
 in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
-Measured figures name the layout that they come from, here the layout of release 2.0, and are
-renewed for each layout that is handed off. Release 2.0 comes in two speed grades, 1.0 GHz and
-1.1 GHz, which are the same GDS signed off with each grade's constraints. It fits release 1.2's
-slot unchanged: its abstract equals release 1.1's byte for byte and release 1.2's
+Measured figures name the layout that they come from, here the layout of release 2.1, and are
+renewed for each layout that is handed off. Release 2.1, like release 2.0, comes in two speed
+grades, 1.0 GHz and 1.1 GHz, which are the same GDS signed off with each grade's constraints. It
+fits release 1.2's slot unchanged: its abstract equals release 1.1's byte for byte and release 1.2's
 (``views/release_1_2/cde.lef``) but for the header line, so the outline, every pin (name, layer
 and shape), the obstructions and the power pins are the same, and ``make abstract`` checks it. It
-keeps release 1.2's function and reads 2 in REVISION (see `Equal peaks and the revision`_).
+keeps release 1.2's function and reads 3 in REVISION (see `Equal peaks and the revision`_).
+
+If your top level holds release 2.0, release 2.1 drops into the same place in either grade. The
+abstract, the pins and the clock insertion delays are the same (the insertion delays within 1.5
+ps, see `Clocks`_), so your floorplan, grid and tree balancing stand. What changes is the
+netlist and the timing models, which you must take and time again, REVISION, which reads 3, and
+the sweep cycle counts, which are 2 (CD) and 4 (DGD) cycles shorter. The power falls by 4.05 mW
+at 1.0 GHz and 4.41 mW at 1.1 GHz.
 
 Abstract
 --------
@@ -89,12 +96,12 @@ With ideal supplies at those points, sign-off measured on the workload at TT:
 ======== ========= ======== ========================= ===========================
 Grade    Power     Limit    Drop VDD                  Drop VSS
 ======== ========= ======== ========================= ===========================
-1.1 GHz  68.69 mW  71.5 mW  1.78% (12.4 mV)           1.97% (13.8 mV)
-1.0 GHz  63.06 mW  65 mW    1.63% (11.4 mV)           1.81% (12.7 mV)
+1.1 GHz  64.28 mW  66.0 mW  1.64% (11.5 mV)           1.91% (13.4 mV)
+1.0 GHz  59.01 mW  60.0 mW  1.51% (10.6 mV)           1.75% (12.3 mV)
 ======== ========= ======== ========================= ===========================
 
-In both grades the worst VSS drop is at ``u_bank3`` (102.44, 21.89 um), and the worst VDD drop at
-a repair buffer in the channel beside it (91.88, 42.93 um). The SRAMs take 29.2 mW at 1.0 GHz and
+In both grades the worst drop of each rail is at ``u_bank3``, at (102.44, 22.27 um) on VDD and
+(102.44, 21.89 um) on VSS. The SRAMs take 29.2 mW at 1.0 GHz and
 31.9 mW at 1.1 GHz, where the hand-off sheet's figures scale with the clock. The specification's
 limit is 3% per rail for the whole supply path, and the drops of the levels add. If you feed the
 block through your own grid instead of from bumps above its straps, the drop of your grid at the
@@ -103,15 +110,16 @@ block's straps must stay within what is left at the grade that you run:
 ======== ===== ============== ==========================
 Grade    Rail  Block's drop   Left for the chip
 ======== ===== ============== ==========================
-1.1 GHz  VDD   1.78%          1.22% (8.6 mV at 0.7 V)
-1.1 GHz  VSS   1.97%          1.03% (7.2 mV at 0.7 V)
-1.0 GHz  VDD   1.63%          1.37% (9.6 mV at 0.7 V)
-1.0 GHz  VSS   1.81%          1.19% (8.3 mV at 0.7 V)
+1.1 GHz  VDD   1.64%          1.36% (9.5 mV at 0.7 V)
+1.1 GHz  VSS   1.91%          1.09% (7.6 mV at 0.7 V)
+1.0 GHz  VDD   1.51%          1.49% (10.4 mV at 0.7 V)
+1.0 GHz  VSS   1.75%          1.25% (8.8 mV at 0.7 V)
 ======== ===== ============== ==========================
 
 The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too. Release 1.2
-drew 59.3 mW at 1.0 GHz and dropped 1.51% and 1.75%. Release 2.0 draws more for the 1,949
-registers that the 1.1 GHz grade added and its larger clock tree.
+drew 59.3 mW at 1.0 GHz and dropped 1.51% and 1.75%, and release 2.0 drew 63.06 mW and dropped
+1.63% and 1.81%. Release 2.1 takes back 1,670 of the registers that release 2.0 added and clocks
+the lanes' hold registers only when they load.
 
 Clocks
 ------
@@ -122,7 +130,7 @@ pin. The tree and its insertion delays are the same in both grades, since they s
 
 The port budgets count from the mean clock arrival at the block's registers, so your registers on
 these ports must see the clock at that time. Treat the block's clock pins as sinks with the
-insertion delays below when you balance your trees. The figures (layout of release 2.0, ``make
+insertion delays below when you balance your trees. The figures (layout of release 2.1, ``make
 view-timing``) are measured on the final database with the SPEF of each corner, one corner to a
 session, from the input of the block's root clock buffer. Early and late include the 5% derates,
 and each register's mean lies midway between them.
@@ -131,29 +139,37 @@ and each register's mean lies midway between them.
 Clock    Corner Port registers: early, mean,     All registers, Pin to
                 late (ps)                        mean (ps)      root (ps)
 ======== ====== ================================ ============== ==========
-clk      SS     265.3, 289.3, 313.9              291.8          24.4
-clk      FF     158.8, 172.8, 187.5              171.4          12.8
-ring_clk SS     83.5, 95.4, 106.0                95.6           27.7
-ring_clk FF     47.0, 53.4, 59.4                 53.0           14.5
+clk      SS     262.0, 286.8, 311.3              291.0          24.8
+clk      FF     150.9, 168.2, 185.5              169.8          12.9
+ring_clk SS     80.9, 95.8, 109.4                96.2           26.1
+ring_clk FF     45.3, 53.2, 60.2                 52.7           13.5
 ======== ====== ================================ ============== ==========
 
 *Pin to root* is the arrival at the root buffer when the pin is driven by the BUFx2 of the
 constraints through 4 fF, so from the clock edge at such a driver the registers' mean arrival
-is 316.2 ps at SS and 184.2 ps at FF on ``clk``, and 123.3 and 67.5 ps on ``ring_clk``. The
+is 315.8 ps at SS and 182.7 ps at FF on ``clk``, and 122.3 and 66.2 ps on ``ring_clk``. The
 timing models also carry the insertion delay, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables on both clock pins. The tree of release 2.0 is about 20 ps deeper
-at SS than that of release 1.1 and 1.2 (296.4 ps), since the registers added for the 1.1 GHz
-grade make it larger (578 buffers and inverters and 14 clock gates, against 467).
+``max_clock_tree_path`` tables on both clock pins.
+
+These means are held to release 2.0's (316.2 and 184.2 ps on ``clk``, 123.3 and 67.5 ps on
+``ring_clk``), so a top balanced to release 2.0 needs no change. Release 2.1 has 1,670 registers
+fewer and a smaller tree (497 buffers and inverters and 23 clock gates, against 578 and 14), which
+would have come out up to 14 ps earlier. The flow sizes each clock's root and branch buffers
+towards release 2.0's figures, and ``make insertion`` fails when a mean lies more than 4 ps from
+them. Release 1.1 and 1.2 had 296.4 ps at SS on ``clk``.
 
 The SRAM clock pins are inside the block and need nothing from you. Each is driven by its clock
-gate, which stands beside the pin and is a sink of the tree, so the macro sees the clock 360 to
-370 ps after the edge at the driver at SS and 207 to 215 ps at FF (``make clock-report``), about
-45 to 55 ps and 23 to 31 ps after the registers' mean.
+gate, which stands beside the pin and is a sink of the tree, so the macro sees the clock 355 to
+365 ps after the edge at the driver at SS and 203 to 210 ps at FF (``make clock-report``), about
+39 to 49 ps and 20 to 28 ps after the registers' mean.
 
 The budgets assume no skew between your registers and the block's mean. The block's own port
-registers lie within 4.8 ps of that mean at SS on ``clk`` (sign-off's port skew, limit 45.5 ps at
-1.1 GHz and 50 ps at 1.0 GHz), against 17.6 ps in releases 1.1 and 1.2, and the 30 ps setup and
-8 ps hold uncertainties must cover your tree's error against it.
+registers lie within 9.9 ps of that mean at SS on ``clk`` (sign-off's port skew, limit 45.5 ps at
+1.1 GHz and 50 ps at 1.0 GHz), against 4.8 ps in release 2.0 and 17.6 ps in releases 1.1 and
+1.2, and the 30 ps setup and 8 ps hold uncertainties must cover your tree's error against it. The
+earliest is the first flop of scan chain 2 (``u_strip.word_x[112]``), which sign-off counts as a
+port register through ``scan_in[2]`` and which sees the clock 9.5 ps before the mean. The latest
+port register sees it 9.3 ps after the mean (``make clock-report``).
 
 Port timing
 -----------
@@ -186,11 +202,11 @@ both sides meet the grade's period, you must:
   setup and uncertainty included;
 * drive each input as a BUFx2 through 4 fF would, or count the difference into your share. A
   slower driver takes from the block's setup margin and a faster one from its hold margin, of
-  which the ring inputs keep 17.9 ps at FF (``make view-timing``).
+  which the ring inputs keep 20.1 ps at FF (``make view-timing``).
 
 The constraints of each grade and mode are written by ``make views`` (see `Views`_). At the pins
 the models give these figures, counted from the clock edge at the driver of ``clk`` (layout of
-release 2.0, ``make view-timing``). The models hold the block's arcs, which are the same in both
+release 2.1, ``make view-timing``). The models hold the block's arcs, which are the same in both
 grades. An input's setup figure is how long before that edge the data must reach its driver, so a
 negative one allows data after the edge. Its hold figure is how long after the edge the data
 must stay.
@@ -198,23 +214,23 @@ must stay.
 =============== ========== ========== ========== ==========
 Ports           SS setup   SS hold    FF setup   FF hold
 =============== ========== ========== ========== ==========
-``spec_*``      -110.3     224.6      -78.5      143.0
-``res_ready``   17.4       218.1      10.0       130.4
-``ring_in_*``   291.6      67.5       145.6      41.9
+``spec_*``      -76.5      218.3      -58.8      134.0
+``res_ready``   5.3        219.2      13.4       125.9
+``ring_in_*``   435.5      62.8       231.1      38.1
 =============== ========== ========== ========== ==========
 
 =============== =========== ============ =========== ============
 Ports           SS latest   SS earliest  FF latest   FF earliest
 =============== =========== ============ =========== ============
-``res_*``       604.1       398.3        351.2       230.9
-``ring_out_*``  584.9       209.6        330.5       113.1
+``res_*``       569.5       398.8        329.5       229.4
+``ring_out_*``  499.3       204.5        279.2       110.5
 =============== =========== ============ =========== ============
 
-At 1.1 GHz the block keeps 45.3 ps of setup slack from ``res_ready`` at SS within its 379 ps, and
-91.1 ps on the result outputs within theirs (``make view-timing``, the models within 0.7 ps of
-the layout). Against release 1.2 the ``res_ready`` setup figure is 86 ps smaller, since
-``res_ready`` now reaches each register through one 2:1 select, and the result outputs leave 66
-ps later at SS, with the deeper tree.
+At 1.1 GHz the block keeps 57.9 ps of setup slack from ``res_ready`` at SS within its 379 ps, and
+125.3 ps on the result outputs within theirs (``make view-timing``, the models within 0.5 ps of
+the layout), against 45.3 and 91.1 ps in release 2.0. Against release 2.0 the result outputs
+leave 35 ps earlier at their latest at SS and the ring inputs need 144 ps more setup, which their
+4,000 ps share covers many times. The ``res_ready`` figure is 12 ps smaller.
 
 The hold figures are large because the block's registers are clocked some 316 ps after its
 pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
@@ -265,19 +281,19 @@ can find each instance by reading register ``ID`` (0xCDE1) at each hop count.
 
 Scan has nine chains. Each clk chain runs through one band of the block, and within its band
 the flops behind each clock gate are stitched together, so that a shift step changes gate only
-where the band does. The stitching record of the layout of release 2.0 gives:
+where the band does. The stitching record of the layout of release 2.1 gives:
 
 ======= ======== ============ ===========================
 Chain   Clock    Flops        Output against input
 ======= ======== ============ ===========================
-0       clk      1,814        same
-1       clk      1,814        same
-2       clk      1,815        inverted
-3       clk      1,814        same
-4       clk      1,814        same
-5       clk      1,815        inverted
-6       clk      1,814        same
-7       clk      1,815        inverted
+0       clk      1,605        inverted
+1       clk      1,606        same
+2       clk      1,605        inverted
+3       clk      1,606        same
+4       clk      1,606        same
+5       clk      1,605        inverted
+6       clk      1,606        same
+7       clk      1,606        same
 8       ring_clk 487          inverted
 ======= ======== ============ ===========================
 
@@ -293,7 +309,8 @@ Equal peaks and the revision
 ----------------------------
 
 Read register REVISION (0x14) of each instance once after the ring reset, as you read ID. A
-block of release 2.0 reads 2, and one of release 1.2 reads 1, with the same function. A block of
+block of release 2.1 reads 3, one of release 2.0 reads 2 and one of release 1.2 reads 1, with the
+same function. Release 2.1's sweeps are 2 (CD) and 4 (DGD) cycles shorter than release 2.0's. A block of
 release 1.1 reads 0 there, as at every unlisted address, and gives 0 in the EQUAL bit of every
 best record, so the bit means nothing on it. PARAM (0x01) reads the lane count alone in every
 release. REVISION does not tell the speed grades apart, which share one design.

@@ -268,7 +268,8 @@ lanes and 51,675 at 9, so 9 was chosen. In release 2.0 a lane held about 3,000 c
 The specification plans a ceiling of 100,000 cells, twice the estimate, because synthesis
 settings alone can move the count by half. Sign-off's size check allows 150,000 from it. The
 estimate of about 50,000 is held by the measured count after synthesis. Release 2.0
-synthesizes to 51,460 cells with 15,002 registers.
+synthesized to 51,460 cells with 15,002 registers, and release 2.1 synthesizes to 49,557 cells
+with 13,332 registers.
 
 ========================= =========== ===========================================
 Figure                    LANES = 9   Derivation
@@ -586,6 +587,13 @@ sign-off measured 63.06 mW at 1.0 GHz, against the limit of 65 mW, which binds, 
 2.75 and 1.1 mW), since the read energy per access is taken as unchanged. The drop is 1.63% on
 VDD and 1.81% on VSS at 1.0 GHz, and 1.78% and 1.97% at 1.1 GHz.
 
+Release 2.1's goals are 60.0 mW at 1.0 GHz, near release 1.2's 59.28 mW, and 66.0 mW at 1.1 GHz,
+with at most 9,800 um2 of cells. It takes back two of release 2.0's pipeline stages and gates the
+lanes' hold registers (`Release 2.1`_). Sign-off measured 59.01 mW at 1.0 GHz and 64.28 mW at
+1.1 GHz, with 9,627.6 um2 of cells. The flops take 15.83 mW at 1.0 GHz (19.37 in release 2.0) and
+the clock tree 4.08 mW (4.83). The drop is 1.51% on VDD and 1.75% on VSS at 1.0 GHz, and 1.64%
+and 1.91% at 1.1 GHz.
+
 RTL freeze
 ----------
 
@@ -693,5 +701,13 @@ REVISION        reads 3
 On the workload the testbench bounds the sweep overheads at 42 and 69 cycles (44 and 73 in
 release 2.0), and each lane group's clock passes 16,672 edges a run (16,676 in release 2.0).
 The capture staging of runs 1 and 2 passes 14,889 edges (14,891), since it stays armed through
-the previous run's sweeps, and release 2.0's other gates pass the edges they passed there. The cell, timing
-and power figures in this specification are release 2.0's.
+the previous run's sweeps, and release 2.0's other gates pass the edges they passed there.
+
+The reason for each change is in ``runs/power_recovery_2_1.rst``. Each of the two stages was
+judged by its own endpoint class and the class it feeds, over two placements of one netlist,
+against the spread of the classes that no change touched, and neither moved its classes beyond
+that spread, while together they cost 3.51 mW at 1.0 GHz. The hold registers were found in the
+power breakdown, clocked on every edge for a few loads a pass, and their gates saved 0.72 mW. The
+layout keeps release 2.0's floorplan, pins, grid and slice placement, and its clock tree is sized
+towards release 2.0's insertion delays. Sign-off on the one layout measured setup +34.1 ps at
+1.1 GHz and +125.1 ps at 1.0 GHz, hold +10.0 ps at FF, 64.28 and 59.01 mW, and 9,627.6 um2.

@@ -5,18 +5,89 @@ estimator of a dual-channel coherent DSP, one per channel, run at link start-up.
 frame of X and Y spectra from the receive FFT, strips the known QPSK pilots, forms lag products,
 sweeps 512 CD hypotheses and then 64 DGD hypotheses centred on the CD winner in nine parallel
 lanes, and reports the best hypothesis of each sweep with both neighbours as 64-bit records. It is
-closed flat on ASAP7 at the SS corner (0.63 V, 100 C) as a hard macro of 51,460 cells and seven
+closed flat on ASAP7 at the SS corner (0.63 V, 100 C) as a hard macro of 49,557 cells and seven
 SRAMs, in two speed grades on one layout, 1.0 GHz and 1.1 GHz, with a register ring on its own
 100 MHz clock for control.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 2.0, 238.68 x 120.15 um, with the cells coloured by unit, the 14 clock
+The routed block of release 2.1, 238.68 x 120.15 um, with the cells coloured by unit, the 23 clock
 gates as white diamonds and the wiring left out: capture memories and banks on the west half with
 the strip (yellow) in their channels, the pilot memory and ring node in the north-west corner, the
 broadcast (cyan) and the nine lanes (magenta) in bit-slice columns east of the banks, and the peak
 search (red) and result queue (dark green) at the east edge under the result pins. The picture is
 made by `make final` and copied by `make picture`.
+
+## Release 2.1
+
+Release 2.1 takes back the power that release 2.0's speed grade cost, in the same slot, with the
+same function at the ports, both speed grades and the same constraints. Its locked goals are
+tighter: at most 60.0 mW at 1.0 GHz and 66.0 mW at 1.1 GHz on the workload at TT, and at most
+9,800 um2 of cells as sign-off counts them. The specification's "Release 2.1" section describes
+the change, and `runs/power_recovery_2_1.rst` records every step with its classes, slack and power.
+
+What changed, and why:
+
+- RTL. Two of release 2.0's five pipeline changes are taken back, each judged by its own endpoint
+  class and the class it feeds over two placements, against the spread of the unchanged classes:
+  the registered Re/Im sums (each bin's pair is now added with a carry in, and the pair adds take
+  in the quarter negation) and B0's split add. Neither moved its classes beyond the 10 ps noise
+  of one netlist placed twice, and together they cost 3.51 mW at 1.0 GHz. Sign-off setup at
+  1.1 GHz stayed above the 15 ps floor after each removal (+22.8 and +26.4 ps). The sweep
+  pipeline is ten cycles again, the sweep overheads are 42 and 69 cycles, and REVISION reads 3.
+- Power beyond the reverts. From the power breakdown, the lanes' 504 hold registers were clocked on
+  every edge to load a few times a pass. Each lane's hold register now has its own clock gate
+  (23 gates in all), which saved 0.72 mW.
+- Clock tree. With 1,670 registers fewer, the tree builder landed up to 14 ps from the slot's
+  insertion delay. The tree stage now sizes each clock's root and branch buffers, or puts delay
+  buffers ahead of the root, towards release 2.0's mean register arrival, and `make insertion`
+  holds the final figures within 4 ps of it.
+- Mutant 110 of release 2.0 (111 now) is proved to change no strip output that the block reads,
+  given a lag-code rule that `make lag-check` checks in every bench run.
+
+Figures of both grades against every target. The 1.1 GHz column is the whole run `signoff run
+signoff/cde_1100.toml --record` (run `release_2_1_a`), and the 1.0 GHz column the whole run
+`signoff run signoff/cde.toml --record` on the same layout, built by `make final views handoff`
+at commit a33c84e. Both ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels,
+faults and record not applicable), and their figures are in `runs/signoff.csv`.
+
+| Target (hand-off sheet, locked goals) | Required | 1.1 GHz grade | 1.0 GHz grade |
+|---|---|---|---|
+| Core clock at SS with OCV | 0.909 ns / 1.0 ns | setup +34.1 ps SS, hold +10.0 ps FF, both modes | setup +125.1 ps SS, hold +10.0 ps FF, both modes |
+| Setup floor of the power recovery | at least +15 ps at 1.1 GHz | +34.1 ps | |
+| Crossing and reset bounds | one core period | 909 ps (10 ns in shift) | 1,000 ps (10 ns in shift) |
+| Power (TT, workload) | at most 66.0 / 60.0 mW | 64.28 mW (estimate) | 59.01 mW (estimate) |
+| Cell area (sign-off) | at most 9,800 um2 | 9,627.6 um2 | the same layout |
+| Static IR drop per rail | at most 3% | VDD 1.64%, VSS 1.91% (estimate) | VDD 1.51%, VSS 1.75% (estimate) |
+| Port-register skew on `clk` at SS | 5% of the period or 30 ps | 9.9 ps (limit 45.5; release 2.0 4.8) | 9.9 ps (limit 50) |
+| Clock insertion delay | within 4 ps of release 2.0's | `clk` 315.8 / 182.7 ps, `ring_clk` 122.3 / 66.2 ps at SS / FF (`make insertion`) | the same layout |
+| Clock slew at TT | at most 60 ps | 35.1 ps | 35.1 ps |
+| Cells | about 50,000 (ceiling 100,000) | 49,557 after synthesis | the same netlist |
+| Outline | release 1.2's slot | 238.68 x 120.15 um, 1.99:1; abstract equal to release 1.2's (`make abstract`) | the same layout |
+| SLVT share | at most 35% | 12.4% | the same layout |
+| Slice registers | within 1 um of site | 7,478 of 7,478 (`make slice_sites`) | the same layout |
+| Signal layers | M1 to M7 | M2 to M7, DRC 0 | the same layout |
+| Global routing | no overflow | 0 at the first global route; detailed routing clean | the same layout |
+| CD / DGD sweep overhead | at most 116 cycles | 42 / 69 (bench at 0.909 ns) | 42 / 69 (bench at 1.0 ns) |
+| Bit-exact records | match the model | every run on RTL and netlists | every run on RTL and netlists |
+
+Other figures of the 1.1 GHz run: 13,332 flops, wire length 522,736 um, 54,858 timed endpoints,
+coverage lines 99.7% and branches 98.5%, mutants 30 of 30 and 18 of 20 with the extra benches,
+and by the main bench alone 29 of 30 and 17 of 20, which is what binds at a release. The main
+bench misses mutant 5 (a capture memory address bit, caught by the clock check) and control
+mutant 96 (a lane hold gate's enable held high, which changes only power, also caught by the
+clock check). Control mutants 104 and 111 survive and are proved by `make proof` (see Known
+weaknesses for the strip proof's rule).
+
+The project's own checks (`make checks`: scan shift through all nine chains, the four-state reset
+check, SLVT share, slice sites, the abstract against release 1.2's and the insertion delay against
+release 2.0's) pass on the layout. The clock check and its nine gate mutants, the ready patterns,
+the REVISION read (3), the proofs and the bench's runs from random start states pass on the RTL.
+
+Release 2.1 is commit f00fa31 (tag `v2.1`, local). See `runs/release_2_1.rst` for its build from a
+clean checkout. What changes for a top level that holds release 2.0 is in the integration notes:
+new timing models and netlist, REVISION 3 and two and four cycles fewer a sweep; the abstract,
+pins and insertion delays are the same. Releases 1.0 to 2.0 stay buildable from their commits.
 
 ## Release 2.0
 
@@ -152,28 +223,30 @@ from its commit.
 
 ## Status
 
-Release 2.0 is signed off at both grades with the figures of its section above, from the whole
-runs `release_2_0_b` (1.1 GHz) and `release_2_0_b_1000` (1.0 GHz) on the layout built at commit
-07fdc10. No item is pending.
+Release 2.1 is signed off at both grades with the figures of its section above, from the whole
+runs `release_2_1_a` (1.1 GHz) and `release_2_1_a_1000` (1.0 GHz) on the layout built at commit
+a33c84e. No item is pending.
 
 ### Closed
 
 - Every check of the sign-off command, in both modes at SS, TT and FF, at 1.1 GHz against the
-  1.1 GHz limits and at 1.0 GHz against the existing ones, on one layout, with the outline and
-  power goals.
-- RTL with every unit, the seven macros and 14 clock gates, the locked bench of 12 runs (at
+  1.1 GHz limits and at 1.0 GHz against the 1.0 GHz ones, on one layout, with the outline, power
+  and cell-area goals of release 2.1.
+- RTL with every unit, the seven macros and 23 clock gates, the locked bench of 12 runs (at
   0.909 ns and 1.0 ns), a clock check of every clock gate by instance name, the result port's
   ready patterns with a room and offer checker in the result unit, a REVISION bench, 11
   model-derived cases, mutants and coverage as above.
 - The 1.1 GHz grade's RTL changes, each measured for slack by class and power
-  (`runs/speed_grade.rst`), and the layout changes for the clock tree, hold and routing.
+  (`runs/speed_grade.rst`), the layout changes for the clock tree, hold and routing, and release
+  2.1's reverts, hold gates and insertion-delay tuning (`runs/power_recovery_2_1.rst`).
 - Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), clock trees, routing, fill and an
   ECO stage, with no global-route overflow.
 - Hand-off views (`make views`): GDS, abstract, netlist, SPEF and timing models at SS and FF, and
   the constraints of both modes for each grade. The abstract and the models are committed in
   `views/` and held equal to the build by sign-off, and the abstract is held to release 1.2's by
-  `make abstract`. The integration notes give each grade's budgets, power, drop and margins,
-  insertion delays and the slot's compatibility with release 1.2.
+  `make abstract`, and the insertion delays to release 2.0's by `make insertion`. The integration
+  notes give each grade's budgets, power, drop and margins, insertion delays and the slot's
+  compatibility with releases 1.2 and 2.0.
 
 ### Open
 
@@ -181,54 +254,65 @@ No item is pending in `signoff/pending`.
 
 ### Known weaknesses
 
-- Power binds at 1.0 GHz: 63.06 mW against 65 mW leaves 1.94 mW. The lanes' Re/Im stage
-  costs about 2.3 mW and bought no measurable slack at the final stage. An eleven-cycle variant
-  that folds the quarter negation into the pair adders measured 60.89 mW with the same slack
-  (run `rtl_x`, `runs/speed_grade.rst`) and is the way back if power must be recovered.
-- Setup slack at 1.1 GHz is 21.7 ps at SS. Between flow changes the final slack of one netlist
-  moved by 10 ps or more, so a later change can take much of it.
+- Power binds at 1.0 GHz: 59.01 mW against 60.0 mW leaves 0.99 mW, and the workload power of
+  one netlist moved by 0.18 mW between two layouts.
+- Setup slack at 1.1 GHz is 34.1 ps at SS. One netlist placed twice ended up to 10 ps apart in
+  a class, so the stage judgements of release 2.1 rest on differences above that noise, and the
+  12 ps gained over release 2.0 is not owed to the removals.
+- The port-register skew on `clk` at SS is 9.9 ps (`u_strip.word_x[112]`, the first flop of scan
+  chain 2, early on the strip's gated branch, and 9.3 ps late at the other end), twice release
+  2.0's 4.8 ps though far inside its 45.5 ps limit. The tree
+  stage's estimate put the worst port register elsewhere, so no correction was made there.
+- The insertion-delay tuning uses what routing takes off the estimate after the tree, measured on
+  three layouts (within 1.2 ps of each other). A layout that departs further from those could miss
+  the 4 ps band, which `make insertion` would then show.
 - The tightest global-routing area, over the pilot memory's west edge where M6 is the only
   horizontal layer, is at 119% of what detailed routing can fill. It routed clean, but an RTL
   change could bring overflow back there.
-- Sign-off lists control mutants 103 (a bit of the result-queue reservation count, 104 in
-  release 1.0) and 110 (the strip's `late_x_q` loading on every edge) as survivors, since its own
-  prover gives up. `make proof` proves that 103 changes no output of the sequencer and result
+- Sign-off lists control mutants 104 (a bit of the result-queue reservation count; 103 in
+  release 2.0) and 111 (the strip's `late_x_q` loading on every edge; 110 in release 2.0) as
+  survivors, since its own prover gives up. Below they keep release 2.0's numbers, as the patch
+  files do. `make proof` proves that 103 changes no output of the sequencer and result
   queue, from a start of zeros with their other inputs free. It also proves that 110 changes no output
   of the strip that the block reads, given that the lag code changes only while the strip is idle.
   That rule is checked in the main bench's 12 runs (`make lag-check`), not proven: PDR did not
   close it on the sequencer and the strip in 600 s. Between runs the mutant's `late_x_q` can take
   other values, since the rounding stage keeps loading after the last bin, and they reach
   `bank_data` on edges without a bank write (see "Strip mutant proof" in the test notes).
-- Mutant 6 of the all-module draw (a capture memory address bit inverted at every access, which
-  only moves words within the memory), the stuck-open mutants of the clock gates and a lane-group
+- Mutant 5 of the all-module draw (a capture memory address bit inverted at every access, which
+  only moves words within the memory), control mutant 96 (a lane hold gate's enable held high),
+  the stuck-open mutants of the clock gates and a lane-group
   enable held high are caught only by the clock check, an extra bench, since they change no
   output. The clock check reads only the gate cells, the SRAM macros' pins and the ports, does not
   run in shift mode, and has no delays, so glitches on the gated clocks are not seen. The strip's
-  gate is not proven.
+  gate is not proven. The bench never resets the core inside a hold gate's window, so that rule
+  was checked only on changed copies of the bench.
 - The ready patterns' checker holds `queue_room` to a rule stricter than the block needs, so the
   proved-equivalent mutant 103 fails every ready run, and its hold lengths are tuned to the
   present sweep lengths, so a pipeline change can make a pattern miss its own goal and fail.
 - REVISION does not tell the speed grades apart, since they share one design.
-- Each SRAM is clocked one gate delay after the registers (45 to 55 ps at SS), since its clock
-  gate is a sink of the tree. Setup at the SRAM inputs keeps at least 224 ps at SS.
+- Each SRAM is clocked one gate delay after the registers (39 to 49 ps at SS), since its clock
+  gate is a sink of the tree. Setup at the SRAM inputs keeps at least 232 ps at SS.
 - Power and drop are estimates, since the SRAMs have typical-only Liberty and the hand-off sheet's
   figures (scaled with the clock at 1.1 GHz).
 - The slow and fast SPEF come from one extraction, since the platform has one set of RC rules, so
   the fast corner is not timed with minimum wire RC.
-- Sign-off's `rtl` check compares the final netlist with the RTL by proof for all but 54 of its
-  45,818 compare points (bits of the strip's sums), which rest on 20,000 random cycles. The
+- Sign-off's `rtl` check compares the final netlist with the RTL by proof for all but 45 of its
+  40,808 compare points (bits of the strip's sums), which rest on 20,000 random cycles. The
   equivalence tool proves the stitched netlist equal to the RTL in full (`make equiv`).
-- Sign-off's DRC deck ran on 63 of the die's 312 windows, and 40,223 markers in 14 rules that
+- Sign-off's DRC deck ran on 63 of the die's 312 windows, and 39,235 markers in 14 rules that
   stock blocks break too were not judged.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4548790, and the outline was sized from it. Three later changes are
-described in the specification's "RTL freeze" and "Release 2.0" sections: the assertions that
+The RTL is frozen at commit 4548790, and the outline was sized from it. Four later changes are
+described in the specification's "RTL freeze", "Release 2.0" and "Release 2.1" sections: the assertions that
 synthesis does not read (`runs/reset_assertions.rst`), the clock gates of release 1.1, whose
 reason is the power report of release 1.0 (`runs/power_recovery.rst`), and release 2.0, which takes
 release 1.2's patches into the RTL and adds the 1.1 GHz grade's pipeline registers, each with its
-timing report as the reason (`runs/speed_grade.rst`). A later RTL change needs a reason from a
+timing report as the reason (`runs/speed_grade.rst`), and release 2.1, which takes two of those
+stages back and gates the lanes' hold registers, with the class tables and power breakdown as the
+reason (`runs/power_recovery_2_1.rst`). A later RTL change needs a reason from a
 report, a review or a failing test, recorded in its commit message and in `runs/`.
 
 ## Using the repository
@@ -251,6 +335,7 @@ their versions and which tool runs each step.
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make grades` | Holds `design_1100.json` equal to `design.json` but for the core period |
 | `make abstract` | Holds the built abstract to release 1.2's: size, and every pin's name, layer and shapes |
+| `make insertion` | Holds the registers' mean clock arrival at SS and FF within 4 ps of release 2.0's, from `make clock-report` |
 | `make slack-classes` | Setup endpoints of a stage (`CLASS_STAGE`) by class, at SS |
 | `make equiv` | Equivalence of the stitched netlist with the RTL |
 | `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
