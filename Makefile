@@ -324,14 +324,19 @@ gate-mutants:
 
 # Proofs that the result queue, peak search and lane hold gates held open change no output, and that
 # the result-queue and strip mutants of the control draw change no output of the block
-.PHONY: proof
-proof:
-	tests/mutants/prove_gate_open.sh result
-	tests/mutants/prove_gate_open.sh peak
-	tests/mutants/prove_gate_open.sh lane
+# Each proof works in a folder of its own, so make -j runs them side by side.
+PROOFS := proof-gate-result proof-gate-peak proof-gate-lane proof-queue proof-strip lag-check
+.PHONY: proof $(PROOFS)
+proof: $(PROOFS)
+
+proof-gate-result proof-gate-peak proof-gate-lane:
+	tests/mutants/prove_gate_open.sh $(@:proof-gate-%=%)
+
+proof-queue:
 	tests/mutants/prove_queue.sh tests/mutants/cde_result_104.patch
+
+proof-strip:
 	tests/mutants/prove_strip.sh tests/mutants/cde_strip_110.patch
-	$(MAKE) --no-print-directory lag-check
 
 # The strip proof's input protocol, checked in every run of the main bench: a new lag code finds the
 # strip idle. LAG_RTL can name another copy of the RTL. A run fails without the bench's pass line or
