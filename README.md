@@ -84,8 +84,13 @@ check, SLVT share, slice sites, the abstract against release 1.2's and the inser
 release 2.0's) pass on the layout. The clock check and its nine gate mutants, the ready patterns,
 the REVISION read (3), the proofs and the bench's runs from random start states pass on the RTL.
 
-Release 2.1 is commit f00fa31 (tag `v2.1`, local). See `runs/release_2_1.rst` for its build from a
-clean checkout. What changes for a top level that holds release 2.0 is in the integration notes:
+Release 2.1 is commit f00fa31 (tag `v2.1`, local). A clean checkout of it ran `make signoff`,
+which built the layout once, with the same DEF, netlist and models as the layout of the figures
+above, and ended **SIGNOFF PASS** on both configurations (30 checks passed each, both records
+equal to `runs/signoff.csv`) with every own check passing, and `signoff run
+signoff/cde_1100.toml --release` passed on the same build (`runs/release_2_1.rst`). Commits after
+f00fa31 let CI run the proofs side by side and change records and documents, so the design, the
+layout and the sign-off's inputs are those of the release. What changes for a top level that holds release 2.0 is in the integration notes:
 new timing models and netlist, REVISION 3 and two and four cycles fewer a sweep; the abstract,
 pins and insertion delays are the same. Releases 1.0 to 2.0 stay buildable from their commits.
 
@@ -324,7 +329,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, sign-off of design, bench, coverage and mutants at 1.1 GHz, the proofs, the clock check and its gate mutants, the ready patterns, the REVISION read, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 9 minutes (534 s on commit d3e8814) |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, sign-off of design, bench, coverage and mutants at 1.1 GHz, the proofs, the clock check and its gate mutants, the ready patterns, the REVISION read, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 13 minutes (774 s on commit 8f060eb) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
