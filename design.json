@@ -15,6 +15,7 @@
     "rtl/cde_peak.sv",
     "rtl/cde_result.sv",
     "rtl/cde_seq.sv",
+    "rtl/cde_revision.sv",
     "rtl/cde_ring.sv",
     "rtl/cde.sv"
   ],

@@ -49,7 +49,6 @@ module cde_ring
   localparam logic [7:0] ADDRESS_ERROR = 8'h12;
   localparam logic [7:0] ADDRESS_REVISION = 8'h14;
   localparam logic [15:0] IDENTIFIER = 16'hCDE1;
-  localparam logic [3:0] REVISION = 4'd3;
 
   logic             rst;
   logic             busy_sync;
@@ -201,6 +200,12 @@ module cde_ring
   assign start_accepted = write_accepted & (access_address == ADDRESS_CONTROL) & in_data[0];
   assign start_ignored = write_refused & (access_address == ADDRESS_CONTROL) & in_data[0];
 
+  // Revision code, from tie cells that a metal change can swap
+  logic [7:0]       revision_code;
+  cde_revision u_revision (
+    .code(revision_code)
+  );
+
   // Read the addressed register
   always_comb begin
     read_value = 16'h0000;
@@ -224,7 +229,7 @@ module cde_ring
       ADDRESS_PILOT_DATA3: read_value = pilot_data3;
       ADDRESS_STATUS: read_value = {copies, 5'h00, records_valid, busy_sync, pending};
       ADDRESS_ERROR: read_value = {13'h0000, error_abort, error_start_ignored, error_refused};
-      ADDRESS_REVISION: read_value = {12'h000, REVISION};
+      ADDRESS_REVISION: read_value = {8'h00, revision_code};
       default: begin
         if (access_address[7:4] == 4'h2) begin
           read_value = records[access_address[3:2]][16*access_address[1:0] +: 16];
