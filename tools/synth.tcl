@@ -29,7 +29,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $env(DESIGN) {*}$sources
+# The revision code is built from tie cells, which a metal change can swap (see the wrapper).
+read_rtl -top $env(DESIGN) -define CDE_TIE_CELLS {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Leave room for what placement adds: synthesis times cells and wires 5% later than the SDC does.
