@@ -224,7 +224,8 @@ Address   Name            Access Default Contents
 0x12      ERROR           W1C    0x0000  [0] REFUSED, a config write was refused.
                                          [1] START_IGNORED, a start came while busy or pending.
                                          [2] ABORT, a start ended without its last run
-0x14      REVISION        RO     0x0003  [3:0] design revision, 3 for release 2.1
+0x14      REVISION        RO     0x0004  [3:0] BASE, base revision, 4 for release 2.2.
+                                         [7:4] METAL, metal revision, 0 for release 2.2
 0x20+4r+w RECORD          RO     0x0000  word w (w=0 least significant) of record r of the
                                          last completed run (r as in `Result records`_).
                                          Bit 12 of 0x21 and 0x29 is EQUAL of the CD and DGD
@@ -240,10 +241,17 @@ bits 4i+1:4i are the X code and bits 4i+3:4i+2 the Y code. Write the four PILOT_
 registers, PILOT_DATA3 last. The memory cannot be read back over the ring, but the staging
 registers can.
 
-REVISION and EQUAL are new in release 1.2. REVISION reads 3 in release 2.1, 2 in release 2.0
-and 1 in release 1.2, which all have the same function at the ports. Release 2.1's CD and DGD sweeps
-take 2 and 4 cycles fewer than release 2.0's (overheads of 42 and 69 cycles against 44 and 73,
-in the specification's cycle tables). A block of release 1.1 reads 0 at 0x14, as at every
+REVISION and EQUAL are new in release 1.2. Releases up to 2.1 give the revision as one number
+in bits 3:0: 1 in release 1.2, 2 in release 2.0 and 3 in release 2.1, which all have the same
+function at the ports. From release 2.2, REVISION has two fields. BASE counts the releases that
+change the base layers and reads 4 in release 2.2. METAL counts the metal-only revisions of that
+base and reads 0 in release 2.2, so the whole register reads 0x0004, and the first metal
+revision of release 2.2 would read 0x0014. A metal revision is a change made in the metal layers
+alone, and it may change the function; its own notes say how. Compare the whole register
+against the releases that you support, since a block of release 2.1 reads 0x0003 and one of
+release 2.2 reads 0x0004. Release 2.1's CD and DGD sweeps take 2 and 4 cycles fewer than
+release 2.0's (overheads of 42 and 69 cycles against 44 and 73, in the specification's cycle
+tables), and release 2.2 keeps release 2.1's. A block of release 1.1 reads 0 at 0x14, as at every
 unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first, and take
 EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in every
 release.

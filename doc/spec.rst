@@ -214,150 +214,20 @@ alone of release 1.2.
 EQUAL and the ring register REVISION are new in release 1.2, and a block of release 1.1 reads
 0 in both. Firmware therefore reads REVISION first to know whether EQUAL means anything. Release
 2.1 gives the same records as release 2.0 in fewer cycles a sweep (see `Run sequence`_), and
-REVISION tells the two apart:
+release 2.2 the same as release 2.1. REVISION tells them apart, and from release 2.2 it has a
+base field and a metal field (see `Release 2.2`_):
 
-====================================== ================= ================= ================= ====================
-Where                                  Release 2.1       Release 2.0       Release 1.2       Release 1.1
-====================================== ================= ================= ================= ====================
-best record, bit 28 (``res_data[28]``) EQUAL             EQUAL             EQUAL             0
-ring RECORD 0x21 and 0x29, bit 12      EQUAL of the CD   EQUAL of the CD   EQUAL of the CD   0
-                                       and DGD best      and DGD best      and DGD best
-                                       records           records           records
-ring 0x14 REVISION, bits 3:0           3                 2                 1                 0, as every
-                                                                                             unlisted address
-ring 0x01 PARAM                        LANES             LANES             LANES             LANES
-====================================== ================= ================= ================= ====================
-
-Pipeline
-~~~~~~~~
-
-The sweep pipeline from the bank address register to the accumulator update is ten cycles,
-two under the limit of twelve. Every stage is registered.
-
-====== ========================================================================
-Edge   Stage
-====== ========================================================================
-0      bank address register launches
-1      the SRAM captures the address, data valid about 240 ps later
-2      term select, the selected bank data registered
-3      first adders of the constant products (3t and 5t)
-4      each product in one add with the rounding half step, into B0
-5      B1, one copy per group of four lanes, and the lanes' phase indexes
-6      lane select, the subtracted product inverted
-7      sum or difference of each bin's products, with a carry in
-8      bins added in pairs, those of quarters 1 and 2 inverted with a carry in
-9      sum of the four bins
-10     accumulator update
-====== ========================================================================
-
-The phase indexes are rounded beside B1 from the lanes' own counters, which run three
-cycles ahead (see `Lanes`_). The hold registers load from the accumulators at edge 11, one
-cycle after a pass's last update.
-
-Passes follow each other without a gap: the first address of pass p+1 is read in the cycle
-after the last address of pass p.
-
-Sizing
-~~~~~~
-
-LANES is 9. The hand-off sheet plans 8 lanes and accepts 6 to 10, chosen at trial synthesis
-to come nearest 50,000 cells. At the SS corner the block synthesized to 47,633 cells at 8
-lanes and 51,675 at 9, so 9 was chosen. In release 2.0 a lane held about 3,000 cells and
-873 flops.
-
-The specification plans a ceiling of 100,000 cells, twice the estimate, because synthesis
-settings alone can move the count by half. Sign-off's size check allows 150,000 from it. The
-estimate of about 50,000 is held by the measured count after synthesis. Release 2.0
-synthesized to 51,460 cells with 15,002 registers, and release 2.1 synthesizes to 49,557 cells
-with 13,332 registers.
-
-========================= =========== ===========================================
-Figure                    LANES = 9   Derivation
-========================= =========== ===========================================
-lane groups               3           ceil(9 / 4), the last of one lane
-CD passes                 57          ceil(512 / 9), 1 hypothesis discarded
-DGD passes                8           ceil(64 / 9), 8 hypotheses discarded
-CD sweep                  14,708      57 * 256 + 116 cycles at most
-DGD sweep                 2,164       8 * 256 + 116 cycles at most
-broadcast registers       2,176       B0 and three B1 copies of 544 bits
-========================= =========== ===========================================
-
-Control
--------
-
-Run sequence
-~~~~~~~~~~~~
-
-The core sequencer (``cde_seq``) runs, for each run of a start: capture, strip, the CD
-sweep, the DGD sweep and the records. Capture of the next frame is armed as soon as the
-strip has read the capture memories, so the next frame arrives during the sweeps. The strip
-of the next frame waits until the last DGD pass has read the banks.
-
-A sweep waits until the result queue has two free entries, counting those reserved by a
-sweep whose records have not yet been written, and reserves two entries when it starts.
-
-At the end of each run the sequencer waits until the previous done handshake with the ring
-has finished, loads the run's four records into the registers held for the ring, and raises
-the done request. With the last run of the start it also raises the final level. Busy falls
-32 cycles after the last run's done request rises.
-
-A sweep's overhead is its cycle count less 256 per pass, counted from its first bank
-address to its second record entering the queue. The specification's limit is 116 cycles
-for each sweep, so that a CD sweep at eight lanes takes at most 64 * 256 + 116 = 16,500
-cycles. The testbench bounds the overheads from the ports at 42 cycles for the CD sweep and
-69 for the DGD sweep on the workload (14,634 cycles for 57 passes and 2,117 for 8). Its DGD
-figure also carries the CD sweep's latency behind its last bank read. Release 2.0, with its
-twelve-cycle pipeline, measured 44 and 73 cycles (14,636 and 2,121).
-
-Crossings
-~~~~~~~~~
-
-======================================== =============================================================
-Crossing                                 Scheme
-======================================== =============================================================
-start request, ring to core              level into a 3-stage synchroniser. The core's busy level is the
-                                         acknowledge, and stays high through every run of the start
-configuration, ring to core              held registers, copied into core shadows when the synchronised
-                                         request is accepted. Writes are refused while the request is
-                                         pending or busy is high, so they are stable then
-done request, core to ring               four-phase request and acknowledge, each through a 2-stage
-                                         (ring) and 3-stage (core) synchroniser. The ring copies the
-                                         records on the synchronised rising request
-final level, core to ring                2-stage synchroniser, read while busy is high
-busy, core to ring                       2-stage synchroniser without reset, valid in the first ring cycle
-                                         after a ring reset
-records, core to ring                    held registers without reset, stable from the request until the
-                                         acknowledge returns
-pilot memory                             written on ``ring_clk``, read on ``clk``, never in the same run,
-                                         since pilot writes are refused while busy or pending
-``rst_n``, ``ring_rst_n``                3-stage (core) and 2-stage (ring) synchronisers, released
-                                         synchronously, used as synchronous resets
-======================================== =============================================================
-
-Resets
-~~~~~~
-
-Each reset is synchronised in its own domain and released synchronously, and every flop
-that needs a reset takes it synchronously, since the kit's scan flops have no asynchronous
-reset. The core synchroniser has three stages and the ring's two. What a reset of one domain
-alone does is given in the interface. The registers held for the ring, the busy and final
-synchronisers in the ring and the data-path registers have no reset. Neither has the peak
-search's ``equal``, since hypothesis 0 of every sweep clears it.
-
-Test
-----
-
-The block has full scan with the kit's SDFH scan flops, which have only a QN output, so the
-chains invert between some stages. Chains 0 to 7 hold the ``clk`` flops, are balanced, and
-are stitched after global placement, each in its own band of the die. Within a band the flops
-are stitched gate by gate and each gate's flops by location, so that few shift paths cross from
-one branch of the clock tree to another. Chain 8 holds the ``ring_clk`` flops. No chain ends on
-the first stage of a synchroniser. In shift mode ``scan_en`` is 1 and both clocks run at
-100 MHz. The SRAMs are not tested by scan.
-
-Every flop shifts in shift mode, because each register clock gate takes ``scan_en`` as its
-test enable. The SRAM clock gates take a test enable tied low, since the macros are not
-scanned, and are timed as ordinary gates in both modes.
+====================================== ============= ============= ============= ============= ====================
+Where                                  Release 2.2   Release 2.1   Release 2.0   Release 1.2   Release 1.1
+====================================== ============= ============= ============= ============= ====================
+best record, bit 28 (``res_data[28]``) EQUAL         EQUAL         EQUAL         EQUAL         0
+ring RECORD 0x21 and 0x29, bit 12      EQUAL of the  EQUAL of the  EQUAL of the  EQUAL of the  0
+                                       CD and DGD    CD and DGD    CD and DGD    CD and DGD
+                                       best records  best records  best records  best records
+ring 0x14 REVISION                     0x0004 (base  0x0003        0x0002        0x0001        0, as every
+                                       4, metal 0)                                             unlisted address
+ring 0x01 PARAM                        LANES         LANES         LANES         LANES         LANES
+====================================== ============= ============= ============= ============= ====================
 
 Clock gates
 -----------
@@ -711,3 +581,145 @@ power breakdown, clocked on every edge for a few loads a pass, and their gates s
 layout keeps release 2.0's floorplan, pins, grid and slice placement, and its clock tree is sized
 towards release 2.0's insertion delays. Sign-off on the one layout measured setup +34.1 ps at
 1.1 GHz and +125.1 ps at 1.0 GHz, hold +10.0 ps at FF, 64.28 and 59.01 mW, and 9,627.6 um2.
+
+Release 2.2
+-----------
+
+Release 2.2 is the base-layer release for later changes of function in the metal layers alone.
+It keeps release 2.1's function at the ports, both grades, the constraints, the outline, pins,
+macros, power grid and slice placement, and adds two things to the layout: spare cell groups,
+from which a later change builds its logic, and a revision code in tie cells, which a later
+change can set without new base layers.
+
+Revision code
+~~~~~~~~~~~~~
+
+REVISION (0x14) reads ``{8'h00, METAL, BASE}``. BASE is 4 in release 2.2, and METAL is 0 and
+counts up with each metal-only revision of the same base, so release 2.2 reads 0x0004 and its
+first metal revision would read 0x0014. The eight bits come from ``cde_revision``
+(``u_ring.u_revision``), a wrapper in a file of its own like the clock-gate and synchroniser
+wrappers. Its RTL gives the constant. Synthesis builds each bit from a TIEHIx1 and a TIELOx1,
+``g_bit[n].u_high`` and ``g_bit[n].u_low``, with the bit's net on the tie of its value and the
+other tie's output left unread. The cells and their nets are ``dont_touch`` in synthesis and in
+the layout, so the ring's read multiplexer takes the bits as signals and no repair removes or
+buffers them. The floorplan script places the sixteen ties together beside the ring node's read
+multiplexer, inside the ring node's region. A metal revision moves a bit's load from one tie of
+its pair to the other.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare is an ordinary LVT cell of the kit whose inputs are tied to its group's own tie cells
+and whose output is left open. Spares are created in the layout after global placement and
+before the scan stitch's detailed placement, and never in the RTL, where they would have no
+observable output and synthesis would remove them. Each is named ``spare_<group>_<cell>``, so
+that ``spare_*`` finds all of them and ``spare_peak*`` the peak search's own.
+
+There are two kinds of group:
+
+============ ============ ========== ============= ====================================================
+Cell         Master       Grid group Control group Use
+============ ============ ========== ============= ====================================================
+scan flop    SDFHx1       1          2             a new register, put into a chain by metal
+XOR2         XOR2x2       1          4             compares
+XNOR2        XNOR2x2      1          4             compares
+NAND2        NAND2x1      2          3             terms and trees
+NOR2         NOR2x1       2          3             terms and trees
+AO22         AO22x1       1          1             next-state selects
+OA21         OA21x2       1          1             next-state selects
+AO32         AO32x1                  1             next-state terms
+AO211        AO211x2                 1             next-state terms with a late input
+INV          INVx1        1          2             polarity
+BUF          BUFx4        1          1             a long new net
+TIELO        TIELOx1      1          1             the group's input ties
+TIEHI        TIEHIx1      1          1             the group's input ties
+Cells                     14         25
+Area (um2)                1.50       3.40
+============ ============ ========== ============= ====================================================
+
+The counts come from release 1.2's functional ECO, which needed 71 cells (``runs/eco_equal.rst``):
+a new flop on the peak search's gated clock, 28 compares with an OR tree, OR terms into five
+kinds of next state, and AO32 and AO211 next-state terms, one with ``res_ready`` at its late
+input. A grid group carries a small change anywhere, and a control group the compares, terms
+and registers of a change of control. The strongest cell is a BUFx4, for a new net across a unit.
+
+*Grid groups.* 48 groups on a grid of 8 columns by 6 rows over the core, a pitch of 29.6 x
+19.7 um, named ``grid<column><row>`` (column 0 in the west, row 0 in the south). Each group
+starts at its grid point and moves to the nearest free sites off the macros, their halos and
+the slice sites. A cell midway between four grid points is 14.8 + 9.8 = 24.6 um of Manhattan
+wire from the nearest.
+
+*Control groups.* Two groups in each of the five control units: the sequencer (``seq0``,
+``seq1``), the ring node (``ring0``, ``ring1``), the result queue (``result0``, ``result1``), the
+peak search (``peak0``, ``peak1``) and the strip (``strip0``, ``strip1``). The unit's placed
+cells are split into two halves along the longer side of their bounding box, and each group
+goes to the centroid of its half, moved to the nearest free sites.
+
+A group whose sites lie inside the ring node's region or the peak search and result queue's
+region joins that region, since the next detailed placement would otherwise push it out. That
+holds every control group of those three units and the grid groups of the west and east columns
+that fall inside the regions.
+
+Within a group every gate input is tied to the group's TIELO, and every output is open. The
+gates and ties are ``dont_touch``. The flops are not, because a ``dont_touch`` flop stops the
+tree builder. Their clock pin, D, SI and SE are tied to the group's TIELO, so they are no sinks
+of the clock tree, belong to no scan chain and draw no clock power. The scan stitch, the scan
+shift check and the floorplan check leave out ``spare_*`` cells by name and count them against
+the 68 planned spare flops, and the nine chains keep release 2.1's lengths.
+
+In all, the spares are 922 cells (672 in grid groups and 250 in control groups) and the
+revision code 16 ties, about 107 um2 (72.1 um2, 34.0 um2 and 0.7 um2), against the 172 um2
+that release 2.1 left under the cell area goal of 9,800 um2. If the area goal is at risk, grid
+groups over the data path go first, and the control groups stay.
+
+The spare check (``make spares``) reads the routed layout and holds it to this section: the
+count of every kind in every group and unit, every spare input on its own group's ties, every
+output open, every control group inside its unit, and the reach, the Manhattan distance from
+the farthest placed standard cell to its nearest group, which must not exceed 30 um.
+
+Capacity of the control units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change in a control unit can take the unit's own two control groups and the grid groups
+within 25 um of them. The table counts both, by kind. The grid groups within reach were counted
+from the planned grid points and the places that the rule above gives the control groups in the
+placement of commit 7c996e7, which has the revision code and no spares. The spare check prints
+the counts of the routed layout, which the integration notes carry.
+
+=============== ======= ====== ====== ====== ====== ====== ====== ====== ====== ====== ===== =====
+Unit            Grid    Flops  XOR2   XNOR2  NAND2  NOR2   AO22   OA21   AO32   AO211  INV   BUF
+                groups
+=============== ======= ====== ====== ====== ====== ====== ====== ====== ====== ====== ===== =====
+sequencer       4       8      12     12     14     14     6      6      2      2      8     6
+ring node       2       6      10     10     10     10     4      4      2      2      6     4
+result queue    4       8      12     12     14     14     6      6      2      2      8     6
+peak search     2       6      10     10     10     10     4      4      2      2      6     4
+strip           4       8      12     12     14     14     6      6      2      2      8     6
+=============== ======= ====== ====== ====== ====== ====== ====== ====== ====== ====== ===== =====
+
+Release 1.2's peak-search change (46 cells, 28 of them XOR) is larger than the peak search's own
+reach of 20 XOR-type cells. The peak search and the result queue share the east region, and
+the result queue's two groups stand within about 5 um of the peak search's second one, so such a
+change takes the east region's four control groups (32 XOR-type cells) with its grid groups.
+
+Metal changes
+~~~~~~~~~~~~~
+
+A change after the base masks touches M1 to M7 and the vias between them (V1 to V7) outside
+the cells, and nothing else: no cell is added, removed, resized or moved, the cells' own layers
+and the M8 and M9 grid stay, and fill stays where it is. Every change follows these rules:
+
+- A new gate is a spare of the nearest group with that kind free, whose inputs are moved from
+  the group's tie to the change's nets.
+- A spare flop gets its clock from the nearest leaf net of its unit's clock (the net behind the
+  unit's clock gate or tree buffer that clocks the unit's registers nearest to it), its SE from
+  ``scan_en`` and its SI and output spliced into the chain beside its nearest chain member, as
+  release 1.2's ECO did, so that every register stays scanned.
+- A REVISION bit changes by moving its load from one tie of its pair to the other. Every metal
+  change counts METAL up by one.
+- Every metal change, a metal revision included, carries a patch in ``eco/`` to the RTL and to
+  the model, from which its equivalence reference is synthesized. A metal revision alone patches
+  ``cde_revision``'s METAL constant, and the model, which does not give REVISION, needs no patch.
+  The netlist of the change is then proved equal to the patched reference, and sign-off's frozen
+  check holds its base layers, placement, pins and outline to the release's final layout, fill
+  included.
