@@ -4,11 +4,16 @@ module cde_revision_tb;
 
   localparam bit [7:0] REG_ID       = 8'h00;
   localparam bit [7:0] REG_PARAM    = 8'h01;
+  localparam bit [7:0] REG_ERROR    = 8'h12;
   localparam bit [7:0] REG_REVISION = 8'h14;
 
-  localparam bit [15:0] ID_VALUE       = 16'hCDE1;
-  localparam bit [15:0] PARAM_VALUE    = 16'h0009;
-  localparam bit [15:0] REVISION_VALUE = 16'h0003;
+  localparam bit [15:0] ID_VALUE    = 16'hCDE1;
+  localparam bit [15:0] PARAM_VALUE = 16'h0009;
+
+  // REVISION fields of release 2.2
+  localparam bit [3:0]  BASE_REVISION  = 4'd4;
+  localparam bit [3:0]  METAL_REVISION = 4'd0;
+  localparam bit [15:0] REVISION_VALUE = {8'h00, METAL_REVISION, BASE_REVISION};
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -115,10 +120,48 @@ module cde_revision_tb;
     fail($sformatf("read of 0x%02h: no response", address));
   endtask
 
+  // Send a write header with HOPS 0 and its data flit, then check that the node answers it unrefused
+  task automatic write_register(input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] response;
+    response = {1'b1, 1'b1, 1'b0, 5'd0, address};
+    ring_cycle(1'b1, 1'b1, {1'b1, 1'b0, 1'b0, 5'd0, address});
+    ring_cycle(1'b1, 1'b0, value);
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      ring_cycle(1'b0, 1'b0, 16'h0000);
+      if (seen_valid === 1'b1 && seen_sop === 1'b1) begin
+        if (seen_data !== response)
+          fail($sformatf("write of 0x%02h: response header %h, expected %h", address, seen_data, response));
+        ring_cycle(1'b0, 1'b0, 16'h0000);
+        if (seen_valid !== 1'b1 || seen_sop !== 1'b0 || seen_data !== value)
+          fail($sformatf("write of 0x%02h: data flit %h, expected %h as written", address, seen_data, value));
+        $display("%0.3f ns: register 0x%02h written with %h", $realtime, address, value);
+        return;
+      end
+      if (seen_valid !== 1'b0) fail($sformatf("write of 0x%02h: ring_out_valid is %b", address, seen_valid));
+    end
+    fail($sformatf("write of 0x%02h: no response", address));
+  endtask
+
+  // Name every REVISION field that differs from release 2.2's
+  function automatic string revision_fields(input logic [15:0] value);
+    string fields [$];
+    string text;
+    if (value[3:0] !== BASE_REVISION)
+      fields.push_back($sformatf("base revision [3:0] is %h, expected %h", value[3:0], BASE_REVISION));
+    if (value[7:4] !== METAL_REVISION)
+      fields.push_back($sformatf("metal revision [7:4] is %h, expected %h", value[7:4], METAL_REVISION));
+    if (value[15:8] !== 8'h00)
+      fields.push_back($sformatf("bits [15:8] are %h, expected 00", value[15:8]));
+    text = "";
+    foreach (fields[i]) text = {text, i == 0 ? " (" : "; ", fields[i]};
+    return fields.size() == 0 ? "" : {text, ")"};
+  endfunction
+
   initial begin
     logic [15:0] id;
     logic [15:0] param;
     logic [15:0] revision;
+    logic [15:0] error;
 
     // apply both resets with their clocks running
     #100;
@@ -134,7 +177,18 @@ module cde_revision_tb;
 
     if (id !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", id, ID_VALUE));
     if (param !== PARAM_VALUE) fail($sformatf("PARAM reads %h, expected %h", param, PARAM_VALUE));
-    if (revision !== REVISION_VALUE) fail($sformatf("REVISION reads %h, expected %h", revision, REVISION_VALUE));
+    if (revision !== REVISION_VALUE)
+      fail($sformatf("REVISION reads %h, expected %h%s", revision, REVISION_VALUE, revision_fields(revision)));
+    $display("%0.3f ns: REVISION base %0d, metal %0d", $realtime, revision[3:0], revision[7:4]);
+
+    // write every bit of the read-only register, which must keep its value and raise no error
+    write_register(REG_REVISION, 16'hFFFF);
+    read_register(REG_REVISION, revision);
+    read_register(REG_ERROR, error);
+    if (revision !== REVISION_VALUE)
+      fail($sformatf("REVISION reads %h after a write of ffff, expected %h%s", revision, REVISION_VALUE,
+                     revision_fields(revision)));
+    if (error !== 16'h0000) fail($sformatf("ERROR reads %h after a write of REVISION, expected 0000", error));
     if (!failed) $display("BENCH PASS");
     $finish;
   end
