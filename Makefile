@@ -286,7 +286,7 @@ bad_run_prove_gate_open_lane := tests/mutants/prove_gate_open.sh lane tests/muta
 bad_line_prove_gate_open_lane := ^prove_gate_open: FAIL \(cde_lane with
 BAD_CHECKS += revision
 bad_run_revision := $(MAKE) --no-print-directory revision REVISION=$(BAD)/revision \
-    REVISION_RTL="$(patsubst rtl/cde_ring.sv,$(BAD)/revision/cde_ring.sv,$(RTL))"
+    REVISION_RTL="$(patsubst rtl/cde_revision.sv,$(BAD)/revision/cde_revision.sv,$(RTL))"
 bad_line_revision := ^BENCH FAIL REVISION reads [0-9a-f]{4}, expected
 
 .PHONY: checks-bad

@@ -20,7 +20,8 @@ MOVED_PIN = "spec_data[100]"
 PIN_MOVE_UM = 0.384
 LATE_CLOCK_PS = 5.0
 RING_RESET = ("    if (rst) begin\n      flit_valid <= 1'b0;\n", "    if (rst) begin\n")
-REVISION = re.compile(r"(localparam logic \[3:0\] REVISION = 4'd)(\d+);")
+REVISION_FIELD = re.compile(r"(localparam logic \[3:0\] (BASE|METAL) = 4'd)(\d+);")
+RELEASE_2_1_REVISION = {"BASE": 3, "METAL": 0}
 
 
 def need(path):
@@ -154,14 +155,17 @@ def ring_unreset(source, target):
 
 
 def revision_back(source, target):
-    # Give REVISION the value of the release before
+    # Give the revision wrapper the code of release 2.1
     text = source.read_text()
-    matches = REVISION.findall(text)
-    if len(matches) != 1 or int(matches[0][1]) == 0:
-        sys.exit(f"bad_inputs: no REVISION value above 0 found in {source}")
-    value = int(matches[0][1])
-    target.write_text(REVISION.sub(lambda match: f"{match.group(1)}{value - 1};", text))
-    print(f"  REVISION {value} turned into {value - 1}")
+    fields = {match.group(2): int(match.group(3)) for match in REVISION_FIELD.finditer(text)}
+    if len(REVISION_FIELD.findall(text)) != 2 or set(fields) != set(RELEASE_2_1_REVISION):
+        sys.exit(f"bad_inputs: no single BASE and METAL value found in {source}")
+    if fields == RELEASE_2_1_REVISION:
+        sys.exit(f"bad_inputs: {source} already holds the code of release 2.1")
+    target.write_text(REVISION_FIELD.sub(
+        lambda match: f"{match.group(1)}{RELEASE_2_1_REVISION[match.group(2)]};", text))
+    print(f"  base {fields['BASE']}, metal {fields['METAL']} turned into base {RELEASE_2_1_REVISION['BASE']}, "
+          f"metal {RELEASE_2_1_REVISION['METAL']}")
 
 
 def pin_moved(abstract, target):
@@ -256,8 +260,9 @@ def main():
     print(f"x_after_reset: {folder / 'rtl' / ring.name} from {ring}")
     ring_unreset(ring, fresh(folder / "rtl" / ring.name))
 
-    print(f"revision: {folder / 'revision' / ring.name} from {ring}")
-    revision_back(ring, fresh(folder / "revision" / ring.name))
+    wrapper = ROOT / "rtl" / "cde_revision.sv"
+    print(f"revision: {folder / 'revision' / wrapper.name} from {wrapper}")
+    revision_back(wrapper, fresh(folder / "revision" / wrapper.name))
 
     grade = ROOT / "design_1100.json"
     print(f"grades: {folder / grade.name} from {grade}")
