@@ -52,8 +52,43 @@ foreach {wrapper x y orientation} {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -distance $::env(TAP_DISTANCE) -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Check that each macro lies in the core and clear of the others
 set block [ord::get_db_block]
+
+# Collect the revision code's tie pairs by bit
+set pairs {}
+foreach inst [$block getInsts] {
+    if {![string match u_ring.u_revision.* [$inst getName]]} continue
+    if {![regexp {g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {
+        error "[$inst getName] is no tie of the revision code"
+    }
+    dict set pairs $bit $side $inst
+}
+if {[dict size $pairs] != 8 || [llength [concat {*}[dict values $pairs]]] != 32} {
+    error "the revision code has [dict size $pairs] bits, not 8 tie pairs"
+}
+
+# Fix the pairs beside the ring node's read multiplexer
+# On the placed layout of the release before, the multiplexer ahead of the ring_out_data registers
+# lies around x 1 to 6 um and y 102 um of the core, and the cells that read the REVISION bits at
+# y 92 um (bits 4 to 7) and 102 to 105 um (bits 0 to 3). Each row holds four pairs side by side.
+set lines {}
+foreach bits {{4 5 6 7} {0 1 2 3}} {
+    lappend lines [concat {*}[lmap bit $bits { list [dict get $pairs $bit high] [dict get $pairs $bit low] }]]
+}
+find_free_sites
+place_group $lines [ord::microns_to_dbu [expr {$margin + 4}]] [ord::microns_to_dbu [expr {$margin + 101}]] \
+    [list 0 0 [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]] * LOCKED
+foreach inst [concat {*}$lines] {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+    }
+}
+set box [[lindex $lines 0 0] getBBox]
+puts [format "revision code: 16 ties fixed at x %.3f, y %.3f um" \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+
+# Check that each macro lies in the core and clear of the others
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }

@@ -175,6 +175,170 @@ proc fence_free_cells {} {
     puts "fences: $joined free cells joined the groups of their neighbours"
 }
 
+# Gather a unit's flops and the logic that feeds only them
+# Logic cells have no hierarchical names after flat synthesis, so a gate joins the unit when every
+# reader of its output already belongs to it.
+proc unit_cells {prefixes} {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach prefix $prefixes { if {[string match $prefix.* $name]} { dict set members $inst 1 } }
+    }
+    set front [dict keys $members]
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || [set cell [$driver getInst]] eq "NULL"} continue
+                set master [$cell getMaster]
+                if {[dict exists $members $cell] || [$master isSequential] || [$master isBlock]} continue
+                set owned 1
+                foreach output [$cell getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} { set owned 0 }
+                    }
+                    if {[llength [[$output getNet] getBTerms]]} { set owned 0 }
+                }
+                if {$owned} { dict set members $cell 1; lappend next $cell }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $members]
+}
+
+# Cut the span c..d out of a list of free intervals {x0 x1 region}
+proc cut_span {intervals c d} {
+    set pieces {}
+    foreach interval $intervals {
+        lassign $interval a b region
+        if {$d <= $a || $c >= $b} { lappend pieces $interval; continue }
+        if {$c > $a} { lappend pieces [list $a $c $region] }
+        if {$d < $b} { lappend pieces [list $d $b $region] }
+    }
+    return $pieces
+}
+
+# Find the free sites of every row, in database units
+# ::free_sites maps each row's height to its free intervals {x0 x1 region}, after the rows' cuts around
+# the macros and every fixed or firm cell. An interval inside an exclusive region carries its name, so
+# that a group of cells never straddles a region's edge.
+proc find_free_sites {} {
+    set block [ord::get_db_block]
+    set ::free_sites {}
+    set ::row_orient {}
+    set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend ::free_sites [$box yMin] [list [$box xMin] [$box xMax] {}]
+        dict set ::row_orient [$box yMin] [$row getOrient]
+    }
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "EXCLUSIVE"} continue
+        foreach box [$region getBoundaries] {
+            dict for {y intervals} $::free_sites {
+                if {$y < [$box yMin] || $y >= [$box yMax]} continue
+                set pieces {}
+                foreach interval $intervals {
+                    lassign $interval a b name
+                    set low [expr {max($a, [$box xMin])}]
+                    set high [expr {min($b, [$box xMax])}]
+                    if {$high <= $low} { lappend pieces $interval; continue }
+                    if {$low > $a} { lappend pieces [list $a $low $name] }
+                    lappend pieces [list $low $high [$region getName]]
+                    if {$high < $b} { lappend pieces [list $high $b $name] }
+                }
+                dict set ::free_sites $y $pieces
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} continue
+        take_sites $inst
+    }
+}
+
+proc take_sites {inst} {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+        if {[dict exists $::free_sites $y]} {
+            dict set ::free_sites $y [cut_span [dict get $::free_sites $y] [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+# Place a group of cells side by side in one or more rows, at the free sites nearest to a point
+# Lines holds the cells of each row from west to east. The group keeps inside the box {x0 y0 x1 y1}
+# and inside one region, the one named or any ("*"), and the name of that region ("" for none) is
+# returned.
+proc place_group {lines x y box region status} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set height [$site getHeight]
+    set origin [[$block getCoreArea] xMin]
+    set width 0
+    foreach line $lines {
+        set line_width 0
+        foreach inst $line { incr line_width [[$inst getMaster] getWidth] }
+        set width [expr {max($width, $line_width)}]
+    }
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    set count [llength $lines]
+    set best ""
+    foreach bottom [lsort -integer [dict keys $::free_sites]] {
+        set top [expr {$bottom + $count * $height}]
+        if {$bottom < $box_y0 || $top > $box_y1} continue
+        set spans [dict get $::free_sites $bottom]
+        for {set line 1} {$line < $count} {incr line} {
+            set above [expr {$bottom + $line * $height}]
+            if {![dict exists $::free_sites $above]} { set spans {}; break }
+            set shared {}
+            foreach first $spans {
+                lassign $first a b name
+                foreach second [dict get $::free_sites $above] {
+                    lassign $second c d other
+                    if {$other ne $name} continue
+                    if {min($b, $d) > max($a, $c)} { lappend shared [list [expr {max($a, $c)}] [expr {min($b, $d)}] $name] }
+                }
+            }
+            set spans $shared
+        }
+        foreach span $spans {
+            lassign $span a b name
+            if {$region ne "*" && $name ne $region} continue
+            set a [expr {max($a, $box_x0)}]
+            set b [expr {min($b, $box_x1)}]
+            set left [expr {min(max($x - $width / 2, $a), $b - $width)}]
+            set left [expr {$origin + int(ceil(double($left - $origin) / $site_width)) * $site_width}]
+            if {$left + $width > $b} { set left [expr {$left - $site_width}] }
+            if {$left < $a} continue
+            set cost [expr {abs($left + $width / 2 - $x) + abs(($bottom + $top) / 2 - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $left $bottom $name] }
+        }
+    }
+    if {$best eq ""} { error "no free sites for [llength [concat {*}$lines]] cells near [ord::dbu_to_microns $x], [ord::dbu_to_microns $y] um" }
+
+    # Set the cells down and take their sites
+    lassign $best cost left bottom name
+    set row $bottom
+    foreach line $lines {
+        set cursor $left
+        foreach inst $line {
+            $inst setOrient [dict get $::row_orient $row]
+            $inst setLocation $cursor $row
+            $inst setPlacementStatus $status
+            take_sites $inst
+            incr cursor [[$inst getMaster] getWidth]
+        }
+        incr row $height
+    }
+    return $name
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
     file mkdir $::build/$stage
