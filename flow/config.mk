@@ -36,6 +36,11 @@ export SLICE_X_START = 112
 export SLICE_X_END = 221
 export SCAN_CHAINS_CLK = 8
 
+# Spare cells
+# Every spare group has one scan flop and every control group two: 48 grid groups and 10 control
+# groups. The flops stay out of the chains.
+export SPARE_FLOPS = 68
+
 # Placement
 export PLACE_DENSITY = 0.62
 

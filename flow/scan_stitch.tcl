@@ -1,7 +1,7 @@
 # Clevedon-CDE scan stitching
 
 source $::env(FLOW_DIR)/setup.tcl
-open_stage global_place
+open_stage spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -33,15 +33,19 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock, leaving out the spares
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spares; continue }
     set clock [clock_port [$inst findITerm CLK]]
     if {$clock ni {clk ring_clk}} { error "[$inst getName] is clocked by '$clock'" }
     dict set domain $inst $clock
     dict lappend flops $clock $inst
 }
+if {$spares != $::env(SPARE_FLOPS)} { error "$spares spare flops, planned $::env(SPARE_FLOPS)" }
+puts "left $spares spare flops out of the chains"
 
 # Walk forward through logic from nets to the flops whose data pins they reach
 proc flops_after {nets} {
@@ -239,8 +243,8 @@ foreach members $chains {
         [$buffer findITerm Y] connect $out
     }
 
-    # Remove the tie cell once nothing reads it
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    # Remove the tie cell once nothing reads it, unless it is kept
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![$tie_net isDoNotTouch]} {
         set tie [[$tie_net getFirstOutput] getInst]
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
