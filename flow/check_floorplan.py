@@ -11,6 +11,8 @@ ORIENT_PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 MACRO_PIN_SIDE = {"u_cap_x": "east", "u_cap_y": "west", "u_bank0": "east", "u_bank2": "east", "u_bank1": "west",
                   "u_bank3": "west", "u_pilot": "west"}
 WEST_PORTS = ("clk", "rst_n", "ring_", "scan_")
+# Orientations as the database names them and as DEF does
+DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 
 def read_settings(path):
@@ -143,6 +145,18 @@ def slice_offsets(sites_path, components):
     return offsets
 
 
+def spare_places(path):
+    """Give the place and orientation of each spare cell as the spare stage wrote them, or nothing."""
+    places = {}
+    if not path.exists():
+        return places
+    for line in path.read_text().splitlines():
+        if not line.startswith("#"):
+            name, _, _, x, y, orient = line.split("\t")
+            places[name] = (float(x), float(y), DEF_ORIENT.get(orient, orient))
+    return places
+
+
 def check_slice_sites(result, sites_path, components):
     """Check that every slice register lies within 1 um of its site; return the names of those that don't."""
     offsets = slice_offsets(sites_path, components)
@@ -247,8 +261,21 @@ def main():
     result.check("every port on its side", len(pins) == len(north) + len(results) + len(west),
                  f"{len(pins)} ports")
 
-    # Scan chains: eight balanced on clk and one on ring_clk, covering every scan flop once
-    flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
+    # Spare cells where the spare stage put them, and the revision code's ties fixed
+    places = spare_places(build / "spares" / "spares.tsv")
+    moved = [name for name, place in places.items()
+             if name not in components or components[name][1] not in ("FIRM", "FIXED") or components[name][2:] != place]
+    result.check("spare cells at their places", bool(places) and not moved,
+                 f"{len(places) - len(moved)} of {len(places)}" + (f", first moved {moved[0]}" if moved else ""))
+    ties = [name for name, (master, status, *_) in components.items()
+            if name.startswith("u_ring.u_revision.") and master.startswith("TIE") and status == "FIXED"]
+    result.check("revision code fixed", len(ties) == 16, f"{len(ties)} of 16 ties")
+
+    # Scan chains: eight balanced on clk and one on ring_clk, covering every scan flop once, spares aside
+    spares = {name for name, (master, *_) in components.items() if master.startswith("SDFH") and name.startswith("spare_")}
+    result.check("spare flops out of the chains", len(spares) == int(settings["SPARE_FLOPS"]),
+                 f"{len(spares)} spare flops, planned {settings['SPARE_FLOPS']}")
+    flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")} - spares
     chains = [trace_chain(chain, nets, components, masters) for chain in range(9)]
     complete = [ok for _, ok in chains]
     lengths = [len(order) for order, _ in chains]
