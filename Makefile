@@ -218,7 +218,7 @@ grades:
 	python3 signoff/checks/grades.py
 
 # Checks of the targets that sign-off does not measure, on the latest outputs of the flow
-CHECKS := scan_shift x_after_reset slvt_ratio slice_sites abstract insertion
+CHECKS := scan_shift x_after_reset slvt_ratio slice_sites abstract insertion spares
 .PHONY: checks $(CHECKS)
 
 checks:
@@ -229,7 +229,7 @@ checks:
 scan_shift x_after_reset:
 	SIMULATION="$(CHECK_SIMULATION)" python3 signoff/checks/$@.py $(CHECK_ARGS)
 
-slvt_ratio slice_sites:
+slvt_ratio slice_sites spares:
 	python3 signoff/checks/$@.py $(CHECK_ARGS)
 
 # The abstract of make views against release 1.2's, which holds the block's slot
@@ -285,6 +285,11 @@ bad_line_ready := ^ready: FAIL \([0-9] of [0-9] runs failed
 BAD_CHECKS += prove_gate_open_lane
 bad_run_prove_gate_open_lane := tests/mutants/prove_gate_open.sh lane tests/mutants/cde_lane_hold_enable_short.patch
 bad_line_prove_gate_open_lane := ^prove_gate_open: FAIL \(cde_lane with
+BAD_CHECKS += spares spares_wiring
+bad_run_spares := python3 signoff/checks/spares.py $(BAD)/final_spares_moved.def
+bad_line_spares := ^spares: FAIL \([0-9] of [0-9] checks failed: .*control groups in their units
+bad_run_spares_wiring := python3 signoff/checks/spares.py $(BAD)/final_spares_rewired.def
+bad_line_spares_wiring := ^spares: FAIL \([0-9] of [0-9] checks failed: .*inputs on their own ties
 BAD_CHECKS += revision
 bad_run_revision := $(MAKE) --no-print-directory revision REVISION=$(BAD)/revision \
     REVISION_RTL="$(patsubst rtl/cde_ring.sv,$(BAD)/revision/cde_ring.sv,$(RTL))"

@@ -21,6 +21,10 @@ PIN_MOVE_UM = 0.384
 LATE_CLOCK_PS = 5.0
 RING_RESET = ("    if (rst) begin\n      flit_valid <= 1'b0;\n", "    if (rst) begin\n")
 REVISION = re.compile(r"(localparam logic \[3:0\] REVISION = 4'd)(\d+);")
+MOVED_GROUP = "seq0"
+GROUP_MOVE_UM = -60.0
+REWIRED_PIN = ("spare_seq1_xor0", "A")
+FOREIGN_TIE = "spare_seq0_low"
 
 
 def need(path):
@@ -116,6 +120,37 @@ def slice_moved(final, sites, target):
     if rewrite_components(final, target, change) != 1:
         sys.exit(f"bad_inputs: slice register {name} not found in {final}")
     print(f"  {name} moved {SLICE_MOVE_UM} um east of its site")
+
+
+def group_moved(final, target):
+    # Move every cell of one control group south, out of its unit
+    with open(final) as text:
+        header = text.read(4096)
+    step = round(GROUP_MOVE_UM * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1)))
+    pattern = re.compile(r"(\s*- spare_" + MOVED_GROUP + r"_\S+ \S+ .*\+ (?:PLACED|FIXED|FIRM) \( -?\d+ )(-?\d+)( \))")
+
+    def change(line):
+        return pattern.sub(lambda match: f"{match.group(1)}{int(match.group(2)) + step}{match.group(3)}", line)
+
+    moved = rewrite_components(final, target, change)
+    if moved == 0:
+        sys.exit(f"bad_inputs: no cell of spare group {MOVED_GROUP} in {final}")
+    print(f"  {moved} cells of {MOVED_GROUP} moved {-GROUP_MOVE_UM:.0f} um south")
+
+
+def input_rewired(final, target):
+    # Move one spare input from its own tie to another group's
+    text = final.read_text()
+    pin = f"( {REWIRED_PIN[0]} {REWIRED_PIN[1]} ) "
+    text, found = re.subn(re.escape(pin.strip()) + r"\s", "", text)
+    if found != 1:
+        sys.exit(f"bad_inputs: no single pin {pin.strip()} in {final}")
+    start = text.index("\nNETS")
+    head = re.compile(r"\n\s*- " + re.escape(FOREIGN_TIE) + r" ").search(text, start)
+    if not head:
+        sys.exit(f"bad_inputs: no net {FOREIGN_TIE} in {final}")
+    target.write_text(text[:head.end()] + pin + text[head.end():])
+    print(f"  {REWIRED_PIN[0]}/{REWIRED_PIN[1]} moved to {FOREIGN_TIE}")
 
 
 def chains_crossed(netlist, record, target):
@@ -247,6 +282,12 @@ def main():
 
     print(f"slice_sites: {folder / 'final_slice_moved.def'} from {final}")
     slice_moved(final, sites, fresh(folder / "final_slice_moved.def"))
+
+    print(f"spares: {folder / 'final_spares_moved.def'} from {final}")
+    group_moved(final, fresh(folder / "final_spares_moved.def"))
+
+    print(f"spares: {folder / 'final_spares_rewired.def'} from {final}")
+    input_rewired(final, fresh(folder / "final_spares_rewired.def"))
 
     stitched = need(FLOW_BUILD / "scan_stitch" / f"{DESIGN}.v")
     print(f"scan_shift: {folder / 'stitched_crossed.v'} from {stitched}")
