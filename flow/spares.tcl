@@ -152,7 +152,7 @@ for {set column 0} {$column < 8} {incr column} {
     for {set row 0} {$row < 6} {incr row} {
         set x [expr {[$core xMin] + (2 * $column + 1) * [$core dx] / 16}]
         set y [expr {[$core yMin] + (2 * $row + 1) * [$core dy] / 12}]
-        set_group grid$column$row [make_group grid$column$row grid 1] $x $y \
+        set_group grid$column$row [make_group grid$column$row grid 2] $x $y \
             [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] *
     }
 }
