@@ -10,6 +10,9 @@ from pathlib import Path
 
 from common import FLOW_BUILD, ROOT, WORK, kit_models, simulate, verdict
 
+sys.path.insert(0, str(ROOT / "flow"))
+import check_floorplan  # noqa: E402
+
 CHAINS = 9
 MAX_CYCLES = 16384
 REPORT_LIMIT = 5
@@ -77,8 +80,13 @@ def main():
     text = netlist.read_text()
     mapped = re.subn(r"_ASAP7_75t_S?L\b", "_ASAP7_75t_R", text)
     (work / "netlist.v").write_text(mapped[0])
-    flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
-    print(f"{mapped[1]} cell references mapped to RVT models, {flops} scan flops in the netlist")
+    names = re.findall(r"^\s*SDFH\w+\s+(\S+)", text, re.M)
+    spares = sum(name.startswith("spare_") for name in names)
+    flops = len(names) - spares
+    planned = int(check_floorplan.read_settings(ROOT / "flow" / "config.mk")["SPARE_FLOPS"])
+    print(f"{mapped[1]} cell references mapped to RVT models, {flops} scan flops and {spares} spare flops in the netlist")
+    if spares != planned:
+        return verdict("scan_shift", False, f"the netlist has {spares} spare flops, planned {planned}")
     if flops != sum(lengths):
         return verdict("scan_shift", False, f"the record lists {sum(lengths)} flops, the netlist has {flops}")
 
