@@ -107,6 +107,28 @@ foreach inst [$block getInsts] {
 }
 puts "marked $gates clock gates"
 
+# Mark each spare group and the revision code at the centre of its cells
+set marked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_([a-z]+\d+)_} $name -> group]} {
+        set key "spare $group"
+    } elseif {[string match u_ring.u_revision.* $name]} {
+        set key revision
+    } else {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend marked $key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set markers {spare #ff8000 revision #ffffff}
+dict for {key points} $marked {
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+    add_label -position [list $x $y] -anchor center -color [dict get $markers [lindex $key 0]] -size 16 "\u25a0"
+}
+puts "marked [dict size $marked] spare groups and revision code"
+
 # Hide the routing and the physical cells
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -121,7 +143,7 @@ set y1 [ord::dbu_to_microns [$die yMax]]
 set pixel $::env(IMAGE_RESOLUTION)
 set legend_height [expr {30 * $pixel}]
 set gap [expr {18 * $pixel}]
-set step [expr {($x1 - $x0) / 9.0}]
+set step [expr {($x1 - $x0) / 11.0}]
 set y [expr {$y0 - $legend_height / 2.0}]
 set x $x0
 foreach {group name prefixes color} $units {
@@ -131,6 +153,12 @@ foreach {group name prefixes color} $units {
 }
 add_label -position [list $x $y] -anchor "left center" -color white -size 14 "\u25c6"
 add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size 14 "clock gate"
+foreach {kind color} $markers {
+    set x [expr {$x + $step}]
+    add_label -position [list $x $y] -anchor "left center" -color $color -size 14 "\u25a0"
+    add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size 14 \
+        [dict get {spare "spare group" revision "revision code"} $kind]
+}
 
 # Save the picture
 # The viewer only warns when it cannot write the file, so check for it to fail the make rule.
