@@ -25,14 +25,14 @@ set kinds {
 }
 
 # Make a group's cells and tie every input low
-# The cells are split into rows of about equal width, with the ties in the middle of the first. The
-# flops stay free of dont_touch, which would stop the tree builder, and their clock, data and scan pins
-# sit on the tie like every gate input, so they are no sinks of the tree.
-proc make_group {group column rows} {
+# The cells are split into two rows of about equal width, with the ties in the middle of the lower.
+# The flops stay free of dont_touch, which would stop the tree builder, and their clock, data and scan
+# pins sit on the tie like every gate input, so they are no sinks of the tree.
+proc make_group {group class} {
     global db block kinds
     set cells {}
     foreach {name master grid control} $kinds {
-        set count [expr {$column eq "grid" ? $grid : $control}]
+        set count [expr {$class eq "grid" ? $grid : $control}]
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] spare_${group}_[format $name $index]]
             if {$inst eq "NULL"} { error "spare_${group}_[format $name $index] could not be made" }
@@ -59,7 +59,7 @@ proc make_group {group column rows} {
     set line {}
     set width 0
     foreach inst $gates {
-        if {[llength $lines] < $rows - 1 && $width >= $total / $rows} {
+        if {![llength $lines] && 2 * $width >= $total} {
             lappend lines $line
             set line {}
             set width 0
@@ -140,7 +140,7 @@ foreach {unit prefix region} {seq u_seq "" ring u_ring ring result u_result peak
         set sum_y 0
         foreach point $part { incr sum_x [lindex $point 0]; incr sum_y [lindex $point 1] }
         set group $unit$index
-        set_group $group [make_group $group control 2] [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] \
+        set_group $group [make_group $group control] [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] \
             [list $x0 $y0 $x1 $y1] $region
         incr index
     }
@@ -152,7 +152,7 @@ for {set column 0} {$column < 8} {incr column} {
     for {set row 0} {$row < 6} {incr row} {
         set x [expr {[$core xMin] + (2 * $column + 1) * [$core dx] / 16}]
         set y [expr {[$core yMin] + (2 * $row + 1) * [$core dy] / 12}]
-        set_group grid$column$row [make_group grid$column$row grid 2] $x $y \
+        set_group grid$column$row [make_group grid$column$row grid] $x $y \
             [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] *
     }
 }
