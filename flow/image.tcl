@@ -143,7 +143,7 @@ set y1 [ord::dbu_to_microns [$die yMax]]
 set pixel $::env(IMAGE_RESOLUTION)
 set legend_height [expr {30 * $pixel}]
 set gap [expr {18 * $pixel}]
-set step [expr {($x1 - $x0) / 11.0}]
+set step [expr {($x1 - $x0) / 11.5}]
 set y [expr {$y0 - $legend_height / 2.0}]
 set x $x0
 foreach {group name prefixes color} $units {
@@ -153,11 +153,12 @@ foreach {group name prefixes color} $units {
 }
 add_label -position [list $x $y] -anchor "left center" -color white -size 14 "\u25c6"
 add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size 14 "clock gate"
+set x [expr {$x + 0.2 * $step}]
 foreach {kind color} $markers {
     set x [expr {$x + $step}]
     add_label -position [list $x $y] -anchor "left center" -color $color -size 14 "\u25a0"
     add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size 14 \
-        [dict get {spare "spare group" revision "revision code"} $kind]
+        [dict get {spare spares revision revision} $kind]
 }
 
 # Save the picture
