@@ -13,6 +13,10 @@ from slvt_ratio import LIMIT_PERCENT, PHYSICAL
 
 SLVT_EXCESS_PERCENT = 1.0
 SLICE_MOVE_UM = 2.0
+MOVED_GROUP = "seq0"
+GROUP_MOVE_UM = -60.0
+REWIRED_PIN = ("spare_seq1_xor0", "A")
+FOREIGN_TIE = "spare_seq0_low"
 CROSSED_CHAINS = (0, 1)
 SWAPPED_PINS = ("spec_data[100]", "spec_data[101]")
 FLIPPED_MACRO = "u_bank1.u_macro"
@@ -21,10 +25,6 @@ PIN_MOVE_UM = 0.384
 LATE_CLOCK_PS = 5.0
 RING_RESET = ("    if (rst) begin\n      flit_valid <= 1'b0;\n", "    if (rst) begin\n")
 REVISION = re.compile(r"(localparam logic \[3:0\] REVISION = 4'd)(\d+);")
-MOVED_GROUP = "seq0"
-GROUP_MOVE_UM = -60.0
-REWIRED_PIN = ("spare_seq1_xor0", "A")
-FOREIGN_TIE = "spare_seq0_low"
 
 
 def need(path):
