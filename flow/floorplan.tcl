@@ -68,9 +68,9 @@ if {[dict size $pairs] != 8 || [llength [concat {*}[dict values $pairs]]] != 32}
 }
 
 # Fix the pairs beside the ring node's read multiplexer
-# On the placed layout of the release before, the multiplexer ahead of the ring_out_data registers
-# lies around x 1 to 6 um and y 102 um of the core, and the cells that read the REVISION bits at
-# y 92 um (bits 4 to 7) and 102 to 105 um (bits 0 to 3). Each row holds four pairs side by side.
+# Placed with the ties free, the multiplexer ahead of the ring_out_data registers lies around x 1 to
+# 6 um and y 102 um of the core, and the cells that read the REVISION bits at y 92 um (bits 4 to 7)
+# and 102 to 105 um (bits 0 to 3). Each row holds four pairs side by side.
 set lines {}
 foreach bits {{4 5 6 7} {0 1 2 3}} {
     lappend lines [concat {*}[lmap bit $bits { list [dict get $pairs $bit high] [dict get $pairs $bit low] }]]
