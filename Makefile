@@ -106,14 +106,19 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The technology file finds the LEFs from the DEF's folder, so each layout gets its own beside its DEF: a
+# DEF streamed from another folder loses its signal vias, with warnings only.
+gds_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+    --lef-files $(GDS_LEFS) --reference-dir $(@D)
+gds_stream = GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
 $(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(call odb,final)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(GDS_LEFS) --reference-dir $(@D)
+	$(gds_tech)
 
 $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/klayout.lyt
-	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+	$(gds_stream)
 
 # Hand-off views: layout, netlist and parasitics from the final stage, and the abstract, the timing
 # model of each corner and the constraints of each mode written from its database
