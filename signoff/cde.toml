@@ -1,5 +1,5 @@
 # Clevedon-CDE, 1.0 GHz grade
-include = ["signoff/cde.limits.toml", "signoff/cde_block.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_block.toml", "signoff/cde_release.toml"]
 design = "design.json"
 
 # Core period in ps, which the functional constraints read

@@ -1,5 +1,5 @@
 # Clevedon-CDE, 1.1 GHz grade
-include = ["signoff/cde_1100.limits.toml", "signoff/cde_block.toml"]
+include = ["signoff/cde_1100.limits.toml", "signoff/cde_block.toml", "signoff/cde_release.toml"]
 design = "design_1100.json"
 
 # Core period in ps, which the functional constraints read

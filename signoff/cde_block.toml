@@ -1,18 +1,4 @@
-# Clevedon-CDE block, as both speed grades sign it off: one RTL, netlist and layout
-
-[files]
-synth = "build/flow/synth/cde.v"
-def = "build/flow/final/cde.def"
-gds = "build/flow/final/cde.gds"
-
-# Abstract and timing models, committed by make handoff from the views of the final layout
-[[rebuilt]]
-committed = "views/cde.lef"
-built = "build/flow/views/cde.lef"
-
-[[rebuilt]]
-committed = "views/cde_*.lib"
-built = "build/flow/views/cde_*.lib"
+# Clevedon-CDE block settings, shared by both speed grades and by every metal change
 
 # Clock check
 # This copy of the bench taps every clock gate cell and SRAM macro inside the block. The main bench
