@@ -412,3 +412,45 @@ CLASS_STAGE ?= cts
 slack-classes:
 	CLASS_STAGE=$(CLASS_STAGE) $(LAYOUT) $(FLOW_DIR)/slack_classes.tcl > $(FLOW_BUILD)/classes_$(CLASS_STAGE).log 2>&1
 	sed -n '/^setup endpoints/,$$p' $(FLOW_BUILD)/classes_$(CLASS_STAGE).log
+
+# Metal change on the release's final layout
+# METAL_CHANGE names the change. eco/NAME.tsv lists its connections, and eco/NAME.patch changes the
+# RTL, and the model where the change shows there, in a copy under build/NAME. The copy's synthesis
+# is the reference of the change's equivalence checks, and the release's sources stay as they are.
+METAL_CHANGE ?= metal1
+METAL_DIR := build/$(METAL_CHANGE)
+METAL := $(CURDIR)/$(METAL_DIR)
+METAL_SOURCES := $(RTL) model/cde_model.py model/test_model.py
+METAL_RTL := $(addprefix $(METAL)/src/,$(RTL))
+
+# A metal change runs on 4 threads, beside other work. The setting is private, so that a release
+# layout built on the way keeps the flow's own, and the recipes pass it on themselves, since the
+# environment keeps the exported value.
+$(METAL)/%: private THREADS := 4
+
+.PHONY: metal-src metal-synth
+metal-src: $(METAL)/src/applied
+metal-synth: $(METAL)/synth/$(DESIGN).v
+
+# Patched copy of the sources, with a design file that names it
+$(METAL)/src.sha: FORCE
+	@$(call hash,$(METAL_SOURCES) design.json eco/$(METAL_CHANGE).patch)
+
+$(METAL)/src/applied: $(METAL)/src.sha
+	rm -rf $(METAL)/src && mkdir -p $(METAL)/src && cp --parents $(METAL_SOURCES) $(METAL)/src
+	patch -p1 -d $(METAL)/src < eco/$(METAL_CHANGE).patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = ["$(METAL_DIR)/src/" + name for name in design["files"]]; \
+	    design["model"] = "$(METAL_DIR)/src/" + design["model"]; json.dump(design, sys.stdout, indent=2)' \
+	    > $(METAL)/src/design.json
+	cp $< $@
+
+$(METAL_RTL): $(METAL)/src/applied
+	@test -f $@
+
+# Synthesis of the patched copy with the release's settings
+$(METAL)/synth/inputs.sha: FORCE | $(METAL)/src/applied
+	@$(call hash,$(METAL)/src/applied tools/synth.tcl flow/config.mk $(SDC))
+
+$(METAL)/synth/$(DESIGN).v: $(METAL)/synth/inputs.sha
+	time env THREADS=$(THREADS) $(SYNTHESIS) $(@D) $(SDC_FILE) $(METAL_RTL) 2>&1 | tee $(@D)/synth.log
