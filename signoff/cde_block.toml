@@ -31,13 +31,6 @@ plusargs = [
     "+test=cases +case=lanes +pattern=random"
 ]
 
-# REVISION read
-# The locked bench never reads 0x14, so this bench reads ID, PARAM and REVISION. An extra bench counts
-# for coverage and mutants but not at a release, so the read stands outside the release count.
-[[extra_bench]]
-top = "cde_revision_tb"
-files = ["tb/cde_revision_tb.sv"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

@@ -13,3 +13,11 @@ built = "build/flow/views/cde.lef"
 [[rebuilt]]
 committed = "views/cde_*.lib"
 built = "build/flow/views/cde_*.lib"
+
+# REVISION read
+# The locked bench never reads 0x14, so this bench reads ID, PARAM and REVISION. An extra bench counts
+# for coverage and mutants but not at a release, so the read stands outside the release count. It
+# expects the release's own code, which a metal change does not keep.
+[[extra_bench]]
+top = "cde_revision_tb"
+files = ["tb/cde_revision_tb.sv"]
