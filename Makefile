@@ -294,6 +294,12 @@ bad_run_revision := $(MAKE) --no-print-directory revision REVISION=$(BAD)/revisi
     REVISION_RTL="$(patsubst rtl/cde_ring.sv,$(BAD)/revision/cde_ring.sv,$(RTL))"
 bad_line_revision := ^BENCH FAIL REVISION reads [0-9a-f]{4}, expected
 
+BAD_CHECKS += metal_change
+bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final) $(BAD)/metal/start/$(DESIGN).odb && \
+    printf 'use\t%s\t%s\n' 'u_ring.u_revision.g_bit[4].u_low' TIEHIx1_ASAP7_75t_L > $(BAD)/metal/resize.tsv && \
+    env THREADS=4 FLOW_BUILD=$(BAD)/metal METAL_LIST=$(BAD)/metal/resize.tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
+bad_line_metal_change := ^metal change: FAIL \(u_ring.u_revision.g_bit\[4\].u_low is a TIELOx1_ASAP7_75t_L, and TIEHIx1
+
 .PHONY: checks-bad
 checks-bad:
 	python3 signoff/checks/bad_inputs.py $(BAD)
@@ -422,15 +428,18 @@ METAL_DIR := build/$(METAL_CHANGE)
 METAL := $(CURDIR)/$(METAL_DIR)
 METAL_SOURCES := $(RTL) model/cde_model.py model/test_model.py
 METAL_RTL := $(addprefix $(METAL)/src/,$(RTL))
+METAL_LAYOUT := $(METAL)/layout/$(DESIGN)
+METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef)
 
 # A metal change runs on 4 threads, beside other work. The setting is private, so that a release
 # layout built on the way keeps the flow's own, and the recipes pass it on themselves, since the
 # environment keeps the exported value.
 $(METAL)/%: private THREADS := 4
 
-.PHONY: metal-src metal-synth
+.PHONY: metal-src metal-synth metal-layout
 metal-src: $(METAL)/src/applied
 metal-synth: $(METAL)/synth/$(DESIGN).v
+metal-layout: $(METAL_LAYOUT).gds $(METAL_FILES)
 
 # Patched copy of the sources, with a design file that names it
 $(METAL)/src.sha: FORCE
@@ -454,3 +463,26 @@ $(METAL)/synth/inputs.sha: FORCE | $(METAL)/src/applied
 
 $(METAL)/synth/$(DESIGN).v: $(METAL)/synth/inputs.sha
 	time env THREADS=$(THREADS) $(SYNTHESIS) $(@D) $(SDC_FILE) $(METAL_RTL) 2>&1 | tee $(@D)/synth.log
+
+# Scratch copy of the release's final database, fill included, which the change starts from
+$(METAL)/start/$(DESIGN).odb: $(call odb,final)
+	mkdir -p $(@D) && cp $< $@
+
+# The change on the copy: connections, routing of the touched nets, database, DEF, netlist and
+# parasitics of both corners
+$(METAL)/layout/inputs.sha: FORCE | $(METAL)/start/$(DESIGN).odb
+	@$(call hash,flow/metal_change.tcl flow/setup.tcl flow/config.mk $(SDC) eco/$(METAL_CHANGE).tsv \
+	    $(METAL)/start/$(DESIGN).odb)
+
+$(METAL_LAYOUT).odb: $(METAL)/layout/inputs.sha | $(METAL)/start/$(DESIGN).odb
+	time env THREADS=$(THREADS) FLOW_BUILD=$(METAL) METAL_LIST=eco/$(METAL_CHANGE).tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 \
+	    | tee $(METAL)/layout/metal_change.log
+
+$(METAL_FILES): $(METAL_LAYOUT).odb
+	@test -f $@
+
+$(METAL)/layout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(METAL_LAYOUT).odb
+	$(gds_tech)
+
+$(METAL_LAYOUT).gds: $(METAL_LAYOUT).def $(METAL)/layout/klayout.lyt
+	$(gds_stream)
