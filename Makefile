@@ -423,6 +423,8 @@ slack-classes:
 # METAL_CHANGE names the change. eco/NAME.tsv lists its connections, and eco/NAME.patch changes the
 # RTL, and the model where the change shows there, in a copy under build/NAME. The copy's synthesis
 # is the reference of the change's equivalence checks, and the release's sources stay as they are.
+# make metal-trial builds the change and runs its own sign-off configuration, signoff/cde_NAME.toml,
+# whole unless SIGNOFF_ARGS narrows it (--only CHECKS --out FOLDER). Neither make signoff nor CI runs it.
 METAL_CHANGE ?= metal1
 METAL_DIR := build/$(METAL_CHANGE)
 METAL := $(CURDIR)/$(METAL_DIR)
@@ -436,10 +438,12 @@ METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef)
 # environment keeps the exported value.
 $(METAL)/%: private THREADS := 4
 
-.PHONY: metal-src metal-synth metal-layout
+.PHONY: metal-src metal-synth metal-layout metal-trial
 metal-src: $(METAL)/src/applied
 metal-synth: $(METAL)/synth/$(DESIGN).v
 metal-layout: $(METAL_LAYOUT).gds $(METAL_FILES)
+metal-trial: metal-synth metal-layout
+	signoff run signoff/cde_$(METAL_CHANGE).toml $(SIGNOFF_ARGS)
 
 # Patched copy of the sources, with a design file that names it
 $(METAL)/src.sha: FORCE
