@@ -74,7 +74,8 @@ foreach row $rows {
         move {
             set from [find_pin $first]
             set net [$from getNet]
-            if {![$from isOutputSignal] || $net eq "NULL"} { stop "$first drives no net" }
+            if {![$from isOutputSignal]} { stop "$first is no output" }
+            if {$net eq "NULL"} { stop "$first drives no net" }
             if {[llength [$net getBTerms]] > 0} { stop "[$net getName] reaches a port, whose net stays" }
             if {[llength [loads $net]] == 0} { stop "$first has no load to move" }
             if {![[find_pin $second] isOutputSignal]} { stop "$second is no output" }
