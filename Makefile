@@ -107,14 +107,19 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The technology file finds the LEFs from the DEF's folder, so each layout gets its own beside its DEF: a
+# DEF streamed from another folder loses its signal vias, with warnings only.
+gds_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+    --lef-files $(GDS_LEFS) --reference-dir $(@D)
+gds_stream = GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
 $(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(call odb,final)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(GDS_LEFS) --reference-dir $(@D)
+	$(gds_tech)
 
 $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/klayout.lyt
-	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+	$(gds_stream)
 
 # Hand-off views: layout, netlist and parasitics from the final stage, and the abstract, the timing
 # model of each corner and the constraints of each mode written from its database
@@ -295,6 +300,12 @@ bad_run_revision := $(MAKE) --no-print-directory revision REVISION=$(BAD)/revisi
     REVISION_RTL="$(patsubst rtl/cde_revision.sv,$(BAD)/revision/cde_revision.sv,$(RTL))"
 bad_line_revision := ^BENCH FAIL REVISION reads [0-9a-f]{4}, expected
 
+BAD_CHECKS += metal_change
+bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final) $(BAD)/metal/start/$(DESIGN).odb && \
+    printf 'use\t%s\t%s\n' 'u_ring.u_revision.g_bit[4].u_low' TIEHIx1_ASAP7_75t_L > $(BAD)/metal/resize.tsv && \
+    env THREADS=4 FLOW_BUILD=$(BAD)/metal METAL_LIST=$(BAD)/metal/resize.tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
+bad_line_metal_change := ^metal change: FAIL \(u_ring.u_revision.g_bit\[4\].u_low is a TIELOx1_ASAP7_75t_L, and TIEHIx1
+
 .PHONY: checks-bad
 checks-bad:
 	python3 signoff/checks/bad_inputs.py $(BAD)
@@ -413,3 +424,75 @@ CLASS_STAGE ?= cts
 slack-classes:
 	CLASS_STAGE=$(CLASS_STAGE) $(LAYOUT) $(FLOW_DIR)/slack_classes.tcl > $(FLOW_BUILD)/classes_$(CLASS_STAGE).log 2>&1
 	sed -n '/^setup endpoints/,$$p' $(FLOW_BUILD)/classes_$(CLASS_STAGE).log
+
+# Metal change on the release's final layout
+# METAL_CHANGE names the change. eco/NAME.tsv lists its connections, and eco/NAME.patch changes the
+# RTL, and the model where the change shows there, in a copy under build/NAME. The copy's synthesis
+# is the reference of the change's equivalence checks, and the release's sources stay as they are.
+# make metal-trial builds the change and runs its own sign-off configuration, signoff/cde_NAME.toml,
+# whole unless SIGNOFF_ARGS narrows it (--only CHECKS --out FOLDER). Neither make signoff nor CI runs it.
+METAL_CHANGE ?= metal1
+METAL_DIR := build/$(METAL_CHANGE)
+METAL := $(CURDIR)/$(METAL_DIR)
+METAL_SOURCES := $(RTL) model/cde_model.py model/test_model.py
+METAL_RTL := $(addprefix $(METAL)/src/,$(RTL))
+METAL_LAYOUT := $(METAL)/layout/$(DESIGN)
+METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef)
+
+# A metal change runs on 4 threads, beside other work. The setting is private, so that a release
+# layout built on the way keeps the flow's own, and the recipes pass it on themselves, since the
+# environment keeps the exported value.
+$(METAL)/%: private THREADS := 4
+
+.PHONY: metal-src metal-synth metal-layout metal-trial
+metal-src: $(METAL)/src/applied
+metal-synth: $(METAL)/synth/$(DESIGN).v
+metal-layout: $(METAL_LAYOUT).gds $(METAL_FILES)
+metal-trial: metal-synth metal-layout
+	signoff run signoff/cde_$(METAL_CHANGE).toml $(SIGNOFF_ARGS)
+
+# Patched copy of the sources, with a design file that names it
+$(METAL)/src.sha: FORCE
+	@$(call hash,$(METAL_SOURCES) design.json eco/$(METAL_CHANGE).patch)
+
+$(METAL)/src/applied: $(METAL)/src.sha
+	rm -rf $(METAL)/src && mkdir -p $(METAL)/src && cp --parents $(METAL_SOURCES) $(METAL)/src
+	patch -p1 -d $(METAL)/src < eco/$(METAL_CHANGE).patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = ["$(METAL_DIR)/src/" + name for name in design["files"]]; \
+	    design["model"] = "$(METAL_DIR)/src/" + design["model"]; json.dump(design, sys.stdout, indent=2)' \
+	    > $(METAL)/src/design.json
+	cp $< $@
+
+$(METAL_RTL): $(METAL)/src/applied
+	@test -f $@
+
+# Synthesis of the patched copy with the release's settings
+$(METAL)/synth/inputs.sha: FORCE | $(METAL)/src/applied
+	@$(call hash,$(METAL)/src/applied tools/synth.tcl flow/config.mk $(SDC))
+
+$(METAL)/synth/$(DESIGN).v: $(METAL)/synth/inputs.sha
+	time env THREADS=$(THREADS) $(SYNTHESIS) $(@D) $(SDC_FILE) $(METAL_RTL) 2>&1 | tee $(@D)/synth.log
+
+# Scratch copy of the release's final database, fill included, which the change starts from
+$(METAL)/start/$(DESIGN).odb: $(call odb,final)
+	mkdir -p $(@D) && cp $< $@
+
+# The change on the copy: connections, routing of the touched nets, database, DEF, netlist and
+# parasitics of both corners
+$(METAL)/layout/inputs.sha: FORCE | $(METAL)/start/$(DESIGN).odb
+	@$(call hash,flow/metal_change.tcl flow/setup.tcl flow/config.mk $(SDC) eco/$(METAL_CHANGE).tsv \
+	    $(METAL)/start/$(DESIGN).odb)
+
+$(METAL_LAYOUT).odb: $(METAL)/layout/inputs.sha | $(METAL)/start/$(DESIGN).odb
+	time env THREADS=$(THREADS) FLOW_BUILD=$(METAL) METAL_LIST=eco/$(METAL_CHANGE).tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 \
+	    | tee $(METAL)/layout/metal_change.log
+
+$(METAL_FILES): $(METAL_LAYOUT).odb
+	@test -f $@
+
+$(METAL)/layout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(METAL_LAYOUT).odb
+	$(gds_tech)
+
+$(METAL_LAYOUT).gds: $(METAL_LAYOUT).def $(METAL)/layout/klayout.lyt
+	$(gds_stream)

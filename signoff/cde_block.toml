@@ -1,18 +1,4 @@
-# Clevedon-CDE block, as both speed grades sign it off: one RTL, netlist and layout
-
-[files]
-synth = "build/flow/synth/cde.v"
-def = "build/flow/final/cde.def"
-gds = "build/flow/final/cde.gds"
-
-# Abstract and timing models, committed by make handoff from the views of the final layout
-[[rebuilt]]
-committed = "views/cde.lef"
-built = "build/flow/views/cde.lef"
-
-[[rebuilt]]
-committed = "views/cde_*.lib"
-built = "build/flow/views/cde_*.lib"
+# Clevedon-CDE block settings, shared by both speed grades and by every metal change
 
 # Clock check
 # This copy of the bench taps every clock gate cell and SRAM macro inside the block. The main bench
@@ -44,13 +30,6 @@ plusargs = [
     "+test=cases +case=bounds +gaps=30 +pattern=steady",
     "+test=cases +case=lanes +pattern=random"
 ]
-
-# REVISION read
-# The locked bench never reads 0x14, so this bench reads ID, PARAM and REVISION. An extra bench counts
-# for coverage and mutants but not at a release, so the read stands outside the release count.
-[[extra_bench]]
-top = "cde_revision_tb"
-files = ["tb/cde_revision_tb.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
