@@ -10,21 +10,6 @@ read_verilog $build/synth/$::env(DESIGN).v
 link_design $::env(DESIGN)
 read_timing
 
-# Keep the revision code's tie pairs and their nets
-# Repair otherwise removes a tie whose loads another tie of the same value can serve, and hands its
-# load to that tie's net, so that a metal change finds no pair to move the bit within.
-set block [ord::get_db_block]
-set cells 0
-foreach inst [$block getInsts] {
-    if {[string match {u_ring.u_revision.*} [$inst getName]]} { $inst setDoNotTouch 1; incr cells }
-}
-set nets 0
-foreach net [$block getNets] {
-    if {[string match {u_ring.u_revision.*} [$net getName]]} { $net setDoNotTouch 1; incr nets }
-}
-if {$cells != 16 || $nets != 16} { error "revision code: $cells tie cells and $nets nets, 16 of each expected" }
-puts "revision code: $cells tie cells and $nets nets kept"
-
 # Size the outline on the site and row grid
 set site_name asap7sc7p5t
 foreach lib [[ord::get_db] getLibs] {
