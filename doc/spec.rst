@@ -602,8 +602,9 @@ wrappers. Its RTL gives the constant. Synthesis builds each bit from a TIEHIx1 a
 ``g_bit[n].u_high`` and ``g_bit[n].u_low``, with the bit's net on the tie of its value and the
 other tie's output left unread. The cells and their nets are ``dont_touch`` in synthesis and in
 the layout, so the ring's read multiplexer takes the bits as signals and no repair removes or
-buffers them. The floorplan script places the sixteen ties together beside the ring node's read
-multiplexer, inside the ring node's region. A metal revision moves a bit's load from one tie of
+buffers them. The floorplan script places the sixteen ties in two rows of four pairs beside the ring node's
+read multiplexer, at about x 4 um and y 101 um of the core inside the ring node's region, bits 4
+to 7 in the lower row. A metal revision moves a bit's load from one tie of
 its pair to the other.
 
 Spare groups
@@ -633,7 +634,7 @@ INV          INVx1        1          2             polarity
 BUF          BUFx4        1          1             a long new net
 TIELO        TIELOx1      1          1             the group's input ties
 TIEHI        TIEHIx1      1          1             the group's input ties
-Cells                     14         25
+Cells                     13         25
 Area (um2)                1.50       3.40
 ============ ============ ========== ============= ====================================================
 
@@ -660,22 +661,25 @@ region joins that region, since the next detailed placement would otherwise push
 holds every control group of those three units and the grid groups of the west and east columns
 that fall inside the regions.
 
-Within a group every gate input is tied to the group's TIELO, and every output is open. The
+Each group stands in two rows of about equal width, with its two ties in the middle of the
+lower row. Within a group every gate input is tied to the group's TIELO, and every output is
+open. The
 gates and ties are ``dont_touch``. The flops are not, because a ``dont_touch`` flop stops the
 tree builder. Their clock pin, D, SI and SE are tied to the group's TIELO, so they are no sinks
 of the clock tree, belong to no scan chain and draw no clock power. The scan stitch, the scan
 shift check and the floorplan check leave out ``spare_*`` cells by name and count them against
 the 68 planned spare flops, and the nine chains keep release 2.1's lengths.
 
-In all, the spares are 922 cells (672 in grid groups and 250 in control groups) and the
+In all, the spares are 874 cells (624 in grid groups and 250 in control groups) and the
 revision code 16 ties, about 107 um2 (72.1 um2, 34.0 um2 and 0.7 um2), against the 172 um2
 that release 2.1 left under the cell area goal of 9,800 um2. If the area goal is at risk, grid
 groups over the data path go first, and the control groups stay.
 
 The spare check (``make spares``) reads the routed layout and holds it to this section: the
 count of every kind in every group and unit, every spare input on its own group's ties, every
-output open, every control group inside its unit, and the reach, the Manhattan distance from
-the farthest placed standard cell to its nearest group, which must not exceed 30 um.
+output open, every control group inside its unit (the bounding box of the unit's named cells,
+and the unit's region where it has one), and the reach, the Manhattan distance from the farthest
+placed standard cell to the centre of its nearest group, which must not exceed 30 um.
 
 Capacity of the control units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,8 +703,9 @@ strip           4       8      12     12     14     14     6      6      2      
 
 Release 1.2's peak-search change (46 cells, 28 of them XOR) is larger than the peak search's own
 reach of 20 XOR-type cells. The peak search and the result queue share the east region, and
-the result queue's two groups stand within about 5 um of the peak search's second one, so such a
-change takes the east region's four control groups (32 XOR-type cells) with its grid groups.
+the result queue's first group stands within about 10 um of the peak search's second one, so
+such a change takes three or four of the east region's control groups (24 or 32 XOR-type cells)
+with their grid groups.
 
 Metal changes
 ~~~~~~~~~~~~~
