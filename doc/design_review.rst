@@ -13,7 +13,8 @@ changed copies of the patched RTL run through the ECO's bench. Since release 2.0
 are ordinary cases (``ties_eq`` and ``lastbins_eq`` are ``ties`` and ``lastbins``, ``peaks_eq``
 is ``peaks`` and ``alias_eq`` is ``alias``). Rows G1 to G3 come from the review of the 1.1 GHz
 speed grade of release 2.0, made before its RTL changes. Rows V1 to V5 come from the review of
-release 2.1's power recovery, made before its RTL and layout changes.
+release 2.1's power recovery, made before its RTL and layout changes, and rows W1 to W6 from the
+review of release 2.2's spare cells and revision code, made before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +357,68 @@ release 2.1's power recovery, made before its RTL and layout changes.
      - Area is budgeted and judged by sign-off's cell area.
      - sign-off cell area of each step (``runs/power_recovery_2_1.rst``) and of the release's
        whole runs
+   * - W1
+     - serious
+     - Global placement holds the ring node and the peak search and result queue in exclusive
+       regions. A spare connects only to its own ties, so no rule puts it in a region's group,
+       and the next detailed placement pushes out every control group of those three units and
+       the grid groups that fall in the regions. A ring cell by the west pins is then about 34 um
+       from any spare.
+     - A group whose sites lie inside a region joins that region's group. The spare check reports
+       each control group's unit and holds it inside the unit's bounds and region.
+     - ``make spares`` on the routed layout: 10 of 10 control groups inside their units, the ring
+       node's in region ``ring`` and the result queue's and peak search's in ``peak_result``;
+       every spare where the spare stage put it; fails in ``make checks-bad`` on a control group
+       moved 60 um out of the sequencer
+   * - W2
+     - serious
+     - The scan stitch stops on a spare flop whose clock pin is tied, the scan shift check counts
+       every scan flop of the netlist against the chain record, and the floorplan check wants
+       every scan flop on a chain, so all three fail with spares present.
+     - The stitch, the scan shift check and the floorplan check leave out ``spare_*`` cells by
+       name and count them against the 68 planned. The first trial runs ``make equiv`` on the
+       stitched netlist and the floorplan check.
+     - flow through placement with spares: ``make check``, ``make equiv`` (equivalent) and
+       sign-off's logic and gate-level bench on the stitched netlist pass; nine chains of
+       release 2.1's lengths (1,605 to 1,606 and 487); scan shift through all nine chains on
+       the release layout (``make checks``)
+   * - W3
+     - serious
+     - Release 1.2's peak-search change needed 46 cells with 28 XOR, AO32 and AO211. With two
+       XOR-type cells a group, a peak cell has 6 to 8 within 20 um, and AO32 and AO211 are in no
+       group.
+     - Two control groups in each of the five control units, sized from release 1.2's cell list
+       (8 XOR and XNOR, 6 NAND and NOR, AO32, AO211 and two flops a group). The specification
+       states each unit's capacity by kind.
+     - ``make spares``: counts by kind, group and unit against the specification's table (874
+       spares in 58 groups) and each control unit's capacity on the routed layout (the peak
+       search has 22 XOR-type cells within 25 um, so a change of release 1.2's size also takes
+       the result queue's groups); fails in ``make checks-bad`` on an input moved to another
+       group's tie
+   * - W4
+     - serious
+     - A metal revision exists only in the layout, while the wrapper's RTL, the model and the
+       synthesized reference read 0x04, so after bit 4 moves to its TIEHI the equivalence checks
+       fail at ``ring_out_data[4]``, as on every later metal revision.
+     - Every metal revision carries a patch in ``eco/`` to the wrapper's constant and to the
+       model, and its reference is synthesized from the patched copy.
+     - metal trial (``make metal-trial``, ``runs/metal_trial_1.rst``): equivalence and RTL checks
+       pass against the patched copy and fail at ``ring_out_data[4]`` against the release's
+   * - W5
+     - minor
+     - The trial started from the routed database, which comes before filler placement, and
+       ``base_layers`` compares cells and fill alike, so a trial that fills fails on every
+       filler, and one that does not fill does not give the release's masks.
+     - The trial starts from a copy of the final database with its fill, which is also the
+       frozen start (the final DEF).
+     - metal trial: frozen base layers, placement, pins and outline held to the release's final
+       DEF, no cell added, removed, resized or moved (``runs/metal_trial_1.rst``)
+   * - W6
+     - minor
+     - A grid group takes 1.5 um2 at the kit's sizes, not 1.1, and a cell midway between four
+       groups is 24.6 um from the nearest, not about 20.
+     - Both figures are restated (about 107 um2 with the control groups and the revision ties,
+       reach about 25 um), and grid groups over the data path go first if the area goal is at
+       risk.
+     - sign-off cell area of the release layout (9,668.6 um2 in sign-off's placement check, of
+       which spares 106.1 um2); ``make spares`` reach 25.0 um (limit 30 um)
