@@ -308,12 +308,25 @@ functional mode.
 Equal peaks and the revision
 ----------------------------
 
-Read register REVISION (0x14) of each instance once after the ring reset, as you read ID. A
-block of release 2.1 reads 3, one of release 2.0 reads 2 and one of release 1.2 reads 1, with the
-same function. Release 2.1's sweeps are 2 (CD) and 4 (DGD) cycles shorter than release 2.0's. A block of
-release 1.1 reads 0 there, as at every unlisted address, and gives 0 in the EQUAL bit of every
-best record, so the bit means nothing on it. PARAM (0x01) reads the lane count alone in every
-release. REVISION does not tell the speed grades apart, which share one design.
+Read register REVISION (0x14) of each instance once after the ring reset, as you read ID. From
+release 2.2 it has two fields, BASE in bits 3:0 and METAL in bits 7:4, and bits 15:8 read 0:
+
+=========== ======== ================================================================
+Release     Reads    Fields
+=========== ======== ================================================================
+2.2         0x0004   BASE 4, METAL 0; a metal revision of 2.2 reads 0x0014, 0x0024 ..
+2.1         0x0003   one number in bits 3:0
+2.0         0x0002
+1.2         0x0001
+1.1         0x0000   as every unlisted address
+=========== ======== ================================================================
+
+Compare the whole register with the releases that your firmware supports. Releases 1.2 to 2.2
+have the same function at the ports. Release 2.1's and 2.2's sweeps are 2 (CD) and 4 (DGD)
+cycles shorter than release 2.0's. A block of release 1.1 gives 0 in the EQUAL bit of every best
+record, so the bit means nothing on it. PARAM (0x01) reads the lane count alone in every
+release. REVISION does not tell the speed grades apart, which share one design. A metal revision
+comes with its own notes, which say what it changes.
 
 EQUAL is bit 28 of each best record. On the result port it is ``res_data[28]`` of the first and
 third record of a run (CD best, DGD best). Over the ring it is bit 12 of RECORD words 0x21 (CD)
@@ -324,6 +337,48 @@ a CD step that aliases (s_cd_step = 2^12 makes hypotheses h and h+256 equal). Su
 should not be taken as an estimate. A best equal only to its right neighbour gives EQUAL 0 and
 RIGHT = MAG in the neighbours record, which is a single peak midway between the two
 hypotheses. The exact rule is in *Clevedon-CDE specification*, section Peak search.
+
+Spare cells
+-----------
+
+Release 2.2 holds spare cells for a later change in the metal layers alone, which leaves your
+floorplan, grid and the block's abstract as they are. The spares are ordinary LVT cells named
+``spare_<group>_<cell>``, with every input tied low by their group's own TIELO and every output
+open. They are not in the RTL, and the spare flops have their clock, data and scan pins tied,
+so they are in no scan chain and no clock tree. The revision code's sixteen ties
+(``u_ring.u_revision.g_bit[n].u_high`` and ``.u_low``) stand beside the ring node's read
+multiplexer in the north-west corner.
+
+======================== ======= ======= ===================================================
+Groups                   Count   Cells   Where
+======================== ======= ======= ===================================================
+grid (``grid00`` to      48      13      8 columns by 6 rows over the core, each moved to the
+``grid75``)                              nearest free sites off the macros and slice sites
+control                  10      25      two in each of the sequencer, ring node, result
+                                         queue, peak search and strip, at the centroids of
+                                         the two halves of the unit's placed cells
+======================== ======= ======= ===================================================
+
+A grid group holds a scan flop, an XOR2, an XNOR2, two NAND2, two NOR2, an AO22, an OA21, an
+INV, a BUFx4 and its two ties. A control group holds two scan flops, four XOR2, four XNOR2,
+three NAND2, three NOR2, an AO22, an OA21, an AO32, an AO211, two INV, a BUFx4 and its two ties.
+That is 874 spares, 106.1 um2 of the block's cell area. No cell of the block is farther than
+25.0 um from a group. Each control unit can take a change of the size below from its own groups
+and the grid groups within 25 um of them, as ``make spares`` counts them on the routed layout:
+
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Unit            Flops  XOR2  XNOR2 NAND2 NOR2  AO22  OA21  AO32  AO211 INV   BUF
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+sequencer       8      12    12    14    14    6     6     2     2     8     6
+ring node       6      10    10    10    10    4     4     2     2     6     4
+result queue    8      12    12    14    14    6     6     2     2     8     6
+peak search     7      11    11    12    12    5     5     2     2     7     5
+strip           10     14    14    18    18    8     8     2     2     10    8
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+A metal revision changes M1 to M7 and their vias only. It gives you a new GDS, netlist,
+parasitics and timing models, and REVISION counts METAL up. The abstract, the pins and the
+power pins stay as they are.
 
 Views
 -----
