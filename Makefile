@@ -400,21 +400,24 @@ doc/layout.png: $(FLOW_BUILD)/final/$(DESIGN).png
 
 # REVISION read on the RTL, or on the gate netlist that REVISION_NETLIST names
 # REVISION_RTL can name an older release's RTL instead, which must fail. The netlist's LVT and SLVT
-# cells are mapped onto the kit's RVT models, which have the same functions.
+# cells are mapped onto the kit's RVT models, which have the same functions. REVISION_ARGS passes
+# plusargs to the bench, such as +metal_revision=1 for the copy that make metal-src patches.
 .PHONY: revision
 REVISION := $(CURDIR)/build/revision
 REVISION_RTL ?= $(RTL)
+REVISION_ARGS ?=
 REVISION_BENCH := $(wildcard tb/macros/*.sv) tb/cde_revision_tb.sv
 REVISION_MODELS = $(sort $(wildcard $(dir $(SIM_CELLS))asap7sc7p5t_*_RVT_TT_*.v))
 
 revision:
 	mkdir -p $(REVISION) && rm -f $(REVISION)/revision.log
 ifeq ($(REVISION_NETLIST),)
-	$(CHECK_SIMULATION) cde_revision_tb $(SIM_CELLS) $(REVISION_RTL) $(REVISION_BENCH) 2>&1 | tee $(REVISION)/revision.log
+	$(CHECK_SIMULATION) cde_revision_tb $(SIM_CELLS) $(REVISION_RTL) $(REVISION_BENCH) $(REVISION_ARGS) 2>&1 \
+	    | tee $(REVISION)/revision.log
 else
 	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(REVISION_NETLIST) > $(REVISION)/netlist.v
-	$(CHECK_SIMULATION) cde_revision_tb $(REVISION_MODELS) $(REVISION)/netlist.v $(REVISION_BENCH) 2>&1 \
-	    | tee $(REVISION)/revision.log
+	$(CHECK_SIMULATION) cde_revision_tb $(REVISION_MODELS) $(REVISION)/netlist.v $(REVISION_BENCH) \
+	    $(REVISION_ARGS) 2>&1 | tee $(REVISION)/revision.log
 endif
 	@tail -n 1 $(REVISION)/revision.log | grep -qx 'BENCH PASS'
 

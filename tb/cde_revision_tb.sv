@@ -10,10 +10,10 @@ module cde_revision_tb;
   localparam bit [15:0] ID_VALUE    = 16'hCDE1;
   localparam bit [15:0] PARAM_VALUE = 16'h0009;
 
-  // REVISION fields of release 2.2
-  localparam bit [3:0]  BASE_REVISION  = 4'd4;
-  localparam bit [3:0]  METAL_REVISION = 4'd0;
-  localparam bit [15:0] REVISION_VALUE = {8'h00, METAL_REVISION, BASE_REVISION};
+  // REVISION fields of release 2.2 and its metal revisions
+  localparam bit [3:0] BASE_REVISION = 4'd4;
+  bit [3:0]  metal_revision = 4'd0;
+  bit [15:0] revision_value;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -142,14 +142,14 @@ module cde_revision_tb;
     fail($sformatf("write of 0x%02h: no response", address));
   endtask
 
-  // Name every REVISION field that differs from release 2.2's
+  // Name every REVISION field that differs from the expected value
   function automatic string revision_fields(input logic [15:0] value);
     string fields [$];
     string text;
     if (value[3:0] !== BASE_REVISION)
       fields.push_back($sformatf("base revision [3:0] is %h, expected %h", value[3:0], BASE_REVISION));
-    if (value[7:4] !== METAL_REVISION)
-      fields.push_back($sformatf("metal revision [7:4] is %h, expected %h", value[7:4], METAL_REVISION));
+    if (value[7:4] !== metal_revision)
+      fields.push_back($sformatf("metal revision [7:4] is %h, expected %h", value[7:4], metal_revision));
     if (value[15:8] !== 8'h00)
       fields.push_back($sformatf("bits [15:8] are %h, expected 00", value[15:8]));
     text = "";
@@ -162,6 +162,19 @@ module cde_revision_tb;
     logic [15:0] param;
     logic [15:0] revision;
     logic [15:0] error;
+    string       metal_text;
+    int          metal_number;
+
+    // take the metal revision from +metal_revision=N, 0 by default
+    if ($value$plusargs("metal_revision=%s", metal_text)) begin
+      metal_number = metal_text.atoi();
+      if (metal_text.len() == 0 || $sformatf("%0d", metal_number) != metal_text ||
+          metal_number < 0 || metal_number > 15)
+        fail($sformatf("+metal_revision=%s is not a metal revision from 0 to 15", metal_text));
+      metal_revision = metal_number[3:0];
+    end
+    revision_value = {8'h00, metal_revision, BASE_REVISION};
+    $display("expecting REVISION %h (base %0d, metal %0d)", revision_value, BASE_REVISION, metal_revision);
 
     // apply both resets with their clocks running
     #100;
@@ -177,16 +190,16 @@ module cde_revision_tb;
 
     if (id !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", id, ID_VALUE));
     if (param !== PARAM_VALUE) fail($sformatf("PARAM reads %h, expected %h", param, PARAM_VALUE));
-    if (revision !== REVISION_VALUE)
-      fail($sformatf("REVISION reads %h, expected %h%s", revision, REVISION_VALUE, revision_fields(revision)));
+    if (revision !== revision_value)
+      fail($sformatf("REVISION reads %h, expected %h%s", revision, revision_value, revision_fields(revision)));
     $display("%0.3f ns: REVISION base %0d, metal %0d", $realtime, revision[3:0], revision[7:4]);
 
     // write every bit of the read-only register, which must keep its value and raise no error
     write_register(REG_REVISION, 16'hFFFF);
     read_register(REG_REVISION, revision);
     read_register(REG_ERROR, error);
-    if (revision !== REVISION_VALUE)
-      fail($sformatf("REVISION reads %h after a write of ffff, expected %h%s", revision, REVISION_VALUE,
+    if (revision !== revision_value)
+      fail($sformatf("REVISION reads %h after a write of ffff, expected %h%s", revision, revision_value,
                      revision_fields(revision)));
     if (error !== 16'h0000) fail($sformatf("ERROR reads %h after a write of REVISION, expected 0000", error));
     if (!failed) $display("BENCH PASS");
