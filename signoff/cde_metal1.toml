@@ -4,7 +4,7 @@ design = "$design"
 
 # The patched copy of the sources and its synthesis, which make metal-src and make metal-synth build
 # Set them to the release's (-D design=design.json -D reference=build/flow/synth/cde.v) to see the
-# equivalence checks fail on REVISION bit 4.
+# equivalence checks fail on REVISION bit 4, and the mutants check stop at the REVISION bench.
 [vars]
 design = "build/metal1/src/design.json"
 reference = "build/metal1/synth/cde.v"
@@ -13,6 +13,12 @@ reference = "build/metal1/synth/cde.v"
 synth = "$reference"
 def = "build/metal1/layout/cde.def"
 gds = "build/metal1/layout/cde.gds"
+
+# REVISION read of the patched copy, which must give metal revision 1 (0x0014)
+[[extra_bench]]
+top = "cde_revision_tb"
+files = ["tb/cde_revision_tb.sv"]
+plusargs = ["+metal_revision=1"]
 
 # The release's final layout, fill included, holds everything but the metal from M1 to M7
 [frozen]

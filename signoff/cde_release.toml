@@ -17,7 +17,8 @@ built = "build/flow/views/cde_*.lib"
 # REVISION read
 # The locked bench never reads 0x14, so this bench reads ID, PARAM and REVISION. An extra bench counts
 # for coverage and mutants but not at a release, so the read stands outside the release count. It
-# expects the release's own code, which a metal change does not keep.
+# expects the release's own code, which a metal change does not keep, so a metal revision's
+# configuration lists it again with its own +metal_revision.
 [[extra_bench]]
 top = "cde_revision_tb"
 files = ["tb/cde_revision_tb.sv"]
