@@ -7,20 +7,24 @@ channel, each with its north edge against its channel's FFT. This page gives wha
 place them, feed them, clock them and time them at the top. The function, ports and registers are
 in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
-Measured figures name the layout that they come from, here the layout of release 2.1, and are
-renewed for each layout that is handed off. Release 2.1, like release 2.0, comes in two speed
+Measured figures name the layout that they come from, here the layout of release 2.2, and are
+renewed for each layout that is handed off. Release 2.2, like releases 2.0 and 2.1, comes in two speed
 grades, 1.0 GHz and 1.1 GHz, which are the same GDS signed off with each grade's constraints. It
 fits release 1.2's slot unchanged: its abstract equals release 1.1's byte for byte and release 1.2's
 (``views/release_1_2/cde.lef``) but for the header line, so the outline, every pin (name, layer
 and shape), the obstructions and the power pins are the same, and ``make abstract`` checks it. It
-keeps release 1.2's function and reads 3 in REVISION (see `Equal peaks and the revision`_).
+keeps release 1.2's function and reads 0x0004 in REVISION (see `Equal peaks and the revision`_).
+It holds 874 spare cells for a later change in the metal layers alone (see `Spare cells`_).
 
-If your top level holds release 2.0, release 2.1 drops into the same place in either grade. The
-abstract, the pins and the clock insertion delays are the same (the insertion delays within 1.5
-ps, see `Clocks`_), so your floorplan, grid and tree balancing stand. What changes is the
-netlist and the timing models, which you must take and time again, REVISION, which reads 3, and
-the sweep cycle counts, which are 2 (CD) and 4 (DGD) cycles shorter. The power falls by 4.05 mW
-at 1.0 GHz and 4.41 mW at 1.1 GHz.
+If your top level holds release 2.1, release 2.2 drops into the same place in either grade. The
+abstract, the pins and the power pins are the same, and the clock insertion delays are within
+2.5 ps of release 2.1's and within 4 ps of release 2.0's (see `Clocks`_), so your floorplan, grid
+and tree balancing stand. What changes is the GDS, the netlist and the timing models, which you
+must take and time again, and REVISION, which reads 0x0004. The function and the sweep cycle
+counts are release 2.1's. The power falls by 0.41 mW at 1.0 GHz and 0.45 mW at 1.1 GHz.
+
+A top level that holds release 2.0 takes, besides, release 2.1's sweeps of 2 (CD) and 4 (DGD)
+cycles fewer.
 
 Abstract
 --------
@@ -96,12 +100,12 @@ With ideal supplies at those points, sign-off measured on the workload at TT:
 ======== ========= ======== ========================= ===========================
 Grade    Power     Limit    Drop VDD                  Drop VSS
 ======== ========= ======== ========================= ===========================
-1.1 GHz  64.28 mW  66.0 mW  1.64% (11.5 mV)           1.91% (13.4 mV)
-1.0 GHz  59.01 mW  60.0 mW  1.51% (10.6 mV)           1.75% (12.3 mV)
+1.1 GHz  63.83 mW  66.0 mW  1.65% (11.5 mV)           1.91% (13.4 mV)
+1.0 GHz  58.60 mW  60.0 mW  1.51% (10.6 mV)           1.75% (12.3 mV)
 ======== ========= ======== ========================= ===========================
 
-In both grades the worst drop of each rail is at ``u_bank3``, at (102.44, 22.27 um) on VDD and
-(102.44, 21.89 um) on VSS. The SRAMs take 29.2 mW at 1.0 GHz and
+In both grades the worst drop is at the clock buffer ``clkbuf_3_5__f_clk`` at (117.26, 2.97 um)
+on VDD and at ``u_bank3`` at (102.44, 21.89 um) on VSS. The SRAMs take 29.2 mW at 1.0 GHz and
 31.9 mW at 1.1 GHz, where the hand-off sheet's figures scale with the clock. The specification's
 limit is 3% per rail for the whole supply path, and the drops of the levels add. If you feed the
 block through your own grid instead of from bumps above its straps, the drop of your grid at the
@@ -110,7 +114,7 @@ block's straps must stay within what is left at the grade that you run:
 ======== ===== ============== ==========================
 Grade    Rail  Block's drop   Left for the chip
 ======== ===== ============== ==========================
-1.1 GHz  VDD   1.64%          1.36% (9.5 mV at 0.7 V)
+1.1 GHz  VDD   1.65%          1.35% (9.5 mV at 0.7 V)
 1.1 GHz  VSS   1.91%          1.09% (7.6 mV at 0.7 V)
 1.0 GHz  VDD   1.51%          1.49% (10.4 mV at 0.7 V)
 1.0 GHz  VSS   1.75%          1.25% (8.8 mV at 0.7 V)
@@ -119,7 +123,8 @@ Grade    Rail  Block's drop   Left for the chip
 The SRAMs' power is an estimate (see `Views`_), so these margins are estimates too. Release 1.2
 drew 59.3 mW at 1.0 GHz and dropped 1.51% and 1.75%, and release 2.0 drew 63.06 mW and dropped
 1.63% and 1.81%. Release 2.1 takes back 1,670 of the registers that release 2.0 added and clocks
-the lanes' hold registers only when they load.
+the lanes' hold registers only when they load, and drew 59.01 mW. Release 2.2's spares draw
+about 1 uW of leakage and nothing else, since their inputs are tied and their flops unclocked.
 
 Clocks
 ------
@@ -130,7 +135,7 @@ pin. The tree and its insertion delays are the same in both grades, since they s
 
 The port budgets count from the mean clock arrival at the block's registers, so your registers on
 these ports must see the clock at that time. Treat the block's clock pins as sinks with the
-insertion delays below when you balance your trees. The figures (layout of release 2.1, ``make
+insertion delays below when you balance your trees. The figures (layout of release 2.2, ``make
 view-timing``) are measured on the final database with the SPEF of each corner, one corner to a
 session, from the input of the block's root clock buffer. Early and late include the 5% derates,
 and each register's mean lies midway between them.
@@ -139,37 +144,38 @@ and each register's mean lies midway between them.
 Clock    Corner Port registers: early, mean,     All registers, Pin to
                 late (ps)                        mean (ps)      root (ps)
 ======== ====== ================================ ============== ==========
-clk      SS     262.0, 286.8, 311.3              291.0          24.8
-clk      FF     150.9, 168.2, 185.5              169.8          12.9
-ring_clk SS     80.9, 95.8, 109.4                96.2           26.1
-ring_clk FF     45.3, 53.2, 60.2                 52.7           13.5
+clk      SS     266.7, 293.3, 319.5              295.9          22.3
+clk      FF     158.4, 175.9, 194.1              173.6          11.4
+ring_clk SS     84.2, 96.7, 107.8                97.7           26.0
+ring_clk FF     47.9, 54.6, 60.6                 54.9           13.5
 ======== ====== ================================ ============== ==========
 
 *Pin to root* is the arrival at the root buffer when the pin is driven by the BUFx2 of the
 constraints through 4 fF, so from the clock edge at such a driver the registers' mean arrival
-is 315.8 ps at SS and 182.7 ps at FF on ``clk``, and 122.3 and 66.2 ps on ``ring_clk``. The
+is 318.3 ps at SS and 185.0 ps at FF on ``clk``, and 123.7 and 68.4 ps on ``ring_clk``
+(``make insertion``). The
 timing models also carry the insertion delay, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables on both clock pins.
 
 These means are held to release 2.0's (316.2 and 184.2 ps on ``clk``, 123.3 and 67.5 ps on
-``ring_clk``), so a top balanced to release 2.0 needs no change. Release 2.1 has 1,670 registers
-fewer and a smaller tree (497 buffers and inverters and 23 clock gates, against 578 and 14), which
-would have come out up to 14 ps earlier. The flow sizes each clock's root and branch buffers
+``ring_clk``), so a top balanced to release 2.0 or 2.1 needs no change (release 2.1 had 315.8
+and 182.7 ps, 122.3 and 66.2 ps). Release 2.1 has 1,670 registers fewer than release 2.0 and a
+smaller tree (497 buffers and inverters and 23 clock gates, against 578 and 14), which would have
+come out up to 14 ps earlier, and release 2.2's tree has 446 buffers and inverters. The flow sizes each clock's root and branch buffers
 towards release 2.0's figures, and ``make insertion`` fails when a mean lies more than 4 ps from
 them. Release 1.1 and 1.2 had 296.4 ps at SS on ``clk``.
 
 The SRAM clock pins are inside the block and need nothing from you. Each is driven by its clock
-gate, which stands beside the pin and is a sink of the tree, so the macro sees the clock 355 to
-365 ps after the edge at the driver at SS and 203 to 210 ps at FF (``make clock-report``), about
-39 to 49 ps and 20 to 28 ps after the registers' mean.
+gate, which stands beside the pin and is a sink of the tree, so the macro sees the clock 361 to
+368 ps after the edge at the driver at SS and 207 to 216 ps at FF (``make clock-report``), about
+43 to 50 ps and 22 to 31 ps after the registers' mean.
 
 The budgets assume no skew between your registers and the block's mean. The block's own port
-registers lie within 9.9 ps of that mean at SS on ``clk`` (sign-off's port skew, limit 45.5 ps at
-1.1 GHz and 50 ps at 1.0 GHz), against 4.8 ps in release 2.0 and 17.6 ps in releases 1.1 and
-1.2, and the 30 ps setup and 8 ps hold uncertainties must cover your tree's error against it. The
-earliest is the first flop of scan chain 2 (``u_strip.word_x[112]``), which sign-off counts as a
-port register through ``scan_in[2]`` and which sees the clock 9.5 ps before the mean. The latest
-port register sees it 9.3 ps after the mean (``make clock-report``).
+registers lie within 7.2 ps of that mean at SS on ``clk`` (``u_result.run_records[3]``, early)
+and within 9.8 ps at FF (``u_capture.stage_data[0]``, late), sign-off's port skew, whose limit is
+45.5 ps at 1.1 GHz and 50 ps at 1.0 GHz. Release 2.1 had 9.9 ps, release 2.0 4.8 ps and releases
+1.1 and 1.2 17.6 ps. The 30 ps setup and 8 ps hold uncertainties must cover your tree's error
+against the mean. On ``ring_clk`` the port registers lie within 5.7 ps of their mean at SS.
 
 Port timing
 -----------
@@ -202,11 +208,11 @@ both sides meet the grade's period, you must:
   setup and uncertainty included;
 * drive each input as a BUFx2 through 4 fF would, or count the difference into your share. A
   slower driver takes from the block's setup margin and a faster one from its hold margin, of
-  which the ring inputs keep 20.1 ps at FF (``make view-timing``).
+  which the ring inputs keep 19.5 ps at FF (``make view-timing``).
 
 The constraints of each grade and mode are written by ``make views`` (see `Views`_). At the pins
 the models give these figures, counted from the clock edge at the driver of ``clk`` (layout of
-release 2.1, ``make view-timing``). The models hold the block's arcs, which are the same in both
+release 2.2, ``make view-timing``). The models hold the block's arcs, which are the same in both
 grades. An input's setup figure is how long before that edge the data must reach its driver, so a
 negative one allows data after the edge. Its hold figure is how long after the edge the data
 must stay.
@@ -214,27 +220,30 @@ must stay.
 =============== ========== ========== ========== ==========
 Ports           SS setup   SS hold    FF setup   FF hold
 =============== ========== ========== ========== ==========
-``spec_*``      -76.5      218.3      -58.8      134.0
-``res_ready``   5.3        219.2      13.4       125.9
-``ring_in_*``   435.5      62.8       231.1      38.1
+``spec_*``      -83.9      214.8      -66.0      139.0
+``res_ready``   7.9        224.5      3.0        132.1
+``ring_in_*``   343.1      63.5       178.9      41.0
 =============== ========== ========== ========== ==========
 
 =============== =========== ============ =========== ============
 Ports           SS latest   SS earliest  FF latest   FF earliest
 =============== =========== ============ =========== ============
-``res_*``       569.5       398.8        329.5       229.4
-``ring_out_*``  499.3       204.5        279.2       110.5
+``res_*``       599.2       401.6        343.4       227.0
+``ring_out_*``  334.9       207.5        181.4       112.9
 =============== =========== ============ =========== ============
 
-At 1.1 GHz the block keeps 57.9 ps of setup slack from ``res_ready`` at SS within its 379 ps, and
-125.3 ps on the result outputs within theirs (``make view-timing``, the models within 0.5 ps of
-the layout), against 45.3 and 91.1 ps in release 2.0. Against release 2.0 the result outputs
-leave 35 ps earlier at their latest at SS and the ring inputs need 144 ps more setup, which their
-4,000 ps share covers many times. The ``res_ready`` figure is 12 ps smaller.
+At 1.1 GHz the block keeps 52.8 ps of setup slack from ``res_ready`` at SS within its 379 ps, and
+98.1 ps on the result outputs within theirs (``make view-timing``, the models within 0.5 ps of
+the layout), against 57.9 and 125.3 ps in release 2.1. Against release 2.1 the result outputs
+leave up to 30 ps later at SS, the ring inputs need 92 ps less setup and the ring outputs leave
+164 ps earlier at their latest, all within their shares, and the ``res_ready`` setup figure is
+2.6 ps larger. These moves come from the new placement, not from a change of the logic at the
+ports.
 
-The hold figures are large because the block's registers are clocked some 316 ps after its
+The hold figures are large because the block's registers are clocked some 318 ps after its
 pin. A register of yours that is clocked at the edge at the pin instead of at the block's mean
-arrival fails hold into the block by up to 225 ps at SS (``spec_*``, with the 8 ps uncertainty).
+arrival fails hold into the block by up to 233 ps at SS (``res_ready``, with the 8 ps
+uncertainty).
 
 Time the models with your usual 5% derate on cell delays. The models' setup and hold checks carry
 the block's derates already, and a delay derate does not touch them, while their clock-to-output
@@ -300,7 +309,7 @@ Chain   Clock    Flops        Output against input
 The scan flops have only a QN output, so a chain of an odd number of flops inverts. To shift, hold
 ``scan_en`` at 1 and run both clocks at 100 MHz. Present each ``scan_in`` bit before the
 rising edge and read ``scan_out`` after it: the first bit that you shift in appears at
-``scan_out`` after as many edges as the chain has flops, 1,815 for the longest. Every register
+``scan_out`` after as many edges as the chain has flops, 1,606 for the longest. Every register
 clock gate is open while ``scan_en`` is 1. The SRAM clock gates follow their chip enables. The scan ports are timed with 40% of the 10 ns period on your side,
 against the chain's own clock. The SRAMs are not in the chains. Hold ``scan_en`` at 0 in
 functional mode.

@@ -72,3 +72,7 @@ r21_hold_gates,a33c84e,final,32.4,0.0,10.3,0,0,9627.6
 r21_hold_gates,a33c84e,signoff,34.1,0.0,10.0,,,9627.6
 release_2_1_a,a33c84e,signoff,34.1,0.0,10.0,0,0,9627.6
 release_2_1_a_1000,a33c84e,signoff,125.1,0.0,10.0,0,0,9627.6
+r22_revision_only,7c996e7,final,14.6,0.0,10.3,,,9611.4
+r22_spares,d9de874,final,20.1,0.0,10.2,0,0,9668.6
+release_2_2_a,ce3981b,signoff,27.7,0.0,9.8,0,0,9668.6
+release_2_2_a_1000,ccd7802,signoff,118.7,0.0,9.8,0,0,9668.6

@@ -4,38 +4,38 @@ cde,bench_cd_sweep_cycles,14634
 cde,bench_dgd_passes,8
 cde,bench_dgd_sweep_cycles,2117
 cde,cd_sweep_overhead_cycles,42
-cde,cell_area_um2,9627.58
+cde,cell_area_um2,9668.64
 cde,core_area_um2,27907
 cde,dgd_sweep_overhead_cycles,69
 cde,die_area_um2,28677.4
 cde,die_aspect_ratio,1.98652
 cde,excepted_endpoints,1400
 cde,exceptions,8
-cde,hold_slack_ns,0.009974
+cde,hold_slack_ns,0.009767
 cde,max_delays_ns,11
 cde,period_ns,1
-cde,power_mw,59.0143
-cde,setup_slack_ns,0.125055
-cde,synth_cells,49557
+cde,power_mw,58.598
+cde,setup_slack_ns,0.118738
+cde,synth_cells,49352
 cde,timed_endpoints,54858
-cde,wire_length_um,522736
+cde,wire_length_um,519033
 cde_1100,bench_cd_passes,57
 cde_1100,bench_cd_sweep_cycles,14634
 cde_1100,bench_dgd_passes,8
 cde_1100,bench_dgd_sweep_cycles,2117
 cde_1100,cd_sweep_overhead_cycles,42
-cde_1100,cell_area_um2,9627.58
+cde_1100,cell_area_um2,9668.64
 cde_1100,core_area_um2,27907
 cde_1100,dgd_sweep_overhead_cycles,69
 cde_1100,die_area_um2,28677.4
 cde_1100,die_aspect_ratio,1.98652
 cde_1100,excepted_endpoints,1400
 cde_1100,exceptions,8
-cde_1100,hold_slack_ns,0.009974
+cde_1100,hold_slack_ns,0.009767
 cde_1100,max_delays_ns,10.909
 cde_1100,period_ns,0.909
-cde_1100,power_mw,64.2815
-cde_1100,setup_slack_ns,0.034055
-cde_1100,synth_cells,49557
+cde_1100,power_mw,63.8299
+cde_1100,setup_slack_ns,0.027739
+cde_1100,synth_cells,49352
 cde_1100,timed_endpoints,54858
-cde_1100,wire_length_um,522736
+cde_1100,wire_length_um,519033
