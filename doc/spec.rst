@@ -487,7 +487,9 @@ Release 1.2 added EQUAL and REVISION as a functional ECO on release 1.1's routed
 with its change held as patches outside ``rtl/`` (commit 1a9a9e4). Release 2.0 takes those
 patches into ``rtl/``, the model and the case generator, and its third change, for the 1.1 GHz
 grade, is described in `Release 2.0`_. Release 2.1 takes back two of those pipeline registers,
-as `Release 2.1`_ describes.
+as `Release 2.1`_ describes. Release 2.2 moves REVISION into a wrapper of its own with a base and
+a metal field, because a constant that synthesis folds into the read multiplexer cannot be
+changed in the metal layers (`Release 2.2`_).
 
 Release 2.0
 -----------

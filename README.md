@@ -5,18 +5,92 @@ estimator of a dual-channel coherent DSP, one per channel, run at link start-up.
 frame of X and Y spectra from the receive FFT, strips the known QPSK pilots, forms lag products,
 sweeps 512 CD hypotheses and then 64 DGD hypotheses centred on the CD winner in nine parallel
 lanes, and reports the best hypothesis of each sweep with both neighbours as 64-bit records. It is
-closed flat on ASAP7 at the SS corner (0.63 V, 100 C) as a hard macro of 49,557 cells and seven
+closed flat on ASAP7 at the SS corner (0.63 V, 100 C) as a hard macro of 49,352 cells and seven
 SRAMs, in two speed grades on one layout, 1.0 GHz and 1.1 GHz, with a register ring on its own
 100 MHz clock for control.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 2.1, 238.68 x 120.15 um, with the cells coloured by unit, the 23 clock
-gates as white diamonds and the wiring left out: capture memories and banks on the west half with
+The routed block of release 2.2, 238.68 x 120.15 um, with the cells coloured by unit, the 23 clock
+gates as white diamonds, the 58 spare groups as orange squares, the revision code as a white
+square in the ring node and the wiring left out: capture memories and banks on the west half with
 the strip (yellow) in their channels, the pilot memory and ring node in the north-west corner, the
 broadcast (cyan) and the nine lanes (magenta) in bit-slice columns east of the banks, and the peak
 search (red) and result queue (dark green) at the east edge under the result pins. The picture is
 made by `make final` and copied by `make picture`.
+
+## Release 2.2
+
+Release 2.2 is the base-layer release for later changes of function in the metal layers alone,
+in release 2.1's slot, with the same function at the ports, both speed grades, the same
+constraints and both locked limits files. Release 2.1 had no spare cells, and its REVISION was a
+constant that synthesis folded into the ring's read multiplexer, so any change would have needed
+new base masks. The specification's "Release 2.2" section describes the spares, the revision code
+and the rules for a metal change, and `runs/spares_2_2.rst` records the work.
+
+What changed, and why:
+
+- Revision code. REVISION (0x14) has two fields, BASE in bits 3:0 (4) and METAL in bits 7:4 (0),
+  so it reads 0x0004. The bits come from a wrapper of their own (`rtl/cde_revision.sv`) whose RTL
+  is the constant; synthesis builds each bit from a TIEHI and a TIELO with the bit's net on one
+  of them, and the floorplan script fixes the 16 ties beside the read multiplexer and keeps them
+  `dont_touch`, since the tree stage's repair had otherwise merged bit 4's tie into a neighbour.
+  A metal revision moves a bit's load to the other tie of its pair.
+- Spare cells. A spare stage between global placement and the scan stitch adds 48 grid groups
+  (8 by 6 over the core, 13 cells each) and two control groups of 25 cells in each of the
+  sequencer, ring node, result queue, peak search and strip, sized from release 1.2's ECO. Every
+  input is tied to the group's own TIELO, every output is open, and the flops' clock and scan pins
+  are tied, so they are in no chain or tree. Groups inside the ring node's or the east units'
+  region join the region. The scan stitch, the scan shift check and the floorplan check leave the
+  68 spare flops out by name and count them, and the nine chains keep their lengths.
+- Own check. `make spares` holds the routed layout to the specification: counts by kind, group
+  and unit, inputs on their own ties, open outputs, control groups inside their units, and a reach
+  of 25.0 um (limit 30 um); it prints each control unit's capacity.
+- Metal-only trial. `make metal-trial` builds metal revision 1 on a copy of the final database,
+  fill included, and signs it off with its own configuration. It is not released (see below).
+
+Figures of both grades against every target. The 1.1 GHz column is the whole run `signoff run
+signoff/cde_1100.toml --record` (run `release_2_2_a`), and the 1.0 GHz column the whole run
+`signoff run signoff/cde.toml --record` on the same layout, built by `make final views handoff`
+at commit d9de874. Both ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels,
+faults and record not applicable), and their figures are in `runs/signoff.csv`.
+
+| Target (hand-off sheet, locked goals) | Required | 1.1 GHz grade | 1.0 GHz grade |
+|---|---|---|---|
+| Core clock at SS with OCV | 0.909 ns / 1.0 ns | setup +27.7 ps SS, hold +9.8 ps FF, both modes | setup +118.7 ps SS, hold +9.8 ps FF, both modes |
+| Crossing and reset bounds | one core period | 909 ps (10 ns in shift) | 1,000 ps (10 ns in shift) |
+| Power (TT, workload) | at most 66.0 / 60.0 mW | 63.83 mW (estimate) | 58.60 mW (estimate) |
+| Cell area (sign-off) | at most 9,800 um2 | 9,668.6 um2, spares 106.1 and revision ties 0.7 | the same layout |
+| Static IR drop per rail | at most 3% | VDD 1.65%, VSS 1.91% (estimate) | VDD 1.51%, VSS 1.75% (estimate) |
+| Port-register skew on `clk` | 5% of the period or 30 ps; release 2.1's 9.9 ps | 9.8 ps at FF, 7.2 ps at SS (limit 45.5) | the same (limit 50) |
+| Clock insertion delay | within 4 ps of release 2.0's | `clk` 318.3 / 185.0 ps, `ring_clk` 123.7 / 68.4 ps at SS / FF (`make insertion`) | the same layout |
+| Clock slew at TT | at most 60 ps | 37.4 ps | 37.4 ps |
+| Cells | about 50,000 (ceiling 100,000) | 49,352 after synthesis, 58,477 in the layout with 874 spares | the same netlist |
+| Outline | release 1.2's slot | 238.68 x 120.15 um, 1.99:1; abstract equal to release 1.2's (`make abstract`) | the same layout |
+| SLVT share | at most 35% | 11.5% | the same layout |
+| Slice registers | within 1 um of site | 7,478 of 7,478 (`make slice_sites`) | the same layout |
+| Signal layers | M1 to M7 | M2 to M7, DRC 0 | the same layout |
+| Global routing | no overflow | 0 at the first global route; detailed routing clean | the same layout |
+| CD / DGD sweep overhead | at most 116 cycles | 42 / 69 (bench at 0.909 ns) | 42 / 69 (bench at 1.0 ns) |
+| Bit-exact records | match the model | every run on RTL and netlists | every run on RTL and netlists |
+
+Other figures of the 1.1 GHz run: 13,332 flops, wire length 519,033 um, 54,858 timed endpoints,
+coverage lines 99.7% and branches 98.5%, mutants 30 of 30 and 18 of 20 with the extra benches,
+and by the main bench alone 29 of 30 and 17 of 20, which is what binds at a release, all as in
+release 2.1. No mutant fell in the revision wrapper. The spares draw 1.05 uW of leakage at TT and
+no other power. Against release 2.1, setup fell by 6.4 ps in both grades and power by 0.45 and
+0.41 mW, with a new placement (see `runs/spares_2_2.rst`).
+
+The project's own checks (`make checks`: scan shift through all nine chains, the four-state reset
+check, SLVT share, slice sites, the abstract against release 1.2's, the insertion delay against
+release 2.0's and the spare check) pass on the layout. The clock check and its nine gate mutants,
+the ready patterns, the REVISION read (0x0004, and 0x0014 on the metal trial), the proofs, the
+lag check and the bench's runs from random start states (seeds 3 and 7) pass on the RTL.
+
+The metal-only trial, metal revision 1, moves bit 4's load from its TIELO to its TIEHI on a copy
+of the final database and routes that net alone. TRIAL_SUMMARY
+
+RELEASE_PARAGRAPH
 
 ## Release 2.1
 
@@ -228,24 +302,27 @@ from its commit.
 
 ## Status
 
-Release 2.1 is signed off at both grades with the figures of its section above, from the whole
-runs `release_2_1_a` (1.1 GHz) and `release_2_1_a_1000` (1.0 GHz) on the layout built at commit
-a33c84e. No item is pending.
+Release 2.2 is signed off at both grades with the figures of its section above, from the whole
+runs `release_2_2_a` (1.1 GHz) and `release_2_2_a_1000` (1.0 GHz) on the layout built at commit
+d9de874. No item is pending.
 
 ### Closed
 
 - Every check of the sign-off command, in both modes at SS, TT and FF, at 1.1 GHz against the
   1.1 GHz limits and at 1.0 GHz against the 1.0 GHz ones, on one layout, with the outline, power
-  and cell-area goals of release 2.1.
-- RTL with every unit, the seven macros and 23 clock gates, the locked bench of 12 runs (at
+  and cell-area goals of release 2.1, which release 2.2 keeps.
+- RTL with every unit, the seven macros, 23 clock gates and the revision wrapper, the locked bench of 12 runs (at
   0.909 ns and 1.0 ns), a clock check of every clock gate by instance name, the result port's
   ready patterns with a room and offer checker in the result unit, a REVISION bench, 11
   model-derived cases, mutants and coverage as above.
 - The 1.1 GHz grade's RTL changes, each measured for slack by class and power
   (`runs/speed_grade.rst`), the layout changes for the clock tree, hold and routing, and release
   2.1's reverts, hold gates and insertion-delay tuning (`runs/power_recovery_2_1.rst`).
-- Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), clock trees, routing, fill and an
-  ECO stage, with no global-route overflow.
+- Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), 874 spare cells in 58 groups, the
+  revision code's tie pairs, clock trees, routing, fill and an ECO stage, with no global-route
+  overflow, and the spare check (`make spares`).
+- A scripted metal-change stage that reads its change as a list and holds the base layers, tried
+  once as metal revision 1 and judged by its own sign-off configuration (not released).
 - Hand-off views (`make views`): GDS, abstract, netlist, SPEF and timing models at SS and FF, and
   the constraints of both modes for each grade. The abstract and the models are committed in
   `views/` and held equal to the build by sign-off, and the abstract is held to release 1.2's by
@@ -259,15 +336,21 @@ No item is pending in `signoff/pending`.
 
 ### Known weaknesses
 
-- Power binds at 1.0 GHz: 59.01 mW against 60.0 mW leaves 0.99 mW, and the workload power of
-  one netlist moved by 0.18 mW between two layouts.
-- Setup slack at 1.1 GHz is 34.1 ps at SS. One netlist placed twice ended up to 10 ps apart in
-  a class, so the stage judgements of release 2.1 rest on differences above that noise, and the
-  12 ps gained over release 2.0 is not owed to the removals.
-- The port-register skew on `clk` at SS is 9.9 ps (`u_strip.word_x[112]`, the first flop of scan
-  chain 2, early on the strip's gated branch, and 9.3 ps late at the other end), twice release
-  2.0's 4.8 ps though far inside its 45.5 ps limit. The tree
-  stage's estimate put the worst port register elsewhere, so no correction was made there.
+- Power binds at 1.0 GHz: 58.60 mW against 60.0 mW leaves 1.40 mW, and the workload power of
+  one netlist moved by 0.18 mW between two layouts in release 2.1's runs.
+- Setup slack at 1.1 GHz is 27.7 ps at SS, 6.4 ps below release 2.1's on a new placement. One
+  netlist placed twice ended up to 10 ps apart in a class.
+- The port-register skew on `clk` is 9.8 ps at FF (`u_capture.stage_data[0]`, late) and 7.2 ps at
+  SS, just under release 2.1's 9.9 ps and far inside the 45.5 ps limit. No correction was tried.
+- The spares were checked for count, ties, place and reach, and by the equivalence checks and
+  sign-off, but no change has used them yet: the metal trial moves a revision tie only. The spare
+  check bounds a unit by the box of its named cells and measures the reach to each group's centre.
+  The sequencer spreads over 190 um, so its two control groups stand 67 um apart. Each group's
+  TIEHI drives nothing and stays only by `dont_touch`.
+- The main bench never reads REVISION, so a mutant of the revision wrapper would be caught only by
+  the REVISION bench, an extra bench that does not count at a release. No such mutant was drawn.
+- The peak search's gate-open proof took 369 to 482 s on this machine, against about 180 s
+  before, so its PDR limit is now 900 s; a loaded CI machine could still run it out of time.
 - The insertion-delay tuning uses what routing takes off the estimate after the tree, measured on
   three layouts (within 1.2 ps of each other). A layout that departs further from those could miss
   the 4 ps band, which `make insertion` would then show.
@@ -310,14 +393,16 @@ No item is pending in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4548790, and the outline was sized from it. Four later changes are
-described in the specification's "RTL freeze", "Release 2.0" and "Release 2.1" sections: the assertions that
+The RTL is frozen at commit 4548790, and the outline was sized from it. Five later changes are
+described in the specification's "RTL freeze", "Release 2.0", "Release 2.1" and "Release 2.2" sections: the assertions that
 synthesis does not read (`runs/reset_assertions.rst`), the clock gates of release 1.1, whose
 reason is the power report of release 1.0 (`runs/power_recovery.rst`), and release 2.0, which takes
 release 1.2's patches into the RTL and adds the 1.1 GHz grade's pipeline registers, each with its
 timing report as the reason (`runs/speed_grade.rst`), and release 2.1, which takes two of those
 stages back and gates the lanes' hold registers, with the class tables and power breakdown as the
-reason (`runs/power_recovery_2_1.rst`). A later RTL change needs a reason from a
+reason (`runs/power_recovery_2_1.rst`), and release 2.2, which moves REVISION into a wrapper of
+its own with a base and a metal field, since a constant folded into the read multiplexer could
+not be changed in the metal layers (`runs/spares_2_2.rst`). A later RTL change needs a reason from a
 report, a review or a failing test, recorded in its commit message and in `runs/`.
 
 ## Using the repository
@@ -337,6 +422,10 @@ their versions and which tool runs each step.
 | `make view-timing` | Times each Liberty model in a wrapper beside the layout's own port timing, outside CI |
 | `make signoff` | Everything above from a clean checkout, then sign-off at 1.1 GHz and at 1.0 GHz on the one layout, and the project's checks |
 | `make checks` | The project's own checks of the targets that sign-off does not measure, the abstract against release 1.2's included |
+| `make spares` | The spare check on the routed layout: counts by kind, group and unit, ties, open outputs, control groups in their units, reach and each control unit's capacity |
+| `make metal-src`, `make metal-synth` | A metal change's patched copy of the RTL (`eco/NAME.patch`, `METAL_CHANGE=NAME`, default `metal1`) and its synthesis, the change's equivalence reference |
+| `make metal-layout` | The metal change (`eco/NAME.tsv`) on a copy of the final database, with its touched nets routed, DEF, netlist, SPEF and GDS in `build/NAME/layout` |
+| `make metal-trial` | Both of the above and the change's own sign-off (`signoff/cde_NAME.toml`), outside `make signoff` and CI |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make grades` | Holds `design_1100.json` equal to `design.json` but for the core period |
 | `make abstract` | Holds the built abstract to release 1.2's: size, and every pin's name, layer and shapes |
@@ -359,14 +448,17 @@ when the content of its inputs changes.
 
 ## Documents
 
-- *Clevedon-CDE specification*: data path, sizing, clocking, floorplan, power and release 2.0.
+- *Clevedon-CDE specification*: data path, sizing, clocking, floorplan, power, releases 2.0 to
+  2.2, the spare groups and the rules for a metal change.
 - *Clevedon-CDE interface*: ports, ring registers, frame and record formats, resets and conflicts.
 - *Clevedon-CDE design review*: the review findings and the runs that cover them.
 - *Clevedon-CDE integration notes*: abstract, power, clocks, port timing of both grades, resets,
-  ring, scan and views, for placing the block in the DSP.
+  ring, scan, REVISION, spare cells and views, for placing the block in the DSP.
 
 All four are in `doc/`. The committed abstract and timing models are in `views/`, with release
 1.2's abstract in `views/release_1_2/`.
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that decided something.
-- `signoff/`: the sign-off configurations of both grades, their limits, the shared block
-  configuration, the list of open items (`pending`, absent while none is open) and the own checks.
+- `eco/`: metal changes, each a list of connections (`NAME.tsv`) and a patch to the RTL and model
+  (`NAME.patch`); `metal1` is the trial's metal revision 1.
+- `signoff/`: the sign-off configurations of both grades, their limits, the shared block and
+  release configurations, the metal trial's configuration, the list of open items (`pending`, absent while none is open) and the own checks.
