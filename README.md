@@ -88,9 +88,14 @@ the ready patterns, the REVISION read (0x0004, and 0x0014 on the metal trial), t
 lag check and the bench's runs from random start states (seeds 3 and 7) pass on the RTL.
 
 The metal-only trial, metal revision 1, moves bit 4's load from its TIELO to its TIEHI on a copy
-of the final database and routes that net alone. TRIAL_SUMMARY
-
-RELEASE_PARAGRAPH
+of the final database and routes that net alone. Its own configuration
+(`signoff/cde_metal1.toml`: the locked 1.0 GHz limits, the patched copy's RTL and synthesis as the
+reference, and a frozen table against the release's final DEF with its fill) passed frozen
+(base layers, placement, pins and outline, 0 changes each), equivalence and every other check in
+its first whole run (`metal1_a`), with `cells_added` 0, `cells_removed` 0, `cells_resized` 0,
+`cells_moved` 0 and `nets_rerouted` 2. That run ended SIGNOFF FAIL on its record check alone,
+since `runs/signoff.csv` had no row for the configuration yet (`runs/metal_trial_1.rst`). The
+trial is not released.
 
 ## Release 2.1
 
