@@ -76,3 +76,5 @@ r22_revision_only,7c996e7,final,14.6,0.0,10.3,,,9611.4
 r22_spares,d9de874,final,20.1,0.0,10.2,0,0,9668.6
 release_2_2_a,ce3981b,signoff,27.7,0.0,9.8,0,0,9668.6
 release_2_2_a_1000,ccd7802,signoff,118.7,0.0,9.8,0,0,9668.6
+metal1_a,ccd7802,signoff,118.7,0.0,9.8,,0,9668.6
+metal1_b,fd7af75,signoff,118.7,0.0,9.8,,0,9668.6

@@ -39,3 +39,23 @@ cde_1100,setup_slack_ns,0.027739
 cde_1100,synth_cells,49352
 cde_1100,timed_endpoints,54858
 cde_1100,wire_length_um,519033
+cde_metal1,bench_cd_passes,57
+cde_metal1,bench_cd_sweep_cycles,14634
+cde_metal1,bench_dgd_passes,8
+cde_metal1,bench_dgd_sweep_cycles,2117
+cde_metal1,cd_sweep_overhead_cycles,42
+cde_metal1,cell_area_um2,9668.64
+cde_metal1,core_area_um2,27907
+cde_metal1,dgd_sweep_overhead_cycles,69
+cde_metal1,die_area_um2,28677.4
+cde_metal1,die_aspect_ratio,1.98652
+cde_metal1,excepted_endpoints,1400
+cde_metal1,exceptions,8
+cde_metal1,hold_slack_ns,0.009767
+cde_metal1,max_delays_ns,11
+cde_metal1,period_ns,1
+cde_metal1,power_mw,58.598
+cde_metal1,setup_slack_ns,0.118738
+cde_metal1,synth_cells,49588
+cde_metal1,timed_endpoints,54858
+cde_metal1,wire_length_um,519033

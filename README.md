@@ -94,8 +94,10 @@ reference, and a frozen table against the release's final DEF with its fill) pas
 (base layers, placement, pins and outline, 0 changes each), equivalence and every other check in
 its first whole run (`metal1_a`), with `cells_added` 0, `cells_removed` 0, `cells_resized` 0,
 `cells_moved` 0 and `nets_rerouted` 2. That run ended SIGNOFF FAIL on its record check alone,
-since `runs/signoff.csv` had no row for the configuration yet (`runs/metal_trial_1.rst`). The
-trial is not released.
+since `runs/signoff.csv` had no row for the configuration yet, and the second, with `--record`
+(`metal1_b`), ended **SIGNOFF PASS** (29 passed). Against the release's own reference its
+equivalence and RTL checks fail at `u_ring.ring_out_data[4]` alone, and the REVISION bench reads
+0x0014 on its netlist (`runs/metal_trial_1.rst`). The trial is not released.
 
 ## Release 2.1
 
