@@ -392,10 +392,11 @@ No item is pending in `signoff/pending`.
   figures (scaled with the clock at 1.1 GHz).
 - The slow and fast SPEF come from one extraction, since the platform has one set of RC rules, so
   the fast corner is not timed with minimum wire RC.
-- Sign-off's `rtl` check compares the final netlist with the RTL by proof for all but 45 of its
-  40,808 compare points (bits of the strip's sums), which rest on 20,000 random cycles. The
+- Sign-off's `rtl` check compares the final netlist with the RTL by proof for all but 375 of its
+  40,808 compare points (bits of the lanes' phase registers among them), which rest on 20,000
+  random cycles; release 2.1's layout left 45, and the stitched netlist of this release 55. The
   equivalence tool proves the stitched netlist equal to the RTL in full (`make equiv`).
-- Sign-off's DRC deck ran on 63 of the die's 312 windows, and 39,235 markers in 14 rules that
+- Sign-off's DRC deck ran on 63 of the die's 312 windows, and 39,437 markers in 15 rules that
   stock blocks break too were not judged.
 
 ## RTL freeze
@@ -421,7 +422,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, sign-off of design, bench, coverage and mutants at 1.1 GHz, the proofs, the clock check and its gate mutants, the ready patterns, the REVISION read, the flow through placement, the floorplan check, equivalence and an early sign-off, in about 13 minutes (774 s on commit 8f060eb) |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, sign-off of design, bench, coverage and mutants at 1.1 GHz, the proofs, the clock check and its gate mutants, the ready patterns, the REVISION read, the flow through placement with the spares, the floorplan check, equivalence and an early sign-off, with the proofs in the background, in about 15 minutes (892 s on commit 9d89334, on a machine shared with a whole sign-off) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
