@@ -372,7 +372,7 @@ A grid group holds a scan flop, an XOR2, an XNOR2, two NAND2, two NOR2, an AO22,
 INV, a BUFx4 and its two ties. A control group holds two scan flops, four XOR2, four XNOR2,
 three NAND2, three NOR2, an AO22, an OA21, an AO32, an AO211, two INV, a BUFx4 and its two ties.
 That is 874 spares, 106.1 um2 of the block's cell area. No cell of the block is farther than
-25.0 um from a group. Each control unit can take a change of the size below from its own groups
+25.0 um of Manhattan wire from the centre of a group. Each control unit can take a change of the size below from its own groups
 and the grid groups within 25 um of them, as ``make spares`` counts them on the routed layout:
 
 =============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
