@@ -78,3 +78,5 @@ release_2_2_a,ce3981b,signoff,27.7,0.0,9.8,0,0,9668.6
 release_2_2_a_1000,ccd7802,signoff,118.7,0.0,9.8,0,0,9668.6
 metal1_a,ccd7802,signoff,118.7,0.0,9.8,,0,9668.6
 metal1_b,fd7af75,signoff,118.7,0.0,9.8,,0,9668.6
+release_2_2_clean,fd7af75,signoff,27.7,0.0,9.8,0,0,9668.6
+release_2_2_clean_1000,fd7af75,signoff,118.7,0.0,9.8,0,0,9668.6

@@ -99,6 +99,18 @@ since `runs/signoff.csv` had no row for the configuration yet, and the second, w
 equivalence and RTL checks fail at `u_ring.ring_out_data[4]` alone, and the REVISION bench reads
 0x0014 on its netlist (`runs/metal_trial_1.rst`). The trial is not released.
 
+Release 2.2 is commit fd7af75 (tag `v2.2`, local). A clean checkout of it ran `make signoff`,
+which built the layout once, with the same DEF, netlist and models as the layout of the figures
+above, and ended **SIGNOFF PASS** on both configurations (30 checks passed each, both records
+equal to `runs/signoff.csv`) with every own check passing, the spare check included.
+`signoff run signoff/cde_1100.toml --release` passed on the same build (30 passed).
+Commits after fd7af75 record the metal trial's second
+run and the clean build, start CI's proofs in the background and change documents, so the design,
+the layout and the sign-off's inputs are those of the release (`runs/release_2_2.rst`). What
+changes for a top level that holds release 2.1 is in the integration notes: a new GDS, netlist
+and timing models and REVISION 0x0004; the abstract, pins and insertion delays are the same.
+Releases 1.0 to 2.1 stay buildable from their commits.
+
 ## Release 2.1
 
 Release 2.1 takes back the power that release 2.0's speed grade cost, in the same slot, with the
