@@ -223,9 +223,12 @@ Address   Name            Access Default Contents
                                          modulo 256
 0x12      ERROR           W1C    0x0000  [0] REFUSED, a config write was refused.
                                          [1] START_IGNORED, a start came while busy or pending.
-                                         [2] ABORT, a start ended without its last run
-0x14      REVISION        RO     0x0004  [3:0] BASE, base revision, 4 for release 2.2.
-                                         [7:4] METAL, metal revision, 0 for release 2.2
+                                         [2] ABORT, a start ended without its last run's
+                                         records in the ring (see `Run completion
+                                         and the ring's records`_)
+0x14      REVISION        RO     0x0014  [3:0] BASE, base revision, 4 for releases 2.2
+                                         and 2.3. [7:4] METAL, metal revision, 0 for
+                                         release 2.2 and 1 for release 2.3
 0x20+4r+w RECORD          RO     0x0000  word w (w=0 least significant) of record r of the
                                          last completed run (r as in `Result records`_).
                                          Bit 12 of 0x21 and 0x29 is EQUAL of the CD and DGD
@@ -245,11 +248,12 @@ REVISION and EQUAL are new in release 1.2. Releases up to 2.1 give the revision 
 in bits 3:0: 1 in release 1.2, 2 in release 2.0 and 3 in release 2.1, which all have the same
 function at the ports. From release 2.2, REVISION has two fields. BASE counts the releases that
 change the base layers and reads 4 in release 2.2. METAL counts the metal-only revisions of that
-base and reads 0 in release 2.2, so the whole register reads 0x0004, and the first metal
-revision of release 2.2 would read 0x0014. A metal revision is a change made in the metal layers
-alone, and it may change the function; its own notes say how. Compare the whole register
-against the releases that you support, since a block of release 2.1 reads 0x0003 and one of
-release 2.2 reads 0x0004. Release 2.1's CD and DGD sweeps take 2 and 4 cycles fewer than
+base and reads 0 in release 2.2, so the whole register reads 0x0004. Release 2.3 is metal
+revision 1 of release 2.2 and reads 0x0014; it sets ABORT in more cases (see `Run completion and
+the ring's records`_) and is otherwise release 2.2. A metal revision is a change made in the metal
+layers alone, and it may change the function; its own notes say how. Compare the whole register
+against the releases that you support, since a block of release 2.1 reads 0x0003, one of
+release 2.2 reads 0x0004 and one of release 2.3 reads 0x0014. Release 2.1's CD and DGD sweeps take 2 and 4 cycles fewer than
 release 2.0's (overheads of 42 and 69 cycles against 44 and 73, in the specification's cycle
 tables), and release 2.2 keeps release 2.1's. A block of release 1.1 reads 0 at 0x14, as at every
 unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first, and take
@@ -291,15 +295,51 @@ The ring copies all four records in one cycle, but you read them in 16 accesses,
 start of several runs the copy can change between them. Read STATUS before and after the
 records, and read them again if COPIES changed.
 
-ABORT is set when BUSY falls and the ring has not seen the last run of the start
-complete. The core raises a final level with the last run's done request and clears it
-only when it accepts the next start, so that a core reset just after the request cannot cut
-it short. The ring notes the rise of the final level while BUSY is high. A core reset
-during any run of a start, including after earlier runs have completed, therefore sets
-ABORT. A core reset within the 32 cycles between the last run's request and the fall of
-busy does not, since that start completed. Such a reset can cancel the done request before
-the ring has seen it, and the ring then keeps the previous records, although the run's
-records have already left on the result port.
+ABORT is set when BUSY falls and the ring does not hold the records of the start's last run. The
+core raises a final level with the last run's done request and clears it only when it accepts the
+next start, so that a core reset just after the request cannot cut it short. The ring notes the
+rise of the final level while BUSY is high, and notes a copy of records made while the final level
+is high. ABORT is set at the fall of BUSY when either note is missing:
+
+- a core reset during any run of a start, including after earlier runs have completed, sets ABORT
+  (the final level has not risen);
+- a core reset in the few cycles between the last run's done request and the ring's synchronised
+  sample of it cancels the request, so the ring keeps the previous records; ABORT is set (from
+  release 2.3);
+- a core reset after the ring has sampled the last request does not set ABORT: the records were
+  copied, COPIES moved and RECORD holds them;
+- a ring reset clears the ring's copy of the records with its flags. If it ends before busy falls
+  and the last request has already been copied, ABORT is set at the fall (from release 2.3). If the
+  last request is still high when it ends, the ring copies it after the reset; should busy be seen
+  falling in the first two ring cycles after the reset, before the copy, ABORT is set and the copy
+  follows, so that COPIES moves with ABORT set. A ring reset held across the fall of busy sets no
+  flag.
+
+A start that ends with ABORT clear has therefore left its last run's records in RECORD. One that
+ends with ABORT set may, in the ring-reset case above or when the synchronisers resolve a ring
+cycle apart, still have copied them: restart it, or compare COPIES with the value that you read
+before the start.
+
+Firmware notes on ABORT by release:
+
+============================================ ================= =================
+Case                                         1.0 to 2.2        2.3 (0x0014)
+============================================ ================= =================
+core reset in a run before the last          ABORT             ABORT
+core reset after the last request, before    no flag, previous ABORT, previous
+the ring samples it                          records           records
+core reset after the ring sampled the last   no flag, copied   no flag, copied
+request
+ring reset after the last copy, before busy  no flag, records  ABORT, records
+falls                                        cleared           cleared
+ring reset ending with the last request      no flag, copied   ABORT, copied
+pending, busy seen falling within two ring
+cycles of its end
+============================================ ================= =================
+
+With release 2.2 or earlier, read STATUS before the start and again after BUSY falls, and take
+RECORD as the start's only if COPIES moved. With release 2.3 the same check stays valid, and ERROR
+clear alone is enough.
 
 Requests that meet
 ------------------

@@ -730,3 +730,171 @@ and the M8 and M9 grid stay, and fill stays where it is. Every change follows th
   The netlist of the change is then proved equal to the patched reference, and sign-off's frozen
   check holds its base layers, placement, pins and outline to the release's final layout, fill
   included.
+
+Release 2.3: metal revision 1
+-----------------------------
+
+Release 2.3 is metal revision 1 of release 2.2. It changes M1 to M7 and V1 to V7 of release 2.2's
+final layout and nothing below them, under the rules of `Metal changes`_, and it changes one rule
+of the ring node: when ABORT is set. REVISION reads 0x0014 (BASE 4, METAL 1). The two speed grades,
+the constraints, the outline, the pins, the abstract and every other register and port keep
+release 2.2's definitions.
+
+Why
+~~~
+
+In release 2.2 a core reset in the few cycles between the last run's done request and the ring's
+synchronised sample of it cancels the request, so the ring never copies that run's records and
+keeps the previous ones. The final level survives the core reset, the ring notes its rise, and
+ABORT stays clear. Firmware that reads RECORD after BUSY falls with ERROR clear then takes the
+records of an earlier run, or of a previous start, as this start's, although this run's records
+have left on the result port.
+
+The ABORT rule
+~~~~~~~~~~~~~~
+
+ABORT is set when BUSY falls and the ring does not hold the records of the start's last run: as in
+release 2.2 when the ring has not noted the final level, and now also when it noted the final level
+but copied no records while that level was high. No register, field or port is added.
+
+The ring node takes, on ``ring_clk``, the synchronised request R (``request_sync``), the
+synchronised final level F (``final_sync``), the synchronised busy level B (``busy_sync``), its own
+acknowledge A (``done_acknowledge``, which rises on the edge that copies) and the final note N
+(``final_noted``, as in release 2.2). The ring copies on the edge that ends a cycle with R high and
+A low. Metal revision 1 adds one register and one term:
+
+- ``last_copied`` (C), "the last run's records were copied": on each ``ring_clk`` edge
+  C <= not reset and F and (A or (C and B)). It is set while the acknowledge and the final level are
+  both high, and cleared while B or F is low and by the ring reset, the set winning over the clear.
+  C lags the copy by one cycle.
+- the copy evidence E = C or (F and (A or R)). A and R give the evidence of the cycle itself: the
+  acknowledge of a copy made on the cycle's first edge, and the rising request that copies on its
+  last edge. A core reset can cut the acknowledge to one ring cycle, so E never rests on C alone.
+- ABORT's set term: busy falls (B low, B high a cycle before) and not (N and E). Release 2.2's term
+  was busy falls and not N. The set still wins over the W1C clear.
+
+The register clears while F is low as well as while B is low, so that a start that begins before
+C was cleared (the next start's accept lowers the final level) cannot carry C into its own end.
+
+*The synchronisers' orders.* The core raises done_request and the final level on the same ``clk``
+edge, and drops busy 32 cycles later or at a core reset, which clears done_request and busy on one
+edge and keeps the final level. R, F and B pass two-stage synchronisers of their own, so R and F
+rise on the same ring edge or a cycle apart in either order, and B falls on or after the edge on
+which R rises (before it only through the two synchronisers resolving a cycle apart in opposite
+directions, or after a ring reset, below). Let R rise on edge e, so that the copy is made on edge
+e+1 and A is high from e+1. ABORT is judged on the edge that ends the cycle in which B is first
+seen low.
+
+========================== ============================================= =======================
+B first low after edge     E in that cycle                               Outcome
+========================== ============================================= =======================
+e+2 or later               C (set on e+2 from A and F), or A and F       copied, ABORT clear
+e+1                        A and F (C not yet set)                       copied, ABORT clear
+e (with R)                 R and F (the copy is made on the judging      copied, ABORT clear
+                           edge)
+before e                   none: the copy has not started                ABORT set, the copy
+                                                                         follows
+no rise of R               none                                          no copy, ABORT set
+========================== ============================================= =======================
+
+If F rises a cycle after R, A and F still meet from e+1, and C is set on e+2. Only if F rises after
+R and B falls on edge e is N still low in the judging cycle, so that release 2.2's term sets ABORT
+while the copy is made on the judging edge, as in release 2.2. If F rises a cycle before R, N and F
+are high for the whole window. Every order therefore sets ABORT where no copy had been made when
+busy was judged, and leaves it clear where the copy had been made with the final level high; the
+only ABORT with a copy comes where the copy is made after the judging cycle or with F still low, so
+that a false ABORT (a restart) can occur, and a missing one cannot.
+
+Cases
+~~~~~
+
+Each case below names the ring's outcome in metal revision 1 and in release 2.2. "Copied" means
+that COPIES moved and RECORD holds the start's last run.
+
+========================================== ============================== ==========================
+Case                                       Metal revision 1               Release 2.2
+========================================== ============================== ==========================
+start ends without a reset                 copied, ABORT clear            same
+core reset in a run before the last run    ABORT set (final not noted)    same
+core reset after the last request, before  no copy, ABORT set, RECORD     no copy, ABORT clear
+the ring's first sample of it              keeps the previous records
+core reset during the sample, request      copied, ABORT clear (A and F,  same
+seen on one edge only                      or R and F)
+core reset just after the sample           copied, ABORT clear            same
+core reset more than two ring cycles after copied, ABORT clear (C)        same
+the copy, before busy falls
+start of several runs, core reset around   as the three cases above, for  as release 2.2's column
+the last run's request                     the last run alone; copies of
+                                           earlier runs are made with F
+                                           low and never set C
+ring reset held across the last request,   copied after the reset, ABORT  same
+busy first seen low in the fourth ring     clear
+cycle after the reset or later
+ring reset that ends while the last        ABORT set, and the copy        ABORT clear, copied
+request is still pending, with busy first  follows one or two cycles
+seen low in the first or second ring cycle later (COPIES moves with
+after the synchronised reset ends          ABORT set)
+as above, busy first seen low in the third copied on the judging edge,    same
+cycle                                      ABORT clear (R and F)
+ring reset after the last copy, released   ABORT set, RECORDS_VALID clear ABORT clear, RECORDS_VALID
+before busy falls, request already low     (the reset cleared the copy)   clear
+ring reset held across the fall of busy    ABORT clear (the flags are     same
+                                           reset and the fall is not
+                                           seen), RECORDS_VALID clear
+                                           unless the request is still
+                                           high
+========================================== ============================== ==========================
+
+The locked bench's end-of-start core resets (a reset a few cycles after the last record, with the
+request before or after it) accept either outcome and judge it from COPIES, so each of its
+outcomes is one of the first rows. Its ring-reset cases reset the ring inside run 0 of a start of
+two runs, and across the ends of runs 1 and 2 of a start of three, where the last request comes
+after the reset and is copied with F high: ERROR stays clear, as the bench expects. No locked case
+expects ERROR clear where the rule sets ABORT, so the rule is not narrowed to the core reset.
+
+The change's cells
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL's synthesis gives the register a DFFHQN and six gates of ABORT's and C's cones
+(an AO331, an OA33 and AO32s that the spares do not have). The metal change builds the same
+function from the ring node's control groups (``spare_ring0_*`` and ``spare_ring1_*``), taking each
+kind from the nearest group that has it free:
+
+======= ========== ===== =========================================================================
+Kind    Master     Count Function
+======= ========== ===== =========================================================================
+flop    SDFHx1     1     C; QN gives not C
+NOR2    NOR2x1     1     G = not (not F or reset) = F and not reset
+INV     INVx1      3     C from QN; A from the acknowledge's QN; U from not U
+AO32    AO32x1     1     C's next state: G and B and C, or G and A
+AO22    AO22x1     1     not U = not A and not R, or not F
+OA21    OA21x2     1     N and E = (C or U) and N, with U = F and (A or R)
+======= ========== ===== =========================================================================
+
+Eight cells against the ring node's capacity of 6 flops, 10 NAND2, 10 NOR2, 4 AO22, 4 OA21, 2
+AO32, 2 AO211 and 6 INV (`Capacity of the control units`_); one control group holds all but the
+third INV. The flop's D takes the AO32, its clock the nearest leaf net of ``ring_clk``, SE the
+``scan_en`` net of its chain neighbour. ABORT's register keeps its cells: its set term is an OR4
+whose input N (``final_noted``) is moved to the OA21's output, so that the OR4 gives not (busy falls
+and not (N and E)), or reset.
+
+*Nets.* The change reads seven nets of release 2.2 (not F, reset, B, not A, not R, N, and the
+``ring_clk`` leaf), the ``scan_en`` net, and the ring chain's net at the splice; it moves bit 4 of
+the revision code from its TIELO to its TIEHI (two nets) and takes the used spares' inputs off
+their groups' TIELO nets (one net a group used); and it makes eight new nets (the flop's QN, C, A,
+G, C's next state, not U, U, N and E). Its ``nets_rerouted`` bound is fixed from the change list in
+``eco/`` before the first layout run, and recorded with its count in the run record.
+
+*Scan.* The flop is spliced into the ring chain beside its nearest chain member: its SI takes that
+member's QN, and the member's successor takes the new flop's QN. SDFHx1 has only QN, so the splice
+adds one inversion. The ring chain (chain 8) grows from 487 to 488 flops, an even count, so its
+output is no longer the inverse of its input: a pattern shifted in comes out as shifted in, 488
+cycles later. The metal change writes the revision's own chain record, and the scan shift check,
+the floorplan check's chain rule and the spare check take the used spares from the change list.
+The used flop keeps its ``spare_`` name, since no cell is added or renamed.
+
+*Source.* ``rtl/`` stays release 2.2's, so that the build reproduces release 2.2's layout. The
+patch ``eco/rev1.patch`` changes ``cde_ring.sv`` and the revision wrapper's METAL constant in a copy
+under the build folder, with a design file of its own; the revision's sign-off configurations,
+benches and equivalence reference read that copy. The model holds no ring register and needs no
+patch.
