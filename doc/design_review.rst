@@ -14,7 +14,10 @@ are ordinary cases (``ties_eq`` and ``lastbins_eq`` are ``ties`` and ``lastbins`
 is ``peaks`` and ``alias_eq`` is ``alias``). Rows G1 to G3 come from the review of the 1.1 GHz
 speed grade of release 2.0, made before its RTL changes. Rows V1 to V5 come from the review of
 release 2.1's power recovery, made before its RTL and layout changes, and rows W1 to W6 from the
-review of release 2.2's spare cells and revision code, made before its layout.
+review of release 2.2's spare cells and revision code, made before its layout. Rows K1 to K6 come
+from the review of metal revision 1 of release 2.2 (release 2.3), made before its design work by
+reading the ring node, the interface's completion and reset sections, the metal-change stage, the
+scan stitch and checks and the main bench's reset cases.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +425,55 @@ review of release 2.2's spare cells and revision code, made before its layout.
        risk.
      - sign-off cell area of the release layout (9,668.6 um2 in sign-off's placement check, of
        which spares 106.1 um2); ``make spares`` reach 25.0 um (limit 30 um)
+   * - K1
+     - serious
+     - The main bench's core reset four cycles after the last record drops busy within a ring
+       cycle of the request. The ring copies and sees busy fall on one edge, and judges the fall
+       on the next, before a register set from the acknowledge and final level has loaded, so
+       ABORT would be set although COPIES moved. A core reset also cuts the acknowledge to one
+       ring cycle.
+     - ABORT's set term takes the register or the same cycle's evidence (the acknowledge or the
+       rising request, with the final level), never the register alone, and the register's set
+       wins over its clear. The specification's order table covers busy falling before, with and
+       after the request's rise.
+     - change's bench (core reset swept across the window at ring-cycle steps and sub-cycle
+       phases, ABORT held to COPIES); main bench on the patched copy; proof on the ring node
+   * - K2
+     - serious
+     - The used spare flop keeps its ``spare_`` name, so the scan shift check leaves it out and
+       takes the ring chain as 487 flops with its old inversion, and the floorplan check's rule
+       that every scan flop is on one chain fails on a ``spare_`` cell in a chain.
+     - The metal change writes its own chain record, and the scan shift check, the floorplan
+       check's chain rule and the spare check take the used spares from the change's record. The
+       splice uses QN, and the ring chain becomes 488 flops without inversion.
+     - scan shift through the nine chains of the revision's netlist; floorplan and spare checks
+       on its layout
+   * - K3
+     - serious
+     - With the revision in ``rtl/`` and the base built from a reversed patch, the placed-netlist
+       proof and ``make equiv`` would fail at ``error_abort`` and ``ring_out_data[4]`` on every
+       landing, and release 2.2's configurations would compare its layout with the revision.
+     - ``rtl/`` stays release 2.2's, and ``eco/rev1.patch`` is applied to a copy whose design
+       file the revision's configurations, benches and reference read.
+     - CI (placed-netlist proof against ``rtl/``, benches on the patched copy); the revision's
+       equiv and rtl checks
+   * - K4
+     - minor
+     - The expected difference against release 2.2's reference named REVISION bit 4, but the ties
+       are no registers, and the used flop has no partner in that reference.
+     - The expected differences are taken from the check's own output.
+     - revision run against release 2.2's reference (``runs/release_2_3.rst``)
+   * - K5
+     - minor
+     - A ``nets_rerouted`` bound fixed once fails if the splice needs a hold buffer or routing
+       touches a net the list did not name.
+     - One revision of the change list after the first timing run, with the bound fixed again
+       before the next run, both recorded.
+     - run record of the revision (``runs/release_2_3.rst``)
+   * - K6
+     - minor
+     - A ring reset that ends while the last request is still pending, shortly before the ring
+       sees busy fall, sets ABORT by the new term, and the copy follows a cycle or two later.
+     - The specification's case table states this outcome, and the interface's firmware notes
+       say that COPIES can move with ABORT set.
+     - change's bench, ring-reset cases

@@ -121,3 +121,8 @@ scratch list on an earlier layout only), a spare flop's clock and chain splice, 
 reaches a port, which the stage refuses to move. The reference of the trial is synthesized on 4
 threads, beside other work, so its netlist (49,588 cells) is not the release's (49,352), which
 the equivalence checks do not need.
+
+The trial's change list, patch and sign-off configuration (``cde_metal1``) were retired when the
+real metal revision 1 of release 2.2 was made (release 2.3, ``runs/release_2_3.rst``), so that no
+file but that revision's claims METAL = 1. They stay in the history at commit 627100d, and the
+trial's row of ``runs/signoff.csv`` stays as its record.

@@ -1,0 +1,44 @@
+# Clevedon-CDE metal revision 1 (release 2.3): the layout, benches and frozen base that both grades share
+
+# The patched copy's synthesis and the metal change's layout, which make rev1 builds
+[files]
+synth = "build/rev1/synth/cde.v"
+def = "build/rev1/layout/cde.def"
+gds = "build/rev1/layout/cde.gds"
+
+# Abstract and timing models of the revision, committed by make rev1-handoff
+[[rebuilt]]
+committed = "views/rev1/cde.lef"
+built = "build/rev1/views/cde.lef"
+
+[[rebuilt]]
+committed = "views/rev1/cde_*.lib"
+built = "build/rev1/views/cde_*.lib"
+
+# REVISION read of the patched copy, which gives metal revision 1 (0x0014)
+[[extra_bench]]
+top = "cde_revision_tb"
+files = ["tb/cde_revision_tb.sv"]
+plusargs = ["+metal_revision=1"]
+
+# Release 2.2's final layout, fill included, holds everything but the metal from M1 to M7
+[frozen]
+start = "build/flow/final/cde.def"
+keep = ["base_layers", "placement", "pins", "outline"]
+
+# No cell comes, goes, changes or moves
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
