@@ -434,7 +434,7 @@ slack-classes:
 # is the reference of the change's equivalence checks, and the release's sources stay as they are.
 # make metal-trial builds the change and runs its own sign-off configuration, signoff/cde_NAME.toml,
 # whole unless SIGNOFF_ARGS narrows it (--only CHECKS --out FOLDER). Neither make signoff nor CI runs it.
-METAL_CHANGE ?= metal1
+METAL_CHANGE ?= rev1
 METAL_DIR := build/$(METAL_CHANGE)
 METAL := $(CURDIR)/$(METAL_DIR)
 METAL_SOURCES := $(RTL) model/cde_model.py model/test_model.py
@@ -456,15 +456,15 @@ metal-trial: metal-synth metal-layout
 
 # Patched copy of the sources, with a design file that names it
 $(METAL)/src.sha: FORCE
-	@$(call hash,$(METAL_SOURCES) design.json eco/$(METAL_CHANGE).patch)
+	@$(call hash,$(METAL_SOURCES) design.json design_1100.json eco/$(METAL_CHANGE).patch)
 
 $(METAL)/src/applied: $(METAL)/src.sha
 	rm -rf $(METAL)/src && mkdir -p $(METAL)/src && cp --parents $(METAL_SOURCES) $(METAL)/src
 	patch -p1 -d $(METAL)/src < eco/$(METAL_CHANGE).patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	for grade in design design_1100; do python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    design["files"] = ["$(METAL_DIR)/src/" + name for name in design["files"]]; \
 	    design["model"] = "$(METAL_DIR)/src/" + design["model"]; json.dump(design, sys.stdout, indent=2)' \
-	    > $(METAL)/src/design.json
+	    $$grade.json > $(METAL)/src/$$grade.json || exit 1; done
 	cp $< $@
 
 $(METAL_RTL): $(METAL)/src/applied
