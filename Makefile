@@ -305,6 +305,9 @@ bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final)
     printf 'use\t%s\t%s\n' 'u_ring.u_revision.g_bit[4].u_low' TIEHIx1_ASAP7_75t_L > $(BAD)/metal/resize.tsv && \
     env THREADS=4 FLOW_BUILD=$(BAD)/metal METAL_LIST=$(BAD)/metal/resize.tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
 bad_line_metal_change := ^metal change: FAIL \(u_ring.u_revision.g_bit\[4\].u_low is a TIELOx1_ASAP7_75t_L, and TIEHIx1
+BAD_CHECKS += prove_abort
+bad_run_prove_abort := PROOF_WORK=$(BAD)/abort tests/abort/prove_abort.sh rtl/cde_ring.sv
+bad_line_prove_abort := ^prove_abort: FAIL \(rtl/cde_ring.sv: abort_rule fails in cycle [0-9]+\)
 
 .PHONY: checks-bad
 checks-bad:
@@ -339,10 +342,11 @@ gate-mutants:
 	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work build/mutants/gates \
 	    $(if $(GATE_BENCH),--bench) --mutants $(GATE_MUTANTS)
 
-# Proofs that the result queue, peak search and lane hold gates held open change no output, and that
-# the result-queue and strip mutants of the control draw change no output of the block
+# Proofs that the result queue, peak search and lane hold gates held open change no output, that
+# the result-queue and strip mutants of the control draw change no output of the block, and that
+# ABORT follows its rule in metal revision 1's ring node
 # Each proof works in a folder of its own, so make -j runs them side by side.
-PROOFS := proof-gate-result proof-gate-peak proof-gate-lane proof-queue proof-strip lag-check
+PROOFS := proof-gate-result proof-gate-peak proof-gate-lane proof-queue proof-strip lag-check proof-abort
 .PHONY: proof $(PROOFS)
 proof: $(PROOFS)
 
@@ -354,6 +358,11 @@ proof-queue:
 
 proof-strip:
 	tests/mutants/prove_strip.sh tests/mutants/cde_strip_110.patch
+
+# The ring node of the patched copy that make metal-src writes for metal revision 1
+proof-abort:
+	$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1
+	tests/abort/prove_abort.sh build/rev1/src/rtl/cde_ring.sv
 
 # The strip proof's input protocol, checked in every run of the main bench: a new lag code finds the
 # strip idle. LAG_RTL can name another copy of the RTL. A run fails without the bench's pass line or
