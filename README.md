@@ -455,7 +455,8 @@ their versions and which tool runs each step.
 | `make sim` | The bench's runs on the RTL in the simulator, with `SIM_ARGS` for a random start state |
 | `make ready` | The result port's ready patterns in the simulator (`READY_PATCH` for a patched RTL) |
 | `make revision` | The REVISION bench on the RTL, or on `REVISION_NETLIST`, with plusargs from `REVISION_ARGS` |
-| `make proof` | The proofs that the clock gates of the result queue, the peak search and the lane hold registers, held open, and the result-queue and strip mutants (104 and 111 of release 2.1's draw) change no output, and the lag check of the strip proof's input protocol |
+| `make proof` | The proofs that the clock gates of the result queue, the peak search and the lane hold registers, held open, and the result-queue and strip mutants (104 and 111 of release 2.1's draw) change no output, the lag check of the strip proof's input protocol, and the ABORT proof |
+| `make proof-abort` | Proves that metal revision 1's ring node sets ABORT at the fall of busy exactly when the final level was not noted or no copy was made while it was high |
 | `make lag-check` | Checks in every run of the main bench that a new lag code finds the strip idle |
 | `make clock-report` | Clock tree cells, insertion delay at the SRAMs and port registers, and the slack at the SRAM inputs, at SS and FF |
 | `make port-skew` | Each port register's clock arrival at SS against the mean of all registers, with the gate, depth and clock path behind it |
