@@ -299,6 +299,9 @@ BAD_CHECKS += revision
 bad_run_revision := $(MAKE) --no-print-directory revision REVISION=$(BAD)/revision \
     REVISION_RTL="$(patsubst rtl/cde_revision.sv,$(BAD)/revision/cde_revision.sv,$(RTL))"
 bad_line_revision := ^BENCH FAIL REVISION reads [0-9a-f]{4}, expected
+BAD_CHECKS += abort
+bad_run_abort := $(MAKE) --no-print-directory abort ABORT=$(BAD)/abort ABORT_RTL="$(RTL)"
+bad_line_abort := ^BENCH FAIL .*: the last run was not copied, ERROR reads 0000, expected 0004$$
 
 BAD_CHECKS += metal_change
 bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final) $(BAD)/metal/start/$(DESIGN).odb && \
@@ -420,6 +423,30 @@ else
 	    $(REVISION_ARGS) 2>&1 | tee $(REVISION)/revision.log
 endif
 	@tail -n 1 $(REVISION)/revision.log | grep -qx 'BENCH PASS'
+
+# ABORT bench of metal revision 1 on the patched copy's RTL, which make metal-src builds with
+# METAL_CHANGE=rev1, or on the gate netlist that ABORT_NETLIST names
+# ABORT_RTL can name release 2.2's RTL instead, which must fail. The netlist's LVT and SLVT cells are
+# mapped onto the kit's RVT models. ABORT_ARGS passes plusargs to the bench, such as +part=core,
+# +part=ring or +period_ns=0.909.
+.PHONY: abort
+ABORT := $(CURDIR)/build/abort
+ABORT_RTL ?= $(addprefix build/rev1/src/,$(RTL))
+ABORT_ARGS ?=
+ABORT_BENCH := $(wildcard tb/macros/*.sv) tb/cde_abort_tb.sv
+
+abort:
+	mkdir -p $(ABORT) && rm -f $(ABORT)/abort.log
+ifeq ($(ABORT_NETLIST),)
+	$(if $(filter file,$(origin ABORT_RTL)),$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1)
+	$(CHECK_SIMULATION) cde_abort_tb $(SIM_CELLS) $(ABORT_RTL) $(ABORT_BENCH) $(ABORT_ARGS) 2>&1 \
+	    | tee $(ABORT)/abort.log
+else
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(ABORT_NETLIST) > $(ABORT)/netlist.v
+	$(CHECK_SIMULATION) cde_abort_tb $(REVISION_MODELS) $(ABORT)/netlist.v $(ABORT_BENCH) $(ABORT_ARGS) 2>&1 \
+	    | tee $(ABORT)/abort.log
+endif
+	@tail -n 1 $(ABORT)/abort.log | grep -qx 'BENCH PASS'
 
 # Setup endpoints of a stage by class, at the slow corner, as CLASS_STAGE names it (default: cts)
 CLASS_STAGE ?= cts
