@@ -284,7 +284,7 @@ module cde_abort_tb;
     end
     ring_sync = {ring_sync[0], ring_rst_n_in};
 
-    // drive the next flit; one sampled while the reset acts is dropped
+    // drive the next flit, which the node drops while the reset acts
     if (ring_queue.size() > 0) next = ring_queue.pop_front();
     else next = idle_flit();
     if (!ring_sync[1]) next.out_valid = 1'b0;
@@ -875,10 +875,16 @@ module cde_abort_tb;
       ring_outcome_t held [$];
       ring_outcome_t pulses [$];
       if (!last_offer_delay.exists(1)) calibration_start(1);
+
+      // hold the ring reset across the last request and release it one cycle later each start
       for (int release_cycle = HELD_FIRST; release_cycle <= HELD_LAST; release_cycle++) begin
         ring_reset_start(HELD_FALL, release_cycle, outcome);
         held.push_back(outcome);
       end
+
+      // pulse the ring reset for one cycle
+      // The pulse is shorter than the four cycles that the interface asks for, because the copy and
+      // the first sight of busy low are only two or three ring cycles apart.
       for (int fall = PULSE_FIRST; fall <= PULSE_LAST; fall++) begin
         ring_reset_start(fall, fall + 1, outcome);
         pulses.push_back(outcome);
