@@ -821,8 +821,8 @@ the ring's first sample of it              keeps the previous records
 core reset during the sample, request      copied, ABORT clear (A and F,  same
 seen on one edge only                      or R and F)
 core reset just after the sample           copied, ABORT clear            same
-core reset more than two ring cycles after copied, ABORT clear (C)        same
-the copy, before busy falls
+core reset in the rest of the 32-cycle     copied, ABORT clear (C, or A   same
+tail, after the copy                       and F)
 start of several runs, core reset around   as the three cases above, for  as release 2.2's column
 the last run's request                     the last run alone; copies of
                                            earlier runs are made with F
