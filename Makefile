@@ -303,7 +303,8 @@ bad_line_revision := ^BENCH FAIL REVISION reads [0-9a-f]{4}, expected
 BAD_CHECKS += metal_change
 bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final) $(BAD)/metal/start/$(DESIGN).odb && \
     printf 'use\t%s\t%s\n' 'u_ring.u_revision.g_bit[4].u_low' TIEHIx1_ASAP7_75t_L > $(BAD)/metal/resize.tsv && \
-    env THREADS=4 FLOW_BUILD=$(BAD)/metal METAL_LIST=$(BAD)/metal/resize.tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
+    env THREADS=4 FLOW_BUILD=$(BAD)/metal METAL_LIST=$(BAD)/metal/resize.tsv METAL_CHAINS=$(FLOW_BUILD)/scan_stitch/chains.tsv \
+    $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
 bad_line_metal_change := ^metal change: FAIL \(u_ring.u_revision.g_bit\[4\].u_low is a TIELOx1_ASAP7_75t_L, and TIEHIx1
 
 .PHONY: checks-bad
@@ -440,14 +441,15 @@ METAL := $(CURDIR)/$(METAL_DIR)
 METAL_SOURCES := $(RTL) model/cde_model.py model/test_model.py
 METAL_RTL := $(addprefix $(METAL)/src/,$(RTL))
 METAL_LAYOUT := $(METAL)/layout/$(DESIGN)
-METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef)
+METAL_RECORDS := $(METAL)/layout/chains.tsv $(METAL)/layout/spares_used.tsv
+METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef) $(METAL_RECORDS)
 
 # A metal change runs on 4 threads, beside other work. The setting is private, so that a release
 # layout built on the way keeps the flow's own, and the recipes pass it on themselves, since the
 # environment keeps the exported value.
 $(METAL)/%: private THREADS := 4
 
-.PHONY: metal-src metal-synth metal-layout metal-trial
+.PHONY: metal-src metal-synth metal-dry metal-layout metal-trial
 metal-src: $(METAL)/src/applied
 metal-synth: $(METAL)/synth/$(DESIGN).v
 metal-layout: $(METAL_LAYOUT).gds $(METAL_FILES)
@@ -481,15 +483,26 @@ $(METAL)/synth/$(DESIGN).v: $(METAL)/synth/inputs.sha
 $(METAL)/start/$(DESIGN).odb: $(call odb,final)
 	mkdir -p $(@D) && cp $< $@
 
-# The change on the copy: connections, routing of the touched nets, database, DEF, netlist and
-# parasitics of both corners
+# The change on the copy: connections, routing of the touched nets, database, DEF, netlist,
+# parasitics of both corners, and the change's chain record and used spares
+# The stage splices spare flops into the release's chains and reports them in shift mode.
+metal_stage = env THREADS=$(THREADS) FLOW_BUILD=$(METAL) METAL_LIST=eco/$(METAL_CHANGE).tsv \
+    METAL_CHAINS=$(FLOW_BUILD)/scan_stitch/chains.tsv SHIFT_SDC_FILE=$(CURDIR)/constraints/cde_shift.sdc \
+    WIRING_CHECK=$(WIRING_CHECK)
+
 $(METAL)/layout/inputs.sha: FORCE | $(METAL)/start/$(DESIGN).odb
 	@$(call hash,flow/metal_change.tcl flow/setup.tcl flow/config.mk $(SDC) eco/$(METAL_CHANGE).tsv \
-	    $(METAL)/start/$(DESIGN).odb)
+	    $(FLOW_BUILD)/scan_stitch/chains.tsv $(WIRING_CHECK) $(METAL)/start/$(DESIGN).odb)
 
 $(METAL_LAYOUT).odb: $(METAL)/layout/inputs.sha | $(METAL)/start/$(DESIGN).odb
-	time env THREADS=$(THREADS) FLOW_BUILD=$(METAL) METAL_LIST=eco/$(METAL_CHANGE).tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 \
-	    | tee $(METAL)/layout/metal_change.log
+	time $(metal_stage) $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 | tee $(METAL)/layout/metal_change.log
+
+# Dry run of the change: every row checked and every connection made, the touched nets listed as the
+# bound of nets_rerouted, and no routing or database written
+metal-dry: private THREADS := 4
+metal-dry: | $(METAL)/start/$(DESIGN).odb
+	mkdir -p $(METAL)/layout
+	$(metal_stage) METAL_DRY=1 $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 | tee $(METAL)/layout/metal_dry.log
 
 $(METAL_FILES): $(METAL_LAYOUT).odb
 	@test -f $@
