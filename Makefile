@@ -307,6 +307,19 @@ bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final)
     $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
 bad_line_metal_change := ^metal change: FAIL \(u_ring.u_revision.g_bit\[4\].u_low is a TIELOx1_ASAP7_75t_L, and TIEHIx1
 
+# The checks that read a metal change's records, on metal revision 1's layout with a wrong record: the
+# release's chains, none of the used spares, and the used flop's D on its tie
+BAD_METAL := $(CURDIR)/build/rev1/layout
+BAD_CHECKS += metal_scan_shift metal_floorplan metal_spares
+bad_run_metal_scan_shift := python3 signoff/checks/scan_shift.py $(BAD_METAL)/$(DESIGN).v
+bad_line_metal_scan_shift := ^scan_shift: FAIL \(spare flops off their ties and on no chain of the record: spare_
+bad_run_metal_floorplan := python3 flow/check_floorplan.py $(FLOW_BUILD) --placed $(BAD_METAL)/$(DESIGN).def
+bad_line_metal_floorplan := ^FAIL spare flops out of the chains: .* on a chain without a record of their use
+bad_run_metal_spares := sed -E '/\tSDFH[^\t]*\t[^\t]*\tD\t/s/[^\t]*$$/spare_ring0_low/' $(BAD_METAL)/spares_used.tsv \
+    > $(BAD)/spares_used_tied.tsv && python3 signoff/checks/spares.py $(BAD_METAL)/$(DESIGN).def \
+    --netlist $(BAD_METAL)/$(DESIGN).v --used $(BAD)/spares_used_tied.tsv
+bad_line_metal_spares := ^spares: FAIL \([0-9] of [0-9] checks failed: used spares as recorded
+
 .PHONY: checks-bad
 checks-bad:
 	python3 signoff/checks/bad_inputs.py $(BAD)
@@ -512,3 +525,21 @@ $(METAL)/layout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(METAL_LAYOUT)
 
 $(METAL_LAYOUT).gds: $(METAL_LAYOUT).def $(METAL)/layout/klayout.lyt
 	$(gds_stream)
+
+# The release's scan shift, floorplan and spare checks on the change's netlist and layout, with its
+# chain record and used spares
+METAL_CHECKS := metal-scan-shift metal-floorplan metal-spares
+.PHONY: metal-checks $(METAL_CHECKS)
+metal-checks:
+	@failed=""; for check in $(METAL_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "metal checks failed:$$failed"; exit 1; fi; echo "all metal checks passed"
+
+metal-scan-shift:
+	SIMULATION="$(CHECK_SIMULATION)" CHECK_WORK=$(METAL)/checks python3 signoff/checks/scan_shift.py $(METAL_LAYOUT).v \
+	    --chains $(METAL)/layout/chains.tsv
+
+metal-floorplan:
+	python3 flow/check_floorplan.py $(FLOW_BUILD) --placed $(METAL_LAYOUT).def --used $(METAL)/layout/spares_used.tsv
+
+metal-spares:
+	python3 signoff/checks/spares.py $(METAL_LAYOUT).def --netlist $(METAL_LAYOUT).v --used $(METAL)/layout/spares_used.tsv

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Clevedon-CDE floorplan and scan check
 
+import argparse
 import os
 import re
 import sys
@@ -157,6 +158,16 @@ def spare_places(path):
     return places
 
 
+def used_spares(path):
+    """Give the instances of a metal change's record of used spares, by master."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.startswith("#"):
+            name, master, *_ = line.split("\t")
+            used[name] = master
+    return used
+
+
 def check_slice_sites(result, sites_path, components):
     """Check that every slice register lies within 1 um of its site; return the names of those that don't."""
     offsets = slice_offsets(sites_path, components)
@@ -168,7 +179,12 @@ def check_slice_sites(result, sites_path, components):
 
 
 def main():
-    build = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+    parser = argparse.ArgumentParser(description="Check the floorplan, the placement and the scan chains.")
+    parser.add_argument("build", nargs="?", default="build/flow", help="build folder of the flow")
+    parser.add_argument("--placed", help="placed or routed DEF to check in place of the scan stitch's")
+    parser.add_argument("--used", help="a metal change's record of used spares, whose flops may stand on chains")
+    options = parser.parse_args()
+    build = Path(options.build)
     root = Path(__file__).resolve().parent
     settings = read_settings(root / "config.mk")
     platform = Path(settings["PLATFORM_DIR"])
@@ -221,8 +237,9 @@ def main():
     result.check(f"rows keep {halo} um from macros", not intrusions, f"{len(intrusions)} rows inside a halo")
 
     # Placed design
-    print(f"placed {build / 'scan_stitch' / (design + '.def')}")
-    die, rows, components, pins, nets = read_def(build / "scan_stitch" / f"{design}.def")
+    placed = Path(options.placed) if options.placed else build / "scan_stitch" / f"{design}.def"
+    print(f"placed {placed}")
+    die, rows, components, pins, nets = read_def(placed)
     unplaced = [name for name, (master, status, *_) in components.items() if status not in ("PLACED", "FIXED", "FIRM")]
     result.check("every instance placed", not unplaced, f"{len(components)} instances, {len(unplaced)} unplaced")
     boxes = macro_boxes(components, masters)
@@ -272,11 +289,19 @@ def main():
     result.check("revision code fixed", len(ties) == 16, f"{len(ties)} of 16 ties")
 
     # Scan chains: eight balanced on clk and one on ring_clk, covering every scan flop once, spares aside
+    # A spare flop that a metal change used keeps its name and stands on a chain, as its record of used
+    # spares lists it.
     spares = {name for name, (master, *_) in components.items() if master.startswith("SDFH") and name.startswith("spare_")}
-    result.check("spare flops out of the chains", len(spares) == int(settings["SPARE_FLOPS"]),
-                 f"{len(spares)} spare flops, planned {settings['SPARE_FLOPS']}")
-    flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")} - spares
+    used = {name for name, master in used_spares(options.used).items() if master.startswith("SDFH")} if options.used else set()
     chains = [trace_chain(chain, nets, components, masters) for chain in range(9)]
+    chained = {name for order, _ in chains for name in order} & spares
+    detail = f"{len(spares)} spare flops, planned {settings['SPARE_FLOPS']}"
+    if used:
+        detail += f", {len(chained & used)} of {len(used)} used on chains ({', '.join(sorted(used))})"
+    if chained - used:
+        detail += f", {len(chained - used)} on a chain without a record of their use ({', '.join(sorted(chained - used))})"
+    result.check("spare flops out of the chains", len(spares) == int(settings["SPARE_FLOPS"]) and chained == used, detail)
+    flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")} - (spares - used)
     complete = [ok for _, ok in chains]
     lengths = [len(order) for order, _ in chains]
     result.check("nine chains from scan_in to scan_out", all(complete),

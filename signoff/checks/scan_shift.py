@@ -19,16 +19,30 @@ REPORT_LIMIT = 5
 
 
 def read_chains(path):
-    """Give each chain's flop count and clock from the stitch record."""
+    """Give each chain's flop count and clock, and the spare flops that it lists, from a chain record."""
     lengths = [0] * CHAINS
     clocks = [""] * CHAINS
+    spares = set()
     for line in path.read_text().splitlines():
         if line.startswith("#"):
             continue
-        chain, _, _, clock = line.split("\t")
+        chain, _, name, clock = line.split("\t")
         lengths[int(chain)] += 1
         clocks[int(chain)] = clock
-    return lengths, clocks
+        if name.startswith("spare_"):
+            spares.add(name)
+    return lengths, clocks, spares
+
+
+def wired_spare_flops(text):
+    """Give the spare flops of a netlist that have a pin off their group's tie, which a metal change has used."""
+    wired = set()
+    for match in re.finditer(r"^\s*SDFH\w+\s+(spare_([a-z]+\d+)_\w+)\s*\((.*?)\);", text, re.M | re.S):
+        name, group, body = match.groups()
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", body))
+        if any(pins.get(pin) != f"spare_{group}_low" for pin in ("CLK", "D", "SE", "SI")):
+            wired.add(name)
+    return wired
 
 
 def chain_pattern(chain, length):
@@ -56,7 +70,8 @@ def best_lag(sent, seen, start, count):
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist.")
     parser.add_argument("netlist", nargs="?", help="netlist to simulate (default: the final one, else the stitched one)")
-    parser.add_argument("--chains", default=FLOW_BUILD / "scan_stitch" / "chains.tsv", help="stitch record")
+    parser.add_argument("--chains", default=FLOW_BUILD / "scan_stitch" / "chains.tsv",
+                        help="chain record of the stitch, or of a metal change")
     options = parser.parse_args()
     began = time.time()
 
@@ -72,7 +87,7 @@ def main():
         netlist = final if final.exists() and final.stat().st_mtime >= record.stat().st_mtime else stitched
     print(f"netlist {netlist}")
     print(f"chains  {record}")
-    lengths, clocks = read_chains(record)
+    lengths, clocks, listed = read_chains(record)
 
     # Map LVT and SLVT cells onto the kit's RVT models, which have the same functions
     work = WORK / "scan_shift"
@@ -87,6 +102,20 @@ def main():
     print(f"{mapped[1]} cell references mapped to RVT models, {flops} scan flops and {spares} spare flops in the netlist")
     if spares != planned:
         return verdict("scan_shift", False, f"the netlist has {spares} spare flops, planned {planned}")
+
+    # Count the spare flops that a metal change wired as chain members
+    # A used spare keeps its name, so it is told from a free one by its pins, and the record must chain it.
+    wired = wired_spare_flops(text)
+    if wired or listed:
+        print(f"used spare flops: {', '.join(sorted(wired)) or 'none'} in the netlist, "
+              f"{', '.join(sorted(listed)) or 'none'} in the record")
+    if wired - listed:
+        return verdict("scan_shift", False, f"spare flops off their ties and on no chain of the record: "
+                                            f"{', '.join(sorted(wired - listed))}")
+    if listed - wired:
+        return verdict("scan_shift", False, f"the record chains spare flops that are still tied: "
+                                            f"{', '.join(sorted(listed - wired))}")
+    flops += len(wired)
     if flops != sum(lengths):
         return verdict("scan_shift", False, f"the record lists {sum(lengths)} flops, the netlist has {flops}")
 

@@ -105,6 +105,23 @@ def read_netlist(path):
     return instances
 
 
+def read_used(path):
+    """Give each used spare's master, label and nets by pin, from a metal change's record."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        name, master, label, pin, net = line.split("\t")
+        entry = used.setdefault(name, (master, label, {}))
+        entry[2][pin] = None if net == "-" else net
+    return used
+
+
+def plain(net):
+    """Give a net's name without the escapes of DEF and Verilog, so that both can be compared."""
+    return None if net is None else net.replace("\\", "")
+
+
 def box_of(place, masters):
     master, _, x, y, orient = place
     width, height = masters[master]["size"]
@@ -119,15 +136,19 @@ def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a routed layout.")
     parser.add_argument("def_file", nargs="?", default=FLOW_BUILD / "final" / "cde.def", help="routed DEF")
     parser.add_argument("--netlist", default=FLOW_BUILD / "final" / "cde.v", help="netlist of the same layout")
+    parser.add_argument("--used", help="a metal change's record of the spares that it used")
     options = parser.parse_args()
     began = time.time()
 
     path, netlist = Path(options.def_file), Path(options.netlist)
-    for needed in (path, netlist):
+    for needed in (path, netlist) + ((Path(options.used),) if options.used else ()):
         if not needed.exists():
             return verdict("spares", False, f"no {needed}")
     print(f"layout  {path}")
     print(f"netlist {netlist}")
+    used = read_used(options.used) if options.used else {}
+    if options.used:
+        print(f"used    {options.used}")
     settings = check_floorplan.read_settings(ROOT / "flow" / "config.mk")
     platform = Path(settings["PLATFORM_DIR"])
     masters = check_floorplan.read_lef([platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
@@ -166,12 +187,41 @@ def main():
         for tie, pin in ((f"spare_{group}_tielo", "L"), (f"spare_{group}_tiehi", "H")):
             tie_nets[(group, tie[-2:])] = pin_net.get((tie, pin))
 
+    # Used spares on the nets that the change's record gives, each with at least one pin off its tie
+    if options.used:
+        written = read_netlist(netlist)
+        mismatches = []
+        for name, (master, label, recorded) in sorted(used.items()):
+            nets_by_pin = " ".join(f"{pin} {net or '-'}" for pin, net in recorded.items())
+            print(f"used {name} ({master.removesuffix(SUFFIX)}, {label}): {nets_by_pin}")
+            if name not in cells or name not in found or found[name][0] != master:
+                mismatches.append(f"{name} is no planned spare {master} of the layout")
+                continue
+            if written.get(name, ("",))[0] != master:
+                mismatches.append(f"{name} ({master}) is not in the netlist")
+                continue
+            low = f"spare_{cells[name][1]}_low"
+            pins = {pin for pin in directions.get(name, {}) if pin not in ("VDD", "VSS")}
+            if set(recorded) != pins:
+                mismatches.append(f"{name} has pins {sorted(pins)}, the record {sorted(recorded)}")
+            for pin in sorted(pins & set(recorded)):
+                in_layout, in_netlist = pin_net.get((name, pin)), written[name][1].get(pin) or None
+                if plain(in_layout) != plain(recorded[pin]) or plain(in_netlist) != plain(recorded[pin]):
+                    mismatches.append(f"{name}/{pin} on {in_layout} in the layout and {in_netlist} in the netlist, "
+                                      f"{recorded[pin]} in the record")
+            if all(pin_net.get((name, pin)) in (low, None) for pin in pins):
+                mismatches.append(f"{name} is recorded as used and is still on its tie")
+        for problem in mismatches[:REPORT_LIMIT]:
+            print(f"  {problem}")
+        result.check("used spares as recorded", used and not mismatches,
+                     f"{len(used)} used spares, {len(mismatches)} differences from the layout and netlist")
+
     # Every input on its own group's TIELO, every output open, and no other cell on the ties
     inputs = 0
     off_tie = []
     driven = []
     for name, pins in directions.items():
-        if name not in cells:
+        if name not in cells or name in used:
             continue
         group = cells[name][1]
         low = tie_nets[(group, "lo")]
@@ -211,6 +261,8 @@ def main():
     for name, (master, pins) in written.items():
         if name not in found or found[name][0] != master:
             differences.append(f"{name} ({master}) differs from the layout")
+            continue
+        if name in used:
             continue
         group = cells[name][1] if name in cells else None
         for pin, direction in directions.get(name, {}).items():
@@ -281,6 +333,7 @@ def main():
                  f"{reach:.1f} um ({cell}, nearest group {group})")
 
     # Capacity of each control unit: its own groups and the grid groups within reach of them, ties aside
+    # Used spares no longer count, so after a metal change this is what the unit has left.
     kinds = [(name.format(""), master + SUFFIX) for name, master, _, _ in KINDS if not name.startswith("tie")]
     print("capacity, in cells by kind: " + " ".join(name for name, _ in kinds))
     for unit in UNITS:
@@ -288,9 +341,13 @@ def main():
         near = sorted(group for group, kind in groups.items() if kind == "grid" and group in centres and any(
             abs(centres[group][0] - centres[mine][0]) + abs(centres[group][1] - centres[mine][1]) <= CAPACITY_REACH_UM
             for mine in own))
-        masters_in = Counter(found[name][0] for name in found if name in cells and cells[name][1] in own + near)
+        within = [name for name in found if name in cells and cells[name][1] in own + near]
+        masters_in = Counter(found[name][0] for name in within if name not in used)
         print(f"capacity {unit:7} {len(near)} grid groups ({', '.join(near) or 'none'}): "
               + " ".join(f"{name} {masters_in[master]}" for name, master in kinds))
+        taken = Counter(found[name][0] for name in within if name in used)
+        if taken:
+            print(f"used     {unit:7} " + " ".join(f"{name} {taken[master]}" for name, master in kinds if taken[master]))
 
     print(f"{time.time() - began:.1f} s")
     if result.failures:
