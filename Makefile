@@ -465,7 +465,7 @@ $(METAL)/%: private THREADS := 4
 .PHONY: metal-src metal-synth metal-dry metal-layout metal-trial
 metal-src: $(METAL)/src/applied
 metal-synth: $(METAL)/synth/$(DESIGN).v
-metal-layout: $(METAL_LAYOUT).gds $(METAL_FILES)
+metal-layout: $(METAL_LAYOUT).gds $(METAL_LAYOUT).png $(METAL_FILES)
 metal-trial: metal-synth metal-layout
 	signoff run signoff/cde_$(METAL_CHANGE).toml $(SIGNOFF_ARGS)
 
@@ -525,6 +525,12 @@ $(METAL)/layout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(METAL_LAYOUT)
 
 $(METAL_LAYOUT).gds: $(METAL_LAYOUT).def $(METAL)/layout/klayout.lyt
 	$(gds_stream)
+
+# Picture of the change's layout with its used spares marked, and a close-up of them
+$(METAL_LAYOUT).png: $(METAL_LAYOUT).def $(METAL)/layout/spares_used.tsv flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 IMAGE_USED=$(METAL)/layout/spares_used.tsv \
+	    IMAGE_CLOSE_UP=$(METAL_LAYOUT)_spares.png IMAGE_NETS=$(METAL)/layout/touched.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/image.tcl
 
 # The release's scan shift, floorplan and spare checks on the change's netlist and layout, with its
 # chain record and used spares

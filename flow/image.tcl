@@ -129,6 +129,31 @@ dict for {key points} $marked {
 }
 puts "marked [dict size $marked] spare groups and revision code"
 
+# Mark the spares that a metal change used, from its record
+set used {}
+if {[info exists ::env(IMAGE_USED)] && $::env(IMAGE_USED) ne ""} {
+    set record [open $::env(IMAGE_USED)]
+    while {[gets $record line] >= 0} {
+        if {[string match #* $line]} continue
+        lassign [split $line \t] name master label
+        dict set used $name $label
+    }
+    close $record
+    if {![dict size $used]} { error "$::env(IMAGE_USED) lists no used spare" }
+    lappend markers used #ff80ff
+}
+set used_box {}
+dict for {name label} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "used spare $name is not in $::env(IMAGE_DEF)" }
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -anchor center -color #ff80ff -size 12 "\u25cf"
+    lappend used_box [list $x $y]
+}
+puts "marked [dict size $used] used spares"
+
 # Hide the routing and the physical cells
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -143,22 +168,24 @@ set y1 [ord::dbu_to_microns [$die yMax]]
 set pixel $::env(IMAGE_RESOLUTION)
 set legend_height [expr {30 * $pixel}]
 set gap [expr {18 * $pixel}]
-set step [expr {($x1 - $x0) / 11.5}]
+set step [expr {($x1 - $x0) / (7.5 + [llength $markers])}]
+set size [expr {[dict size $used] ? 12 : 14}]
 set y [expr {$y0 - $legend_height / 2.0}]
 set x $x0
 foreach {group name prefixes color} $units {
-    add_label -position [list $x $y] -anchor "left center" -color $color -size 14 "\u25a0"
-    add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size 14 $name
+    add_label -position [list $x $y] -anchor "left center" -color $color -size $size "\u25a0"
+    add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size $size $name
     set x [expr {$x + $step}]
 }
-add_label -position [list $x $y] -anchor "left center" -color white -size 14 "\u25c6"
-add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size 14 "clock gate"
+add_label -position [list $x $y] -anchor "left center" -color white -size $size "\u25c6"
+add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size $size "clock gate"
 set x [expr {$x + 0.2 * $step}]
 foreach {kind color} $markers {
     set x [expr {$x + $step}]
-    add_label -position [list $x $y] -anchor "left center" -color $color -size 14 "\u25a0"
-    add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size 14 \
-        [dict get {spare spares revision revision} $kind]
+    add_label -position [list $x $y] -anchor "left center" -color $color -size $size \
+        [expr {$kind eq "used" ? "\u25cf" : "\u25a0"}]
+    add_label -position [list [expr {$x + $gap}] $y] -anchor "left center" -color white -size $size \
+        [dict get {spare spares revision revision used "used spares"} $kind]
 }
 
 # Save the picture
@@ -166,3 +193,41 @@ foreach {kind color} $markers {
 file delete -force $::env(IMAGE_FILE)
 save_image -area [list $x0 [expr {$y0 - $legend_height}] $x1 $y1] -resolution $pixel $::env(IMAGE_FILE)
 if {![file exists $::env(IMAGE_FILE)]} { error "no picture written to $::env(IMAGE_FILE)" }
+
+# Save a close-up of the used spares, numbered, with the nets that the change touched in yellow
+# The numbers are listed west of the die, where the picture is dark.
+if {[dict size $used] && [info exists ::env(IMAGE_CLOSE_UP)]} {
+    gui::clear_highlights -1
+    set touched 0
+    if {[info exists ::env(IMAGE_NETS)]} {
+        foreach name [split [string trim [read [set record [open $::env(IMAGE_NETS)]]]] \n] {
+            select -type Net -name $name -highlight 1
+            incr touched
+        }
+        close $record
+    }
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    set xs [lmap point $used_box { lindex $point 0 }]
+    set ys [lmap point $used_box { lindex $point 1 }]
+    set margin 4.0
+    set left [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+    set bottom [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+    set top [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+    set right [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+    set list_x [expr {$x0 - 9.0}]
+    set number 0
+    foreach point $used_box {name label} $used {
+        incr number
+        add_label -position [list [lindex $point 0] [expr {[lindex $point 1] + 0.3}]] -anchor "bottom center" \
+            -color white -size 12 $number
+        add_label -position [list $list_x [expr {$top - 0.6 * $number}]] -anchor "left center" -color white -size 12 \
+            "$number $label ($name)"
+    }
+    add_label -position [list $list_x [expr {$top - 0.6 * ($number + 2)}]] -anchor "left center" -color #ffff00 \
+        -size 12 "$touched nets of the change"
+    file delete -force $::env(IMAGE_CLOSE_UP)
+    save_image -area [list [expr {min($left, $list_x - 0.5)}] $bottom $right $top] -resolution 0.02 $::env(IMAGE_CLOSE_UP)
+    if {![file exists $::env(IMAGE_CLOSE_UP)]} { error "no picture written to $::env(IMAGE_CLOSE_UP)" }
+    puts "close-up of the used spares with $touched nets"
+}
