@@ -444,7 +444,9 @@ their versions and which tool runs each step.
 | `make checks` | The project's own checks of the targets that sign-off does not measure, the abstract against release 1.2's included |
 | `make spares` | The spare check on the routed layout: counts by kind, group and unit, ties, open outputs, control groups in their units, reach and each control unit's capacity |
 | `make metal-src`, `make metal-synth` | A metal change's patched copy of the RTL (`eco/NAME.patch`, `METAL_CHANGE=NAME`, default `metal1`) and its synthesis, the change's equivalence reference |
-| `make metal-layout` | The metal change (`eco/NAME.tsv`) on a copy of the final database, with its touched nets routed, DEF, netlist, SPEF and GDS in `build/NAME/layout` |
+| `make metal-dry` | The metal change's rows checked and its connections made without routing, with the touched nets listed (the `nets_rerouted` bound) in `build/NAME/layout/metal_dry.log` |
+| `make metal-layout` | The metal change (`eco/NAME.tsv`) on a copy of the final database, with its touched nets routed, DEF, netlist, SPEF, GDS, the change's chain record (`chains.tsv`), its used spares (`spares_used.tsv`) and a picture with a close-up of them in `build/NAME/layout` |
+| `make metal-checks` | The scan shift, floorplan and spare checks on a metal change's netlist and layout, with its chain record and used spares |
 | `make metal-trial` | Both of the above and the change's own sign-off (`signoff/cde_NAME.toml`), outside `make signoff` and CI |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make grades` | Holds `design_1100.json` equal to `design.json` but for the core period |
