@@ -139,8 +139,7 @@ if {[info exists ::env(IMAGE_USED)] && $::env(IMAGE_USED) ne ""} {
         dict set used $name $label
     }
     close $record
-    if {![dict size $used]} { error "$::env(IMAGE_USED) lists no used spare" }
-    lappend markers used #ff80ff
+    if {[dict size $used]} { lappend markers used #ff80ff }
 }
 set used_box {}
 dict for {name label} $used {
