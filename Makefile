@@ -306,11 +306,25 @@ bad_line_abort := ^BENCH FAIL .*: the last run was not copied, ERROR reads 0000,
 BAD_CHECKS += metal_change
 bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final) $(BAD)/metal/start/$(DESIGN).odb && \
     printf 'use\t%s\t%s\n' 'u_ring.u_revision.g_bit[4].u_low' TIEHIx1_ASAP7_75t_L > $(BAD)/metal/resize.tsv && \
-    env THREADS=4 FLOW_BUILD=$(BAD)/metal METAL_LIST=$(BAD)/metal/resize.tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
+    env THREADS=4 FLOW_BUILD=$(BAD)/metal METAL_LIST=$(BAD)/metal/resize.tsv METAL_CHAINS=$(FLOW_BUILD)/scan_stitch/chains.tsv \
+    $(LAYOUT) $(FLOW_DIR)/metal_change.tcl
 bad_line_metal_change := ^metal change: FAIL \(u_ring.u_revision.g_bit\[4\].u_low is a TIELOx1_ASAP7_75t_L, and TIEHIx1
 BAD_CHECKS += prove_abort
 bad_run_prove_abort := PROOF_WORK=$(BAD)/abort tests/abort/prove_abort.sh rtl/cde_ring.sv
 bad_line_prove_abort := ^prove_abort: FAIL \(rtl/cde_ring.sv: abort_rule fails in cycle [0-9]+\)
+
+# The checks that read a metal change's records, on metal revision 1's layout with a wrong record: the
+# release's chains, none of the used spares, and the used flop's D on its tie
+BAD_METAL := $(CURDIR)/build/rev1/layout
+BAD_CHECKS += metal_scan_shift metal_floorplan metal_spares
+bad_run_metal_scan_shift := python3 signoff/checks/scan_shift.py $(BAD_METAL)/$(DESIGN).v
+bad_line_metal_scan_shift := ^scan_shift: FAIL \(spare flops off their ties and on no chain of the record: spare_
+bad_run_metal_floorplan := python3 flow/check_floorplan.py $(FLOW_BUILD) --placed $(BAD_METAL)/$(DESIGN).def
+bad_line_metal_floorplan := ^FAIL spare flops out of the chains: .* on a chain without a record of their use
+bad_run_metal_spares := sed -E '/\tSDFH[^\t]*\t[^\t]*\tD\t/s/[^\t]*$$/spare_ring0_low/' $(BAD_METAL)/spares_used.tsv \
+    > $(BAD)/spares_used_tied.tsv && python3 signoff/checks/spares.py $(BAD_METAL)/$(DESIGN).def \
+    --netlist $(BAD_METAL)/$(DESIGN).v --used $(BAD)/spares_used_tied.tsv
+bad_line_metal_spares := ^spares: FAIL \([0-9] of [0-9] checks failed: used spares as recorded
 
 .PHONY: checks-bad
 checks-bad:
@@ -476,17 +490,18 @@ METAL := $(CURDIR)/$(METAL_DIR)
 METAL_SOURCES := $(RTL) model/cde_model.py model/test_model.py
 METAL_RTL := $(addprefix $(METAL)/src/,$(RTL))
 METAL_LAYOUT := $(METAL)/layout/$(DESIGN)
-METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef)
+METAL_RECORDS := $(METAL)/layout/chains.tsv $(METAL)/layout/spares_used.tsv
+METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef) $(METAL_RECORDS)
 
 # A metal change runs on 4 threads, beside other work. The setting is private, so that a release
 # layout built on the way keeps the flow's own, and the recipes pass it on themselves, since the
 # environment keeps the exported value.
 $(METAL)/%: private THREADS := 4
 
-.PHONY: metal-src metal-synth metal-layout metal-trial
+.PHONY: metal-src metal-synth metal-dry metal-layout metal-trial
 metal-src: $(METAL)/src/applied
 metal-synth: $(METAL)/synth/$(DESIGN).v
-metal-layout: $(METAL_LAYOUT).gds $(METAL_FILES)
+metal-layout: $(METAL_LAYOUT).gds $(METAL_LAYOUT).png $(METAL_FILES)
 metal-trial: metal-synth metal-layout
 	signoff run signoff/cde_$(METAL_CHANGE).toml $(SIGNOFF_ARGS)
 
@@ -517,15 +532,26 @@ $(METAL)/synth/$(DESIGN).v: $(METAL)/synth/inputs.sha
 $(METAL)/start/$(DESIGN).odb: $(call odb,final)
 	mkdir -p $(@D) && cp $< $@
 
-# The change on the copy: connections, routing of the touched nets, database, DEF, netlist and
-# parasitics of both corners
+# The change on the copy: connections, routing of the touched nets, database, DEF, netlist,
+# parasitics of both corners, and the change's chain record and used spares
+# The stage splices spare flops into the release's chains and reports them in shift mode.
+metal_stage = env THREADS=$(THREADS) FLOW_BUILD=$(METAL) METAL_LIST=eco/$(METAL_CHANGE).tsv \
+    METAL_CHAINS=$(FLOW_BUILD)/scan_stitch/chains.tsv SHIFT_SDC_FILE=$(CURDIR)/constraints/cde_shift.sdc \
+    WIRING_CHECK=$(WIRING_CHECK)
+
 $(METAL)/layout/inputs.sha: FORCE | $(METAL)/start/$(DESIGN).odb
 	@$(call hash,flow/metal_change.tcl flow/setup.tcl flow/config.mk $(SDC) eco/$(METAL_CHANGE).tsv \
-	    $(METAL)/start/$(DESIGN).odb)
+	    $(FLOW_BUILD)/scan_stitch/chains.tsv $(WIRING_CHECK) $(METAL)/start/$(DESIGN).odb)
 
 $(METAL_LAYOUT).odb: $(METAL)/layout/inputs.sha | $(METAL)/start/$(DESIGN).odb
-	time env THREADS=$(THREADS) FLOW_BUILD=$(METAL) METAL_LIST=eco/$(METAL_CHANGE).tsv $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 \
-	    | tee $(METAL)/layout/metal_change.log
+	time $(metal_stage) $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 | tee $(METAL)/layout/metal_change.log
+
+# Dry run of the change: every row checked and every connection made, the touched nets listed as the
+# bound of nets_rerouted, and no routing or database written
+metal-dry: private THREADS := 4
+metal-dry: | $(METAL)/start/$(DESIGN).odb
+	mkdir -p $(METAL)/layout
+	$(metal_stage) METAL_DRY=1 $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 | tee $(METAL)/layout/metal_dry.log
 
 $(METAL_FILES): $(METAL_LAYOUT).odb
 	@test -f $@
@@ -535,3 +561,27 @@ $(METAL)/layout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(METAL_LAYOUT)
 
 $(METAL_LAYOUT).gds: $(METAL_LAYOUT).def $(METAL)/layout/klayout.lyt
 	$(gds_stream)
+
+# Picture of the change's layout with its used spares marked, and a close-up of them
+$(METAL_LAYOUT).png: $(METAL_LAYOUT).def $(METAL)/layout/spares_used.tsv flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 IMAGE_USED=$(METAL)/layout/spares_used.tsv \
+	    IMAGE_CLOSE_UP=$(METAL_LAYOUT)_spares.png IMAGE_NETS=$(METAL)/layout/touched.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/image.tcl
+
+# The release's scan shift, floorplan and spare checks on the change's netlist and layout, with its
+# chain record and used spares
+METAL_CHECKS := metal-scan-shift metal-floorplan metal-spares
+.PHONY: metal-checks $(METAL_CHECKS)
+metal-checks:
+	@failed=""; for check in $(METAL_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "metal checks failed:$$failed"; exit 1; fi; echo "all metal checks passed"
+
+metal-scan-shift:
+	SIMULATION="$(CHECK_SIMULATION)" CHECK_WORK=$(METAL)/checks python3 signoff/checks/scan_shift.py $(METAL_LAYOUT).v \
+	    --chains $(METAL)/layout/chains.tsv
+
+metal-floorplan:
+	python3 flow/check_floorplan.py $(FLOW_BUILD) --placed $(METAL_LAYOUT).def --used $(METAL)/layout/spares_used.tsv
+
+metal-spares:
+	python3 signoff/checks/spares.py $(METAL_LAYOUT).def --netlist $(METAL_LAYOUT).v --used $(METAL)/layout/spares_used.tsv
