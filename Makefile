@@ -209,13 +209,14 @@ port-skew:
 	    $(LAYOUT) $(FLOW_DIR)/port_skew.tcl > $(PORT_SKEW_LOG) 2>&1
 	grep -E '^(clock|path|  )' $(PORT_SKEW_LOG)
 
-# Whole sign-off runs of both speed grades on the one layout, followed by the checks that sign-off
-# does not make
-# All three always run, one sign-off at a time, and the target fails if any does.
-signoff: final views check
-	@status=0; signoff run signoff/cde_1100.toml $(SIGNOFF_ARGS) || status=1; \
-	    signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory checks || status=1; exit $$status
+# Whole sign-off runs of both speed grades of metal revision 1 on its one layout, built from release
+# 2.2's, followed by the checks that sign-off does not make on the revision
+# All three always run, one sign-off at a time, and the target fails if any does. make signoff-base
+# does the same for release 2.2's own layout.
+signoff: check metal-synth metal-layout rev1-views
+	@status=0; signoff run signoff/cde_rev1_1100.toml $(SIGNOFF_ARGS) || status=1; \
+	    signoff run signoff/cde_rev1.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory rev1-checks || status=1; exit $$status
 
 # The 1.1 GHz grade's design file, which differs from design.json only in the core period
 .PHONY: grades
@@ -482,8 +483,7 @@ slack-classes:
 # METAL_CHANGE names the change. eco/NAME.tsv lists its connections, and eco/NAME.patch changes the
 # RTL, and the model where the change shows there, in a copy under build/NAME. The copy's synthesis
 # is the reference of the change's equivalence checks, and the release's sources stay as they are.
-# make metal-trial builds the change and runs its own sign-off configuration, signoff/cde_NAME.toml,
-# whole unless SIGNOFF_ARGS narrows it (--only CHECKS --out FOLDER). Neither make signoff nor CI runs it.
+# make signoff signs off the default change, metal revision 1 (eco/rev1.*), at both grades.
 METAL_CHANGE ?= rev1
 METAL_DIR := build/$(METAL_CHANGE)
 METAL := $(CURDIR)/$(METAL_DIR)
@@ -498,12 +498,10 @@ METAL_FILES := $(addprefix $(METAL_LAYOUT),.def .v _slow.spef _fast.spef) $(META
 # environment keeps the exported value.
 $(METAL)/%: private THREADS := 4
 
-.PHONY: metal-src metal-synth metal-dry metal-layout metal-trial
+.PHONY: metal-src metal-synth metal-dry metal-layout
 metal-src: $(METAL)/src/applied
 metal-synth: $(METAL)/synth/$(DESIGN).v
 metal-layout: $(METAL_LAYOUT).gds $(METAL_LAYOUT).png $(METAL_FILES)
-metal-trial: metal-synth metal-layout
-	signoff run signoff/cde_$(METAL_CHANGE).toml $(SIGNOFF_ARGS)
 
 # Patched copy of the sources, with a design file that names it
 $(METAL)/src.sha: FORCE
@@ -529,7 +527,9 @@ $(METAL)/synth/$(DESIGN).v: $(METAL)/synth/inputs.sha
 	time env THREADS=$(THREADS) $(SYNTHESIS) $(@D) $(SDC_FILE) $(METAL_RTL) 2>&1 | tee $(@D)/synth.log
 
 # Scratch copy of the release's final database, fill included, which the change starts from
-$(METAL)/start/$(DESIGN).odb: $(call odb,final)
+# It must be release 2.2's, so its final DEF and netlist are held to the recorded hashes first.
+$(METAL)/start/$(DESIGN).odb: $(call odb,final) | $(FINAL_FILES)
+	sha256sum --strict -c eco/release_2_2.sha256
 	mkdir -p $(@D) && cp $< $@
 
 # The change on the copy: connections, routing of the touched nets, database, DEF, netlist,
@@ -585,3 +585,100 @@ metal-floorplan:
 
 metal-spares:
 	python3 signoff/checks/spares.py $(METAL_LAYOUT).def --netlist $(METAL_LAYOUT).v --used $(METAL)/layout/spares_used.tsv
+
+# Release 2.3: metal revision 1 of release 2.2
+# make signoff builds release 2.2's layout, holds its final DEF and netlist to the hashes recorded in
+# eco/release_2_2.sha256, applies the change and signs off both grades of the revision, then runs
+# every own check on the revision. make signoff-base signs off release 2.2's own layout as before.
+.PHONY: base-hashes rev1-views rev1-handoff rev1-clock-report rev1-port-skew rev1-checks signoff-base
+base-hashes: | $(FINAL_FILES)
+	sha256sum --strict -c eco/release_2_2.sha256
+
+# Hand-off views of the revision, written by the release's view scripts from the change's layout
+# The scripts read FLOW_BUILD/final, which is the change's layout folder.
+REV_VIEWS := $(METAL)/views
+REV_VIEW_COPIES := $(addprefix $(REV_VIEWS)/$(DESIGN),.gds .v _slow.spef _fast.spef)
+REV_VIEW_MODELS := $(REV_VIEWS)/$(DESIGN)_slow.lib $(REV_VIEWS)/$(DESIGN)_fast.lib
+REV_VIEW_SDCS := $(foreach mode,func shift,$(REV_VIEWS)/$(DESIGN)_$(mode).sdc $(REV_VIEWS)/$(DESIGN)_1100_$(mode).sdc)
+rev_header = Clevedon-CDE metal revision 1 (release 2.3), $(1), written by make rev1-views from the metal change's layout. Do not edit.
+rev1-views: $(REV_VIEW_COPIES) $(REV_VIEWS)/$(DESIGN).lef $(REV_VIEW_MODELS) $(REV_VIEW_SDCS)
+
+$(METAL)/final: | $(METAL_LAYOUT).odb
+	ln -sfn layout $@
+
+$(REV_VIEW_COPIES): $(REV_VIEWS)/%: $(METAL)/layout/%
+	mkdir -p $(@D) && cp $< $@
+
+$(REV_VIEWS)/inputs.sha: FORCE | $(METAL_LAYOUT).odb
+	@$(call hash,flow/views.tcl flow/abstract.tcl flow/view_sdc.tcl flow/setup.tcl flow/config.mk $(SDC) $(METAL_LAYOUT).odb)
+
+$(REV_VIEWS)/$(DESIGN).lef: $(REV_VIEWS)/inputs.sha | $(METAL)/final
+	$(call view_write,FLOW_BUILD=$(METAL),abstract.tcl,$(REV_VIEWS)/abstract.log)
+	$(call view_stamp,# $(call rev_header,abstract))
+
+$(REV_VIEWS)/$(DESIGN)_%.lib: $(REV_VIEWS)/inputs.sha $(VIEWS)/sdc/cde_func.sdc $(VIEWS)/sdc/cde_common.sdc | $(METAL)/final $(METAL_FILES)
+	$(call view_write,FLOW_BUILD=$(METAL) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/cde_func.sdc,views.tcl,$(REV_VIEWS)/$*.log)
+	$(call view_stamp,/* $(call rev_header,timing model at the $* corner) */)
+
+define rev_view_sdc
+$(REV_VIEWS)/$(1)_$(2).sdc: $(REV_VIEWS)/inputs.sha | $(METAL)/final $(METAL_FILES)
+	$$(call view_write,FLOW_BUILD=$(METAL) CLK_PERIOD=$(3) VIEW_NAME=$(1)_$(2) VIEW_MODE=$(2) VIEW_SDC=constraints/cde_$(2).sdc,view_sdc.tcl,$(REV_VIEWS)/$(1)_$(2).log)
+	$$(call view_stamp,# $$(call rev_header,constraints of the $(2) mode of the $(4) grade))
+endef
+$(foreach mode,func shift,$(eval $(call rev_view_sdc,$(DESIGN),$(mode),1000,1.0 GHz)))
+$(foreach mode,func shift,$(eval $(call rev_view_sdc,$(DESIGN)_1100,$(mode),909,1.1 GHz)))
+
+# Committed copies of the revision's abstract and models, which its sign-off compares with those built
+REV_HANDOFF := $(addprefix views/rev1/$(DESIGN),.lef _slow.lib _fast.lib)
+rev1-handoff: $(REV_HANDOFF)
+$(REV_HANDOFF): views/rev1/%: $(REV_VIEWS)/%
+	mkdir -p $(@D) && cp $< $@
+
+# Clock tree figures and port-register arrivals of the revision, one corner a session
+rev1-clock-report: | $(METAL_FILES)
+	for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(METAL_LAYOUT).odb CLOCK_SPEF=$(METAL_LAYOUT)_$$corner.spef \
+	    $(LAYOUT) $(FLOW_DIR)/clock_report.tcl > $(METAL)/clock_report_$$corner.log 2>&1 || exit 1; \
+	    grep -E '^(clock tree|insertion|macro inputs)' $(METAL)/clock_report_$$corner.log; done
+
+rev1-port-skew: | $(METAL_FILES)
+	$(MAKE) --no-print-directory port-skew CLOCK_LAYOUT=$(METAL_LAYOUT) PORT_SKEW_LOG=$(METAL)/port_skew_slow.log
+
+# Every own check on the revision: the change's scan shift, floorplan and spare checks, the reset
+# check on the patched copy, SLVT share and slice sites of its layout, its abstract and insertion
+# delays, the ABORT and REVISION benches on its netlist at both grades' periods, and the ABORT proof
+REV_CHECKS := metal-checks rev1-x-after-reset rev1-slvt rev1-slice rev1-abstract rev1-insertion \
+    rev1-abort-netlist rev1-revision-netlist proof-abort
+.PHONY: $(filter rev1-%,$(REV_CHECKS))
+rev1-checks:
+	@failed=""; for check in $(REV_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "revision checks failed:$$failed"; exit 1; fi; echo "all revision checks passed"
+
+rev1-x-after-reset: | $(METAL)/src/applied
+	SIMULATION="$(CHECK_SIMULATION)" python3 signoff/checks/x_after_reset.py \
+	    --source $(METAL)/src/rtl/cde_ring.sv --source $(METAL)/src/rtl/cde_revision.sv
+
+rev1-slvt: | $(METAL_FILES)
+	python3 signoff/checks/slvt_ratio.py $(METAL_LAYOUT).def
+
+rev1-slice: | $(METAL_FILES)
+	python3 signoff/checks/slice_sites.py $(METAL_LAYOUT).def
+
+rev1-abstract: $(REV_VIEWS)/$(DESIGN).lef
+	python3 flow/check_abstract.py $<
+
+rev1-insertion: rev1-clock-report
+	python3 signoff/checks/insertion.py $(METAL)/clock_report_slow.log $(METAL)/clock_report_fast.log
+
+rev1-abort-netlist: | $(METAL_FILES)
+	for period in 1.0 0.909; do $(MAKE) --no-print-directory abort ABORT=$(METAL)/abort_$$period \
+	    ABORT_NETLIST=$(METAL_LAYOUT).v ABORT_ARGS=+period_ns=$$period || exit 1; done
+
+rev1-revision-netlist: | $(METAL_FILES)
+	$(MAKE) --no-print-directory revision REVISION=$(METAL)/revision REVISION_NETLIST=$(METAL_LAYOUT).v \
+	    REVISION_ARGS=+metal_revision=1
+
+signoff-base: final views check
+	@status=0; signoff run signoff/cde_1100.toml $(SIGNOFF_ARGS) || status=1; \
+	    signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory checks || status=1; exit $$status

@@ -48,3 +48,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Only the 21 nets that the change list touches get new wiring (the stage's dry run, before the first
+# routed run): 8 new nets, 11 existing nets that gain or lose a pin, and the two nets of bit 4.
+[[goal]]
+figure = "nets_rerouted"
+max = 21
