@@ -600,7 +600,7 @@ REV_VIEWS := $(METAL)/views
 REV_VIEW_COPIES := $(addprefix $(REV_VIEWS)/$(DESIGN),.gds .v _slow.spef _fast.spef)
 REV_VIEW_MODELS := $(REV_VIEWS)/$(DESIGN)_slow.lib $(REV_VIEWS)/$(DESIGN)_fast.lib
 REV_VIEW_SDCS := $(foreach mode,func shift,$(REV_VIEWS)/$(DESIGN)_$(mode).sdc $(REV_VIEWS)/$(DESIGN)_1100_$(mode).sdc)
-rev_header = Clevedon-CDE metal revision 1 (release 2.3), $(1), written by make rev1-views from the metal change's layout. Do not edit.
+rev_header = Clevedon-CDE metal revision 1 (release 2.3), $(1), written by make rev1-views from the layout of the metal change. Do not edit.
 rev1-views: $(REV_VIEW_COPIES) $(REV_VIEWS)/$(DESIGN).lef $(REV_VIEW_MODELS) $(REV_VIEW_SDCS)
 
 $(METAL)/final: | $(METAL_LAYOUT).odb
