@@ -648,7 +648,7 @@ rev1-port-skew: | $(METAL_FILES)
 # check on the patched copy, SLVT share and slice sites of its layout, its abstract and insertion
 # delays, the ABORT and REVISION benches on its netlist at both grades' periods, and the ABORT proof
 REV_CHECKS := metal-checks rev1-x-after-reset rev1-slvt rev1-slice rev1-abstract rev1-insertion \
-    rev1-abort-netlist rev1-revision-netlist proof-abort
+    rev1-abort-netlist rev1-revision-netlist proof-abort rev1-revision-rtl abort rev1-clocks rev1-ready
 .PHONY: $(filter rev1-%,$(REV_CHECKS))
 rev1-checks:
 	@failed=""; for check in $(REV_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -682,3 +682,19 @@ signoff-base: final views check
 	@status=0; signoff run signoff/cde_1100.toml $(SIGNOFF_ARGS) || status=1; \
 	    signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Checks of the patched copy's RTL, which CI runs: the REVISION read (0x0014), the ABORT bench, the
+# clock check and the ready patterns
+.PHONY: rev1-rtl-checks rev1-revision-rtl rev1-clocks rev1-ready
+rev1-rtl-checks: rev1-revision-rtl abort rev1-clocks rev1-ready
+
+rev1-revision-rtl: $(METAL)/src/applied
+	$(MAKE) --no-print-directory revision REVISION=$(METAL)/revision_rtl REVISION_RTL="$(METAL_RTL)" \
+	    REVISION_ARGS=+metal_revision=1
+
+rev1-clocks:
+	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work $(METAL)/clocks \
+	    --patch eco/$(METAL_CHANGE).patch
+
+rev1-ready:
+	$(MAKE) --no-print-directory ready READY_PATCH=eco/$(METAL_CHANGE).patch
