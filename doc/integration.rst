@@ -8,7 +8,9 @@ place them, feed them, clock them and time them at the top. The function, ports 
 in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
 Measured figures name the layout that they come from, here the layout of release 2.2, and are
-renewed for each layout that is handed off. Release 2.2, like releases 2.0 and 2.1, comes in two speed
+renewed for each layout that is handed off. Release 2.3 is metal revision 1 of that layout, and
+`Release 2.3: metal revision 1`_ gives what it changes; where a figure below does not name it, it
+is release 2.2's and holds for release 2.3, whose cells and clock tree are the same. Release 2.2, like releases 2.0 and 2.1, comes in two speed
 grades, 1.0 GHz and 1.1 GHz, which are the same GDS signed off with each grade's constraints. It
 fits release 1.2's slot unchanged: its abstract equals release 1.1's byte for byte and release 1.2's
 (``views/release_1_2/cde.lef``) but for the header line, so the outline, every pin (name, layer
@@ -303,7 +305,8 @@ Chain   Clock    Flops        Output against input
 5       clk      1,605        inverted
 6       clk      1,606        same
 7       clk      1,606        same
-8       ring_clk 487          inverted
+8       ring_clk 487; 488 in  inverted; same in 2.3
+                 release 2.3
 ======= ======== ============ ===========================
 
 The scan flops have only a QN output, so a chain of an odd number of flops inverts. To shift, hold
@@ -323,7 +326,8 @@ release 2.2 it has two fields, BASE in bits 3:0 and METAL in bits 7:4, and bits 
 =========== ======== ================================================================
 Release     Reads    Fields
 =========== ======== ================================================================
-2.2         0x0004   BASE 4, METAL 0; a metal revision of 2.2 reads 0x0014, 0x0024 ..
+2.3         0x0014   BASE 4, METAL 1: metal revision 1 of release 2.2
+2.2         0x0004   BASE 4, METAL 0
 2.1         0x0003   one number in bits 3:0
 2.0         0x0002
 1.2         0x0001
@@ -331,7 +335,7 @@ Release     Reads    Fields
 =========== ======== ================================================================
 
 Compare the whole register with the releases that your firmware supports. Releases 1.2 to 2.2
-have the same function at the ports. Release 2.1's and 2.2's sweeps are 2 (CD) and 4 (DGD)
+have the same function at the ports, and release 2.3 differs from them only in when ABORT is set. Release 2.1's and 2.2's sweeps are 2 (CD) and 4 (DGD)
 cycles shorter than release 2.0's. A block of release 1.1 gives 0 in the EQUAL bit of every best
 record, so the bit means nothing on it. PARAM (0x01) reads the lane count alone in every
 release. REVISION does not tell the speed grades apart, which share one design. A metal revision
@@ -388,6 +392,53 @@ strip           10     14    14    18    18    8     8     2     2     10    8
 A metal revision changes M1 to M7 and their vias only. It gives you a new GDS, netlist,
 parasitics and timing models, and REVISION counts METAL up. The abstract, the pins and the
 power pins stay as they are.
+
+Release 2.3: metal revision 1
+-----------------------------
+
+Release 2.3 is metal revision 1 of release 2.2: the same base layers, cells and fill, with M1 to
+M7 and their vias changed on 21 nets. It sets ERROR.ABORT in a case where release 2.2 left it
+clear, so that a start whose last records did not reach the ring always ends with ABORT (see
+*Clevedon-CDE interface*, section Run completion and the ring's records), and REVISION reads
+0x0014. Eight spares of the ring node's control groups carry the change: a scan flop, a NOR2,
+three INV, an AO32, an AO22 and an OA21, named in the table below.
+
+If your top level holds release 2.2, release 2.3 drops into the same place in either grade:
+
+========================== ===================================================================
+Item                       Release 2.3 against release 2.2
+========================== ===================================================================
+GDS                        new in M1 to M7 and V1 to V7 only; every cell, the fill and M8 and
+                           M9 as in release 2.2
+netlist, parasitics        new: 8 spares connected, 21 nets changed
+timing models              new (``views/rev1/``), within 1.8 of release 2.2's table values;
+                           no port path goes through the change
+abstract, pins, power pins the same (``views/rev1/cde.lef`` equals release 1.2's but for its
+                           header, ``make rev1-abstract``)
+clock insertion delays     the same tree; ``make rev1-insertion`` holds them to release 2.0's
+REVISION                   0x0014 (BASE 4, METAL 1)
+ABORT                      also set when a core reset cancels the last run's done request
+                           before the ring samples it, or a ring reset clears the ring's copy
+                           of the last run's records before busy falls
+ring scan chain (8)        488 flops, output equal to input (487 and inverted in release 2.2)
+========================== ===================================================================
+
+The used spares are ``spare_ring0_sdfh0`` (the register, clocked from ``clknet_leaf_3_ring_clk``
+and spliced into chain 8 after ``u_ring.cfg_dgd_start[2]``), ``spare_ring0_nor0``,
+``spare_ring0_inv0``, ``spare_ring0_inv1``, ``spare_ring0_ao32``, ``spare_ring0_ao22``,
+``spare_ring0_oa21`` and ``spare_ring1_inv0``. Every other spare keeps its ties and open output.
+The control units can take, from their own groups and the grid groups within 25 um, as ``make
+metal-checks`` counts them on the revision's layout:
+
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Unit            Flops  XOR2  XNOR2 NAND2 NOR2  AO22  OA21  AO32  AO211 INV   BUF
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+sequencer       8      12    12    14    14    6     6     2     2     8     6
+ring node       5      10    10    10    9     3     3     1     2     3     4
+result queue    8      12    12    14    14    6     6     2     2     8     6
+peak search     7      11    11    12    12    5     5     2     2     7     5
+strip           10     14    14    18    18    8     8     2     2     10    8
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 Views
 -----
