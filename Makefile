@@ -698,3 +698,13 @@ rev1-clocks:
 
 rev1-ready:
 	$(MAKE) --no-print-directory ready READY_PATCH=eco/$(METAL_CHANGE).patch
+
+# Pictures of the revision for the README: the layout with its used spares marked, and a close-up
+.PHONY: rev1-picture
+rev1-picture: doc/layout_rev1.png doc/rev1_spares.png
+$(METAL_LAYOUT)_spares.png: $(METAL_LAYOUT).png
+	@test -f $@
+doc/layout_rev1.png: $(METAL_LAYOUT).png
+	cp $< $@
+doc/rev1_spares.png: $(METAL_LAYOUT)_spares.png
+	cp $< $@
