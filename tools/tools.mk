@@ -48,6 +48,9 @@ sim:
 # Four-state simulation of a check's bench in signoff/checks: the bench's top follows, then its sources and plusargs
 CHECK_SIMULATION = poppy sim --seed 1 --threads 1 --build-threads 4 -nospecify --top
 
+# The same on one thread for its build as well, for runs that go four side by side
+SIDE_SIMULATION = poppy sim --seed 1 --threads 1 --build-threads 1 -nospecify --top
+
 # Wiring check that the metal change sources after routing: opens, dead ends and rings, by laypnr's
 # check_wiring
 WIRING_CHECK = $(CURDIR)/tools/wiring_check.tcl
