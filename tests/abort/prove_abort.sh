@@ -20,8 +20,12 @@ done
 rm -rf "$work" && mkdir -p "$work"
 
 # Check the register of the last copy as well, where the node has one
+# ABORT_RULE_ONLY=1 leaves the register's assertions out, to judge whether a changed register still
+# gives ABORT's rule.
 defines=
-if grep -q '\blast_copied\b' "$ring"; then
+if [ -n "${ABORT_RULE_ONLY:-}" ]; then
+    echo "== $ring: ABORT's rule alone"
+elif grep -q '\blast_copied\b' "$ring"; then
     defines="-D CDE_LAST_COPIED"
     echo "== $ring: ABORT's rule and the register last_copied"
 else
