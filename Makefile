@@ -313,6 +313,13 @@ bad_line_metal_change := ^metal change: FAIL \(u_ring.u_revision.g_bit\[4\].u_lo
 BAD_CHECKS += prove_abort
 bad_run_prove_abort := PROOF_WORK=$(BAD)/abort tests/abort/prove_abort.sh rtl/cde_ring.sv
 bad_line_prove_abort := ^prove_abort: FAIL \(rtl/cde_ring.sv: abort_rule fails in cycle [0-9]+\)
+BAD_CHECKS += abort_mutants abort_mutants_run
+bad_abort_mutants = $(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1 && SIMULATION="$(1)" \
+    python3 tests/mutants/abort_mutants.py --cells $(SIM_CELLS) --work $(BAD)/$(2) tests/mutants/cde_ring_error_clear_wins.patch
+bad_run_abort_mutants := $(call bad_abort_mutants,$(SIDE_SIMULATION),abort_mutants)
+bad_line_abort_mutants := ^abort_mutants: FAIL \(cde_ring_error_clear_wins is missed by both benches
+bad_run_abort_mutants_run := $(call bad_abort_mutants,false,abort_mutants_run)
+bad_line_abort_mutants_run := ^abort_mutants: FAIL \(28 runs could not run\)
 
 # The checks that read a metal change's records, on metal revision 1's layout with a wrong record: the
 # release's chains, none of the used spares, and the used flop's D on its tie
@@ -381,6 +388,17 @@ proof-strip:
 proof-abort:
 	$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1
 	tests/abort/prove_abort.sh build/rev1/src/rtl/cde_ring.sv
+
+# Mutants of metal revision 1's new ABORT logic on the patched copy, each run on the main bench's 12
+# entries, the ABORT bench's two parts and the ABORT proof, four runs at a time on one thread each
+# The target fails on a run that cannot run and on a mutant that both benches miss unless ABORT's rule
+# still holds on it.
+ABORT_MUTANTS := $(sort $(wildcard tests/mutants/cde_ring_abort_*.patch))
+.PHONY: abort-mutants
+abort-mutants:
+	$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1
+	SIMULATION="$(SIDE_SIMULATION)" python3 tests/mutants/abort_mutants.py --cells $(SIM_CELLS) \
+	    --work build/mutants/abort $(ABORT_MUTANTS)
 
 # The strip proof's input protocol, checked in every run of the main bench: a new lag code finds the
 # strip idle. LAG_RTL can name another copy of the RTL. A run fails without the bench's pass line or
