@@ -459,6 +459,7 @@ their versions and which tool runs each step.
 | `make revision` | The REVISION bench on the RTL, or on `REVISION_NETLIST`, with plusargs from `REVISION_ARGS` |
 | `make proof` | The proofs that the clock gates of the result queue, the peak search and the lane hold registers, held open, and the result-queue and strip mutants (104 and 111 of release 2.1's draw) change no output, the lag check of the strip proof's input protocol, and the ABORT proof |
 | `make proof-abort` | Proves that metal revision 1's ring node sets ABORT at the fall of busy exactly when the final level was not noted or no copy was made while it was high |
+| `make abort-mutants` | Runs the main bench, the ABORT bench and the ABORT proof on each mutant of metal revision 1's ABORT logic, passing only if every mutant is caught by a bench or proved equivalent under the proof's constraints |
 | `make lag-check` | Checks in every run of the main bench that a new lag code finds the strip idle |
 | `make clock-report` | Clock tree cells, insertion delay at the SRAMs and port registers, and the slack at the SRAM inputs, at SS and FF |
 | `make port-skew` | Each port register's clock arrival at SS against the mean of all registers, with the gate, depth and clock path behind it |
