@@ -791,6 +791,143 @@ module cde_abort_tb;
       fail($sformatf("%s: the pulses do not reach from before the copy to past the fall of busy", what));
   endtask
 
+  // Restart during the acknowledge
+  // A ring reset held from cycle -3 to cycle 1 lets the ring see busy low before it copies the last
+  // request. A START written as soon as the node takes flits can then raise the next busy while the
+  // copy's acknowledge is still high. That start's last request is then cancelled by a core reset at
+  // ring cycle -1 + 3.0 ns, as in the core sweep.
+  localparam int RESTART_RELEASE = 1;
+  localparam int RESTART_DELAYS = 3;
+  localparam int RESTART_READS = 6;
+  localparam int RESTART_OFFSET = -1;
+  localparam real RESTART_PHASE = 3.0;
+  int restart_first = 0;
+  int restart_overlaps = 0;
+
+  task automatic restart_start(input int delay);
+    string what;
+    string text;
+    bit [15:0] status;
+    bit [15:0] error;
+    bit [15:0] reads [RESTART_READS];
+    bit [63:0] previous [4];
+    bit [63:0] copied [4];
+    bit [63:0] records [4];
+    int slots [RESTART_READS];
+    int start_slot;
+    int copy_read;
+    int busy_read;
+    int copy_first;
+    int copy_last;
+    int busy_first;
+    int busy_last;
+    int last_records;
+    realtime first_edge;
+    realtime reset_time;
+    what = $sformatf("restart with START delayed %0d ring cycles", delay);
+    host.write_config();
+    host.read_records(previous, status);
+    launch_start(1, previous, what);
+    expected_last(copied);
+    first_edge = ring_edge_after(predicted_last_offer);
+    wait_until_time(first_edge + ring_period * HELD_FALL + 1.0, what);
+    ring_rst_n = 1'b0;
+    wait_until_time(first_edge + ring_period * RESTART_RELEASE + 1.0, what);
+    ring_rst_n = 1'b1;
+
+    // write START, then read STATUS on every second edge
+    // The node drops the flit sent on the first edge after the pin rises, so the earliest START
+    // follows one idle flit.
+    if (ring_queue.size() != 0) fail($sformatf("%s: ring flits still queued at the end of the ring reset", what));
+    repeat (1 + delay) ring_queue.push_back(idle_flit());
+    start_slot = host.post_write(REG_CONTROL, 16'h0001);
+    for (int i = 0; i < RESTART_READS; i++) slots[i] = host.post_read(REG_STATUS);
+    host.wait_slot(start_slot, "the START write");
+    text = "";
+    for (int i = 0; i < RESTART_READS; i++) begin
+      host.wait_slot(slots[i], "a STATUS read after the START write");
+      reads[i] = slot_data[slots[i]];
+      text = {text, $sformatf(" %h", reads[i])};
+    end
+
+    // bound the copy and the rise of busy
+    // Edges count from the one that ends the synchronised reset. The START sets PENDING on edge
+    // 3 + delay, so busy rises on edge 4 + delay or later, and read k samples STATUS after edge
+    // 4 + delay + 2k. The reset clears the request synchroniser, which then takes two edges, so the
+    // copy comes on edge 3 or later.
+    copy_read = -1;
+    busy_read = -1;
+    foreach (reads[i]) begin
+      if (copy_read < 0 && reads[i][15:8] == 8'd1) copy_read = i;
+      if (busy_read < 0 && reads[i][1]) busy_read = i;
+    end
+    if (copy_read < 0) fail($sformatf("%s: STATUS reads%s, the last request was never copied", what, text));
+    if (busy_read < 0) fail($sformatf("%s: STATUS reads%s, BUSY never rose", what, text));
+    copy_last = 4 + delay + 2 * copy_read;
+    copy_first = copy_read == 0 ? 3 : copy_last - 1;
+    busy_last = 4 + delay + 2 * busy_read;
+    busy_first = busy_read == 0 ? busy_last : busy_last - 1;
+
+    // check that busy rose while the acknowledge was high
+    // The request falls only after the core has seen the acknowledge, and the ring takes two edges
+    // to see it fall, so the acknowledge stays high from the copy until the third edge after it.
+    if (busy_first > copy_last && busy_last <= copy_first + 3) begin
+      restart_overlaps++;
+      note($sformatf("%s: STATUS reads%s, copy on edge %0d to %0d and busy on %0d to %0d, during the acknowledge",
+                     what, text, copy_first, copy_last, busy_first, busy_last));
+    end else begin
+      note($sformatf("%s: STATUS reads%s, copy on edge %0d to %0d and busy on %0d to %0d, not shown during the acknowledge",
+                     what, text, copy_first, copy_last, busy_first, busy_last));
+    end
+
+    // check the first start, which the reset leaves with ABORT set and the copy following
+    check_port(what, last_records);
+    if (last_records != 4) fail($sformatf("%s: %0d of the first start's records left the port", what, last_records));
+    host.read(REG_ERROR, error);
+    if (error !== ERROR_ABORT)
+      fail($sformatf("%s: ERROR reads %h after busy was seen low before the copy, expected 0004", what, error));
+    host.write(REG_ERROR, 16'h0007);
+
+    // run the new start and cancel its last request
+    // The ring reset cleared the configuration, so the start runs on the registers' defaults and its
+    // records are counted but not compared.
+    start_base = received.size();
+    start_runs = 1;
+    start_frame = (start_frame + 1) % case_frames_count;
+    host.wait_busy();
+    wait_cycles(13);
+    send_frame(start_frame);
+    wait_records(start_base + 1, what);
+    predicted_last_offer = received[start_base].offered + last_offer_delay[1];
+    reset_time = ring_edge_after(predicted_last_offer) + ring_period * RESTART_OFFSET + RESTART_PHASE;
+    wait_until_time(reset_time, what);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    #(clk_period * 0.41);
+    rst_n = 1'b1;
+    wait_cycles(100);
+
+    // judge the new start
+    host.wait_idle(status);
+    repeat (10) @(posedge ring_clk);
+    last_records = received.size() - start_base;
+    settled_records = received.size();
+    if (last_records != 4)
+      fail($sformatf("%s: %0d records of the new start left the port, expected 4 before the core reset", what,
+                     last_records));
+    host.read_records(records, status);
+    host.read(REG_ERROR, error);
+    if (status !== {8'd1, 8'h00} + STATUS_RECORDS)
+      fail($sformatf("%s: STATUS reads %h after the new start, expected COPIES 1 and RECORDS_VALID", what, status));
+    if (!records_equal(records, copied))
+      fail($sformatf("%s: RECORD reads %s after the new start, expected the first start's %s", what,
+                     records_text(records), records_text(copied)));
+    if (error !== ERROR_ABORT)
+      fail($sformatf("%s: the new start's last request was cancelled, ERROR reads %h, expected 0004", what, error));
+    note($sformatf("%s: new start not copied, ABORT set, the first start's records kept", what));
+    host.write(REG_ERROR, 16'h0007);
+  endtask
+
   // Watchdog
   initial begin
     real limit_us;
@@ -809,8 +946,8 @@ module cde_abort_tb;
     void'($value$plusargs("part=%s", part_name));
     void'($value$plusargs("case=%s", case_name));
     void'($urandom(seed));
-    if (part_name != "all" && part_name != "core" && part_name != "ring") begin
-      fail($sformatf("unknown part %s, expected all, core or ring", part_name));
+    if (part_name != "all" && part_name != "core" && part_name != "ring" && part_name != "restart") begin
+      fail($sformatf("unknown part %s, expected all, core, ring or restart", part_name));
     end
     #0;
     note($sformatf("part %s, case %s, clk %0.3f ns, ring_clk phase %0.2f ns", part_name, case_name, clk_period,
@@ -844,7 +981,7 @@ module cde_abort_tb;
     host.write_config();
 
     // core reset sweep
-    if (part_name != "ring") begin
+    if (part_name == "all" || part_name == "core") begin
       foreach (start_kinds[i]) calibration_start(start_kinds[i]);
       foreach (start_kinds[i]) begin
         foreach (core_offsets[j]) begin
@@ -870,7 +1007,7 @@ module cde_abort_tb;
     end
 
     // ring reset sweeps
-    if (part_name != "core") begin
+    if (part_name == "all" || part_name == "ring") begin
       ring_outcome_t outcome;
       ring_outcome_t held [$];
       ring_outcome_t pulses [$];
@@ -891,6 +1028,16 @@ module cde_abort_tb;
       end
       check_held(held);
       check_pulses(pulses);
+    end
+
+    // restarts during the acknowledge
+    if (part_name == "all" || part_name == "restart") begin
+      if (!last_offer_delay.exists(1)) calibration_start(1);
+      void'($value$plusargs("restart_first=%d", restart_first));
+      for (int delay = restart_first; delay < restart_first + RESTART_DELAYS; delay++) restart_start(delay);
+      report($sformatf("restart, START delayed %0d to %0d ring cycles: busy rose during the acknowledge in %0d of %0d, every new start ended with ABORT set and no copy",
+                       restart_first, restart_first + RESTART_DELAYS - 1, restart_overlaps, RESTART_DELAYS));
+      if (restart_overlaps == 0) fail("restart: busy was never shown rising during the acknowledge of the copy");
     end
 
     if (!failed) $display("BENCH PASS");
