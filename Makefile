@@ -303,6 +303,16 @@ bad_line_revision := ^BENCH FAIL REVISION reads [0-9a-f]{4}, expected
 BAD_CHECKS += abort
 bad_run_abort := $(MAKE) --no-print-directory abort ABORT=$(BAD)/abort ABORT_RTL="$(RTL)"
 bad_line_abort := ^BENCH FAIL .*: the last run was not copied, ERROR reads 0000, expected 0004$$
+BAD_CHECKS += abort_restart abort_restart_late
+bad_run_abort_restart := $(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1 && rm -rf $(BAD)/restart && \
+    mkdir -p $(BAD)/restart && cp -r build/rev1/src/rtl $(BAD)/restart/rtl && \
+    patch -s -p1 -d $(BAD)/restart -i $(CURDIR)/tests/mutants/cde_ring_abort_hold_without_final.patch && \
+    $(MAKE) --no-print-directory abort ABORT=$(BAD)/restart ABORT_RTL="$(addprefix $(BAD)/restart/,$(RTL))" \
+    ABORT_ARGS=+part=restart
+bad_line_abort_restart := ^BENCH FAIL restart with START delayed [0-9] ring cycles: the new start.s last request was cancelled, ERROR reads 0000, expected 0004$$
+bad_run_abort_restart_late := $(MAKE) --no-print-directory abort ABORT=$(BAD)/restart_late \
+    ABORT_ARGS="+part=restart +restart_first=2"
+bad_line_abort_restart_late := ^BENCH FAIL restart: busy was never shown rising during the acknowledge of the copy$$
 
 BAD_CHECKS += metal_change
 bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final) $(BAD)/metal/start/$(DESIGN).odb && \
@@ -319,7 +329,7 @@ bad_abort_mutants = $(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1 && 
 bad_run_abort_mutants := $(call bad_abort_mutants,$(SIDE_SIMULATION),abort_mutants)
 bad_line_abort_mutants := ^abort_mutants: FAIL \(cde_ring_error_clear_wins is missed by both benches
 bad_run_abort_mutants_run := $(call bad_abort_mutants,false,abort_mutants_run)
-bad_line_abort_mutants_run := ^abort_mutants: FAIL \(28 runs could not run\)
+bad_line_abort_mutants_run := ^abort_mutants: FAIL \(30 runs could not run\)
 
 # The checks that read a metal change's records, on metal revision 1's layout with a wrong record: the
 # release's chains, none of the used spares, and the used flop's D on its tie
@@ -390,7 +400,7 @@ proof-abort:
 	tests/abort/prove_abort.sh build/rev1/src/rtl/cde_ring.sv
 
 # Mutants of metal revision 1's new ABORT logic on the patched copy, each run on the main bench's 12
-# entries, the ABORT bench's two parts and the ABORT proof, four runs at a time on one thread each
+# entries, the ABORT bench's three parts and the ABORT proof, four runs at a time on one thread each
 # The target fails on a run that cannot run and on a mutant that both benches miss unless ABORT's rule
 # still holds on it.
 ABORT_MUTANTS := $(sort $(wildcard tests/mutants/cde_ring_abort_*.patch))
@@ -470,7 +480,7 @@ endif
 # METAL_CHANGE=rev1, or on the gate netlist that ABORT_NETLIST names
 # ABORT_RTL can name release 2.2's RTL instead, which must fail. The netlist's LVT and SLVT cells are
 # mapped onto the kit's RVT models. ABORT_ARGS passes plusargs to the bench, such as +part=core,
-# +part=ring or +period_ns=0.909.
+# +part=ring, +part=restart or +period_ns=0.909.
 .PHONY: abort
 ABORT := $(CURDIR)/build/abort
 ABORT_RTL ?= $(addprefix build/rev1/src/,$(RTL))

@@ -21,11 +21,12 @@ top = "cde_revision_tb"
 files = ["tb/cde_revision_tb.sv"]
 plusargs = ["+metal_revision=1"]
 
-# ABORT rule of metal revision 1: core resets swept across the last request, ring resets around it
+# ABORT rule of metal revision 1: core resets swept across the last request, ring resets around it,
+# and a start written while the previous copy is still acknowledged
 [[extra_bench]]
 top = "cde_abort_tb"
 files = ["tb/cde_abort_tb.sv"]
-plusargs = ["+part=core", "+part=ring"]
+plusargs = ["+part=core", "+part=ring", "+part=restart"]
 
 # Release 2.2's final layout, fill included, holds everything but the metal from M1 to M7
 [frozen]

@@ -16,7 +16,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 PROOF = "tests/abort/prove_abort.sh"
 ABORT_BENCH = "tb/cde_abort_tb.sv"
-ABORT_PARTS = ["core", "ring"]
+ABORT_PARTS = ["core", "ring", "restart"]
 PROOF_LINE = re.compile(r"^prove_abort: (PASS|FAIL) \((.*)\)$", re.M)
 PROOF_FAILED = re.compile(r": (\w+) fails in cycle (\d+)$")
 
@@ -133,7 +133,10 @@ def summary(runs):
     else:
         locked_text = f"missed ({len(locked)} of {len(locked)} pass)"
     abort_caught = [run for run in abort if run.outcome == "caught"]
-    abort_text = ("caught by " + " and ".join(run.label for run in abort_caught)) if abort_caught else "missed"
+    parts = [run.label for run in abort_caught]
+    abort_text = "missed"
+    if parts:
+        abort_text = "caught by " + (parts[0] if len(parts) == 1 else ", ".join(parts[:-1]) + " and " + parts[-1])
     full = proof["full"]
     rule = proof["rule"]
     full_text = "proves" if full.outcome == "proves" else full.line
@@ -209,7 +212,7 @@ def main():
             if locked_caught or abort_caught or columns[2] != "proves":
                 problems.append("the patched copy itself fails a run")
             else:
-                rows[-1][1:3] = ["12 of 12 pass", "both parts pass"]
+                rows[-1][1:3] = ["12 of 12 pass", "all three parts pass"]
         elif proved:
             equivalent += 1
             if locked_caught or abort_caught:
