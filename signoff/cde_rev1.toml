@@ -1,6 +1,12 @@
 # Clevedon-CDE metal revision 1 (release 2.3), 1.0 GHz grade
 include = ["signoff/cde.limits.toml", "signoff/cde_block.toml", "signoff/cde_rev1_block.toml"]
+design = "$design"
+
+# The patched copy's design file and synthesis. Set them to release 2.2's (-D design=design.json
+# -D reference=build/flow/synth/cde.v) to see the equivalence checks fail where the change is.
+[vars]
 design = "build/rev1/src/design.json"
+reference = "build/rev1/synth/cde.v"
 
 # Core period in ps, which the functional constraints read
 [[mode]]

@@ -2,7 +2,7 @@
 
 # The patched copy's synthesis and the metal change's layout, which make rev1 builds
 [files]
-synth = "build/rev1/synth/cde.v"
+synth = "$reference"
 def = "build/rev1/layout/cde.def"
 gds = "build/rev1/layout/cde.gds"
 
