@@ -889,8 +889,9 @@ G, C's next state, not U, U, N and E). Its ``nets_rerouted`` bound is fixed from
 member's QN, and the member's successor takes the new flop's QN. SDFHx1 has only QN, so the splice
 adds one inversion. The ring chain (chain 8) grows from 487 to 488 flops, an even count, so its
 output is no longer the inverse of its input: a pattern shifted in comes out as shifted in, 488
-cycles later. The metal change writes the revision's own chain record, and the scan shift check,
-the floorplan check's chain rule and the spare check take the used spares from the change list.
+cycles later. The metal change writes the revision's own chain record and a record of the spares
+that its change list used, and the scan shift check, the floorplan check's chain rule and the spare
+check read those records.
 The used flop keeps its ``spare_`` name, since no cell is added or renamed.
 
 *Source.* ``rtl/`` stays release 2.2's, so that the build reproduces release 2.2's layout. The

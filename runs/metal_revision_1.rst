@@ -159,3 +159,11 @@ The whole sign-off of the revision, its REVISION bench on the netlist, gate-leve
 the new ABORT rule, the rtl check, and the power and drop checks were not run. The DRC deck ran on
 63 of the die's 312 windows, so not every touched net was under it. The five extra stock markers
 were not traced to a net.
+
+Later runs
+----------
+
+The whole sign-off of the revision was run afterwards on the same layout, rebuilt in the main build
+with the same DEF and netlist bytes: ``rev1_1100_a`` and ``rev1_1000_a`` ended SIGNOFF PASS with the
+REVISION bench, the ABORT bench, gate-level simulation, rtl, power and drop included, and
+``make rev1-checks``' parts ran on it (``runs/release_2_3.rst``).

@@ -80,3 +80,9 @@ metal1_a,ccd7802,signoff,118.7,0.0,9.8,,0,9668.6
 metal1_b,fd7af75,signoff,118.7,0.0,9.8,,0,9668.6
 release_2_2_clean,fd7af75,signoff,27.7,0.0,9.8,0,0,9668.6
 release_2_2_clean_1000,fd7af75,signoff,118.7,0.0,9.8,0,0,9668.6
+rev1_function,59a4d9f,signoff,,,,,,
+metal_rev1_first,ab5130e,metal change,,,,,,
+metal_rev1_b,731fcef,metal change,20.1,0.0,10.2,0,0,
+rev1_1100_a,efd4492,signoff,27.7,0.0,9.8,0,0,9668.6
+rev1_1000_a,5bfc7d0,signoff,118.7,0.0,9.8,0,0,9668.6
+rev1_vs_2_2,5bfc7d0,signoff equiv,,,,,,

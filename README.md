@@ -7,7 +7,7 @@ sweeps 512 CD hypotheses and then 64 DGD hypotheses centred on the CD winner in 
 lanes, and reports the best hypothesis of each sweep with both neighbours as 64-bit records. It is
 closed flat on ASAP7 at the SS corner (0.63 V, 100 C) as a hard macro of 49,352 cells and seven
 SRAMs, in two speed grades on one layout, 1.0 GHz and 1.1 GHz, with a register ring on its own
-100 MHz clock for control.
+100 MHz clock for control. The current release, 2.3, is metal revision 1 of release 2.2.
 
 ![Routed layout](doc/layout.png)
 
@@ -18,6 +18,96 @@ the strip (yellow) in their channels, the pilot memory and ring node in the nort
 broadcast (cyan) and the nine lanes (magenta) in bit-slice columns east of the banks, and the peak
 search (red) and result queue (dark green) at the east edge under the result pins. The picture is
 made by `make final` and copied by `make picture`.
+
+## Release 2.3
+
+Release 2.3 is metal revision 1 of release 2.2: release 2.2's base layers, cells and fill, with
+M1 to M7 and their vias changed on 21 nets, in both speed grades and the same slot. It closes a
+case of the ring interface in which firmware got a wrong answer without a flag. A core reset in
+the few cycles between the last run's done request and the ring's synchronised sample of it
+cancelled the request, so the ring kept the previous records, while ABORT stayed clear because
+the final level had been noted. In release 2.3 ABORT is also set when busy falls and the ring
+copied no records while the final level was high, and REVISION reads 0x0014. The specification's
+"Release 2.3" section gives the rule, the register and the argument over the synchronisers'
+orders, the interface's "Run completion and the ring's records" section the cases and the
+firmware notes, and `runs/release_2_3.rst` and `runs/metal_revision_1.rst` the work.
+
+![Metal revision 1](doc/layout_rev1.png)
+
+The revision's layout, drawn as release 2.2's above with the eight used spares as pink dots in the
+ring node's groups (north-west corner). The close-up `doc/rev1_spares.png` numbers them and draws
+the 21 nets of the change in yellow. Both are made by `make metal-layout` and copied by `make
+rev1-picture`.
+
+What changed, and why:
+
+- Source. `rtl/` stays release 2.2's, so that the build reproduces release 2.2's layout, which
+  `make` holds to the hashes of its final DEF and netlist in `eco/release_2_2.sha256` before the
+  change starts. `eco/rev1.patch` adds the ring node's register C (`last_copied`), the evidence
+  term and ABORT's new set term, and sets METAL to 1, in a copy under `build/rev1/src` with design
+  files of its own, which the revision's configurations, benches and equivalence reference read.
+- Metal change. `eco/rev1.tsv` lists the change, and the metal-change stage finds each object by
+  query: the nearest free SDFHx1 of the ring node's control groups to ABORT's register, the
+  nearest NOR2, AO32, AO22, OA21 and three INV to it, the nearest `ring_clk` leaf, and the nearest
+  member of the ring chain for the splice. ABORT's register keeps its cells, and the input of its
+  OR4 that took the final note takes the new term. Bit 4 of the revision code moves to its TIEHI.
+  Only the 21 touched nets get new wiring: the stage reroutes the five that lost a pin and adds a
+  branch to those that only gained one, since rerouting those moved two untouched neighbours in
+  the first run (`runs/metal_revision_1.rst`).
+- Scan. The used flop keeps its `spare_` name and is spliced into the ring chain, which has 488
+  flops and no longer inverts. The stage writes the revision's chain record and its used spares,
+  and the scan shift, floorplan and spare checks read them (`make metal-checks`).
+- Tests. The ABORT bench (`tb/cde_abort_tb.sv`, `make abort`, an extra bench of the revision's
+  configurations) sweeps a core reset over the last request at ring-cycle steps and four phases in
+  starts of one and two runs, runs the ring-reset cases and a restart during the acknowledge, and
+  holds ABORT to COPIES; it fails on release 2.2's RTL and netlist in `make checks-bad`. `make
+  proof-abort` proves the rule on the ring node alone with the synchronised levels free within the
+  handshake's rules, and fails on release 2.2's node. `make abort-mutants` runs eight mutants of
+  the new logic through the main bench, the ABORT bench and the proof: the main bench misses five,
+  the ABORT bench catches six, and two are proved equivalent under the proof's constraints.
+
+Figures of both grades against every target, from the whole runs `signoff run
+signoff/cde_rev1_1100.toml --record` (`rev1_1100_a`) and `signoff run signoff/cde_rev1.toml
+--record` (`rev1_1000_a`) on the one revision layout built at commit 731fcef. Both ended
+**SIGNOFF PASS** (30 checks passed; antenna, levels and faults not applicable), and their figures
+are in `runs/signoff.csv`. Release 2.2's figures are those of its section below.
+
+| Target (hand-off sheet, locked goals) | Required | 1.1 GHz grade | 1.0 GHz grade |
+|---|---|---|---|
+| Core clock at SS with OCV | 0.909 ns / 1.0 ns | setup +27.7 ps SS, hold +9.8 ps FF, both modes (2.2: the same) | setup +118.7 ps SS, hold +9.8 ps FF, both modes |
+| Power (TT, workload) | at most 66.0 / 60.0 mW | 63.83 mW (estimate; 2.2: 63.83) | 58.60 mW (estimate; 2.2: 58.60) |
+| Cell area (sign-off) | at most 9,800 um2 | 9,668.6 um2, no cell added | the same layout |
+| Static IR drop per rail | at most 3% | VDD 1.65%, VSS 1.91% (estimate) | VDD 1.51%, VSS 1.75% (estimate) |
+| Port-register skew on `clk` | 5% of the period or 30 ps | 9.8 ps (limit 45.5) | 9.8 ps (limit 50) |
+| Clock insertion delay | within 4 ps of release 2.0's | `clk` 318.3 / 185.0 ps, `ring_clk` 123.8 / 68.5 ps at SS / FF (`make rev1-insertion`) | the same layout |
+| Clock slew at TT | at most 60 ps | 37.4 ps | 37.4 ps |
+| Cells | about 50,000 | 49,536 in the patched copy's synthesis, 58,477 in the layout, 8 of 874 spares used | the same layout |
+| Outline and pins | release 1.2's slot | abstract equal to release 1.2's (`make rev1-abstract`) | the same layout |
+| SLVT share, slice registers | at most 35%; within 1 um | 11.5% (`make rev1-slvt`); 7,478 of 7,478 (`make rev1-slice`) | the same layout |
+| Signal layers, DRC | M1 to M7 | changes in M1 to M7 and V1 to V7 only, DRC 0 | the same layout |
+| Frozen base | no cell added, removed, resized or moved; at most 21 nets rerouted | 0, 0, 0, 0; 21 | 0, 0, 0, 0; 21 |
+| Equivalence | the patched copy's synthesis | 13,340 of 13,340 registers' next states and 83 of 83 outputs proved | the same |
+| CD / DGD sweep overhead | at most 116 cycles | 42 / 69 | 42 / 69 |
+
+Other figures of the 1.1 GHz run: 13,333 flops, wire length 519,189 um (156 um more than release
+2.2), 54,862 timed endpoints, coverage lines 99.7% and branches 98.5%, mutants 30 of 30 and 18 of
+20 with the extra benches and, by the main bench alone, 29 of 30 and 17 of 20 (survivors 104 and
+111, as in release 2.2). The new cells' paths run on the 10 ns ring clock: the worst setup through
+them is +9,605 ps at SS, the worst hold into the new register +47.2 ps at FF in functional mode,
+and the splice holds by +16.1 ps at FF in shift mode (`runs/metal_revision_1.rst`). Against
+release 2.2's own design file and synthesis, the revision's equivalence check fails at
+`u_ring.error_abort` (ABORT's register, whose next state takes the new term) and `u_ring.ring_out_data[4]` (REVISION bit 4 on the ring's output), with `spare_ring0_sdfh0` (the used flop) a register without partner, as the check reports them (`runs/release_2_3.rst`).
+
+Other checks of the revision (`make rev1-checks` and CI's steps on the patched copy): the scan
+shift through all nine chains with the revision's chain record, the floorplan check's chain rule and
+the spare check with its used spares (`make metal-checks`), the four-state reset check on the
+patched copy, the ABORT bench and the REVISION read (0x0014) on the revision's netlist at 1.0 and
+0.909 ns, the ABORT proof, and on the patched copy's RTL the ABORT bench, the REVISION read, the
+clock check and the ready patterns, all pass. The ABORT bench also passed on the patched copy's
+synthesis at both periods.
+
+`signoff run signoff/cde_rev1_1100.toml --release` and `signoff run signoff/cde_rev1.toml
+--release` {RELEASE_RESULT}. {CLEAN_RESULT}
 
 ## Release 2.2
 
@@ -46,8 +136,9 @@ What changed, and why:
 - Own check. `make spares` holds the routed layout to the specification: counts by kind, group
   and unit, inputs on their own ties, open outputs, control groups inside their units, and a reach
   of 25.0 um (limit 30 um); it prints each control unit's capacity.
-- Metal-only trial. `make metal-trial` builds metal revision 1 on a copy of the final database,
-  fill included, and signs it off with its own configuration. It is not released (see below).
+- Metal-only trial. A trial on a copy of the final database, fill included, moved one revision
+  tie and was signed off with its own configuration. It was not released, and its list, patch and
+  configuration were retired with release 2.3 (see below).
 
 Figures of both grades against every target. The 1.1 GHz column is the whole run `signoff run
 signoff/cde_1100.toml --record` (run `release_2_2_a`), and the 1.0 GHz column the whole run
@@ -87,9 +178,9 @@ release 2.0's and the spare check) pass on the layout. The clock check and its n
 the ready patterns, the REVISION read (0x0004, and 0x0014 on the metal trial), the proofs, the
 lag check and the bench's runs from random start states (seeds 3 and 7) pass on the RTL.
 
-The metal-only trial, metal revision 1, moves bit 4's load from its TIELO to its TIEHI on a copy
-of the final database and routes that net alone. Its own configuration
-(`signoff/cde_metal1.toml`: the locked 1.0 GHz limits, the patched copy's RTL and synthesis as the
+The metal-only trial moved bit 4's load from its TIELO to its TIEHI on a copy of the final
+database and routed that net alone. Its own configuration (`cde_metal1`, retired with release 2.3:
+the locked 1.0 GHz limits, the patched copy's RTL and synthesis as the
 reference, and a frozen table against the release's final DEF with its fill) passed frozen
 (base layers, placement, pins and outline, 0 changes each), equivalence and every other check in
 its first whole run (`metal1_a`), with `cells_added` 0, `cells_removed` 0, `cells_resized` 0,
@@ -97,7 +188,8 @@ its first whole run (`metal1_a`), with `cells_added` 0, `cells_removed` 0, `cell
 since `runs/signoff.csv` had no row for the configuration yet, and the second, with `--record`
 (`metal1_b`), ended **SIGNOFF PASS** (29 passed). Against the release's own reference its
 equivalence and RTL checks fail at `u_ring.ring_out_data[4]` alone, and the REVISION bench reads
-0x0014 on its netlist (`runs/metal_trial_1.rst`). The trial is not released.
+0x0014 on its netlist (`runs/metal_trial_1.rst`). The trial was not released; release 2.3 is the
+real metal revision 1.
 
 Release 2.2 is commit fd7af75 (tag `v2.2`, local). A clean checkout of it ran `make signoff`,
 which built the layout once, with the same DEF, netlist and models as the layout of the figures
@@ -321,9 +413,11 @@ from its commit.
 
 ## Status
 
-Release 2.2 is signed off at both grades with the figures of its section above, from the whole
-runs `release_2_2_a` (1.1 GHz) and `release_2_2_a_1000` (1.0 GHz) on the layout built at commit
-d9de874. No item is pending.
+Release 2.3 is signed off at both grades with the figures of its section above, from the whole
+runs `rev1_1100_a` (1.1 GHz) and `rev1_1000_a` (1.0 GHz) on the revision's layout built at commit
+731fcef from release 2.2's layout, which the build holds to release 2.2's final DEF and netlist by
+their hashes. Release 2.2's own figures are those of the whole runs `release_2_2_a` and
+`release_2_2_a_1000` on the layout built at commit d9de874. No item is pending.
 
 ### Closed
 
@@ -340,8 +434,11 @@ d9de874. No item is pending.
 - Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), 874 spare cells in 58 groups, the
   revision code's tie pairs, clock trees, routing, fill and an ECO stage, with no global-route
   overflow, and the spare check (`make spares`).
-- A scripted metal-change stage that reads its change as a list and holds the base layers, tried
-  once as metal revision 1 and judged by its own sign-off configuration (not released).
+- Metal revision 1 (release 2.3): the ABORT rule from eight spares of the ring node and REVISION
+  0x0014 in the metal layers alone, by a scripted stage that finds each spare, clock leaf and chain
+  member by query, routes only the touched nets and writes the revision's chain record; its own
+  sign-off configurations at both grades with a frozen base (no cell added, removed, resized or
+  moved, 21 nets rerouted), the ABORT bench, the ABORT proof and the mutants of the new logic.
 - Hand-off views (`make views`): GDS, abstract, netlist, SPEF and timing models at SS and FF, and
   the constraints of both modes for each grade. The abstract and the models are committed in
   `views/` and held equal to the build by sign-off, and the abstract is held to release 1.2's by
@@ -361,11 +458,36 @@ No item is pending in `signoff/pending`.
   netlist placed twice ended up to 10 ps apart in a class.
 - The port-register skew on `clk` is 9.8 ps at FF (`u_capture.stage_data[0]`, late) and 7.2 ps at
   SS, just under release 2.1's 9.9 ps and far inside the 45.5 ps limit. No correction was tried.
-- The spares were checked for count, ties, place and reach, and by the equivalence checks and
-  sign-off, but no change has used them yet: the metal trial moves a revision tie only. The spare
-  check bounds a unit by the box of its named cells and measures the reach to each group's centre.
+- Metal revision 1 used 8 spares of the ring node's groups; no change has yet used a grid group, a
+  BUFx4 or a spare of another unit. The spare check bounds a unit by the box of its named cells and
+  measures the reach to each group's centre.
   The sequencer spreads over 190 um, so its two control groups stand 67 um apart. Each group's
   TIEHI drives nothing and stays only by `dont_touch`.
+- Release 2.3's ABORT can be set although the records were copied: when a ring reset ends with
+  the last request pending and the ring sees busy fall within two ring cycles, and when the
+  synchronisers of the request and busy resolve a ring cycle apart in opposite directions (the
+  specification's order table). The interface tells firmware to restart, or to compare COPIES.
+- The ABORT proof rests on two constraints on the synchronised levels (the final level falls only
+  where busy was low two cycles before, and rises only where the request was low two cycles
+  before), argued from the sequencer and not proved, and starts from a ring reset. Two mutants of
+  the new logic are equivalent only under them, and both benches miss them.
+- The ABORT bench has no metastability and runs netlists without delays. Its restart part infers
+  the overlap of the new busy with the acknowledge from STATUS reads and three stated facts of the
+  synchronisers, and shows it at one of its three START delays. Its one-cycle ring resets are
+  shorter than the interface's four-cycle minimum, since nothing longer fits between the copy and
+  the fall of busy. It places its resets from the edge on which the last record is taken, which
+  the specification does not state.
+- The metal-change stage keeps the wires of touched nets that only gain a pin and reroutes only
+  those that lost one, since rerouting every touched net moved two untouched neighbours. It rests
+  on the router continuing from the wires in place, and is backed by the wiring check, LVS and
+  sign-off's routing check. The change list names four cells of release 2.2's netlist by their
+  generated names (`rebuffer2349`, `_089908_`, `_054764_`, `_089909_`), which hold only on that
+  layout, and the build holds it to its hashes.
+- The revision's DRC run reported 39,442 unjudged stock markers against release 2.2's 39,437; the
+  five were not traced to a net.
+- `make signoff` signs off the revision; release 2.2's own configurations run under `make
+  signoff-base`, and the revision's build holds the base to release 2.2 by the hashes of its final
+  DEF and netlist rather than by a sign-off of it.
 - The main bench never reads REVISION, so a mutant of the revision wrapper would be caught only by
   the REVISION bench, an extra bench that does not count at a release. No such mutant was drawn.
 - The peak search's gate-open proof took 369 to 482 s on this machine, against about 180 s
@@ -434,20 +556,23 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, sign-off of design, bench, coverage and mutants at 1.1 GHz, the proofs, the clock check and its gate mutants, the ready patterns, the REVISION read, the flow through placement with the spares, the floorplan check, equivalence and an early sign-off, with the proofs in the background, in about 15 minutes (892 s on commit 9d89334, on a machine shared with a whole sign-off) |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 1's patched copy, and on it sign-off of design, bench (the ABORT bench among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0014) and the ABORT bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background ({CI_TIME}) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
 | `make handoff` | Copies the LEF and the two Liberty models into `views/`, which sign-off compares with the built ones |
 | `make view-timing` | Times each Liberty model in a wrapper beside the layout's own port timing, outside CI |
-| `make signoff` | Everything above from a clean checkout, then sign-off at 1.1 GHz and at 1.0 GHz on the one layout, and the project's checks |
+| `make signoff` | From a clean checkout: release 2.2's layout, held to the hashes of its final DEF and netlist, metal revision 1 on it, its views, sign-off of the revision at 1.1 GHz and at 1.0 GHz, and every own check on the revision (`make rev1-checks`) |
+| `make signoff-base` | Release 2.2's own layout and views, its sign-off at both grades and the project's checks on it (`make checks`) |
+| `make rev1-views`, `make rev1-handoff` | The revision's views in `build/rev1/views`, and its abstract and models copied into `views/rev1/` |
+| `make rev1-checks` | Every own check on the revision: `make metal-checks`, the four-state reset check on the patched copy, SLVT share, slice sites, abstract, insertion delays, the ABORT and REVISION benches on its netlist at both periods, the ABORT proof, and the REVISION read, ABORT bench, clock check and ready patterns on the patched copy |
+| `make abort` | The ABORT bench on the patched copy's RTL, or on `ABORT_RTL` or `ABORT_NETLIST`, with plusargs from `ABORT_ARGS` |
 | `make checks` | The project's own checks of the targets that sign-off does not measure, the abstract against release 1.2's included |
 | `make spares` | The spare check on the routed layout: counts by kind, group and unit, ties, open outputs, control groups in their units, reach and each control unit's capacity |
-| `make metal-src`, `make metal-synth` | A metal change's patched copy of the RTL (`eco/NAME.patch`, `METAL_CHANGE=NAME`, default `metal1`) and its synthesis, the change's equivalence reference |
+| `make metal-src`, `make metal-synth` | A metal change's patched copy of the RTL (`eco/NAME.patch`, `METAL_CHANGE=NAME`, default `rev1`) and its synthesis, the change's equivalence reference |
 | `make metal-dry` | The metal change's rows checked and its connections made without routing, with the touched nets listed (the `nets_rerouted` bound) in `build/NAME/layout/metal_dry.log` |
 | `make metal-layout` | The metal change (`eco/NAME.tsv`) on a copy of the final database, with its touched nets routed, DEF, netlist, SPEF, GDS, the change's chain record (`chains.tsv`), its used spares (`spares_used.tsv`) and a picture with a close-up of them in `build/NAME/layout` |
 | `make metal-checks` | The scan shift, floorplan and spare checks on a metal change's netlist and layout, with its chain record and used spares |
-| `make metal-trial` | Both of the above and the change's own sign-off (`signoff/cde_NAME.toml`), outside `make signoff` and CI |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make grades` | Holds `design_1100.json` equal to `design.json` but for the core period |
 | `make abstract` | Holds the built abstract to release 1.2's: size, and every pin's name, layer and shapes |
@@ -473,16 +598,19 @@ when the content of its inputs changes.
 ## Documents
 
 - *Clevedon-CDE specification*: data path, sizing, clocking, floorplan, power, releases 2.0 to
-  2.2, the spare groups and the rules for a metal change.
+  2.3, the spare groups, the rules for a metal change and metal revision 1's ABORT rule.
 - *Clevedon-CDE interface*: ports, ring registers, frame and record formats, resets and conflicts.
 - *Clevedon-CDE design review*: the review findings and the runs that cover them.
 - *Clevedon-CDE integration notes*: abstract, power, clocks, port timing of both grades, resets,
   ring, scan, REVISION, spare cells and views, for placing the block in the DSP.
 
-All four are in `doc/`. The committed abstract and timing models are in `views/`, with release
-1.2's abstract in `views/release_1_2/`.
+All four are in `doc/`. The committed abstract and timing models are in `views/` (release 2.2)
+and `views/rev1/` (release 2.3), with release 1.2's abstract in `views/release_1_2/`.
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that decided something.
-- `eco/`: metal changes, each a list of connections (`NAME.tsv`) and a patch to the RTL and model
-  (`NAME.patch`); `metal1` is the trial's metal revision 1.
-- `signoff/`: the sign-off configurations of both grades, their limits, the shared block and
-  release configurations, the metal trial's configuration, the list of open items (`pending`, absent while none is open) and the own checks.
+- `eco/`: metal changes, each a change list (`NAME.tsv`) and a patch to the RTL and model
+  (`NAME.patch`); `rev1` is metal revision 1 (release 2.3). `release_2_2.sha256` holds the hashes
+  of release 2.2's final DEF and netlist, which the change starts from.
+- `signoff/`: the sign-off configurations of both grades of release 2.2 (`cde`, `cde_1100`) and
+  of metal revision 1 (`cde_rev1`, `cde_rev1_1100`), their limits, the shared block, release and
+  revision settings, the list of open items (`pending`, absent while none is open) and the own
+  checks.
