@@ -676,7 +676,7 @@ rev1-port-skew: | $(METAL_FILES)
 # check on the patched copy, SLVT share and slice sites of its layout, its abstract and insertion
 # delays, the ABORT and REVISION benches on its netlist at both grades' periods, and the ABORT proof
 REV_CHECKS := metal-checks rev1-x-after-reset rev1-slvt rev1-slice rev1-abstract rev1-insertion \
-    rev1-abort-netlist rev1-revision-netlist proof-abort rev1-revision-rtl abort rev1-clocks rev1-ready
+    rev1-abort-netlist rev1-revision-netlist proof-abort rev1-revision-rtl abort rev1-clocks rev1-ready abort-mutants
 .PHONY: $(filter rev1-%,$(REV_CHECKS))
 rev1-checks:
 	@failed=""; for check in $(REV_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

@@ -106,8 +106,8 @@ patched copy, the ABORT bench and the REVISION read (0x0014) on the revision's n
 clock check and the ready patterns, all pass. The ABORT bench also passed on the patched copy's
 synthesis at both periods.
 
-`signoff run signoff/cde_rev1_1100.toml --release` and `signoff run signoff/cde_rev1.toml
---release` {RELEASE_RESULT}. {CLEAN_RESULT}
+The release runs (`signoff run ... --release` on both configurations, on the same build) and the
+build of a clean checkout with `make signoff` are recorded in `runs/release_2_3.rst`.
 
 ## Release 2.2
 
@@ -556,7 +556,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 1's patched copy, and on it sign-off of design, bench (the ABORT bench among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0014) and the ABORT bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background ({CI_TIME}) |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 1's patched copy, and on it sign-off of design, bench (the ABORT bench among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0014) and the ABORT bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background, in about 15 minutes (892 s for release 2.2's steps on commit 9d89334) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
@@ -565,7 +565,7 @@ their versions and which tool runs each step.
 | `make signoff` | From a clean checkout: release 2.2's layout, held to the hashes of its final DEF and netlist, metal revision 1 on it, its views, sign-off of the revision at 1.1 GHz and at 1.0 GHz, and every own check on the revision (`make rev1-checks`) |
 | `make signoff-base` | Release 2.2's own layout and views, its sign-off at both grades and the project's checks on it (`make checks`) |
 | `make rev1-views`, `make rev1-handoff` | The revision's views in `build/rev1/views`, and its abstract and models copied into `views/rev1/` |
-| `make rev1-checks` | Every own check on the revision: `make metal-checks`, the four-state reset check on the patched copy, SLVT share, slice sites, abstract, insertion delays, the ABORT and REVISION benches on its netlist at both periods, the ABORT proof, and the REVISION read, ABORT bench, clock check and ready patterns on the patched copy |
+| `make rev1-checks` | Every own check on the revision: `make metal-checks`, the four-state reset check on the patched copy, SLVT share, slice sites, abstract, insertion delays, the ABORT and REVISION benches on its netlist at both periods, the ABORT proof, the REVISION read, ABORT bench, clock check and ready patterns on the patched copy, and `make abort-mutants` |
 | `make abort` | The ABORT bench on the patched copy's RTL, or on `ABORT_RTL` or `ABORT_NETLIST`, with plusargs from `ABORT_ARGS` |
 | `make checks` | The project's own checks of the targets that sign-off does not measure, the abstract against release 1.2's included |
 | `make spares` | The spare check on the routed layout: counts by kind, group and unit, ties, open outputs, control groups in their units, reach and each control unit's capacity |
