@@ -125,6 +125,10 @@ The two layouts have the same cells in the same places, and every figure that th
 through its cells' load moved by less than the reports' last digit, apart from the wire length
 (+156 um) and the DRC deck's unjudged stock markers (+5, not traced to a net).
 
+The layout picture ``doc/layout_rev1.png`` marks the eight used spares in the ring node's groups,
+and ``doc/rev1_spares.png`` numbers them and draws the 21 nets of the change (``make metal-layout``,
+copied by ``make rev1-picture``).
+
 Equivalence
 -----------
 
