@@ -153,3 +153,26 @@ which gives the worst paths of the block only; sign-off's slack is that of relea
 grades and modes. The DRC deck ran on 63 of the die's 312 windows, and the five extra stock markers
 were not traced. The ABORT bench ran without delays and without metastability on the netlists. The
 proof's two constraints are argued, not proved. Power and drop are estimates, as in release 2.2.
+
+Release runs
+------------
+
+On the same build as ``rev1_1100_a`` and ``rev1_1000_a``, ``signoff run signoff/cde_rev1_1100.toml
+--release -j 8`` and ``signoff run signoff/cde_rev1.toml --release -j 10`` both ended::
+
+    SIGNOFF PASS cde_rev1_1100: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS cde_rev1: 31 passed; not applicable: antenna, levels, faults
+
+with the record check passing against ``runs/signoff.csv``. As in releases 2.1 and 2.2, mutant 5 of
+the all-module draw (a capture memory address bit inverted at every access) was set aside by the
+release rule and redrawn.
+
+``make rev1-checks`` on that build passed every part (scan shift, floorplan and spare checks on the
+revision, the four-state reset check, SLVT 11.5%, slice sites 7,478 of 7,478, the abstract, the
+insertion delays 4 of 4, the ABORT bench and the REVISION read on the revision's netlist at 1.0 and
+0.909 ns, the ABORT proof, the REVISION read, ABORT bench, clock check and ready patterns on the
+patched copy, and the eight ABORT mutants), and ``make checks-bad`` ended "every check failed on its
+bad input" (75 runs).
+
+CI (``.ci/run``) passed in a clean clone of commit 5bfc7d0 with an empty HOME in 921 s (15 steps),
+on a machine shared with a whole sign-off.

@@ -106,8 +106,10 @@ patched copy, the ABORT bench and the REVISION read (0x0014) on the revision's n
 clock check and the ready patterns, all pass. The ABORT bench also passed on the patched copy's
 synthesis at both periods.
 
-The release runs (`signoff run ... --release` on both configurations, on the same build) and the
-build of a clean checkout with `make signoff` are recorded in `runs/release_2_3.rst`.
+`signoff run signoff/cde_rev1_1100.toml --release` and `signoff run signoff/cde_rev1.toml
+--release` passed on the same build (31 passed each), and so did `make rev1-checks` and `make
+checks-bad`. CI passed in a clean clone in 921 s. The build of a clean checkout with `make
+signoff` is recorded in `runs/release_2_3.rst`.
 
 ## Release 2.2
 
@@ -556,7 +558,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 1's patched copy, and on it sign-off of design, bench (the ABORT bench among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0014) and the ABORT bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background, in about 15 minutes (892 s for release 2.2's steps on commit 9d89334) |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 1's patched copy, and on it sign-off of design, bench (the ABORT bench among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0014) and the ABORT bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background, in about 15 minutes (921 s on commit 5bfc7d0, on a machine shared with a whole sign-off) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
