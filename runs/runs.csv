@@ -86,5 +86,5 @@ metal_rev1_b,731fcef,metal change,20.1,0.0,10.2,0,0,
 rev1_1100_a,efd4492,signoff,27.7,0.0,9.8,0,0,9668.6
 rev1_1000_a,5bfc7d0,signoff,118.7,0.0,9.8,0,0,9668.6
 rev1_vs_2_2,5bfc7d0,signoff equiv,,,,,,
-rev1_1100_release,5bfc7d0,signoff release,27.7,0.0,9.8,0,0,9668.6
-rev1_1000_release,5bfc7d0,signoff release,118.7,0.0,9.8,0,0,9668.6
+rev1_1100_release,5fbaefa,signoff release,27.7,0.0,9.8,0,0,9668.6
+rev1_1000_release,14ef008,signoff release,118.7,0.0,9.8,0,0,9668.6
