@@ -176,3 +176,20 @@ bad input" (75 runs).
 
 CI (``.ci/run``) passed in a clean clone of commit 5bfc7d0 with an empty HOME in 921 s (15 steps),
 on a machine shared with a whole sign-off.
+
+Clean checkout
+--------------
+
+Release 2.3 is commit 14ef008 (tag ``v2.3``, local). A clean checkout of it, with ``build/`` linked
+to an empty folder, ran ``make check metal-synth metal-layout rev1-views`` (about 9 minutes: release
+2.2's layout, its final DEF and netlist held to ``eco/release_2_2.sha256`` with both lines OK, the
+change and the views) and then ``make signoff SIGNOFF_ARGS="-j 12"`` (about 70 minutes), which
+ended::
+
+    SIGNOFF PASS cde_rev1_1100: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS cde_rev1: 31 passed; not applicable: antenna, levels, faults
+    all revision checks passed
+
+with both records equal to ``runs/signoff.csv``. The revision's DEF and netlist, and the abstract
+and both timing models, are byte for byte those of the working build on which the record and
+release runs were made, and the models and abstract equal the committed ``views/rev1/``.

@@ -88,3 +88,5 @@ rev1_1000_a,5bfc7d0,signoff,118.7,0.0,9.8,0,0,9668.6
 rev1_vs_2_2,5bfc7d0,signoff equiv,,,,,,
 rev1_1100_release,5fbaefa,signoff release,27.7,0.0,9.8,0,0,9668.6
 rev1_1000_release,14ef008,signoff release,118.7,0.0,9.8,0,0,9668.6
+release_2_3_clean,14ef008,signoff,27.7,0.0,9.8,0,0,9668.6
+release_2_3_clean_1000,14ef008,signoff,118.7,0.0,9.8,0,0,9668.6
