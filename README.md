@@ -108,8 +108,11 @@ synthesis at both periods.
 
 `signoff run signoff/cde_rev1_1100.toml --release` and `signoff run signoff/cde_rev1.toml
 --release` passed on the same build (31 passed each), and so did `make rev1-checks` and `make
-checks-bad`. CI passed in a clean clone in 921 s. The build of a clean checkout with `make
-signoff` is recorded in `runs/release_2_3.rst`.
+checks-bad`. CI passed in a clean clone in 921 s. Release 2.3 is commit 14ef008 (tag `v2.3`,
+local). A clean checkout of it ran `make signoff`, which built release 2.2's layout (final DEF and
+netlist equal to the recorded hashes), the same revision layout and views byte for byte, and ended
+**SIGNOFF PASS** on `cde_rev1_1100` and `cde_rev1` (31 passed each, records equal) with every
+revision check passing (`runs/release_2_3.rst`). Later commits record these runs only.
 
 ## Release 2.2
 
@@ -415,7 +418,7 @@ from its commit.
 
 ## Status
 
-Release 2.3 is signed off at both grades with the figures of its section above, from the whole
+Release 2.3 (commit 14ef008) is signed off at both grades with the figures of its section above, from the whole
 runs `rev1_1100_a` (1.1 GHz) and `rev1_1000_a` (1.0 GHz) on the revision's layout built at commit
 731fcef from release 2.2's layout, which the build holds to release 2.2's final DEF and netlist by
 their hashes. Release 2.2's own figures are those of the whole runs `release_2_2_a` and
