@@ -899,3 +899,81 @@ patch ``eco/rev1.patch`` changes ``cde_ring.sv`` and the revision wrapper's META
 under the build folder, with a design file of its own; the revision's sign-off configurations,
 benches and equivalence reference read that copy. The model holds no ring register and needs no
 patch.
+
+Release 2.4: metal revision 2
+-----------------------------
+
+Release 2.4 is metal revision 2 of release 2.2, made on release 2.3's final layout under the rules
+of `Metal changes`_. It keeps metal revision 1's change and changes one more rule of the ring node:
+when the start request falls at a ring reset. REVISION reads 0x0024 (BASE 4, METAL 2). The two
+speed grades, the constraints, the outline, the pins, the abstract and every other register and
+port keep release 2.3's definitions.
+
+Why
+~~~
+
+The core copies the configuration registers into its shadows on the edge that accepts a start,
+and it accepts on its synchronised request alone. In releases 2.2 and 2.3 a ring reset returns
+the configuration registers to their defaults and clears PENDING on the same ring edge, and the
+core still sees the request for up to three more ``clk`` cycles. An idle core accepts a few cycles
+after PENDING rises, long before a ring reset can act. After a core reset, however, the accept edge
+is set by the 64-cycle quiet window, and a ring reset whose edge falls in the three cycles before
+it starts a run with the defaults (lag code 3, every start and step 0). The run's records are
+copied and ABORT stays clear, so nothing marks them.
+
+The request rule
+~~~~~~~~~~~~~~~~
+
+The start request falls one ring cycle before a ring reset changes any other ring register. The
+ring's reset synchroniser gives the level of its first stage as ``rst_next``, which is high from
+the ring edge before the synchronised reset ``rst`` rises, and ``pending`` takes it as a second
+synchronous reset. Every other register keeps ``rst`` alone.
+
+*The argument over the clocks.* Let ``rst`` rise on ring edge E. The request falls on E, and the
+configuration takes its defaults on E+1, one ring period (10 ns) later. The fall reaches the core's
+first synchroniser stage within one core period T (the crossing's maximum delay), is sampled on the
+next ``clk`` edge, or on the one after if that stage goes metastable, and reaches the synchroniser's
+output two edges later. The last edge on which the core can accept is therefore no later than E +
+5T, which is 5.0 ns at 1.0 GHz and 4.5 ns at 1.1 GHz after E, and the configuration holds its
+written values until after E+1. The margin, at least 5 ns, covers the difference between the two
+clocks' insertion delays (about 0.2 ns). A ring reset that meets a pending start therefore
+withdraws it, or the core took it first and runs it with the configuration written for it.
+
+A ``ring_rst_n`` pulse that the first stage samples raises ``rst`` for at least one ring cycle, so
+the order holds for every ring reset that resets the registers. In the cycle between E and E+1
+``rst`` is high, the node's output valid and start-of-packet are gated by it, and every register
+that PENDING reaches (the response flit, the refused flag of an access, the pilot write) is reset
+on E+1 or is used only with one that is. The early fall is therefore seen by the core alone.
+
+========================================== ============================== ==========================
+Ring reset while a start is PENDING        Metal revision 2               Releases 2.2 and 2.3
+========================================== ============================== ==========================
+the core accepts before its synchronised   runs with the configuration    same
+request falls                              written for it
+the core would accept within three         withdrawn: no run, STATUS      runs with the defaults,
+``clk`` cycles after the ring edge that    idle                           records copied, ABORT clear
+resets the configuration
+the core is still in its quiet window      withdrawn                      same
+when the request falls
+========================================== ============================== ==========================
+
+The change's cells
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL's synthesis folds ``rst_next`` into pending's next state. The metal change builds
+the same function from one spare of the ring node's control groups: an OA21 (OA21x2) whose A1 and A2
+take the net of pending's existing next state (an AO32 that holds the reset term) and whose B takes
+the first stage's true level (the inverter between the two stages), so that pending's D becomes
+the old next state and not ``rst_next``. ``spare_ring0_oa21`` carries metal revision 1, so the
+change takes ``spare_ring1_oa21``, and the ring node keeps 6 flops less the one used, 10 NAND2, 10
+NOR2 less one, and the rest of its capacity less metal revision 1's cells.
+
+*Nets.* The change reads two nets of release 2.3 (pending's next state and the first stage's true
+level), makes one new net (the OA21's output to pending's D), takes three inputs off the ring1
+group's TIELO net, and moves bit 4 of the revision code back to its TIELO and bit 5 to its TIEHI
+(four nets), which touches eight nets. Its ``nets_rerouted`` bound is 8. No flop is used, so the
+chains keep metal revision 1's lengths (chain 8 at 488 flops).
+
+*Source.* ``eco/rev2.patch`` holds both metal revisions' changes and applies to release 2.2's
+``rtl/``, so that the revision's copy, design files and equivalence reference are made as for
+metal revision 1. The model holds no ring register or reset and needs no patch.
