@@ -209,14 +209,15 @@ port-skew:
 	    $(LAYOUT) $(FLOW_DIR)/port_skew.tcl > $(PORT_SKEW_LOG) 2>&1
 	grep -E '^(clock|path|  )' $(PORT_SKEW_LOG)
 
-# Whole sign-off runs of both speed grades of metal revision 1 on its one layout, built from release
-# 2.2's, followed by the checks that sign-off does not make on the revision
-# All three always run, one sign-off at a time, and the target fails if any does. make signoff-base
-# does the same for release 2.2's own layout.
-signoff: check metal-synth metal-layout rev1-views
-	@status=0; signoff run signoff/cde_rev1_1100.toml $(SIGNOFF_ARGS) || status=1; \
-	    signoff run signoff/cde_rev1.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory rev1-checks || status=1; exit $$status
+# Whole sign-off runs of both speed grades of a metal revision on its one layout, built from release
+# 2.2's through the revisions before it, followed by the checks that sign-off does not make on it
+# All three always run, one sign-off at a time, and the target fails if any does. METAL_CHANGE picks
+# the revision (metal revision 2 by default). make signoff-base does the same for release 2.2's own
+# layout.
+signoff: check metal-synth metal-layout rev-views
+	@status=0; signoff run signoff/cde_$(METAL_CHANGE)_1100.toml $(SIGNOFF_ARGS) || status=1; \
+	    signoff run signoff/cde_$(METAL_CHANGE).toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory rev-checks || status=1; exit $$status
 
 # The 1.1 GHz grade's design file, which differs from design.json only in the core period
 .PHONY: grades
@@ -394,10 +395,10 @@ proof-queue:
 proof-strip:
 	tests/mutants/prove_strip.sh tests/mutants/cde_strip_110.patch
 
-# The ring node of the patched copy that make metal-src writes for metal revision 1
+# The ring node of the patched copy that make metal-src writes for the metal revision
 proof-abort:
-	$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1
-	tests/abort/prove_abort.sh build/rev1/src/rtl/cde_ring.sv
+	$(MAKE) --no-print-directory metal-src
+	tests/abort/prove_abort.sh $(METAL_DIR)/src/rtl/cde_ring.sv
 
 # Mutants of metal revision 1's new ABORT logic on the patched copy, each run on the main bench's 12
 # entries, the ABORT bench's three parts and the ABORT proof, four runs at a time on one thread each
@@ -406,9 +407,9 @@ proof-abort:
 ABORT_MUTANTS := $(sort $(wildcard tests/mutants/cde_ring_abort_*.patch))
 .PHONY: abort-mutants
 abort-mutants:
-	$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1
+	$(MAKE) --no-print-directory metal-src
 	SIMULATION="$(SIDE_SIMULATION)" python3 tests/mutants/abort_mutants.py --cells $(SIM_CELLS) \
-	    --work build/mutants/abort $(ABORT_MUTANTS)
+	    --source $(METAL_DIR)/src --work build/mutants/abort $(ABORT_MUTANTS)
 
 # The strip proof's input protocol, checked in every run of the main bench: a new lag code finds the
 # strip idle. LAG_RTL can name another copy of the RTL. A run fails without the bench's pass line or
@@ -476,21 +477,21 @@ else
 endif
 	@tail -n 1 $(REVISION)/revision.log | grep -qx 'BENCH PASS'
 
-# ABORT bench of metal revision 1 on the patched copy's RTL, which make metal-src builds with
-# METAL_CHANGE=rev1, or on the gate netlist that ABORT_NETLIST names
+# ABORT bench of metal revision 1's rule on the metal revision's patched copy, which make metal-src
+# builds, or on the gate netlist that ABORT_NETLIST names
 # ABORT_RTL can name release 2.2's RTL instead, which must fail. The netlist's LVT and SLVT cells are
 # mapped onto the kit's RVT models. ABORT_ARGS passes plusargs to the bench, such as +part=core,
 # +part=ring, +part=restart or +period_ns=0.909.
 .PHONY: abort
 ABORT := $(CURDIR)/build/abort
-ABORT_RTL ?= $(addprefix build/rev1/src/,$(RTL))
+ABORT_RTL ?= $(addprefix $(METAL_DIR)/src/,$(RTL))
 ABORT_ARGS ?=
 ABORT_BENCH := $(wildcard tb/macros/*.sv) tb/cde_abort_tb.sv
 
 abort:
 	mkdir -p $(ABORT) && rm -f $(ABORT)/abort.log
 ifeq ($(ABORT_NETLIST),)
-	$(if $(filter file,$(origin ABORT_RTL)),$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev1)
+	$(if $(filter file,$(origin ABORT_RTL)),$(MAKE) --no-print-directory metal-src)
 	$(CHECK_SIMULATION) cde_abort_tb $(SIM_CELLS) $(ABORT_RTL) $(ABORT_BENCH) $(ABORT_ARGS) 2>&1 \
 	    | tee $(ABORT)/abort.log
 else
@@ -507,12 +508,13 @@ slack-classes:
 	CLASS_STAGE=$(CLASS_STAGE) $(LAYOUT) $(FLOW_DIR)/slack_classes.tcl > $(FLOW_BUILD)/classes_$(CLASS_STAGE).log 2>&1
 	sed -n '/^setup endpoints/,$$p' $(FLOW_BUILD)/classes_$(CLASS_STAGE).log
 
-# Metal change on the release's final layout
+# Metal change on the final layout of the release before it
 # METAL_CHANGE names the change. eco/NAME.tsv lists its connections, and eco/NAME.patch changes the
-# RTL, and the model where the change shows there, in a copy under build/NAME. The copy's synthesis
-# is the reference of the change's equivalence checks, and the release's sources stay as they are.
-# make signoff signs off the default change, metal revision 1 (eco/rev1.*), at both grades.
-METAL_CHANGE ?= rev1
+# RTL, and the model where the change shows there, in a copy under build/NAME. The patch holds every
+# earlier revision's change as well, so it applies to rtl/. The copy's synthesis is the reference of
+# the change's equivalence checks, and the release's sources stay as they are. make signoff signs off
+# the default change, metal revision 2 (eco/rev2.*), at both grades.
+METAL_CHANGE ?= rev2
 METAL_DIR := build/$(METAL_CHANGE)
 METAL := $(CURDIR)/$(METAL_DIR)
 METAL_SOURCES := $(RTL) model/cde_model.py model/test_model.py
@@ -530,6 +532,17 @@ $(METAL)/%: private THREADS := 4
 metal-src: $(METAL)/src/applied
 metal-synth: $(METAL)/synth/$(DESIGN).v
 metal-layout: $(METAL_LAYOUT).gds $(METAL_LAYOUT).png $(METAL_FILES)
+
+# Each revision's number, release and start: release 2.2's final layout for metal revision 1, and the
+# revision before it for a later one, whose layout is built on the way
+METAL_NUMBER_rev1 := 1
+METAL_RELEASE_rev1 := 2.3
+METAL_NUMBER_rev2 := 2
+METAL_RELEASE_rev2 := 2.4
+METAL_BASE_rev2 := rev1
+METAL_NUMBER := $(METAL_NUMBER_$(METAL_CHANGE))
+METAL_RELEASE := $(METAL_RELEASE_$(METAL_CHANGE))
+METAL_BASE := $(METAL_BASE_$(METAL_CHANGE))
 
 # Patched copy of the sources, with a design file that names it
 $(METAL)/src.sha: FORCE
@@ -554,22 +567,36 @@ $(METAL)/synth/inputs.sha: FORCE | $(METAL)/src/applied
 $(METAL)/synth/$(DESIGN).v: $(METAL)/synth/inputs.sha
 	time env THREADS=$(THREADS) $(SYNTHESIS) $(@D) $(SDC_FILE) $(METAL_RTL) 2>&1 | tee $(@D)/synth.log
 
-# Scratch copy of the release's final database, fill included, which the change starts from
-# It must be release 2.2's, so its final DEF and netlist are held to the recorded hashes first.
+# Scratch copy of the start's final database, fill included, which the change starts from
+# It must be the released one, so its final DEF and netlist are held to the recorded hashes first. A
+# later revision also takes the chain record and used spares of the revision before it.
+ifeq ($(METAL_BASE),)
+METAL_CHAINS := $(FLOW_BUILD)/scan_stitch/chains.tsv
+METAL_USED :=
 $(METAL)/start/$(DESIGN).odb: $(call odb,final) | $(FINAL_FILES)
 	sha256sum --strict -c eco/release_2_2.sha256
 	mkdir -p $(@D) && cp $< $@
+else
+METAL_BASE_LAYOUT := $(CURDIR)/build/$(METAL_BASE)/layout
+METAL_CHAINS := $(METAL_BASE_LAYOUT)/chains.tsv
+METAL_USED := $(METAL_BASE_LAYOUT)/spares_used.tsv
+$(METAL)/start/$(DESIGN).odb: FORCE
+	$(MAKE) --no-print-directory metal-layout METAL_CHANGE=$(METAL_BASE)
+	sha256sum --strict -c eco/release_$(subst .,_,$(METAL_RELEASE_$(METAL_BASE))).sha256
+	mkdir -p $(@D) && cp $(METAL_BASE_LAYOUT)/$(DESIGN).odb $@.new && \
+	    { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+endif
 
 # The change on the copy: connections, routing of the touched nets, database, DEF, netlist,
 # parasitics of both corners, and the change's chain record and used spares
 # The stage splices spare flops into the release's chains and reports them in shift mode.
 metal_stage = env THREADS=$(THREADS) FLOW_BUILD=$(METAL) METAL_LIST=eco/$(METAL_CHANGE).tsv \
-    METAL_CHAINS=$(FLOW_BUILD)/scan_stitch/chains.tsv SHIFT_SDC_FILE=$(CURDIR)/constraints/cde_shift.sdc \
+    METAL_CHAINS=$(METAL_CHAINS) METAL_USED=$(METAL_USED) SHIFT_SDC_FILE=$(CURDIR)/constraints/cde_shift.sdc \
     WIRING_CHECK=$(WIRING_CHECK)
 
 $(METAL)/layout/inputs.sha: FORCE | $(METAL)/start/$(DESIGN).odb
 	@$(call hash,flow/metal_change.tcl flow/setup.tcl flow/config.mk $(SDC) eco/$(METAL_CHANGE).tsv \
-	    $(FLOW_BUILD)/scan_stitch/chains.tsv $(WIRING_CHECK) $(METAL)/start/$(DESIGN).odb)
+	    $(METAL_CHAINS) $(METAL_USED) $(WIRING_CHECK) $(METAL)/start/$(DESIGN).odb)
 
 $(METAL_LAYOUT).odb: $(METAL)/layout/inputs.sha | $(METAL)/start/$(DESIGN).odb
 	time $(metal_stage) $(LAYOUT) $(FLOW_DIR)/metal_change.tcl 2>&1 | tee $(METAL)/layout/metal_change.log
@@ -614,11 +641,12 @@ metal-floorplan:
 metal-spares:
 	python3 signoff/checks/spares.py $(METAL_LAYOUT).def --netlist $(METAL_LAYOUT).v --used $(METAL)/layout/spares_used.tsv
 
-# Release 2.3: metal revision 1 of release 2.2
+# Metal revisions of release 2.2 (release 2.3 and 2.4)
 # make signoff builds release 2.2's layout, holds its final DEF and netlist to the hashes recorded in
-# eco/release_2_2.sha256, applies the change and signs off both grades of the revision, then runs
-# every own check on the revision. make signoff-base signs off release 2.2's own layout as before.
-.PHONY: base-hashes rev1-views rev1-handoff rev1-clock-report rev1-port-skew rev1-checks signoff-base
+# eco/release_2_2.sha256, applies each revision in turn up to METAL_CHANGE, holding each start to its
+# recorded hashes, and signs off both grades of the revision, then runs every own check on it. make
+# signoff-base signs off release 2.2's own layout as before.
+.PHONY: base-hashes rev-views rev-handoff rev-clock-report rev-port-skew rev-checks signoff-base
 base-hashes: | $(FINAL_FILES)
 	sha256sum --strict -c eco/release_2_2.sha256
 
@@ -628,8 +656,8 @@ REV_VIEWS := $(METAL)/views
 REV_VIEW_COPIES := $(addprefix $(REV_VIEWS)/$(DESIGN),.gds .v _slow.spef _fast.spef)
 REV_VIEW_MODELS := $(REV_VIEWS)/$(DESIGN)_slow.lib $(REV_VIEWS)/$(DESIGN)_fast.lib
 REV_VIEW_SDCS := $(foreach mode,func shift,$(REV_VIEWS)/$(DESIGN)_$(mode).sdc $(REV_VIEWS)/$(DESIGN)_1100_$(mode).sdc)
-rev_header = Clevedon-CDE metal revision 1 (release 2.3), $(1), written by make rev1-views from the layout of the metal change. Do not edit.
-rev1-views: $(REV_VIEW_COPIES) $(REV_VIEWS)/$(DESIGN).lef $(REV_VIEW_MODELS) $(REV_VIEW_SDCS)
+rev_header = Clevedon-CDE metal revision $(METAL_NUMBER) (release $(METAL_RELEASE)), $(1), written by make rev-views from the layout of the metal change. Do not edit.
+rev-views: $(REV_VIEW_COPIES) $(REV_VIEWS)/$(DESIGN).lef $(REV_VIEW_MODELS) $(REV_VIEW_SDCS)
 
 $(METAL)/final: | $(METAL_LAYOUT).odb
 	ln -sfn layout $@
@@ -657,82 +685,83 @@ $(foreach mode,func shift,$(eval $(call rev_view_sdc,$(DESIGN),$(mode),1000,1.0 
 $(foreach mode,func shift,$(eval $(call rev_view_sdc,$(DESIGN)_1100,$(mode),909,1.1 GHz)))
 
 # Committed copies of the revision's abstract and models, which its sign-off compares with those built
-REV_HANDOFF := $(addprefix views/rev1/$(DESIGN),.lef _slow.lib _fast.lib)
-rev1-handoff: $(REV_HANDOFF)
-$(REV_HANDOFF): views/rev1/%: $(REV_VIEWS)/%
+REV_HANDOFF := $(addprefix views/$(METAL_CHANGE)/$(DESIGN),.lef _slow.lib _fast.lib)
+rev-handoff: $(REV_HANDOFF)
+$(REV_HANDOFF): views/$(METAL_CHANGE)/%: $(REV_VIEWS)/%
 	mkdir -p $(@D) && cp $< $@
 
 # Clock tree figures and port-register arrivals of the revision, one corner a session
-rev1-clock-report: | $(METAL_FILES)
+rev-clock-report: | $(METAL_FILES)
 	for corner in slow fast; do \
 	    CLOCK_CORNER=$$corner CLOCK_DB=$(METAL_LAYOUT).odb CLOCK_SPEF=$(METAL_LAYOUT)_$$corner.spef \
 	    $(LAYOUT) $(FLOW_DIR)/clock_report.tcl > $(METAL)/clock_report_$$corner.log 2>&1 || exit 1; \
 	    grep -E '^(clock tree|insertion|macro inputs)' $(METAL)/clock_report_$$corner.log; done
 
-rev1-port-skew: | $(METAL_FILES)
+rev-port-skew: | $(METAL_FILES)
 	$(MAKE) --no-print-directory port-skew CLOCK_LAYOUT=$(METAL_LAYOUT) PORT_SKEW_LOG=$(METAL)/port_skew_slow.log
 
 # Every own check on the revision: the change's scan shift, floorplan and spare checks, the reset
 # check on the patched copy, SLVT share and slice sites of its layout, its abstract and insertion
 # delays, the ABORT and REVISION benches on its netlist at both grades' periods, and the ABORT proof
-REV_CHECKS := metal-checks rev1-x-after-reset rev1-slvt rev1-slice rev1-abstract rev1-insertion \
-    rev1-abort-netlist rev1-revision-netlist proof-abort rev1-revision-rtl abort rev1-clocks rev1-ready abort-mutants
-.PHONY: $(filter rev1-%,$(REV_CHECKS))
-rev1-checks:
+# and mutants
+REV_CHECKS := metal-checks rev-x-after-reset rev-slvt rev-slice rev-abstract rev-insertion \
+    rev-abort-netlist rev-revision-netlist proof-abort rev-revision-rtl abort rev-clocks rev-ready abort-mutants
+.PHONY: $(filter rev-%,$(REV_CHECKS))
+rev-checks:
 	@failed=""; for check in $(REV_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	    if [ -n "$$failed" ]; then echo "revision checks failed:$$failed"; exit 1; fi; echo "all revision checks passed"
 
-rev1-x-after-reset: | $(METAL)/src/applied
+rev-x-after-reset: | $(METAL)/src/applied
 	SIMULATION="$(CHECK_SIMULATION)" python3 signoff/checks/x_after_reset.py \
-	    --source $(METAL)/src/rtl/cde_ring.sv --source $(METAL)/src/rtl/cde_revision.sv
+	    $(foreach file,$(shell sed -n 's|^+++ b/||p' eco/$(METAL_CHANGE).patch),--source $(METAL)/src/$(file))
 
-rev1-slvt: | $(METAL_FILES)
+rev-slvt: | $(METAL_FILES)
 	python3 signoff/checks/slvt_ratio.py $(METAL_LAYOUT).def
 
-rev1-slice: | $(METAL_FILES)
+rev-slice: | $(METAL_FILES)
 	python3 signoff/checks/slice_sites.py $(METAL_LAYOUT).def
 
-rev1-abstract: $(REV_VIEWS)/$(DESIGN).lef
+rev-abstract: $(REV_VIEWS)/$(DESIGN).lef
 	python3 flow/check_abstract.py $<
 
-rev1-insertion: rev1-clock-report
+rev-insertion: rev-clock-report
 	python3 signoff/checks/insertion.py $(METAL)/clock_report_slow.log $(METAL)/clock_report_fast.log
 
-rev1-abort-netlist: | $(METAL_FILES)
+rev-abort-netlist: | $(METAL_FILES)
 	for period in 1.0 0.909; do $(MAKE) --no-print-directory abort ABORT=$(METAL)/abort_$$period \
 	    ABORT_NETLIST=$(METAL_LAYOUT).v ABORT_ARGS=+period_ns=$$period || exit 1; done
 
-rev1-revision-netlist: | $(METAL_FILES)
+rev-revision-netlist: | $(METAL_FILES)
 	$(MAKE) --no-print-directory revision REVISION=$(METAL)/revision REVISION_NETLIST=$(METAL_LAYOUT).v \
-	    REVISION_ARGS=+metal_revision=1
+	    REVISION_ARGS=+metal_revision=$(METAL_NUMBER)
 
 signoff-base: final views check
 	@status=0; signoff run signoff/cde_1100.toml $(SIGNOFF_ARGS) || status=1; \
 	    signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
-# Checks of the patched copy's RTL, which CI runs: the REVISION read (0x0014), the ABORT bench, the
-# clock check and the ready patterns
-.PHONY: rev1-rtl-checks rev1-revision-rtl rev1-clocks rev1-ready
-rev1-rtl-checks: rev1-revision-rtl abort rev1-clocks rev1-ready
+# Checks of the patched copy's RTL, which CI runs: the REVISION read, the ABORT bench, the clock check
+# and the ready patterns
+.PHONY: rev-rtl-checks rev-revision-rtl rev-clocks rev-ready
+rev-rtl-checks: rev-revision-rtl abort rev-clocks rev-ready
 
-rev1-revision-rtl: $(METAL)/src/applied
+rev-revision-rtl: $(METAL)/src/applied
 	$(MAKE) --no-print-directory revision REVISION=$(METAL)/revision_rtl REVISION_RTL="$(METAL_RTL)" \
-	    REVISION_ARGS=+metal_revision=1
+	    REVISION_ARGS=+metal_revision=$(METAL_NUMBER)
 
-rev1-clocks:
+rev-clocks:
 	SIMULATION="$(CHECK_SIMULATION)" python3 tb/clocks.py --cells $(SIM_CELLS) --work $(METAL)/clocks \
 	    --patch eco/$(METAL_CHANGE).patch
 
-rev1-ready:
+rev-ready:
 	$(MAKE) --no-print-directory ready READY_PATCH=eco/$(METAL_CHANGE).patch
 
 # Pictures of the revision for the README: the layout with its used spares marked, and a close-up
-.PHONY: rev1-picture
-rev1-picture: doc/layout_rev1.png doc/rev1_spares.png
+.PHONY: rev-picture
+rev-picture: doc/layout_$(METAL_CHANGE).png doc/$(METAL_CHANGE)_spares.png
 $(METAL_LAYOUT)_spares.png: $(METAL_LAYOUT).png
 	@test -f $@
-doc/layout_rev1.png: $(METAL_LAYOUT).png
+doc/layout_$(METAL_CHANGE).png: $(METAL_LAYOUT).png
 	cp $< $@
-doc/rev1_spares.png: $(METAL_LAYOUT)_spares.png
+doc/$(METAL_CHANGE)_spares.png: $(METAL_LAYOUT)_spares.png
 	cp $< $@

@@ -40,6 +40,8 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_valid ring_out_sop
 # Crossings between clk and ring_clk
 # Every crossing ends in a synchroniser or in a shadow register that is loaded only after a synchronised
 # request, so no hold relation exists. The setup bound of one core period keeps the bits of a word together.
+# It also bounds the delay of the start request's fall, which must reach the core well within the ring
+# cycle by which the request leads a ring reset of the configuration (specification, Release 2.4).
 set core_period [get_property [get_clocks clk] period]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -425,12 +425,25 @@ foreach chain [lsort -integer [dict keys $chain_members]] {
 close $record
 puts "metal change: chain lengths [lmap chain [lsort -integer [dict keys $chain_members]] { llength [dict get $chain_members $chain] }]"
 
-# Write the used spares, a line for each signal pin
+# Read the spares that earlier changes of the start layout used, from their record
+set label_of {}
+if {[info exists ::env(METAL_USED)] && $::env(METAL_USED) ne ""} {
+    set source [open $::env(METAL_USED)]
+    while {[gets $source line] >= 0} {
+        if {[string match #* $line]} continue
+        lassign [split $line \t] name master label
+        if {[$block findInst $name] eq "NULL"} { stop "$::env(METAL_USED) lists $name, which is not in the start layout" }
+        dict set label_of $name $label
+    }
+    close $source
+    puts "metal change: [dict size $label_of] spares used by earlier changes, from $::env(METAL_USED)"
+}
+
+# Write the used spares, earlier changes' included, a line for each signal pin with its present net
 set record [open $build/layout/spares_used.tsv w]
 puts $record "# instance\tmaster\tlabel\tpin\tnet"
-set label_of {}
 dict for {label inst} $labels { dict set label_of [$inst getName] $label }
-foreach name [lsort [dict keys $taken]] {
+foreach name [lsort -unique [concat [dict keys $taken] [dict keys $label_of]]] {
     set inst [$block findInst $name]
     set label [expr {[dict exists $label_of $name] ? [dict get $label_of $name] : "-"}]
     foreach iterm [$inst getITerms] {

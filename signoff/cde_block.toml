@@ -130,7 +130,7 @@ reason = "the done request, the final level and busy are levels that the ring ta
 scheme = "qualified"
 from = ["u_ring.cfg_runs", "u_ring.cfg_lag", "u_ring.cfg_cd_start", "u_ring.cfg_cd_step", "u_ring.cfg_dgd_start", "u_ring.cfg_dgd_step"]
 to = ["u_seq.last_run", "u_seq.lag_code", "u_seq.cd_start", "u_seq.cd_step", "u_seq.dgd_start", "u_seq.dgd_step"]
-reason = "the configuration is held in the ring while a start is pending and copied into the core's shadows when the synchronised request is accepted"
+reason = "the configuration is held in the ring while a start is pending and copied into the core's shadows when the synchronised request is accepted; from metal revision 2 the request falls a ring cycle before a ring reset changes the configuration, longer than the request's synchroniser delay, while in releases 2.2 and 2.3 a ring reset changes both on one edge"
 
 [[crossing]]
 scheme = "qualified"
