@@ -1,24 +1,11 @@
-Metal revision 2 of release 2.2: the ring withdraws the start request a ring cycle before a ring
-reset takes the configuration registers to their defaults, so that the core never accepts a start
-with configuration values that nobody wrote, and REVISION reads 0x0024 (METAL = 2). The patch
-holds metal revision 1's change as well, so it applies to release 2.2's sources.
-The ring's reset synchroniser gives its first stage's level as rst_next, and pending takes it as a
-second reset. The specification's "Release 2.4" section gives the argument over the clocks.
+Metal revision 2 of release 2.2: the start request to the core falls as the ring's synchronised
+reset asserts, a ring cycle before the configuration registers take their defaults, so that the
+core never accepts a start with configuration values that nobody wrote, and REVISION reads 0x0024
+(METAL = 2). The patch holds metal revision 1's change as well, so it applies to release 2.2's
+sources. The specification's "Release 2.4" section gives the argument over the clocks.
 The model holds the configuration that a case writes and the records that it expects, and no
 ring register or reset, so it needs no change.
 
---- a/rtl/cde.sv
-+++ b/rtl/cde.sv
-@@ -106,7 +106,8 @@
-   ) u_rst_sync (
-     .clk      (clk),
-     .rst_n_in (rst_n),
--    .rst      (rst)
-+    .rst      (rst),
-+    .rst_next ()
-   );
- 
-   // Capture the frame
 --- a/rtl/cde_revision.sv
 +++ b/rtl/cde_revision.sv
 @@ -6,7 +6,7 @@
@@ -32,15 +19,7 @@ ring register or reset, so it needs no change.
  `ifdef CDE_TIE_CELLS
 --- a/rtl/cde_ring.sv
 +++ b/rtl/cde_ring.sv
-@@ -51,6 +51,7 @@
-   localparam logic [15:0] IDENTIFIER = 16'hCDE1;
- 
-   logic             rst;
-+  logic             rst_next;
-   logic             busy_sync;
-   logic             final_sync;
-   logic             request_sync;
-@@ -99,6 +100,8 @@
+@@ -99,6 +99,8 @@
    logic             final_seen;
    logic             final_noted;
    logic             busy_fall;
@@ -49,31 +28,20 @@ ring register or reset, so it needs no change.
  
    // Synchronise the reset and the core levels
    cde_rst_sync #(
-@@ -106,7 +109,8 @@
-   ) u_rst_sync (
-     .clk      (ring_clk),
-     .rst_n_in (ring_rst_n),
--    .rst      (rst)
-+    .rst      (rst),
-+    .rst_next (rst_next)
-   );
+@@ -334,7 +336,11 @@
+     end
+   end
  
-   cde_sync #(
-@@ -324,8 +328,12 @@
-   assign pilot_data = {pilot_data3, pilot_data2, pilot_data1, pilot_data0};
+-  assign start_request = pending;
++  // Withdraw the request as the reset asserts (metal revision 2)
++  // The registers take their defaults a ring cycle after the synchronised reset asserts, and the
++  // core sees the request a few of its cycles late and copies the configuration when it accepts,
++  // so the request to the core falls first.
++  assign start_request = pending & !rst;
  
-   // Track the start request
-+  // The request falls a ring cycle before a ring reset takes the configuration to its defaults,
-+  // because the core sees the request three of its cycles late and copies the configuration when
-+  // it accepts (metal revision 2). Nothing else sees the early fall, since the ring's output is
-+  // gated and every register it could reach is reset on the next edge.
+   // Copy the records on the rising request
    always_ff @(posedge ring_clk) begin
--    if (rst) begin
-+    if (rst | rst_next) begin
-       pending <= 1'b0;
-     end else if (start_accepted) begin
-       pending <= 1'b1;
-@@ -373,6 +381,17 @@
+@@ -373,6 +379,17 @@
    assign final_noted = final_seen | (final_sync & !final_previous & busy_previous);
    assign busy_fall = busy_previous & !busy_sync;
  
@@ -91,7 +59,7 @@ ring register or reset, so it needs no change.
    // Set and clear the error flags
    always_ff @(posedge ring_clk) begin
      if (rst) begin
-@@ -390,7 +409,7 @@
+@@ -390,7 +407,7 @@
        end else if (write_accepted & (access_address == ADDRESS_ERROR) & in_data[1]) begin
          error_start_ignored <= 1'b0;
        end
@@ -100,22 +68,3 @@ ring register or reset, so it needs no change.
          error_abort <= 1'b1;
        end else if (write_accepted & (access_address == ADDRESS_ERROR) & in_data[2]) begin
          error_abort <= 1'b0;
---- a/rtl/cde_rst_sync.sv
-+++ b/rtl/cde_rst_sync.sv
-@@ -5,7 +5,8 @@
- ) (
-   input  logic clk,
-   input  logic rst_n_in,
--  output logic rst
-+  output logic rst,
-+  output logic rst_next
- );
- 
-   logic [STAGES-1:0] stage;
-@@ -16,5 +17,6 @@
-   end
- 
-   assign rst = !stage[STAGES-1];
-+  assign rst_next = !stage[STAGES-2];
- 
- endmodule

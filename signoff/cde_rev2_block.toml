@@ -49,8 +49,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Only the 8 nets that the change list touches get new wiring: one new net, three existing nets that
-# gain or lose a pin, and the four nets of bits 4 and 5.
+# Only the 8 nets that the change list touches get new wiring (the stage's dry run, before the
+# routed run): one new net, three existing nets that gain or lose pins, and the four nets of bits 4
+# and 5.
 [[goal]]
 figure = "nets_rerouted"
 max = 8
