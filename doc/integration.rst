@@ -273,11 +273,13 @@ so you can release them in any order. What each one does alone is given in
    * - ``rst_n``
      - aborts the run and any start, empties the result queue and disarms capture. The ring, its
        records and the pilot memory keep their contents. A start is ignored for 64 ``clk``
-       cycles after release.
+       cycles, counted from the fourth rising edge of ``clk`` after ``rst_n`` rises, so a
+       pending start is accepted on the 68th rising edge at the earliest.
      - the beat on the fourth rising ``clk`` edge after ``rst_n`` rises
    * - ``ring_rst_n``
      - returns the ring registers to their defaults, clears the ring's copy of the records and
-       drops any transaction in flight. A running start goes on.
+       drops any transaction in flight. A running start goes on. A pending start is withdrawn
+       unless the core took it first, and then runs with the configuration written for it.
      - the flit on the third rising ``ring_clk`` edge after release
 
 At power-up, release both resets and write the configuration, the pilot memory and a start over
@@ -285,8 +287,8 @@ the ring. A start written within 64 ``clk`` cycles of the core's release stays p
 have passed, and is then accepted.
 
 The block is one node of the DSP's register ring. Connect ``ring_out_*`` of the node before it to
-its ``ring_in_*``, and its ``ring_out_*`` to the next node. Every flit leaves the node exactly two
-ring cycles after it arrives. A header's HOPS field counts the nodes still to pass, so an instance's
+its ``ring_in_*``, and its ``ring_out_*`` to the next node. A flit sampled on ``ring_in`` at a
+rising edge of ``ring_clk`` is launched on ``ring_out`` at the next rising edge. A header's HOPS field counts the nodes still to pass, so an instance's
 address on the ring is the number of nodes between the node that sends the request and it. You
 can find each instance by reading register ``ID`` (0xCDE1) at each hop count.
 

@@ -6,8 +6,8 @@ dispersion (CD) and differential group delay (DGD) from its pilots, and returns 
 hypothesis of each sweep with its two neighbours. You control it over a daisy-chained
 register ring on its own clock, and you read its results either as 64-bit records on the
 result port or from the ring. This page gives everything that you can see at the ports and
-in the ring registers, for release 2.1. The data path and its arithmetic are in the
-specification (*Clevedon-CDE specification*).
+in the ring registers, for release 2.4 and, where they differ, for earlier releases. The data
+path and its arithmetic are in the specification (*Clevedon-CDE specification*).
 
 Ports
 -----
@@ -48,7 +48,7 @@ is no back pressure on the spectra or on the ring.
 In functional mode ``scan_en`` must be held low. Scan shift is described in the
 specification.
 
-Release 2.1, like release 2.0, comes in two speed grades, one layout signed off with ``clk`` at
+From release 2.0 the block comes in two speed grades, one layout signed off with ``clk`` at
 1.0 GHz and at 1.1 GHz. Ports, records, registers and cycle counts are the same in both, and the port budgets of
 each grade are given in *Clevedon-CDE integration notes*.
 
@@ -71,14 +71,17 @@ resets. Hold each low for at least four cycles of its own clock, with that clock
        and clears the core's busy level and done request. The final level is kept (see
        `Run completion and the ring's records`_). ``res_valid`` is low while it is
        asserted. The ring's registers, its copy of the records and the pilot memory keep
-       their contents. After the release the core ignores a start request for 64 cycles
-       (see `Start`_).
+       their contents. After the release the core ignores a start request for 64 ``clk``
+       cycles, counted from the fourth rising edge of ``clk`` after ``rst_n`` rises, so a
+       pending start is accepted on the 68th rising edge at the earliest (see `Start`_).
    * - ``ring_rst_n``
      - the flit sampled on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises
      - returns every ring register to its default, clears the ring's copy of the records
        and its error flags, and drops any transaction in flight. ``ring_out_valid`` is low
        while it is asserted. A running start is not affected, and configuration and pilot
-       writes stay refused while the core is busy. After the release the node discards
+       writes stay refused while the core is busy. STATUS.BUSY is valid from the first
+       access after the release. A start that is still PENDING is withdrawn, unless the
+       core took it first (see `Requests that meet`_). After the release the node discards
        flits until the next header.
 
 Each reset takes effect on the third (core) or second (ring) rising edge of its clock after
@@ -93,9 +96,9 @@ Spectra
 -------
 
 A frame is 256 beats, beat a holding bins 4a to 4a+3 of both polarizations. ``spec_sof``
-marks beat 0. Capture is armed by the block when a start is accepted, and again as soon as
-the pilot strip has read the previous frame, so that the next frame can arrive while the
-sweeps run.
+marks beat 0. Capture is armed by the block when a start is accepted and, while the start
+has a further run, again as soon as the pilot strip has read the previous frame, so that the
+next frame can arrive while the sweeps run. Capture is never armed between starts.
 
 * While armed and waiting, beats without ``spec_sof`` are ignored.
 * A beat with ``spec_sof`` starts a frame: it is stored as beat 0.
@@ -105,8 +108,8 @@ sweeps run.
 * After beat 255 the frame is complete and capture disarms. Beats are ignored until capture
   is armed again.
 
-Capture is armed no later than 32 ``clk`` cycles after the ring's ``STATUS.BUSY`` reads 1,
-so a frame that starts after that is taken whole. The next frame may be sent at any time
+Capture is armed before ``STATUS.BUSY`` can read 1, so a frame whose ``spec_sof`` comes after
+a read that shows BUSY is taken whole. The next frame may be sent at any time
 after the run's first result record has left the result port.
 
 Result records
@@ -158,8 +161,8 @@ Ring transactions
 -----------------
 
 A transaction is a header flit (``sop`` high) followed, in the next ring cycle, by one data
-flit (``sop`` low). Every flit leaves the node exactly two ring cycles after it arrived, or
-not at all.
+flit (``sop`` low). A flit sampled on ``ring_in`` at a rising edge of ``ring_clk`` is launched
+on ``ring_out`` at the next rising edge, or not at all.
 
 ======= ========= ===================================================================
 Bits    Field     Header flit
@@ -226,9 +229,9 @@ Address   Name            Access Default Contents
                                          [2] ABORT, a start ended without its last run's
                                          records in the ring (see `Run completion
                                          and the ring's records`_)
-0x14      REVISION        RO     0x0014  [3:0] BASE, base revision, 4 for releases 2.2
-                                         and 2.3. [7:4] METAL, metal revision, 0 for
-                                         release 2.2 and 1 for release 2.3
+0x14      REVISION        RO     0x0024  [3:0] BASE, base revision, 4 for releases 2.2
+                                         to 2.4. [7:4] METAL, metal revision, 0 for
+                                         release 2.2, 1 for 2.3 and 2 for 2.4
 0x20+4r+w RECORD          RO     0x0000  word w (w=0 least significant) of record r of the
                                          last completed run (r as in `Result records`_).
                                          Bit 12 of 0x21 and 0x29 is EQUAL of the CD and DGD
@@ -249,13 +252,22 @@ in bits 3:0: 1 in release 1.2, 2 in release 2.0 and 3 in release 2.1, which all 
 function at the ports. From release 2.2, REVISION has two fields. BASE counts the releases that
 change the base layers and reads 4 in release 2.2. METAL counts the metal-only revisions of that
 base and reads 0 in release 2.2, so the whole register reads 0x0004. Release 2.3 is metal
-revision 1 of release 2.2 and reads 0x0014; it sets ABORT in more cases (see `Run completion and
-the ring's records`_) and is otherwise release 2.2. A metal revision is a change made in the metal
-layers alone, and it may change the function; its own notes say how. Compare the whole register
-against the releases that you support, since a block of release 2.1 reads 0x0003, one of
-release 2.2 reads 0x0004 and one of release 2.3 reads 0x0014. Release 2.1's CD and DGD sweeps take 2 and 4 cycles fewer than
-release 2.0's (overheads of 42 and 69 cycles against 44 and 73, in the specification's cycle
-tables), and release 2.2 keeps release 2.1's. A block of release 1.1 reads 0 at 0x14, as at every
+revision 1 of release 2.2 and reads 0x0014. It sets ABORT in more cases (see `Run completion and
+the ring's records`_) and is otherwise release 2.2. Release 2.4 is metal revision 2 and reads
+0x0024. It keeps release 2.3's ABORT and never starts a run with the ring's reset defaults when
+a ring reset meets a pending start (see `Requests that meet`_). A metal revision is a change made
+in the metal layers alone, and it may change the function; its own notes say how. Compare the
+whole register against the releases that you support, since a block of release 2.1 reads 0x0003,
+one of release 2.2 reads 0x0004, one of release 2.3 0x0014 and one of release 2.4 0x0024.
+
+Release 2.1's CD and DGD sweeps take 2 and 4 cycles fewer than release 2.0's, and releases 2.2
+to 2.4 keep release 2.1's. You can measure a sweep at the ports. The CD sweep runs from 1,024
+cycles after the ``clk`` edge that samples beat 255 of the run's frame to the first edge on which
+its neighbours record is offered on ``res_valid`` with ``res_ready`` high, and the DGD sweep from
+256 cycles per CD pass after that to the first such edge of the DGD neighbours record. Less 256
+cycles per pass (57 CD passes and 8 DGD passes at nine lanes), the overheads are 42 and 69 cycles
+on the workload from release 2.1 on, against 44 and 73 in release 2.0, and at most 116 cycles
+for each sweep. A block of release 1.1 reads 0 at 0x14, as at every
 unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first, and take
 EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in every
 release.
@@ -265,7 +277,8 @@ Start
 
 A write of CONTROL with START set, while neither PENDING nor BUSY is set, raises the start
 request (PENDING). The core accepts the request, copies the configuration registers into
-its own, raises busy and arms capture. PENDING clears when the ring sees BUSY. BUSY stays
+its own, raises busy and arms capture. PENDING clears on the ring edge after the one on which
+BUSY is first seen, so one STATUS read can show both. BUSY stays
 high through every run of the start and falls 32 ``clk`` cycles after the last run's
 records have been handed to the ring.
 
@@ -274,7 +287,9 @@ A CONTROL write while PENDING or BUSY is refused in full, like any config write,
 ``ERROR.START_IGNORED`` is set as well.
 
 After a core reset, busy stays low and the start request is ignored for 64 ``clk``
-cycles, so that the ring can withdraw a request whose acknowledge it saw before the reset.
+cycles, counted from the fourth rising edge of ``clk`` after ``rst_n`` rises, so a pending
+start is accepted on the 68th rising edge at the earliest. The pause lets the ring withdraw a
+request whose acknowledge it saw before the reset.
 A start whose BUSY the ring has seen is therefore not restarted by a core reset. A start
 that is still PENDING when the core resets, including one written while the core is held in
 reset or one whose busy lasted too briefly for the ring to see, is accepted once the 64
@@ -315,15 +330,15 @@ is high. ABORT is set at the fall of BUSY when either note is missing:
   follows, so that COPIES moves with ABORT set. A ring reset held across the fall of busy sets no
   flag.
 
-A start that ends with ABORT clear has therefore left its last run's records in RECORD. One that
-ends with ABORT set may, in the ring-reset case above or when the synchronisers resolve a ring
+A start that ends with ABORT clear and RECORDS_VALID set has therefore left its last run's
+records in RECORD. One that ends with ABORT set may, in the ring-reset case above or when the synchronisers resolve a ring
 cycle apart, still have copied them: restart it, or compare COPIES with the value that you read
 before the start.
 
 Firmware notes on ABORT by release:
 
 ============================================ ================= =================
-Case                                         1.0 to 2.2        2.3 (0x0014)
+Case                                         1.0 to 2.2        2.3 and 2.4
 ============================================ ================= =================
 core reset in a run before the last          ABORT             ABORT
 core reset after the last request, before    no flag, previous ABORT, previous
@@ -338,8 +353,9 @@ cycles of its end
 ============================================ ================= =================
 
 With release 2.2 or earlier, read STATUS before the start and again after BUSY falls, and take
-RECORD as the start's only if COPIES moved. With release 2.3 the same check stays valid, and ERROR
-clear alone is enough.
+RECORD as the start's only if COPIES moved by the start's number of runs (RUNS + 1, modulo 256),
+with no ring reset in between. From release 2.3 the same check stays valid, and ERROR clear with
+RECORDS_VALID set is enough.
 
 Requests that meet
 ------------------
@@ -357,4 +373,9 @@ result queue full                       sweeps wait, see `Result records`_
 ring read of RECORD while the ring      the read returns the old or the new word, decided
 copies new records                      by which ring cycle the copy falls in; use COPIES
 core and ring resets at once            each domain acts as described above
+ring reset while a start is PENDING     the start is withdrawn, or, if the core took it
+                                        first, runs with the configuration written for it.
+                                        Releases 2.2 and 2.3 can also run it with the
+                                        registers' defaults when the core leaves its
+                                        64-cycle pause as the reset acts
 ======================================= =====================================================

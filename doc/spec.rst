@@ -229,6 +229,163 @@ ring 0x14 REVISION                     0x0004 (base  0x0003        0x0002       
 ring 0x01 PARAM                        LANES         LANES         LANES         LANES         LANES
 ====================================== ============= ============= ============= ============= ====================
 
+Pipeline
+~~~~~~~~
+
+The sweep pipeline from the bank address register to the accumulator update is ten cycles,
+two under the limit of twelve. Every stage is registered.
+
+====== ========================================================================
+Edge   Stage
+====== ========================================================================
+0      bank address register launches
+1      the SRAM captures the address, data valid about 240 ps later
+2      term select, the selected bank data registered
+3      first adders of the constant products (3t and 5t)
+4      each product in one add with the rounding half step, into B0
+5      B1, one copy per group of four lanes, and the lanes' phase indexes
+6      lane select, the subtracted product inverted
+7      sum or difference of each bin's products, with a carry in
+8      bins added in pairs, those of quarters 1 and 2 inverted with a carry in
+9      sum of the four bins
+10     accumulator update
+====== ========================================================================
+
+The phase indexes are rounded beside B1 from the lanes' own counters, which run three
+cycles ahead (see `Lanes`_). The hold registers load from the accumulators at edge 11, one
+cycle after a pass's last update.
+
+Passes follow each other without a gap: the first address of pass p+1 is read in the cycle
+after the last address of pass p.
+
+Sizing
+~~~~~~
+
+LANES is 9. The hand-off sheet plans 8 lanes and accepts 6 to 10, chosen at trial synthesis
+to come nearest 50,000 cells. At the SS corner the block synthesized to 47,633 cells at 8
+lanes and 51,675 at 9, so 9 was chosen. In release 2.0 a lane held about 3,000 cells and
+873 flops.
+
+The specification plans a ceiling of 100,000 cells, twice the estimate, because synthesis
+settings alone can move the count by half. Sign-off's size check allows 150,000 from it. The
+estimate of about 50,000 is held by the measured count after synthesis. Release 2.0
+synthesized to 51,460 cells with 15,002 registers, release 2.1 to 49,557 cells with 13,332
+registers, and release 2.2 synthesizes to 49,352 cells with 13,332 registers. The metal revisions
+keep release 2.2's cells, with 874 spares added in the layout.
+
+========================= =========== ===========================================
+Figure                    LANES = 9   Derivation
+========================= =========== ===========================================
+lane groups               3           ceil(9 / 4), the last of one lane
+CD passes                 57          ceil(512 / 9), 1 hypothesis discarded
+DGD passes                8           ceil(64 / 9), 8 hypotheses discarded
+CD sweep                  14,708      57 * 256 + 116 cycles at most
+DGD sweep                 2,164       8 * 256 + 116 cycles at most
+broadcast registers       2,176       B0 and three B1 copies of 544 bits
+========================= =========== ===========================================
+
+Control
+-------
+
+Run sequence
+~~~~~~~~~~~~
+
+The core sequencer (``cde_seq``) accepts a start on a ``clk`` edge where its synchronised
+request is high, both of its state machines are idle and the quiet count has run out. The
+count starts on the first edge after the synchronised core reset releases and runs for 64
+cycles, so that a request whose acknowledge the ring saw before a core reset has time to
+fall. On the accepting edge the sequencer copies the configuration into its shadows, raises
+busy and arms capture, and lowers the final level of the previous start.
+
+The sequencer then runs, for each run of the start: capture, strip, the CD sweep, the DGD
+sweep and the records. While the start has a further run, capture of the
+next frame is armed as soon as the strip has read the capture memories, so the next frame
+arrives during the sweeps. After the last run capture stays disarmed until the next start. The strip
+of the next frame waits until the last DGD pass has read the banks.
+
+A sweep waits until the result queue has two free entries, counting those reserved by a
+sweep whose records have not yet been written, and reserves two entries when it starts.
+
+At the end of each run the sequencer waits until the previous done handshake with the ring
+has finished, loads the run's four records into the registers held for the ring, and raises
+the done request. With the last run of the start it also raises the final level. Busy falls
+32 cycles after the last run's done request rises.
+
+A sweep's overhead is its cycle count less 256 per pass, counted from its first bank
+address to its second record entering the queue. The specification's limit is 116 cycles
+for each sweep, so that a CD sweep at eight lanes takes at most 64 * 256 + 116 = 16,500
+cycles. Neither event is seen at the ports, so the testbench counts each sweep from outside
+it. The CD sweep runs from 1,024 cycles after the ``clk`` edge that samples the frame's beat
+255 (the strip's reads) to the first edge on which its neighbours record is offered on
+``res_valid``, and the DGD sweep from 256 cycles per CD pass after that to the first edge on
+which the DGD neighbours record is offered, with ``res_ready`` high. Less 256 cycles a pass,
+these give 42 cycles for the CD sweep and 69 for the DGD sweep on the workload (14,634 cycles
+for 57 passes and 2,117 for 8), against the limit of 116 at nine lanes. The DGD figure also
+carries the CD sweep's latency behind its last bank read. Release 2.0, with its twelve-cycle
+pipeline, measured 44 and 73 cycles (14,636 and 2,121).
+
+Crossings
+~~~~~~~~~
+
+======================================== =============================================================
+Crossing                                 Scheme
+======================================== =============================================================
+start request, ring to core              level into a 3-stage synchroniser. The core's busy level is the
+                                         acknowledge, and stays high through every run of the start.
+                                         The request falls a ring cycle before a ring reset acts on any
+                                         other ring register (release 2.4)
+configuration, ring to core              held registers, copied into core shadows on the edge that
+                                         accepts the synchronised request. Writes are refused while the
+                                         request is pending or busy is high. A ring reset changes them
+                                         only a ring cycle after the request has fallen, longer than the
+                                         synchroniser's delay, so the core copies the written values or
+                                         does not accept (release 2.4; in releases 2.2 and 2.3 the reset
+                                         changes both on one edge)
+done request, core to ring               four-phase request and acknowledge, each through a 2-stage
+                                         (ring) and 3-stage (core) synchroniser. The ring copies the
+                                         records on the synchronised rising request
+final level, core to ring                2-stage synchroniser, read while busy is high
+busy, core to ring                       2-stage synchroniser without reset, valid in the first ring cycle
+                                         after a ring reset
+records, core to ring                    held registers without reset, stable from the request until the
+                                         acknowledge returns
+pilot memory                             written on ``ring_clk``, read on ``clk``, never in the same run,
+                                         since pilot writes are refused while busy or pending
+``rst_n``, ``ring_rst_n``                3-stage (core) and 2-stage (ring) synchronisers, released
+                                         synchronously, used as synchronous resets
+======================================== =============================================================
+
+Resets
+~~~~~~
+
+Each reset is synchronised in its own domain and released synchronously, and every flop
+that needs a reset takes it synchronously, since the kit's scan flops have no asynchronous
+reset. The core synchroniser has three stages and the ring's two. The ring's start request
+also takes the level of the ring synchroniser's first stage as a reset, so it falls a ring
+cycle ahead of the other ring registers (release 2.4). What a reset of one domain alone does is
+given in the interface. The registers held for the ring, the busy and final synchronisers in
+the ring, the core's final level and the data-path registers have no reset. Neither has the
+peak search's ``equal``, since hypothesis 0 of every sweep clears it. The final level is
+cleared when the core accepts the next start.
+
+Test
+----
+
+The block has full scan with the kit's SDFH scan flops, which have only a QN output, so the
+chains invert between some stages. Chains 0 to 7 hold the ``clk`` flops, are balanced, and
+are stitched after global placement, each in its own band of the die. Within a band the flops
+are stitched gate by gate and each gate's flops by location, so that few shift paths cross from
+one branch of the clock tree to another. Chain 8 holds the ``ring_clk`` flops. No chain ends on
+the first stage of a synchroniser. The spare flops are on no chain until a metal change uses
+one, which is then spliced into the chain of its clock beside its nearest member (see `Metal
+changes`_). Chains 0 to 7 hold 1,605 or 1,606 flops and chain 8 holds 487 in release 2.2 and 488
+from release 2.3. In shift mode ``scan_en`` is 1 and both clocks run at
+100 MHz. The SRAMs are not tested by scan.
+
+Every flop shifts in shift mode, because each register clock gate takes ``scan_en`` as its
+test enable. The SRAM clock gates take a test enable tied low, since the macros are not
+scanned, and are timed as ordinary gates in both modes.
+
 Clock gates
 -----------
 
@@ -905,9 +1062,9 @@ Release 2.4: metal revision 2
 
 Release 2.4 is metal revision 2 of release 2.2, made on release 2.3's final layout under the rules
 of `Metal changes`_. It keeps metal revision 1's change and changes one more rule of the ring node:
-when the start request falls at a ring reset. REVISION reads 0x0024 (BASE 4, METAL 2). The two
-speed grades, the constraints, the outline, the pins, the abstract and every other register and
-port keep release 2.3's definitions.
+when the start request to the core falls at a ring reset. REVISION reads 0x0024 (BASE 4, METAL 2).
+The two speed grades, the constraints, the outline, the pins, the abstract and every other
+register and port keep release 2.3's definitions.
 
 Why
 ~~~
@@ -924,26 +1081,29 @@ copied and ABORT stays clear, so nothing marks them.
 The request rule
 ~~~~~~~~~~~~~~~~
 
-The start request falls one ring cycle before a ring reset changes any other ring register. The
-ring's reset synchroniser gives the level of its first stage as ``rst_next``, which is high from
-the ring edge before the synchronised reset ``rst`` rises, and ``pending`` takes it as a second
-synchronous reset. Every other register keeps ``rst`` alone.
+The request to the core is PENDING gated with the ring's synchronised reset, ``pending & !rst``,
+so it falls as the reset asserts, a ring cycle before any ring register takes its default.
+PENDING itself, the STATUS bit and every register keep their rules. The gate takes the reset
+synchroniser's output, never its first stage, which feeds the second stage alone.
 
-*The argument over the clocks.* Let ``rst`` rise on ring edge E. The request falls on E, and the
-configuration takes its defaults on E+1, one ring period (10 ns) later. The fall reaches the core's
-first synchroniser stage within one core period T (the crossing's maximum delay), is sampled on the
-next ``clk`` edge, or on the one after if that stage goes metastable, and reaches the synchroniser's
-output two edges later. The last edge on which the core can accept is therefore no later than E +
-5T, which is 5.0 ns at 1.0 GHz and 4.5 ns at 1.1 GHz after E, and the configuration holds its
-written values until after E+1. The margin, at least 5 ns, covers the difference between the two
-clocks' insertion delays (about 0.2 ns). A ring reset that meets a pending start therefore
-withdraws it, or the core took it first and runs it with the configuration written for it.
+*The argument over the clocks.* Let ``rst`` rise on ring edge E. The request falls just after E,
+and the configuration takes its defaults on E+1, one ring period (10 ns) later. The fall reaches
+the core's first synchroniser stage within one core period T (the crossing's maximum delay), is
+sampled on the next ``clk`` edge, or on the one after if that stage goes metastable, and reaches
+the synchroniser's output two edges later. The last edge on which the core can accept is
+therefore no later than E + 5T, which is 5.0 ns at 1.0 GHz and 4.5 ns at 1.1 GHz after E, and
+the configuration holds its written values until after E+1. The margin, at least 5 ns, covers
+the difference between the two clocks' insertion delays (about 0.2 ns). A ring reset that meets a
+pending start therefore withdraws it, or the core took it first and runs it with the
+configuration written for it.
 
 A ``ring_rst_n`` pulse that the first stage samples raises ``rst`` for at least one ring cycle, so
-the order holds for every ring reset that resets the registers. In the cycle between E and E+1
-``rst`` is high, the node's output valid and start-of-packet are gated by it, and every register
-that PENDING reaches (the response flit, the refused flag of an access, the pilot write) is reset
-on E+1 or is used only with one that is. The early fall is therefore seen by the core alone.
+the order holds for every ring reset that resets the registers. Both inputs of the gate change on
+ring edges, and PENDING is held low while ``rst`` is high, so the request can rise only with
+PENDING. The one glitch comes when a START is accepted on the edge on which ``rst`` rises: PENDING
+is set for one cycle, and the request can show a pulse of a gate delay. If the core samples it, it
+accepts within 5T with the configuration just written, which is the outcome of a start that the
+core took first.
 
 ========================================== ============================== ==========================
 Ring reset while a start is PENDING        Metal revision 2               Releases 2.2 and 2.3
@@ -960,19 +1120,21 @@ when the request falls
 The change's cells
 ~~~~~~~~~~~~~~~~~~
 
-The patched RTL's synthesis folds ``rst_next`` into pending's next state. The metal change builds
-the same function from one spare of the ring node's control groups: an OA21 (OA21x2) whose A1 and A2
-take the net of pending's existing next state (an AO32 that holds the reset term) and whose B takes
-the first stage's true level (the inverter between the two stages), so that pending's D becomes
-the old next state and not ``rst_next``. ``spare_ring0_oa21`` carries metal revision 1, so the
-change takes ``spare_ring1_oa21``, and the ring node keeps 6 flops less the one used, 10 NAND2, 10
-NOR2 less one, and the rest of its capacity less metal revision 1's cells.
+The patched RTL's synthesis folds the gate into the core's first request stage. The metal change
+builds it from one spare of the ring node's control groups. In release 2.3 an inverter beside
+pending's register turns its QN into the request and drives the long net to the core's first
+request stage, and the same net feeds pending's next-state AO32. The change gives that inverter
+an AO22 (AO22x1) in place of pending's QN, its inputs in pairs on pending's QN and on the reset
+synchroniser's QN, which is ``rst`` itself, so that it forms ``!pending | rst`` and the inverter
+drives ``pending & !rst``. The long net keeps its wires. Pending's next-state AO32 takes the same
+net in a term that already holds ``!rst``, so its function stays. ``spare_ring0_ao22`` carries
+metal revision 1, so the change takes ``spare_ring1_ao22``, 16.2 um from the inverter.
 
-*Nets.* The change reads two nets of release 2.3 (pending's next state and the first stage's true
-level), makes one new net (the OA21's output to pending's D), takes three inputs off the ring1
-group's TIELO net, and moves bit 4 of the revision code back to its TIELO and bit 5 to its TIEHI
-(four nets), which touches eight nets. Its ``nets_rerouted`` bound is 8. No flop is used, so the
-chains keep metal revision 1's lengths (chain 8 at 488 flops).
+*Nets.* The change reads two nets of release 2.3 (pending's QN and the reset synchroniser's QN),
+makes one new net (the AO22's output to the inverter), takes the inverter off pending's QN, takes
+four inputs off the ring1 group's TIELO net, and moves bit 4 of the revision code back to its
+TIELO and bit 5 to its TIEHI (four nets), which touches eight nets. Its ``nets_rerouted`` bound is
+8. No flop is used, so the chains keep metal revision 1's lengths (chain 8 at 488 flops).
 
 *Source.* ``eco/rev2.patch`` holds both metal revisions' changes and applies to release 2.2's
 ``rtl/``, so that the revision's copy, design files and equivalence reference are made as for
