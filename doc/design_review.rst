@@ -17,7 +17,9 @@ release 2.1's power recovery, made before its RTL and layout changes, and rows W
 review of release 2.2's spare cells and revision code, made before its layout. Rows K1 to K6 come
 from the review of metal revision 1 of release 2.2 (release 2.3), made before its design work by
 reading the ring node, the interface's completion and reset sections, the metal-change stage, the
-scan stitch and checks and the main bench's reset cases.
+scan stitch and checks and the main bench's reset cases. Rows L1 to L4 come from the analysis of
+metal revision 2 (release 2.4), made before its layout by reading the sequencer's accept, the ring
+node's resets, the crossings and their sign-off entries, and from its first two layout attempts.
 
 .. list-table::
    :header-rows: 1
@@ -477,3 +479,37 @@ scan stitch and checks and the main bench's reset cases.
      - The specification's case table states this outcome, and the interface's firmware notes
        say that COPIES can move with ABORT set.
      - change's bench, ring-reset cases
+   * - L1
+     - serious
+     - After a core reset the sequencer accepts on the 68th ``clk`` edge, whatever the ring does. A
+       ring reset that resets the configuration and PENDING on one ring edge within the request
+       synchroniser's three cycles before that edge starts a run with lag code 3 and zero starts
+       and steps, and its records are copied with ABORT clear.
+     - The request to the core is PENDING gated with the ring's synchronised reset, which is high
+       for the ring cycle before any ring register takes its default. The core's last accept
+       comes within five core periods of the request's fall, well inside the 10 ns ring cycle.
+     - ring-reset bench (START written in core reset, ``rst_n`` release swept in sub-cycle steps
+       against a ring reset, both periods, RTL and final netlist); crossings check
+   * - L2
+     - serious
+     - Resetting PENDING from the reset synchroniser's first stage gives the same order, but the
+       first stage then feeds a second flip-flop, which can resolve a metastable level apart from
+       the second stage, and sign-off's crossing check fails it.
+     - The gate takes the synchroniser's output, ``rst``, and leaves PENDING and the first stage as
+       they were.
+     - sign-off crossings check on the revision's netlist
+   * - L3
+     - minor
+     - A START accepted on the edge on which the synchronised reset rises sets PENDING for one
+       cycle, and the gated request can pulse for a gate delay into the core's synchroniser.
+     - The specification states the pulse. If the core samples it, it accepts within 5T with the
+       configuration just written, an outcome that the interface allows.
+     - argued in the specification; not simulated with delays
+   * - L4
+     - minor
+     - A new NOR2 driving a new 65 um net to the core's request stage made the router move two
+       untouched nets, which the metal-change stage refuses.
+     - The spare gate drives the existing inverter beside PENDING, so the long request net keeps
+       its wires and only short ring-node nets change. The inverter's other load, PENDING's next
+       state, takes the gated level in a term that already holds the reset.
+     - metal-change stage (no untouched net moved), equivalence with the patched copy's synthesis

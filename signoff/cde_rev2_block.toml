@@ -27,6 +27,15 @@ top = "cde_abort_tb"
 files = ["tb/cde_abort_tb.sv"]
 plusargs = ["+part=core", "+part=ring", "+part=restart"]
 
+# The ring's synchronised reset gates the start request to the core (metal revision 2), so it reaches
+# the core through the request's synchroniser alone
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.u_rst_sync.stage[1]"]
+to = ["u_seq.u_request_sync.stage"]
+stages = 3
+reason = "the start request to the core is pending and not the ring's synchronised reset, which falls a ring cycle before the configuration takes its defaults; both change on ring edges and the request cannot rise with the reset, so the core's 3-stage request synchroniser takes it as one level"
+
 # Release 2.3's final layout, fill included, holds everything but the metal from M1 to M7
 [frozen]
 start = "build/rev1/layout/cde.def"
