@@ -486,6 +486,28 @@ def alias_case():
     return runs
 
 
+def nondefault_case():
+    """One run whose every configuration register differs from its default.
+
+    Negative steps set the high halves of the step registers, and the starts set both halves.
+    """
+    rng = np.random.default_rng(1212)
+    cd_start, cd_step = 0x12345, -0x100
+    dgd_start, dgd_step = -0x05A3, -0x0F3
+    cfg = model.Config(lag_code=5, cd_start=wrap(cd_start), cd_step=wrap(cd_step),
+                       dgd_start=wrap(dgd_start), dgd_step=wrap(dgd_step))
+    defaults = model.Config().registers()
+    assert all(word != default for word, default in zip(cfg.registers()[1:], defaults[1:]))
+    targets = [(211.4, 20.3)]
+    pilots = random_pilots(rng)
+    frames = sweep_frames(rng, cfg, pilots, cd_start, cd_step, dgd_start, dgd_step, targets)
+    runs = emit("nondefault", cfg, model.pilot_words(*pilots), frames)
+    check_clear_peaks("nondefault", runs)
+    check_inside("nondefault", runs)
+    check_near("nondefault", runs, [(211, 20)])
+    return runs
+
+
 def main():
     started = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
@@ -500,6 +522,7 @@ def main():
     lanes_case()
     peaks_case()
     alias_case()
+    nondefault_case()
     size = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     assert size < 2 * 1024 * 1024
     print(f"cases written to {CASES.relative_to(ROOT)}: {size // 1024} KiB"
