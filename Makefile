@@ -313,6 +313,9 @@ bad_line_abort_restart := ^BENCH FAIL restart with START delayed [0-9] ring cycl
 bad_run_abort_restart_late := $(MAKE) --no-print-directory abort ABORT=$(BAD)/restart_late \
     ABORT_ARGS="+part=restart +restart_first=2"
 bad_line_abort_restart_late := ^BENCH FAIL restart: busy was never shown rising during the acknowledge of the copy$$
+BAD_CHECKS += ring_reset
+bad_run_ring_reset := $(MAKE) --no-print-directory ring-reset RING_RESET=$(BAD)/ring_reset RING_RESET_RTL="$(RTL)"
+bad_line_ring_reset := ^BENCH FAIL [0-9]+ of [0-9]+ phases ran the start with other configuration values \(first phase [0-9]+, .*, CD and DGD slopes 0, as the defaults give\)$$
 
 BAD_CHECKS += metal_change
 bad_run_metal_change := mkdir -p $(BAD)/metal/start && ln -sfn $(call odb,final) $(BAD)/metal/start/$(DESIGN).odb && \
@@ -499,6 +502,32 @@ else
 	    | tee $(ABORT)/abort.log
 endif
 	@tail -n 1 $(ABORT)/abort.log | grep -qx 'BENCH PASS'
+
+# Ring reset against a start that is pending when the core leaves reset, on the RTL of metal revision
+# 2's patched copy, which make metal-src builds with METAL_CHANGE=rev2, or on the gate netlist that
+# RING_RESET_NETLIST names
+# RING_RESET_RTL can name release 2.2's RTL or metal revision 1's copy instead, which must fail. The
+# netlist's LVT and SLVT cells are mapped onto the kit's RVT models. RING_RESET_ARGS passes plusargs
+# to the bench, such as +period_ns=0.909 or the sweep's +sweep_first_ns, +sweep_last_ns and
+# +sweep_step_ns.
+.PHONY: ring-reset
+RING_RESET := $(CURDIR)/build/ring_reset
+RING_RESET_RTL ?= $(addprefix build/rev2/src/,$(RTL))
+RING_RESET_ARGS ?=
+RING_RESET_BENCH := $(wildcard tb/macros/*.sv) tb/cde_ring_reset_tb.sv
+
+ring-reset:
+	mkdir -p $(RING_RESET) && rm -f $(RING_RESET)/ring_reset.log
+ifeq ($(RING_RESET_NETLIST),)
+	$(if $(filter file,$(origin RING_RESET_RTL)),$(MAKE) --no-print-directory metal-src METAL_CHANGE=rev2)
+	$(CHECK_SIMULATION) cde_ring_reset_tb $(SIM_CELLS) $(RING_RESET_RTL) $(RING_RESET_BENCH) $(RING_RESET_ARGS) \
+	    2>&1 | tee $(RING_RESET)/ring_reset.log
+else
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(RING_RESET_NETLIST) > $(RING_RESET)/netlist.v
+	$(CHECK_SIMULATION) cde_ring_reset_tb $(REVISION_MODELS) $(RING_RESET)/netlist.v $(RING_RESET_BENCH) \
+	    $(RING_RESET_ARGS) 2>&1 | tee $(RING_RESET)/ring_reset.log
+endif
+	@tail -n 1 $(RING_RESET)/ring_reset.log | grep -qx 'BENCH PASS'
 
 # Setup endpoints of a stage by class, at the slow corner, as CLASS_STAGE names it (default: cts)
 CLASS_STAGE ?= cts
