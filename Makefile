@@ -731,10 +731,22 @@ rev-port-skew: | $(METAL_FILES)
 
 # Every own check on the revision: the change's scan shift, floorplan and spare checks, the reset
 # check on the patched copy, SLVT share and slice sites of its layout, its abstract and insertion
-# delays, the ABORT and REVISION benches on its netlist at both grades' periods, and the ABORT proof
-# and mutants
+# delays, the ABORT and REVISION benches on its netlist at both grades' periods, the ABORT proof and
+# mutants, and the checks of the revision's own rule
 REV_CHECKS := metal-checks rev-x-after-reset rev-slvt rev-slice rev-abstract rev-insertion \
-    rev-abort-netlist rev-revision-netlist proof-abort rev-revision-rtl abort rev-clocks rev-ready abort-mutants
+    rev-abort-netlist rev-revision-netlist proof-abort rev-revision-rtl abort rev-clocks rev-ready abort-mutants \
+    $(REV_CHECKS_$(METAL_CHANGE))
+
+# Metal revision 2 adds the ring reset bench on its copy and on its netlist at both grades' periods
+REV_CHECKS_rev2 := rev-ring-reset-rtl rev-ring-reset-netlist
+.PHONY: rev-ring-reset-rtl rev-ring-reset-netlist
+rev-ring-reset-rtl:
+	for period in 1.0 0.909; do $(MAKE) --no-print-directory ring-reset RING_RESET=$(METAL)/ring_reset_rtl_$$period \
+	    RING_RESET_ARGS=+period_ns=$$period || exit 1; done
+
+rev-ring-reset-netlist: | $(METAL_FILES)
+	for period in 1.0 0.909; do $(MAKE) --no-print-directory ring-reset RING_RESET=$(METAL)/ring_reset_$$period \
+	    RING_RESET_NETLIST=$(METAL_LAYOUT).v RING_RESET_ARGS=+period_ns=$$period || exit 1; done
 .PHONY: $(filter rev-%,$(REV_CHECKS))
 rev-checks:
 	@failed=""; for check in $(REV_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

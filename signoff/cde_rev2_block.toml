@@ -27,6 +27,12 @@ top = "cde_abort_tb"
 files = ["tb/cde_abort_tb.sv"]
 plusargs = ["+part=core", "+part=ring", "+part=restart"]
 
+# Request rule of metal revision 2: a START written while the core is held in reset, and the core's
+# release swept in quarter-nanosecond steps against a ring reset
+[[extra_bench]]
+top = "cde_ring_reset_tb"
+files = ["tb/cde_ring_reset_tb.sv"]
+
 # The ring's synchronised reset gates the start request to the core (metal revision 2), so it reaches
 # the core through the request's synchroniser alone
 [[crossing]]
