@@ -8,9 +8,10 @@ place them, feed them, clock them and time them at the top. The function, ports 
 in *Clevedon-CDE specification* and *Clevedon-CDE interface*.
 
 Measured figures name the layout that they come from, here the layout of release 2.2, and are
-renewed for each layout that is handed off. Release 2.3 is metal revision 1 of that layout, and
-`Release 2.3: metal revision 1`_ gives what it changes; where a figure below does not name it, it
-is release 2.2's and holds for release 2.3, whose cells and clock tree are the same. Release 2.2, like releases 2.0 and 2.1, comes in two speed
+renewed for each layout that is handed off. Releases 2.3 and 2.4 are metal revisions 1 and 2 of
+that layout, and `Release 2.3: metal revision 1`_ and `Release 2.4: metal revision 2`_ give what
+they change. Where a figure below does not name a release, it is release 2.2's and holds for
+releases 2.3 and 2.4, whose cells and clock tree are the same. Release 2.2, like releases 2.0 and 2.1, comes in two speed
 grades, 1.0 GHz and 1.1 GHz, which are the same GDS signed off with each grade's constraints. It
 fits release 1.2's slot unchanged: its abstract equals release 1.1's byte for byte and release 1.2's
 (``views/release_1_2/cde.lef``) but for the header line, so the outline, every pin (name, layer
@@ -328,6 +329,7 @@ release 2.2 it has two fields, BASE in bits 3:0 and METAL in bits 7:4, and bits 
 =========== ======== ================================================================
 Release     Reads    Fields
 =========== ======== ================================================================
+2.4         0x0024   BASE 4, METAL 2: metal revision 2 of release 2.2
 2.3         0x0014   BASE 4, METAL 1: metal revision 1 of release 2.2
 2.2         0x0004   BASE 4, METAL 0
 2.1         0x0003   one number in bits 3:0
@@ -337,8 +339,9 @@ Release     Reads    Fields
 =========== ======== ================================================================
 
 Compare the whole register with the releases that your firmware supports. Releases 1.2 to 2.2
-have the same function at the ports, and release 2.3 differs from them only in when ABORT is set. Release 2.1's and 2.2's sweeps are 2 (CD) and 4 (DGD)
-cycles shorter than release 2.0's. A block of release 1.1 gives 0 in the EQUAL bit of every best
+have the same function at the ports. Release 2.3 differs from them only in when ABORT is set, and
+release 2.4 from release 2.3 only in what a ring reset does to a pending start. The sweeps of
+releases 2.1 to 2.4 are 2 (CD) and 4 (DGD) cycles shorter than release 2.0's. A block of release 1.1 gives 0 in the EQUAL bit of every best
 record, so the bit means nothing on it. PARAM (0x01) reads the lane count alone in every
 release. REVISION does not tell the speed grades apart, which share one design. A metal revision
 comes with its own notes, which say what it changes.
@@ -416,8 +419,8 @@ netlist, parasitics        new: 8 spares connected, 21 nets changed
 timing models              new (``views/rev1/``), within 1.8 of release 2.2's table values;
                            no port path goes through the change
 abstract, pins, power pins the same (``views/rev1/cde.lef`` equals release 1.2's but for its
-                           header, ``make rev1-abstract``)
-clock insertion delays     the same tree; ``make rev1-insertion`` holds them to release 2.0's
+                           header, ``make rev-abstract``)
+clock insertion delays     the same tree; ``make rev-insertion`` holds them to release 2.0's
 REVISION                   0x0014 (BASE 4, METAL 1)
 ABORT                      also set when a core reset cancels the last run's done request
                            before the ring samples it, or a ring reset clears the ring's copy
@@ -441,6 +444,43 @@ result queue    8      12    12    14    14    6     6     2     2     8     6
 peak search     7      11    11    12    12    5     5     2     2     7     5
 strip           10     14    14    18    18    8     8     2     2     10    8
 =============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Release 2.4: metal revision 2
+-----------------------------
+
+Release 2.4 is metal revision 2 of release 2.2, made on release 2.3's layout: the same base
+layers, cells and fill, with M1 to M7 and their vias changed on 8 more nets. It keeps release
+2.3's ABORT rule. A ring reset that meets a start still PENDING now withdraws it, or the core took
+it first and runs it with the configuration written for it. In releases 2.2 and 2.3 a ring reset
+in the three ``clk`` cycles before the core leaves its 64-cycle pause after a core reset could
+start a run with the configuration registers' defaults (*Clevedon-CDE interface*, section
+Requests that meet). REVISION reads 0x0024. One spare carries the change,
+``spare_ring1_ao22``, whose inputs take PENDING's QN and the ring's synchronised reset and whose
+output drives the inverter that sends the request to the core.
+
+If your top level holds release 2.2 or 2.3, release 2.4 drops into the same place in either
+grade:
+
+========================== ===================================================================
+Item                       Release 2.4 against release 2.3
+========================== ===================================================================
+GDS                        new in M1 to M7 and V1 to V7 only; every cell, the fill and M8 and
+                           M9 as in releases 2.2 and 2.3
+netlist, parasitics        new: 1 more spare connected, 8 nets changed
+timing models              new (``views/rev2/``), written by the same scripts; no port path
+                           goes through the change
+abstract, pins, power pins the same (``views/rev2/cde.lef`` equals release 1.2's but for its
+                           header, ``make rev-abstract``)
+clock insertion delays     the same tree; ``make rev-insertion`` holds them to release 2.0's
+REVISION                   0x0024 (BASE 4, METAL 2)
+ring reset and start       a pending start is withdrawn, or runs with the written configuration
+scan chains                as in release 2.3 (chain 8 at 488 flops, output equal to input)
+========================== ===================================================================
+
+Release 2.4 uses nine spares of the ring node's groups, release 2.3's eight and
+``spare_ring1_ao22``. The ring node can still take, with the grid groups in reach, 5 flops, 10
+XOR2, 10 XNOR2, 10 NAND2, 9 NOR2, 2 AO22, 3 OA21, 1 AO32, 2 AO211, 3 INV and 4 BUF, and the other
+units as in the table of release 2.3.
 
 Views
 -----

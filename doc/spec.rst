@@ -12,9 +12,10 @@ The block is one flat hard macro on ASAP7, timed at the SS corner (0.63 V, 100 C
 grades on one layout, 1.0 GHz and 1.1 GHz, with about 50,000 standard cells and seven SRAM
 macros. Its ports, ring registers and records are given in *Clevedon-CDE interface*. Every
 result is bit-exact against the reference model in ``model/``. This specification describes
-release 2.1, which gives the records of release 2.0 with a sweep pipeline of ten cycles (see
-`Release 2.1`_). Release 2.0 closed the 1.1 GHz grade with a pipeline of twelve (see
-`Release 2.0`_).
+release 2.4, metal revision 2 of release 2.2's layout (see `Release 2.4: metal revision 2`_), and
+the releases before it where they differ. Release 2.1 gives the records of release 2.0 with a
+sweep pipeline of ten cycles, which later releases keep, and release 2.0 closed the 1.1 GHz
+grade with a pipeline of twelve.
 
 Numbers
 -------
@@ -214,20 +215,20 @@ alone of release 1.2.
 EQUAL and the ring register REVISION are new in release 1.2, and a block of release 1.1 reads
 0 in both. Firmware therefore reads REVISION first to know whether EQUAL means anything. Release
 2.1 gives the same records as release 2.0 in fewer cycles a sweep (see `Run sequence`_), and
-release 2.2 the same as release 2.1. REVISION tells them apart, and from release 2.2 it has a
-base field and a metal field (see `Release 2.2`_):
+releases 2.2 to 2.4 the same as release 2.1. REVISION tells them apart, and from release 2.2 it
+has a base field and a metal field (see `Release 2.2`_):
 
-====================================== ============= ============= ============= ============= ====================
-Where                                  Release 2.2   Release 2.1   Release 2.0   Release 1.2   Release 1.1
-====================================== ============= ============= ============= ============= ====================
-best record, bit 28 (``res_data[28]``) EQUAL         EQUAL         EQUAL         EQUAL         0
-ring RECORD 0x21 and 0x29, bit 12      EQUAL of the  EQUAL of the  EQUAL of the  EQUAL of the  0
-                                       CD and DGD    CD and DGD    CD and DGD    CD and DGD
-                                       best records  best records  best records  best records
-ring 0x14 REVISION                     0x0004 (base  0x0003        0x0002        0x0001        0, as every
-                                       4, metal 0)                                             unlisted address
-ring 0x01 PARAM                        LANES         LANES         LANES         LANES         LANES
-====================================== ============= ============= ============= ============= ====================
+====================================== ============= ============= ============= ============= ============= ============= ====================
+Where                                  Release 2.4   Release 2.3   Release 2.2   Release 2.1   Release 2.0   Release 1.2   Release 1.1
+====================================== ============= ============= ============= ============= ============= ============= ====================
+best record, bit 28 (``res_data[28]``) EQUAL         EQUAL         EQUAL         EQUAL         EQUAL         EQUAL         0
+ring RECORD 0x21 and 0x29, bit 12      EQUAL of the  EQUAL of the  EQUAL of the  EQUAL of the  EQUAL of the  EQUAL of the  0
+                                       CD and DGD    CD and DGD    CD and DGD    CD and DGD    CD and DGD    CD and DGD
+                                       best records  best records  best records  best records  best records  best records
+ring 0x14 REVISION                     0x0024 (base  0x0014 (base  0x0004 (base  0x0003        0x0002        0x0001        0, as every
+                                       4, metal 2)   4, metal 1)   4, metal 0)                                             unlisted address
+ring 0x01 PARAM                        LANES         LANES         LANES         LANES         LANES         LANES         LANES
+====================================== ============= ============= ============= ============= ============= ============= ====================
 
 Pipeline
 ~~~~~~~~
