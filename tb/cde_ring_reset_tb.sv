@@ -114,6 +114,11 @@ module cde_ring_reset_tb;
   // Report a failure that the bench cannot go on from and stop
   bit failed = 1'b0;
 
+  // Format an offset in ns with its sign
+  function automatic string signed_ns(input real value);
+    return $sformatf("%s%0.2f", value < 0.0 ? "-" : "+", value < 0.0 ? -value : value);
+  endfunction
+
   function automatic void fail(string reason);
     if (failed) return;
     failed = 1'b1;
@@ -574,8 +579,8 @@ module cde_ring_reset_tb;
     repeat (3) @(posedge ring_clk);
     while (accept_cycle < 0 || core_cycle < accept_cycle) @(posedge clk);
     repeat (8) @(posedge ring_clk);
-    where = $sformatf("rst_n released at E%+0.2f ns, first accepting edge at E%+0.2f ns", release_time - edge_e,
-                      accept_time - edge_e);
+    where = $sformatf("rst_n released at E%s ns, first accepting edge at E%s ns", signed_ns(release_time - edge_e),
+                      signed_ns(accept_time - edge_e));
 
     // look for a run
     busy_seen = 1'b0;
@@ -676,8 +681,9 @@ module cde_ring_reset_tb;
     phases = int'($floor((sweep_last - sweep_first) / sweep_step + 1.0e-6)) + 1;
     if (!$value$plusargs("watchdog_us=%f", watchdog_limit)) watchdog_limit = 100.0 * phases;
     #0;
-    note($sformatf("case %s, clk %0.3f ns, ring_clk phase %0.2f ns, %0d phases from E%+0.2f to E%+0.2f ns", case_name,
-                   clk_period, ring_phase, phases, sweep_first, sweep_first + (phases - 1) * sweep_step));
+    note($sformatf("case %s, clk %0.3f ns, ring_clk phase %0.2f ns, %0d phases from E%s to E%s ns", case_name,
+                   clk_period, ring_phase, phases, signed_ns(sweep_first),
+                   signed_ns(sweep_first + (phases - 1) * sweep_step)));
     for (int i = 0; i < 4; i++) ring_expect[i] = idle_flit();
     load_case(case_name);
 

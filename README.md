@@ -36,8 +36,7 @@ firmware notes, and `runs/release_2_3.rst` and `runs/metal_revision_1.rst` the w
 
 The revision's layout, drawn as release 2.2's above with the eight used spares as pink dots in the
 ring node's groups (north-west corner). The close-up `doc/rev1_spares.png` numbers them and draws
-the 21 nets of the change in yellow. Both are made by `make metal-layout` and copied by `make
-rev1-picture`.
+the 21 nets of the change in yellow. Both are made by `make metal-layout` and copied by `make rev-picture METAL_CHANGE=rev1`.
 
 What changed, and why:
 
@@ -79,11 +78,11 @@ are in `runs/signoff.csv`. Release 2.2's figures are those of its section below.
 | Cell area (sign-off) | at most 9,800 um2 | 9,668.6 um2, no cell added | the same layout |
 | Static IR drop per rail | at most 3% | VDD 1.65%, VSS 1.91% (estimate) | VDD 1.51%, VSS 1.75% (estimate) |
 | Port-register skew on `clk` | 5% of the period or 30 ps | 9.8 ps (limit 45.5) | 9.8 ps (limit 50) |
-| Clock insertion delay | within 4 ps of release 2.0's | `clk` 318.3 / 185.0 ps, `ring_clk` 123.8 / 68.5 ps at SS / FF (`make rev1-insertion`) | the same layout |
+| Clock insertion delay | within 4 ps of release 2.0's | `clk` 318.3 / 185.0 ps, `ring_clk` 123.8 / 68.5 ps at SS / FF (`make rev-insertion METAL_CHANGE=rev1`) | the same layout |
 | Clock slew at TT | at most 60 ps | 37.4 ps | 37.4 ps |
 | Cells | about 50,000 | 49,536 in the patched copy's synthesis, 58,477 in the layout, 8 of 874 spares used | the same layout |
-| Outline and pins | release 1.2's slot | abstract equal to release 1.2's (`make rev1-abstract`) | the same layout |
-| SLVT share, slice registers | at most 35%; within 1 um | 11.5% (`make rev1-slvt`); 7,478 of 7,478 (`make rev1-slice`) | the same layout |
+| Outline and pins | release 1.2's slot | abstract equal to release 1.2's (`make rev-abstract METAL_CHANGE=rev1`) | the same layout |
+| SLVT share, slice registers | at most 35%; within 1 um | 11.5% (`make rev-slvt METAL_CHANGE=rev1`); 7,478 of 7,478 (`make rev-slice METAL_CHANGE=rev1`) | the same layout |
 | Signal layers, DRC | M1 to M7 | changes in M1 to M7 and V1 to V7 only, DRC 0 | the same layout |
 | Frozen base | no cell added, removed, resized or moved; at most 21 nets rerouted | 0, 0, 0, 0; 21 | 0, 0, 0, 0; 21 |
 | Equivalence | the patched copy's synthesis | 13,340 of 13,340 registers' next states and 83 of 83 outputs proved | the same |
@@ -98,7 +97,7 @@ and the splice holds by +16.1 ps at FF in shift mode (`runs/metal_revision_1.rst
 release 2.2's own design file and synthesis, the revision's equivalence check fails at
 `u_ring.error_abort` (ABORT's register, whose next state takes the new term) and `u_ring.ring_out_data[4]` (REVISION bit 4 on the ring's output), with `spare_ring0_sdfh0` (the used flop) a register without partner, as the check reports them (`runs/release_2_3.rst`).
 
-Other checks of the revision (`make rev1-checks` and CI's steps on the patched copy): the scan
+Other checks of the revision (`make rev-checks METAL_CHANGE=rev1` and CI's steps on the patched copy): the scan
 shift through all nine chains with the revision's chain record, the floorplan check's chain rule and
 the spare check with its used spares (`make metal-checks`), the four-state reset check on the
 patched copy, the ABORT bench and the REVISION read (0x0014) on the revision's netlist at 1.0 and
@@ -107,7 +106,7 @@ clock check and the ready patterns, all pass. The ABORT bench also passed on the
 synthesis at both periods.
 
 `signoff run signoff/cde_rev1_1100.toml --release` and `signoff run signoff/cde_rev1.toml
---release` passed on the same build (31 passed each), and so did `make rev1-checks` and `make
+--release` passed on the same build (31 passed each), and so did `make rev-checks METAL_CHANGE=rev1` and `make
 checks-bad`. CI passed in a clean clone in 921 s. Release 2.3 is commit 14ef008 (tag `v2.3`,
 local). A clean checkout of it ran `make signoff`, which built release 2.2's layout (final DEF and
 netlist equal to the recorded hashes), the same revision layout and views byte for byte, and ended
@@ -561,22 +560,23 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 1's patched copy, and on it sign-off of design, bench (the ABORT bench among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0014) and the ABORT bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background, in about 15 minutes (921 s on commit 5bfc7d0, on a machine shared with a whole sign-off) |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 2's patched copy, and on it sign-off of design, bench (the ABORT and ring reset benches among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0024), the ABORT bench and the ring reset bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background, in about 15 minutes (921 s on commit 5bfc7d0, on a machine shared with a whole sign-off) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
 | `make handoff` | Copies the LEF and the two Liberty models into `views/`, which sign-off compares with the built ones |
 | `make view-timing` | Times each Liberty model in a wrapper beside the layout's own port timing, outside CI |
-| `make signoff` | From a clean checkout: release 2.2's layout, held to the hashes of its final DEF and netlist, metal revision 1 on it, its views, sign-off of the revision at 1.1 GHz and at 1.0 GHz, and every own check on the revision (`make rev1-checks`) |
+| `make signoff` | From a clean checkout: release 2.2's layout, held to the hashes of its final DEF and netlist, metal revision 1 on it, held to the hashes of release 2.3, metal revision 2 on that, its views, sign-off of the revision at 1.1 GHz and at 1.0 GHz, and every own check on the revision (`make rev-checks`). `METAL_CHANGE=rev1` does the same for release 2.3 |
 | `make signoff-base` | Release 2.2's own layout and views, its sign-off at both grades and the project's checks on it (`make checks`) |
-| `make rev1-views`, `make rev1-handoff` | The revision's views in `build/rev1/views`, and its abstract and models copied into `views/rev1/` |
-| `make rev1-checks` | Every own check on the revision: `make metal-checks`, the four-state reset check on the patched copy, SLVT share, slice sites, abstract, insertion delays, the ABORT and REVISION benches on its netlist at both periods, the ABORT proof, the REVISION read, ABORT bench, clock check and ready patterns on the patched copy, and `make abort-mutants` |
+| `make rev-views`, `make rev-handoff` | The revision's views in `build/NAME/views`, and its abstract and models copied into `views/NAME/` |
+| `make rev-checks` | Every own check on the revision: `make metal-checks`, the four-state reset check on the patched copy, SLVT share, slice sites, abstract, insertion delays, the ABORT and REVISION benches on its netlist at both periods, the ABORT proof, the REVISION read, ABORT bench, clock check and ready patterns on the patched copy, `make abort-mutants`, and for metal revision 2 the ring reset bench on its copy and netlist at both periods |
 | `make abort` | The ABORT bench on the patched copy's RTL, or on `ABORT_RTL` or `ABORT_NETLIST`, with plusargs from `ABORT_ARGS` |
+| `make ring-reset` | The ring reset bench on metal revision 2's patched copy, or on `RING_RESET_RTL` or `RING_RESET_NETLIST`, with plusargs from `RING_RESET_ARGS` |
 | `make checks` | The project's own checks of the targets that sign-off does not measure, the abstract against release 1.2's included |
 | `make spares` | The spare check on the routed layout: counts by kind, group and unit, ties, open outputs, control groups in their units, reach and each control unit's capacity |
-| `make metal-src`, `make metal-synth` | A metal change's patched copy of the RTL (`eco/NAME.patch`, `METAL_CHANGE=NAME`, default `rev1`) and its synthesis, the change's equivalence reference |
+| `make metal-src`, `make metal-synth` | A metal change's patched copy of the RTL (`eco/NAME.patch`, `METAL_CHANGE=NAME`, default `rev2`) and its synthesis, the change's equivalence reference |
 | `make metal-dry` | The metal change's rows checked and its connections made without routing, with the touched nets listed (the `nets_rerouted` bound) in `build/NAME/layout/metal_dry.log` |
-| `make metal-layout` | The metal change (`eco/NAME.tsv`) on a copy of the final database, with its touched nets routed, DEF, netlist, SPEF, GDS, the change's chain record (`chains.tsv`), its used spares (`spares_used.tsv`) and a picture with a close-up of them in `build/NAME/layout` |
+| `make metal-layout` | The metal change (`eco/NAME.tsv`) on a copy of the final database of the release before it, with its touched nets routed, DEF, netlist, SPEF, GDS, the change's chain record (`chains.tsv`), its used spares (`spares_used.tsv`) and a picture with a close-up of them in `build/NAME/layout` |
 | `make metal-checks` | The scan shift, floorplan and spare checks on a metal change's netlist and layout, with its chain record and used spares |
 | `make checks-bad` | Each own check on a bad input made from the latest layout, passing only if every check fails |
 | `make grades` | Holds `design_1100.json` equal to `design.json` but for the core period |
@@ -588,8 +588,8 @@ their versions and which tool runs each step.
 | `make ready` | The result port's ready patterns in the simulator (`READY_PATCH` for a patched RTL) |
 | `make revision` | The REVISION bench on the RTL, or on `REVISION_NETLIST`, with plusargs from `REVISION_ARGS` |
 | `make proof` | The proofs that the clock gates of the result queue, the peak search and the lane hold registers, held open, and the result-queue and strip mutants (104 and 111 of release 2.1's draw) change no output, the lag check of the strip proof's input protocol, and the ABORT proof |
-| `make proof-abort` | Proves that metal revision 1's ring node sets ABORT at the fall of busy exactly when the final level was not noted or no copy was made while it was high |
-| `make abort-mutants` | Runs the main bench, the ABORT bench and the ABORT proof on each mutant of metal revision 1's ABORT logic, passing only if every mutant is caught by a bench or proved equivalent under the proof's constraints |
+| `make proof-abort` | Proves that the metal revision's ring node sets ABORT at the fall of busy exactly when the final level was not noted or no copy was made while it was high |
+| `make abort-mutants` | Runs the main bench, the ABORT bench and the ABORT proof on each mutant of metal revision 1's ABORT logic in the revision's copy, passing only if every mutant is caught by a bench or proved equivalent under the proof's constraints |
 | `make lag-check` | Checks in every run of the main bench that a new lag code finds the strip idle |
 | `make clock-report` | Clock tree cells, insertion delay at the SRAMs and port registers, and the slack at the SRAM inputs, at SS and FF |
 | `make port-skew` | Each port register's clock arrival at SS against the mean of all registers, with the gate, depth and clock path behind it |
@@ -602,20 +602,24 @@ when the content of its inputs changes.
 
 ## Documents
 
-- *Clevedon-CDE specification*: data path, sizing, clocking, floorplan, power, releases 2.0 to
-  2.3, the spare groups, the rules for a metal change and metal revision 1's ABORT rule.
+- *Clevedon-CDE specification*: data path, pipeline, sizing, control, crossings, resets, test,
+  clocking, floorplan, power, releases 2.0 to 2.4, the spare groups, the rules for a metal change,
+  metal revision 1's ABORT rule and metal revision 2's request rule.
 - *Clevedon-CDE interface*: ports, ring registers, frame and record formats, resets and conflicts.
 - *Clevedon-CDE design review*: the review findings and the runs that cover them.
 - *Clevedon-CDE integration notes*: abstract, power, clocks, port timing of both grades, resets,
   ring, scan, REVISION, spare cells and views, for placing the block in the DSP.
 
-All four are in `doc/`. The committed abstract and timing models are in `views/` (release 2.2)
-and `views/rev1/` (release 2.3), with release 1.2's abstract in `views/release_1_2/`.
+All four are in `doc/`. The committed abstract and timing models are in `views/` (release 2.2),
+`views/rev1/` (release 2.3) and `views/rev2/` (release 2.4), with release 1.2's abstract in
+`views/release_1_2/`.
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that decided something.
 - `eco/`: metal changes, each a change list (`NAME.tsv`) and a patch to the RTL and model
-  (`NAME.patch`); `rev1` is metal revision 1 (release 2.3). `release_2_2.sha256` holds the hashes
-  of release 2.2's final DEF and netlist, which the change starts from.
+  (`NAME.patch`, which holds the earlier revisions' changes too); `rev1` is metal revision 1
+  (release 2.3) and `rev2` metal revision 2 (release 2.4). `release_2_2.sha256` and
+  `release_2_3.sha256` hold the hashes of the final DEF and netlist that each change starts from.
 - `signoff/`: the sign-off configurations of both grades of release 2.2 (`cde`, `cde_1100`) and
-  of metal revision 1 (`cde_rev1`, `cde_rev1_1100`), their limits, the shared block, release and
+  of metal revisions 1 and 2 (`cde_rev1`, `cde_rev1_1100`, `cde_rev2`, `cde_rev2_1100`), their
+  limits (with the derivative's locked limits, `cde_s` and `cde_s_1100`, kept for the lock check), the shared block, release and
   revision settings, the list of open items (`pending`, absent while none is open) and the own
   checks.
