@@ -462,11 +462,26 @@ No item is pending in `signoff/pending`.
   netlist placed twice ended up to 10 ps apart in a class.
 - The port-register skew on `clk` is 9.8 ps at FF (`u_capture.stage_data[0]`, late) and 7.2 ps at
   SS, just under release 2.1's 9.9 ps and far inside the 45.5 ps limit. No correction was tried.
-- Metal revision 1 used 8 spares of the ring node's groups; no change has yet used a grid group, a
-  BUFx4 or a spare of another unit. The spare check bounds a unit by the box of its named cells and
+- Metal revisions 1 and 2 used 9 spares of the ring node's groups; no change has yet used a grid
+  group, a BUFx4 or a spare of another unit. The spare check bounds a unit by the box of its named cells and
   measures the reach to each group's centre.
   The sequencer spreads over 190 um, so its two control groups stand 67 um apart. Each group's
   TIEHI drives nothing and stays only by `dont_touch`.
+- Releases 2.2 and 2.3 can start a run with the ring's reset defaults when a ring reset meets a
+  start that is pending as the core leaves its 64-cycle pause after a core reset (about 3 ns in
+  every 10 ns of the release of `rst_n`). Release 2.4 mends it; blocks of the older releases keep
+  it, and their firmware should not reset the ring while a start is pending.
+- Release 2.4's request rule rests on the ring clock being slower than five core periods plus the
+  crossing's bound (10 ns against at most 5.0 ns). The ring reset bench runs netlists without
+  delays, has no metastability, starts of one run, one case and a ring reset 1 ns after a ring
+  edge, and the one-cycle pulse of a START accepted as the ring's reset asserts is argued, not
+  simulated.
+- Metal revision 2's change list names two generated cells of release 2.3's netlist (`_089822_`
+  by name, and the pins of the reset synchroniser and PENDING), which hold only on that layout,
+  and the build holds it to the hashes of release 2.3's final DEF and netlist. Its AO22 forms an
+  OR2 with its inputs in pairs, since the spares have no OR2.
+- `make checks-bad` still tries the metal checks' bad records on metal revision 1's layout, and
+  the ABORT restart and ABORT mutant bad inputs on metal revision 1's copy.
 - Release 2.3's ABORT can be set although the records were copied: when a ring reset ends with
   the last request pending and the ring sees busy fall within two ring cycles, and when the
   synchronisers of the request and busy resolve a ring cycle apart in opposite directions (the
@@ -489,9 +504,9 @@ No item is pending in `signoff/pending`.
   layout, and the build holds it to its hashes.
 - The revision's DRC run reported 39,442 unjudged stock markers against release 2.2's 39,437; the
   five were not traced to a net.
-- `make signoff` signs off the revision; release 2.2's own configurations run under `make
-  signoff-base`, and the revision's build holds the base to release 2.2 by the hashes of its final
-  DEF and netlist rather than by a sign-off of it.
+- `make signoff` signs off metal revision 2; release 2.3 runs under `make signoff
+  METAL_CHANGE=rev1` and release 2.2 under `make signoff-base`, and the build holds each start to
+  the hashes of its final DEF and netlist rather than by a sign-off of it.
 - The main bench never reads REVISION, so a mutant of the revision wrapper would be caught only by
   the REVISION bench, an extra bench that does not count at a release. No such mutant was drawn.
 - The peak search's gate-open proof took 369 to 482 s on this machine, against about 180 s
