@@ -90,3 +90,9 @@ rev1_1100_release,5fbaefa,signoff release,27.7,0.0,9.8,0,0,9668.6
 rev1_1000_release,14ef008,signoff release,118.7,0.0,9.8,0,0,9668.6
 release_2_3_clean,14ef008,signoff,27.7,0.0,9.8,0,0,9668.6
 release_2_3_clean_1000,14ef008,signoff,118.7,0.0,9.8,0,0,9668.6
+metal_rev2_first,13227b5,signoff logic,,,,,,
+metal_rev2_nor,13227b5,metal change,,,,,,
+metal_rev2_c,670748f,metal change,20.1,0.0,10.2,0,0,
+rev2_1100_cov,6de623a,signoff,27.7,0.0,9.8,0,0,9668.6
+rev2_1100_a,61666df,signoff,27.7,0.0,9.8,0,0,9668.6
+rev2_1000_a,61666df,signoff,118.7,0.0,9.8,0,0,9668.6

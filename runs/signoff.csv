@@ -99,6 +99,26 @@ cde_rev1_1100,setup_slack_ns,0.027738
 cde_rev1_1100,synth_cells,49536
 cde_rev1_1100,timed_endpoints,54862
 cde_rev1_1100,wire_length_um,519189
+cde_rev2,bench_cd_passes,57
+cde_rev2,bench_cd_sweep_cycles,14634
+cde_rev2,bench_dgd_passes,8
+cde_rev2,bench_dgd_sweep_cycles,2117
+cde_rev2,cd_sweep_overhead_cycles,42
+cde_rev2,cell_area_um2,9668.64
+cde_rev2,core_area_um2,27907
+cde_rev2,dgd_sweep_overhead_cycles,69
+cde_rev2,die_area_um2,28677.4
+cde_rev2,die_aspect_ratio,1.98652
+cde_rev2,excepted_endpoints,1400
+cde_rev2,exceptions,8
+cde_rev2,hold_slack_ns,0.009767
+cde_rev2,max_delays_ns,11
+cde_rev2,period_ns,1
+cde_rev2,power_mw,58.5982
+cde_rev2,setup_slack_ns,0.118739
+cde_rev2,synth_cells,49281
+cde_rev2,timed_endpoints,54862
+cde_rev2,wire_length_um,519235
 cde_rev2_1100,bench_cd_passes,57
 cde_rev2_1100,bench_cd_sweep_cycles,14634
 cde_rev2_1100,bench_dgd_passes,8

@@ -7,7 +7,8 @@ sweeps 512 CD hypotheses and then 64 DGD hypotheses centred on the CD winner in 
 lanes, and reports the best hypothesis of each sweep with both neighbours as 64-bit records. It is
 closed flat on ASAP7 at the SS corner (0.63 V, 100 C) as a hard macro of 49,352 cells and seven
 SRAMs, in two speed grades on one layout, 1.0 GHz and 1.1 GHz, with a register ring on its own
-100 MHz clock for control. The current release, 2.3, is metal revision 1 of release 2.2.
+100 MHz clock for control. The current release, 2.4, is metal revision 2 of release 2.2, made on
+release 2.3 (metal revision 1).
 
 ![Routed layout](doc/layout.png)
 
@@ -18,6 +19,94 @@ the strip (yellow) in their channels, the pilot memory and ring node in the nort
 broadcast (cyan) and the nine lanes (magenta) in bit-slice columns east of the banks, and the peak
 search (red) and result queue (dark green) at the east edge under the result pins. The picture is
 made by `make final` and copied by `make picture`.
+
+## Release 2.4
+
+Release 2.4 is metal revision 2 of release 2.2, made on release 2.3's layout: the same base
+layers, cells and fill, with M1 to M7 and their vias changed on 8 more nets, in both speed grades
+and the same slot. It closes a case in which a ring reset started a run with configuration values
+that nobody wrote. After a core reset the sequencer accepts a pending start on the 68th `clk`
+edge, whatever the ring does, and copies the configuration registers on that edge. A ring reset
+that clears PENDING and returns the configuration to its defaults on one ring edge, within the
+request synchroniser's three cycles before that edge, started a run with lag code 3 and zero
+starts and steps, whose records were copied with ABORT clear. In release 2.4 the request to the
+core is PENDING gated with the ring's synchronised reset, which falls a ring cycle before any ring
+register takes its default, so a ring reset withdraws a pending start or the core took it first
+and runs it with the configuration written for it. REVISION reads 0x0024. The specification's
+"Release 2.4" section gives the rule and the argument over the clocks, the interface's "Requests
+that meet" the outcome, and `runs/metal_revision_2.rst` and `runs/release_2_4.rst` the work.
+
+![Metal revision 2](doc/layout_rev2.png)
+
+The revision's layout, drawn as release 2.2's above with the nine used spares as pink dots in the
+ring node's groups (north-west corner). The close-up `doc/rev2_spares.png` numbers them and draws
+the 8 nets of the change in yellow. Both are made by `make metal-layout` and copied by `make
+rev-picture`.
+
+What changed, and why:
+
+- Source. `rtl/` stays release 2.2's. `eco/rev2.patch` holds both metal revisions' changes and
+  gates the ring's `start_request` with its synchronised reset, and sets METAL to 2, in a copy
+  under `build/rev2/src`. `make` builds release 2.2, holds it to `eco/release_2_2.sha256`, builds
+  metal revision 1 on it, holds that to `eco/release_2_3.sha256` (whose hashes a build of release
+  2.3's commit 14ef008 gives too), and starts metal revision 2 from it.
+- Metal change. `eco/rev2.tsv` takes the nearest free AO22 of the ring node's groups
+  (`spare_ring1_ao22`), its inputs in pairs on PENDING's QN and the reset synchroniser's QN, and
+  gives its output to the inverter that drives the request's long net to the core, which keeps its
+  wires. REVISION bits 4 and 5 move. 8 nets touched, the `nets_rerouted` bound. Two earlier forms
+  were dropped before any whole run: resetting PENDING from the reset synchroniser's first stage
+  failed sign-off's crossings check, and a NOR2 driving a new long net made the router move two
+  untouched nets (`runs/metal_revision_2.rst`).
+- Crossings. The ring's synchronised reset now reaches the core's request synchroniser, which the
+  revision's configurations list as a reset crossing into its three stages. The constraints'
+  crossing bound, one core period, also bounds the request's fall.
+- Tests. The ring reset bench (`tb/cde_ring_reset_tb.sv`, `make ring-reset`, an extra bench of the
+  revision's configurations) writes a configuration that differs from every default and START
+  while the core is held in reset, and sweeps the release of `rst_n` in 0.25 ns steps against a
+  ring reset (72 phases). Each phase must end withdrawn or as one run with the written
+  configuration. On release 2.4's copy and final netlist it gives 52 withdrawn and 20 written
+  runs at 1.0 and 0.909 ns; on release 2.2's RTL and on release 2.3's copy and final netlist 10
+  to 12 phases run with the defaults and it fails (`make checks-bad` holds that).
+
+Figures of both grades against every target, from the whole runs `signoff run
+signoff/cde_rev2_1100.toml --record` (`rev2_1100_a`) and `signoff run signoff/cde_rev2.toml
+--record` (`rev2_1000_a`) on the one revision layout built at commit 670748f. Both ended
+**SIGNOFF PASS** (30 checks passed; antenna, levels and faults not applicable), and their figures
+are in `runs/signoff.csv`.
+
+| Target (hand-off sheet, locked goals) | Required | 1.1 GHz grade | 1.0 GHz grade |
+|---|---|---|---|
+| Core clock at SS with OCV | 0.909 ns / 1.0 ns | setup +27.7 ps SS, hold +9.8 ps FF, both modes (2.3: the same) | setup +118.7 ps SS, hold +9.8 ps FF, both modes (2.3: the same) |
+| Power (TT, workload) | at most 66.0 / 60.0 mW | 63.83 mW (estimate; 2.3: 63.83) | 58.60 mW (estimate; 2.3: 58.60) |
+| Cell area (sign-off) | at most 9,800 um2 | 9,668.6 um2, no cell added | the same layout |
+| Static IR drop per rail | at most 3% | VDD 1.65%, VSS 1.91% (estimate) | VDD 1.51%, VSS 1.75% (estimate) |
+| Port-register skew on `clk` | 5% of the period or 30 ps | 9.8 ps (limit 45.5) | 9.8 ps (limit 50) |
+| Clock insertion delay | within 4 ps of release 2.0's | `clk` 318.3 / 185.0 ps, `ring_clk` 123.8 / 68.5 ps at SS / FF (`make rev-insertion`) | the same layout |
+| Clock slew at TT | at most 60 ps | 37.4 ps | 37.4 ps |
+| Cells | about 50,000 | 49,201 in the patched copy's synthesis, 58,477 in the layout, 9 of 874 spares used | the same layout |
+| Outline and pins | release 1.2's slot | abstract equal to release 1.2's (`make rev-abstract`) | the same layout |
+| SLVT share, slice registers | at most 35%; within 1 um | 11.5% (`make rev-slvt`); 7,478 of 7,478 (`make rev-slice`) | the same layout |
+| Signal layers, DRC | M1 to M7 | changes in M1 to M7 and V1 to V7 only, DRC 0 | the same layout |
+| Frozen base (release 2.3) | no cell added, removed, resized or moved; at most 8 nets rerouted | 0, 0, 0, 0; 8 | 0, 0, 0, 0; 8 |
+| Equivalence | the patched copy's synthesis | proved (6 of 6 items) | the same |
+| CD / DGD sweep overhead | at most 116 cycles | 42 / 69 | 42 / 69 |
+
+Other figures of the 1.1 GHz run: 13,333 flops, wire length 519,235 um (46 um more than release
+2.3), 54,862 timed endpoints, coverage lines 99.7% and branches 98.5%, mutants 30 of 30 and 18 of
+20 with the extra benches and, by the main bench alone, 29 of 30 and 17 of 20 (survivors 104 and
+111, as in releases 2.2 and 2.3). No sign-off mutant fell in the new gate; removing it gives
+release 2.3's behaviour, which the ring reset bench catches. The crossing from PENDING through the
+AO22 to the core's first request stage takes 267 ps at SS against its bound of 909 ps, and the
+worst hold through the AO22 is +78.5 ps at FF. The routed DEF differs from release 2.3's in
+exactly the eight touched nets.
+
+Other checks of the revision (`make rev-checks`, all passed, and CI's steps on the patched copy):
+the scan shift through all nine chains with the revision's chain record (chain 8 at 488 flops),
+the floorplan check's chain rule and the spare check with the nine used spares (`make
+metal-checks`), the four-state reset check on the patched copy, SLVT share, slice sites, abstract
+and insertion delays, the ABORT and REVISION (0x0024) benches and the ring reset bench on the
+revision's netlist at 1.0 and 0.909 ns, the ABORT proof and mutants, and on the patched copy's
+RTL the REVISION read, the ABORT and ring reset benches, the clock check and the ready patterns.
 
 ## Release 2.3
 
@@ -417,10 +506,11 @@ from its commit.
 
 ## Status
 
-Release 2.3 (commit 14ef008) is signed off at both grades with the figures of its section above, from the whole
-runs `rev1_1100_a` (1.1 GHz) and `rev1_1000_a` (1.0 GHz) on the revision's layout built at commit
-731fcef from release 2.2's layout, which the build holds to release 2.2's final DEF and netlist by
-their hashes. Release 2.2's own figures are those of the whole runs `release_2_2_a` and
+Release 2.4 is signed off at both grades with the figures of its section above, from the whole
+runs `rev2_1100_a` (1.1 GHz) and `rev2_1000_a` (1.0 GHz) on the revision's layout built at commit
+670748f from release 2.3's layout, which the build holds to release 2.3's final DEF and netlist by
+their hashes. Release 2.3 (commit 14ef008) is signed off with the figures of its section, from the
+whole runs `rev1_1100_a` and `rev1_1000_a` on its layout built at commit 731fcef. Release 2.2's own figures are those of the whole runs `release_2_2_a` and
 `release_2_2_a_1000` on the layout built at commit d9de874. No item is pending.
 
 ### Closed
@@ -438,6 +528,10 @@ their hashes. Release 2.2's own figures are those of the whole runs `release_2_2
 - Layout to GDS with scan (8 chains on `clk`, 1 on `ring_clk`), 874 spare cells in 58 groups, the
   revision code's tie pairs, clock trees, routing, fill and an ECO stage, with no global-route
   overflow, and the spare check (`make spares`).
+- Metal revision 2 (release 2.4): the start request to the core gated with the ring's
+  synchronised reset from one spare AO22 and REVISION 0x0024, on release 2.3's layout, with its own
+  sign-off configurations at both grades (frozen base: no cell added, removed, resized or moved, 8
+  nets rerouted) and the ring reset bench on its copy and netlist at both periods.
 - Metal revision 1 (release 2.3): the ABORT rule from eight spares of the ring node and REVISION
   0x0014 in the metal layers alone, by a scripted stage that finds each spare, clock leaf and chain
   member by query, routes only the touched nets and writes the revision's chain record; its own
