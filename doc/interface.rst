@@ -278,9 +278,9 @@ Start
 A write of CONTROL with START set, while neither PENDING nor BUSY is set, raises the start
 request (PENDING). The core accepts the request, copies the configuration registers into
 its own, raises busy and arms capture. PENDING clears on the ring edge after the one on which
-BUSY is first seen, so one STATUS read can show both. BUSY stays
-high through every run of the start and falls 32 ``clk`` cycles after the last run's
-records have been handed to the ring.
+BUSY is first seen, so one STATUS read can show both. BUSY stays high through every run of
+the start and falls 32 ``clk`` cycles after the last run's records have been handed to the
+ring.
 
 A CONTROL write while PENDING or BUSY is refused in full, like any config write, so
 ``ERROR.REFUSED`` is set and the response has REFUSED set. If it had START set,
@@ -289,11 +289,11 @@ A CONTROL write while PENDING or BUSY is refused in full, like any config write,
 After a core reset, busy stays low and the start request is ignored for 64 ``clk``
 cycles, counted from the fourth rising edge of ``clk`` after ``rst_n`` rises, so a pending
 start is accepted on the 68th rising edge at the earliest. The pause lets the ring withdraw a
-request whose acknowledge it saw before the reset.
-A start whose BUSY the ring has seen is therefore not restarted by a core reset. A start
-that is still PENDING when the core resets, including one written while the core is held in
-reset or one whose busy lasted too briefly for the ring to see, is accepted once the 64
-cycles have passed.
+request whose acknowledge it saw before the reset. A start whose BUSY the ring has seen is
+therefore not restarted by a core reset. A start that is still PENDING when the core resets,
+including one written while the core is held in reset or one whose busy lasted too briefly for
+the ring to see, is accepted once the 64 cycles have passed, unless a ring reset withdraws it
+first (see `Requests that meet`_).
 
 Run completion and the ring's records
 -------------------------------------
