@@ -74,3 +74,39 @@ METAL_CHANGE=rev1``) were not run again; the build holds both layouts to the has
 DEF and netlist. No mutant of the sign-off draw fell in the new gate, and no own mutant of it was
 drawn; removing the gate gives release 2.3's behaviour, which the ring reset bench catches in
 ``make checks-bad``.
+
+``make checks-bad`` ended "every check failed on its bad input" (30 checks, the ring reset bench
+on release 2.2's RTL among them, after ``bad_inputs.py``'s 34 runs); the ring reset bench's line
+was::
+
+    BENCH FAIL 12 of 72 phases ran the start with other configuration values (first phase 48, rst_n released at E-58.00 ns, first accepting edge at E+10.07 ns, CD and DGD slopes 0, as the defaults give)
+
+Clean checkout
+--------------
+
+Release 2.4 is commit 143ce9a (tag ``v2.4``, local). A clean clone of it, with ``build/`` linked to
+an empty folder, ran ``make check metal-synth metal-layout rev-views`` (about 4 minutes: release
+2.2's layout with its final DEF and netlist held to ``eco/release_2_2.sha256``, metal revision 1
+with its own held to ``eco/release_2_3.sha256``, all four lines OK, metal revision 2 and the
+views) and then ``make signoff SIGNOFF_ARGS="-j 12"`` (38.5 minutes), which ended::
+
+    SIGNOFF PASS cde_rev2_1100: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS cde_rev2: 31 passed; not applicable: antenna, levels, faults
+    all revision checks passed
+
+with both records equal to ``runs/signoff.csv``. The revision's DEF and netlist, the abstract and
+both timing models, and metal revision 1's DEF are byte for byte those of the working build on
+which the record runs were made.
+
+Release runs
+------------
+
+``signoff run signoff/cde_rev2_1100.toml --release`` and ``signoff run signoff/cde_rev2.toml
+--release`` on the working build at commit ecbb56f (the release commit and a change to the
+interface's wording alone) ended::
+
+    SIGNOFF PASS cde_rev2_1100: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS cde_rev2: 31 passed; not applicable: antenna, levels, faults
+
+As in releases 2.1 to 2.3, mutant 5 of the all-module draw (a capture memory's address order) was
+set aside by the sign-off's rule and redrawn.

@@ -96,3 +96,7 @@ metal_rev2_c,670748f,metal change,20.1,0.0,10.2,0,0,
 rev2_1100_cov,6de623a,signoff,27.7,0.0,9.8,0,0,9668.6
 rev2_1100_a,61666df,signoff,27.7,0.0,9.8,0,0,9668.6
 rev2_1000_a,61666df,signoff,118.7,0.0,9.8,0,0,9668.6
+release_2_4_clean,143ce9a,signoff,27.7,0.0,9.8,0,0,9668.6
+release_2_4_clean_1000,143ce9a,signoff,118.7,0.0,9.8,0,0,9668.6
+rev2_1100_release,ecbb56f,signoff release,27.7,0.0,9.8,0,0,9668.6
+rev2_1000_release,ecbb56f,signoff release,118.7,0.0,9.8,0,0,9668.6

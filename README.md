@@ -115,6 +115,14 @@ and insertion delays, the ABORT and REVISION (0x0024) benches and the ring reset
 revision's netlist at 1.0 and 0.909 ns, the ABORT proof and mutants, and on the patched copy's
 RTL the REVISION read, the ABORT and ring reset benches, the clock check and the ready patterns.
 
+`signoff run signoff/cde_rev2_1100.toml --release` and `signoff run signoff/cde_rev2.toml
+--release` passed on the same build (31 passed each), and so did `make checks-bad`. CI passed in
+a clean clone in 643 s. Release 2.4 is commit 143ce9a (tag `v2.4`, local). A clean checkout of it
+ran `make signoff`, which built release 2.2's and release 2.3's layouts (each held to its recorded
+hashes), the same revision layout and views byte for byte, and ended **SIGNOFF PASS** on
+`cde_rev2_1100` and `cde_rev2` (31 passed each, records equal) with every revision check passing
+(`runs/release_2_4.rst`). Later commits record these runs only.
+
 ## Release 2.3
 
 Release 2.3 is metal revision 1 of release 2.2: release 2.2's base layers, cells and fill, with
@@ -513,7 +521,7 @@ from its commit.
 
 ## Status
 
-Release 2.4 is signed off at both grades with the figures of its section above, from the whole
+Release 2.4 (commit 143ce9a) is signed off at both grades with the figures of its section above, from the whole
 runs `rev2_1100_a` (1.1 GHz) and `rev2_1000_a` (1.0 GHz) on the revision's layout built at commit
 670748f from release 2.3's layout, which the build holds to release 2.3's final DEF and netlist by
 their hashes. Release 2.3 (commit 14ef008) is signed off with the figures of its section, from the
