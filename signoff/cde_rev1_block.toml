@@ -6,7 +6,7 @@ synth = "$reference"
 def = "build/rev1/layout/cde.def"
 gds = "build/rev1/layout/cde.gds"
 
-# Abstract and timing models of the revision, committed by make rev1-handoff
+# Abstract and timing models of the revision, committed by make rev-handoff METAL_CHANGE=rev1
 [[rebuilt]]
 committed = "views/rev1/cde.lef"
 built = "build/rev1/views/cde.lef"
