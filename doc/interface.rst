@@ -260,16 +260,17 @@ in the metal layers alone, and it may change the function; its own notes say how
 whole register against the releases that you support, since a block of release 2.1 reads 0x0003,
 one of release 2.2 reads 0x0004, one of release 2.3 0x0014 and one of release 2.4 0x0024.
 
-Release 2.1's CD and DGD sweeps take 2 and 4 cycles fewer than release 2.0's, and releases 2.2
-to 2.4 keep release 2.1's. You can measure a sweep at the ports. The CD sweep runs from 1,024
-cycles after the ``clk`` edge that samples beat 255 of the run's frame to the first edge on which
-its neighbours record is offered on ``res_valid`` with ``res_ready`` high, and the DGD sweep from
-256 cycles per CD pass after that to the first such edge of the DGD neighbours record. Less 256
-cycles per pass (57 CD passes and 8 DGD passes at nine lanes), the overheads are 42 and 69 cycles
-on the workload from release 2.1 on, against 44 and 73 in release 2.0, and at most 116 cycles
-for each sweep. A block of release 1.1 reads 0 at 0x14, as at every
-unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first, and take
-EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in every
+Release 2.1's CD and DGD sweeps take 2 and 4 cycles fewer than release 2.0's, and releases 2.2 to
+2.4 keep release 2.1's. You can measure a sweep at the ports for a run whose frame's beat 255
+comes after the previous run's last record has been offered, so that its strip waits for no
+earlier sweep. The CD sweep runs from 1,024 cycles after the ``clk`` edge that samples beat 255 of
+the run's frame to the first edge on which its neighbours record is offered on ``res_valid`` with
+``res_ready`` high, and the DGD sweep from 256 cycles per CD pass after that to the first such
+edge of the DGD neighbours record. Less 256 cycles per pass (57 CD passes and 8 DGD passes at nine
+lanes), the overheads are 42 and 69 cycles on the workload from release 2.1 on, against 44 and 73
+in release 2.0, and at most 116 cycles for each sweep. A block of release 1.1 reads 0 at 0x14, as
+at every unlisted address, and 0 in bit 12 of RECORD words 0x21 and 0x29. Read REVISION first, and
+take EQUAL as meaningful only when REVISION is not 0. PARAM reads the lane count alone in every
 release.
 
 Start

@@ -312,18 +312,20 @@ has finished, loads the run's four records into the registers held for the ring,
 the done request. With the last run of the start it also raises the final level. Busy falls
 32 cycles after the last run's done request rises.
 
-A sweep's overhead is its cycle count less 256 per pass, counted from its first bank
-address to its second record entering the queue. The specification's limit is 116 cycles
-for each sweep, so that a CD sweep at eight lanes takes at most 64 * 256 + 116 = 16,500
-cycles. Neither event is seen at the ports, so the testbench counts each sweep from outside
-it. The CD sweep runs from 1,024 cycles after the ``clk`` edge that samples the frame's beat
-255 (the strip's reads) to the first edge on which its neighbours record is offered on
-``res_valid``, and the DGD sweep from 256 cycles per CD pass after that to the first edge on
-which the DGD neighbours record is offered, with ``res_ready`` high. Less 256 cycles a pass,
-these give 42 cycles for the CD sweep and 69 for the DGD sweep on the workload (14,634 cycles
-for 57 passes and 2,117 for 8), against the limit of 116 at nine lanes. The DGD figure also
-carries the CD sweep's latency behind its last bank read. Release 2.0, with its twelve-cycle
-pipeline, measured 44 and 73 cycles (14,636 and 2,121).
+A sweep's overhead is its cycle count less 256 per pass, counted from its first bank address
+to its second record entering the queue. The specification's limit is 116 cycles for each
+sweep, so that a CD sweep at eight lanes takes at most 64 * 256 + 116 = 16,500 cycles.
+Neither event is seen at the ports, so the testbench counts each sweep from outside it, for
+a run whose frame's beat 255 comes after the previous run's last record has been offered, so
+that its strip waits for no earlier sweep. The CD sweep runs from 1,024 cycles after the
+``clk`` edge that samples the frame's beat 255 (the strip's reads) to the first edge on
+which its neighbours record is offered on ``res_valid``, and the DGD sweep from 256 cycles
+per CD pass after that to the first edge on which the DGD neighbours record is offered, with
+``res_ready`` high. Less 256 cycles a pass, these give 42 cycles for the CD sweep and 69 for
+the DGD sweep on the workload (14,634 cycles for 57 passes and 2,117 for 8), against the
+limit of 116 at nine lanes. The DGD figure also carries the CD sweep's latency behind its
+last bank read. Release 2.0, with its twelve-cycle pipeline, measured 44 and 73 cycles
+(14,636 and 2,121).
 
 Crossings
 ~~~~~~~~~
@@ -359,15 +361,15 @@ pilot memory                             written on ``ring_clk``, read on ``clk`
 Resets
 ~~~~~~
 
-Each reset is synchronised in its own domain and released synchronously, and every flop
-that needs a reset takes it synchronously, since the kit's scan flops have no asynchronous
-reset. The core synchroniser has three stages and the ring's two. The ring's start request
-also takes the level of the ring synchroniser's first stage as a reset, so it falls a ring
-cycle ahead of the other ring registers (release 2.4). What a reset of one domain alone does is
-given in the interface. The registers held for the ring, the busy and final synchronisers in
-the ring, the core's final level and the data-path registers have no reset. Neither has the
-peak search's ``equal``, since hypothesis 0 of every sweep clears it. The final level is
-cleared when the core accepts the next start.
+Each reset is synchronised in its own domain and released synchronously, and every flop that
+needs a reset takes it synchronously, since the kit's scan flops have no asynchronous reset.
+The core synchroniser has three stages and the ring's two. The ring's start request also
+takes the ring's synchronised reset, so it falls a ring cycle ahead of the other ring
+registers (release 2.4). What a reset of one domain alone does is given in the interface.
+The registers held for the ring, the busy and final synchronisers in the ring, the core's
+final level and the data-path registers have no reset. Neither has the peak search's
+``equal``, since hypothesis 0 of every sweep clears it. The final level is cleared when the
+core accepts the next start.
 
 Test
 ----

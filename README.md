@@ -91,12 +91,13 @@ are in `runs/signoff.csv`.
 | Equivalence | the patched copy's synthesis | proved (6 of 6 items) | the same |
 | CD / DGD sweep overhead | at most 116 cycles | 42 / 69 | 42 / 69 |
 
-The sweep overheads are measured at the ports by the main bench's workload run: the CD sweep from
-1,024 cycles after the `clk` edge that samples beat 255 of the run's frame to the first edge on
-which its neighbours record is offered on `res_valid` with `res_ready` high, and the DGD sweep
-from 256 cycles per CD pass after that to the same edge of the DGD neighbours record, each less
-256 cycles per pass (57 CD and 8 DGD passes at nine lanes). The limit of 116 cycles applies to
-each sweep.
+The sweep overheads are measured at the ports by the main bench's workload run, for a run whose
+frame's beat 255 comes after the previous run's last record has been offered, so that its strip
+waits for no earlier sweep: the CD sweep from 1,024 cycles after the `clk` edge that samples beat
+255 of the run's frame to the first edge on which its neighbours record is offered on `res_valid`
+with `res_ready` high, and the DGD sweep from 256 cycles per CD pass after that to the same edge
+of the DGD neighbours record, each less 256 cycles per pass (57 CD and 8 DGD passes at nine
+lanes). The limit of 116 cycles applies to each sweep.
 
 Other figures of the 1.1 GHz run: 13,333 flops, wire length 519,235 um (46 um more than release
 2.3), 54,862 timed endpoints, coverage lines 99.7% and branches 98.5%, mutants 30 of 30 and 18 of
