@@ -314,6 +314,9 @@ bad_line_abort_restart := ^BENCH FAIL restart with START delayed [0-9] ring cycl
 bad_run_abort_restart_late := $(MAKE) --no-print-directory abort ABORT=$(BAD)/restart_late \
     ABORT_ARGS="+part=restart +restart_first=2"
 bad_line_abort_restart_late := ^BENCH FAIL restart: busy was never shown rising during the acknowledge of the copy$$
+BAD_CHECKS += late_handshake
+bad_run_late_handshake = $(call late_fault_run,$(BAD)/late_handshake)
+bad_line_late_handshake = $(late_fault_line)
 BAD_CHECKS += ring_reset
 bad_run_ring_reset := $(MAKE) --no-print-directory ring-reset RING_RESET=$(BAD)/ring_reset RING_RESET_RTL="$(RTL)"
 bad_line_ring_reset := ^BENCH FAIL [0-9]+ of [0-9]+ phases ran the start with other configuration values \(first phase [0-9]+, .*, CD and DGD slopes 0, as the defaults give\)$$
@@ -530,6 +533,45 @@ else
 endif
 	@tail -n 1 $(RING_RESET)/ring_reset.log | grep -qx 'BENCH PASS'
 
+# The late-handshake runs of the main bench, one for each entry of their sign-off bench, on the RTL or
+# on the copy that LATE_RTL names
+# LATE_PROBE=1 binds a probe into the sequencer that prints where run 2's strip ends against the
+# sequencer's return from its wait at run 1's end. LATE_ARGS adds plusargs such as +period_ns=0.909.
+.PHONY: late-handshake late-handshake-fault
+LATE := $(CURDIR)/build/late_handshake
+LATE_RTL ?= $(RTL)
+LATE_ARGS ?=
+LATE_CHECK := tb/cde_late_handshake.sv
+
+late-handshake:
+	mkdir -p $(LATE)
+	@python3 -c 'import tomllib; config = tomllib.load(open("signoff/cde_block.toml", "rb")); \
+	    print("\n".join(args for entry in config["extra_bench"] if "$(LATE_CHECK)" in entry["files"] \
+	    for args in entry["plusargs"]))' > $(LATE)/runs.txt
+	@failed=0; runs=0; while read -r args; do runs=$$((runs + 1)); log=$(LATE)/run$$runs.log; \
+	    echo "== late handshake run $$runs: $$args"; \
+	    $(CHECK_SIMULATION) $(BENCH_TOP) $(SIM_CELLS) $(LATE_RTL) $(BENCH) $(LATE_CHECK) \
+	        $(if $(LATE_PROBE),tb/cde_strip_probe.sv) $$args $(LATE_ARGS) > $$log 2>&1 || true; \
+	    grep -E '^(BENCH|strip probe)' $$log || true; \
+	    tail -n 1 $$log | grep -qx 'BENCH PASS' || failed=$$((failed + 1)); \
+	done < $(LATE)/runs.txt; \
+	if [ $$runs = 0 ] || [ $$failed != 0 ]; then echo "late handshake: FAIL ($$failed of $$runs runs failed)"; exit 1; fi; \
+	echo "late handshake: PASS ($$runs runs)"
+
+# The same runs on a copy whose sequencer clears the strip's ready outside the state that waits for
+# it, which must fail with run 2's records missing. make checks-bad runs it as well.
+LATE_FAULT := $(CURDIR)/build/late_handshake_fault
+late_fault_run = mkdir -p $(1) && patch -s -o - rtl/cde_seq.sv tests/mutants/cde_seq_ready_clear.patch > $(1)/cde_seq.sv && \
+    $(MAKE) --no-print-directory late-handshake LATE=$(1) LATE_RTL="$(subst rtl/cde_seq.sv,$(1)/cde_seq.sv,$(RTL))"
+late_fault_line := ^BENCH FAIL workload: 8 of 12 records arrived within
+
+late-handshake-fault:
+	@if $(call late_fault_run,$(LATE_FAULT)) > $(LATE_FAULT).log 2>&1; then cat $(LATE_FAULT).log; \
+	    echo "late handshake fault: FAIL (every run passed on the faulty sequencer)"; exit 1; fi
+	@cat $(LATE_FAULT).log; if grep -Eq '$(late_fault_line)' $(LATE_FAULT).log; then \
+	    echo "late handshake fault: PASS (runs failed with run 2's records missing)"; else \
+	    echo "late handshake fault: FAIL (no run failed with run 2's records missing)"; exit 1; fi
+
 # Setup endpoints of a stage by class, at the slow corner, as CLASS_STAGE names it (default: cts)
 CLASS_STAGE ?= cts
 .PHONY: slack-classes
@@ -732,9 +774,10 @@ rev-port-skew: | $(METAL_FILES)
 # Every own check on the revision: the change's scan shift, floorplan and spare checks, the reset
 # check on the patched copy, SLVT share and slice sites of its layout, its abstract and insertion
 # delays, the ABORT and REVISION benches on its netlist at both grades' periods, the ABORT proof and
-# mutants, and the checks of the revision's own rule
+# mutants, the late-handshake runs on the patched copy, and the checks of the revision's own rule
 REV_CHECKS := metal-checks rev-x-after-reset rev-slvt rev-slice rev-abstract rev-insertion \
-    rev-abort-netlist rev-revision-netlist proof-abort rev-revision-rtl abort rev-clocks rev-ready abort-mutants \
+    rev-abort-netlist rev-revision-netlist proof-abort rev-revision-rtl abort rev-clocks rev-ready rev-late-handshake \
+    abort-mutants \
     $(REV_CHECKS_$(METAL_CHANGE))
 
 # Metal revision 2 adds the ring reset bench on its copy and on its netlist at both grades' periods
@@ -781,10 +824,13 @@ signoff-base: final views check
 	    signoff run signoff/cde.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
-# Checks of the patched copy's RTL, which CI runs: the REVISION read, the ABORT bench, the clock check
-# and the ready patterns
-.PHONY: rev-rtl-checks rev-revision-rtl rev-clocks rev-ready
-rev-rtl-checks: rev-revision-rtl abort rev-clocks rev-ready
+# Checks of the patched copy's RTL, which CI runs: the REVISION read, the ABORT bench, the clock check,
+# the ready patterns and the late-handshake runs
+.PHONY: rev-rtl-checks rev-revision-rtl rev-clocks rev-ready rev-late-handshake
+rev-rtl-checks: rev-revision-rtl abort rev-clocks rev-ready rev-late-handshake
+
+rev-late-handshake: $(METAL)/src/applied
+	$(MAKE) --no-print-directory late-handshake LATE=$(METAL)/late_handshake LATE_RTL="$(METAL_RTL)"
 
 rev-revision-rtl: $(METAL)/src/applied
 	$(MAKE) --no-print-directory revision REVISION=$(METAL)/revision_rtl REVISION_RTL="$(METAL_RTL)" \

@@ -302,7 +302,9 @@ The sequencer then runs, for each run of the start: capture, strip, the CD sweep
 sweep and the records. While the start has a further run, capture of the
 next frame is armed as soon as the strip has read the capture memories, so the next frame
 arrives during the sweeps. After the last run capture stays disarmed until the next start. The strip
-of the next frame waits until the last DGD pass has read the banks.
+of the next frame waits until the last DGD pass has read the banks. A strip that ends while the
+sequencer still waits for the previous done handshake (below) is held as ready until the sequencer
+comes back for it, so the next run sweeps however late that handshake finishes.
 
 A sweep waits until the result queue has two free entries, counting those reserved by a
 sweep whose records have not yet been written, and reserves two entries when it starts.

@@ -31,6 +31,21 @@ plusargs = [
     "+test=cases +case=lanes +pattern=random"
 ]
 
+# Late handshake runs
+# This copy of the bench holds the ring in reset from run 0's first record until a set number of
+# cycles after run 1's last record, so the sequencer waits at run 1's end for run 0's handshake. The
+# releases put the end of run 2's strip after, around and well before the sequencer's return.
+[[extra_bench]]
+top = "cde_tb"
+files = ["tb/cde_tb.sv", "tb/cde_late_handshake.sv"]
+plusargs = [
+    "+test=cases +case=workload +late_release=0",
+    "+test=cases +case=workload +late_release=900",
+    "+test=cases +case=workload +late_release=910",
+    "+test=cases +case=workload +late_release=920",
+    "+test=cases +case=workload +late_release=2000"
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

@@ -536,8 +536,10 @@ whole runs `rev1_1100_a` and `rev1_1000_a` on its layout built at commit 731fcef
   and cell-area goals of release 2.1, which release 2.2 keeps.
 - RTL with every unit, the seven macros, 23 clock gates and the revision wrapper, the locked bench of 12 runs (at
   0.909 ns and 1.0 ns), a clock check of every clock gate by instance name, the result port's
-  ready patterns with a room and offer checker in the result unit, a REVISION bench, 11
-  model-derived cases, mutants and coverage as above.
+  ready patterns with a room and offer checker in the result unit, a REVISION bench, the
+  late-handshake runs (a start of three runs whose ring is held in reset so that the sequencer
+  waits at run 1's end while run 2's strip ends, at five release offsets), 11 model-derived cases,
+  mutants and coverage as above.
 - The 1.1 GHz grade's RTL changes, each measured for slack by class and power
   (`runs/speed_grade.rst`), the layout changes for the clock tree, hold and routing, and release
   2.1's reverts, hold gates and insertion-delay tuning (`runs/power_recovery_2_1.rst`).
@@ -648,6 +650,12 @@ No item is pending in `signoff/pending`.
 - The ready patterns' checker holds `queue_room` to a rule stricter than the block needs, so the
   proved-equivalent mutant 103 fails every ready run, and its hold lengths are tuned to the
   present sweep lengths, so a pipeline change can make a pattern miss its own goal and fail.
+- The main bench's runs finish each done handshake well before the next strip ends, so they never
+  make the sequencer hold a strip that ended while it waited. The late-handshake runs do, with a
+  ring reset held across the ends of runs 0 and 1 (the test notes, "Late handshake runs"). They run
+  on the RTL and, in sign-off, on mutant netlists, not on the synthesized or layout netlist, and
+  their release offsets were placed with a probe of the strip's end on this RTL at the default
+  seed, so a change of the strip's or the handshake's latency can move them all to one side.
 - REVISION does not tell the speed grades apart, since they share one design.
 - Each SRAM is clocked one gate delay after the registers (39 to 49 ps at SS), since its clock
   gate is a sink of the tree. Setup at the SRAM inputs keeps at least 232 ps at SS.
@@ -685,7 +693,7 @@ their versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 2's patched copy, and on it sign-off of design, bench (the ABORT and ring reset benches among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0024), the ABORT bench and the ring reset bench; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background, in about 15 minutes (921 s on commit 5bfc7d0, on a machine shared with a whole sign-off) |
+| `.ci/run` | The test command: model tests, generated cases, both grades' design files, metal revision 2's patched copy, and on it sign-off of design, bench (the ABORT and ring reset benches among the extra benches), coverage and mutants at 1.1 GHz, the clock check, the ready patterns, the REVISION read (0x0024), the ABORT bench, the ring reset bench and the late-handshake runs, and those runs on a faulty sequencer, which must fail; the gate mutants; on release 2.2's `rtl/` the flow through placement with the spares, the floorplan check, equivalence and an early sign-off; and the proofs (the ABORT proof included) in the background, in about 15 minutes (921 s on commit 5bfc7d0, on a machine shared with a whole sign-off) |
 | `make place` | Synthesis to stitched global placement, with the placed timing and density report |
 | `make final` | Clock trees, routing, ECO, fill, GDS and the layout picture |
 | `make views` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS and FF, and SDC of both modes for each grade |
@@ -694,9 +702,11 @@ their versions and which tool runs each step.
 | `make signoff` | From a clean checkout: release 2.2's layout, held to the hashes of its final DEF and netlist, metal revision 1 on it, held to the hashes of release 2.3, metal revision 2 on that, its views, sign-off of the revision at 1.1 GHz and at 1.0 GHz, and every own check on the revision (`make rev-checks`). `METAL_CHANGE=rev1` does the same for release 2.3 |
 | `make signoff-base` | Release 2.2's own layout and views, its sign-off at both grades and the project's checks on it (`make checks`) |
 | `make rev-views`, `make rev-handoff` | The revision's views in `build/NAME/views`, and its abstract and models copied into `views/NAME/` |
-| `make rev-checks` | Every own check on the revision: `make metal-checks`, the four-state reset check on the patched copy, SLVT share, slice sites, abstract, insertion delays, the ABORT and REVISION benches on its netlist at both periods, the ABORT proof, the REVISION read, ABORT bench, clock check and ready patterns on the patched copy, `make abort-mutants`, and for metal revision 2 the ring reset bench on its copy and netlist at both periods |
+| `make rev-checks` | Every own check on the revision: `make metal-checks`, the four-state reset check on the patched copy, SLVT share, slice sites, abstract, insertion delays, the ABORT and REVISION benches on its netlist at both periods, the ABORT proof, the REVISION read, ABORT bench, clock check, ready patterns and late-handshake runs on the patched copy, `make abort-mutants`, and for metal revision 2 the ring reset bench on its copy and netlist at both periods |
 | `make abort` | The ABORT bench on the patched copy's RTL, or on `ABORT_RTL` or `ABORT_NETLIST`, with plusargs from `ABORT_ARGS` |
 | `make ring-reset` | The ring reset bench on metal revision 2's patched copy, or on `RING_RESET_RTL` or `RING_RESET_NETLIST`, with plusargs from `RING_RESET_ARGS` |
+| `make late-handshake` | The main bench's five late-handshake runs on the RTL, or on `LATE_RTL`, with plusargs from `LATE_ARGS` and the strip probe with `LATE_PROBE=1`; `make rev-late-handshake` runs them on the revision's patched copy |
+| `make late-handshake-fault` | The same runs on a copy whose sequencer loses a strip that ends while it waits, passing only if a run fails with run 2's records missing |
 | `make checks` | The project's own checks of the targets that sign-off does not measure, the abstract against release 1.2's included |
 | `make spares` | The spare check on the routed layout: counts by kind, group and unit, ties, open outputs, control groups in their units, reach and each control unit's capacity |
 | `make metal-src`, `make metal-synth` | A metal change's patched copy of the RTL (`eco/NAME.patch`, `METAL_CHANGE=NAME`, default `rev2`) and its synthesis, the change's equivalence reference |
