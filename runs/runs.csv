@@ -100,3 +100,5 @@ release_2_4_clean,143ce9a,signoff,27.7,0.0,9.8,0,0,9668.6
 release_2_4_clean_1000,143ce9a,signoff,118.7,0.0,9.8,0,0,9668.6
 rev2_1100_release,ecbb56f,signoff release,27.7,0.0,9.8,0,0,9668.6
 rev2_1000_release,ecbb56f,signoff release,118.7,0.0,9.8,0,0,9668.6
+late_handshake_1100,1e18dc3,signoff,27.7,0.0,9.8,0,0,9668.6
+late_handshake_1000,1e18dc3,signoff,118.7,0.0,9.8,0,0,9668.6

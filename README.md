@@ -122,7 +122,11 @@ a clean clone in 643 s. Release 2.4 is commit 143ce9a (tag `v2.4`, local). A cle
 ran `make signoff`, which built release 2.2's and release 2.3's layouts (each held to its recorded
 hashes), the same revision layout and views byte for byte, and ended **SIGNOFF PASS** on
 `cde_rev2_1100` and `cde_rev2` (31 passed each, records equal) with every revision check passing
-(`runs/release_2_4.rst`). Later commits record these runs only.
+(`runs/release_2_4.rst`). Commit 1e18dc3 added the late-handshake runs as an extra bench of every
+configuration. Both whole sign-offs, `signoff run signoff/cde_rev2_1100.toml` and `signoff run
+signoff/cde_rev2.toml`, on a build of it ended **SIGNOFF PASS** again (31 passed each, record 22 of
+22 equal, coverage and mutants unchanged), and CI passed in a clean clone in 891 s
+(`runs/late_handshake.rst`). Later commits record these runs only.
 
 ## Release 2.3
 
